@@ -1,0 +1,157 @@
+Meerane-BSE interface
+=====================
+
+This document specifies what is seen at the ports and registers of
+``meerane_bse``. The function behind them is in the specification
+(doc/specification.rst). Every output is driven from a register, and every
+input is sampled by a register before any logic.
+
+Ports
+-----
+
+=================== ===== ======= =========== ====================================================
+Port                Dir   Width   Clock       Use
+=================== ===== ======= =========== ====================================================
+core_clk            in    1                   core clock, 889 ps
+core_rst_n          in    1       core_clk    synchronous core reset, active low
+s_ant_tvalid        in    1       core_clk    one subcarrier of 16 antennas
+s_ant_tdata         in    384     core_clk    antenna ``a`` in bits ``24a+23:24a``, Q in the upper 12 bits
+s_ant_tlast         in    1       core_clk    last subcarrier of the symbol
+s_ant_tuser         in    16      core_clk    symbol header, read on the first beat
+m_beam_tvalid       out   1       core_clk    a word of four selected beams
+m_beam_tdata        out   112     core_clk    four beams, 14-bit I and Q each
+m_beam_tlast        out   1       core_clk    last word of the symbol
+m_beam_tuser        out   7       core_clk    start of symbol (bit 0), subband (bits 6:1)
+m_est_tvalid        out   1       core_clk    report word valid
+m_est_tready        in    1       core_clk    report word taken
+m_est_tdata         out   128     core_clk    report word
+m_est_tlast         out   1       core_clk    last word of the report
+s_axil_aclk         out   1       lite_clk    forwarded ``lite_clk`` for the SoC's AXI4-Lite master
+s_axil_aresetn      in    1       lite_clk    synchronous AXI4-Lite reset, active low
+s_axil_awvalid      in    1       lite_clk    write address valid
+s_axil_awready      out   1       lite_clk    write address ready
+s_axil_awaddr       in    12      lite_clk    write byte address
+s_axil_wvalid       in    1       lite_clk    write data valid
+s_axil_wready       out   1       lite_clk    write data ready
+s_axil_wdata        in    32      lite_clk    write data
+s_axil_wstrb        in    4       lite_clk    write byte strobes
+s_axil_bvalid       out   1       lite_clk    write response valid
+s_axil_bready       in    1       lite_clk    write response ready
+s_axil_bresp        out   2       lite_clk    write response
+s_axil_arvalid      in    1       lite_clk    read address valid
+s_axil_arready      out   1       lite_clk    read address ready
+s_axil_araddr       in    12      lite_clk    read byte address
+s_axil_rvalid       out   1       lite_clk    read data valid
+s_axil_rready       in    1       lite_clk    read data ready
+s_axil_rdata        out   32      lite_clk    read data
+s_axil_rresp        out   2       lite_clk    read response
+test_mode           in    1       static      scan and divider bypass, low in functional mode
+scan_en             in    1       core_clk    scan shift enable and clock gate test enable
+scan_in             in    8       core_clk    scan chain inputs
+scan_out            out   8       core_clk    scan chain outputs
+=================== ===== ======= =========== ====================================================
+
+The AXI4-Lite signals are timed against ``s_axil_aclk``. The AXI4-Lite
+protection signals are not implemented.
+
+Antenna stream
+--------------
+
+The stream has no ``tready``. A beat is taken on every cycle with
+``s_ant_tvalid`` high while ``core_rst_n`` has been high for at least
+one cycle. Framing, the header fields and the treatment of malformed
+streams are given in the specification (section Symbol framing).
+
+Beam stream
+-----------
+
+The beam stream has no ``tready`` and runs at the rate of the antenna
+stream. ``m_beam_tdata``, ``m_beam_tuser`` and ``m_beam_tlast`` hold their
+last values while ``m_beam_tvalid`` is low. ``m_beam_tvalid``,
+``m_beam_tlast`` and ``m_beam_tuser`` are 0 after core reset, and
+``m_beam_tdata`` is undefined until the first word.
+
+Estimate stream
+---------------
+
+The estimate stream follows AXI4-Stream. Once ``m_est_tvalid`` is high,
+``m_est_tdata`` and ``m_est_tlast`` hold until the cycle in which
+``m_est_tready`` is high. ``m_est_tready`` may be low for any time. A report
+is sent as one packet with ``m_est_tlast`` on its last word, and two
+reports are never interleaved. ``m_est_tvalid`` and ``m_est_tlast`` are 0
+after core reset.
+
+AXI4-Lite slave
+---------------
+
+Accesses are 32 bits wide at word-aligned addresses. A write is taken when
+both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no write response
+is waiting; ``s_axil_awready`` and ``s_axil_wready`` are then high together
+for one cycle, and the response follows on the next cycle. A read is taken
+when ``s_axil_arvalid`` is high and no read data is waiting, and the data
+follows on the next cycle. ``s_axil_wstrb`` selects the bytes written.
+
+================================ ============================================
+Case                             Outcome
+================================ ============================================
+address not in the map           ``SLVERR`` (2'b10), reads return 0, writes
+                                 change nothing
+address not a multiple of 4      as an address not in the map
+write to ``ID`` or ``STATUS``    ``OKAY``, nothing changes
+read of ``COMMAND``              ``OKAY``, returns 0
+read and write of one register   the read returns the value before the write
+taken in the same cycle
+write while a symbol uses the    the register changes at once, and the core
+register                         takes it at the next copy point
+                                 (specification, Configuration shadow copies)
+================================ ============================================
+
+Registers
+---------
+
+======== ============== ====== ================================================
+Address  Name           Access Fields
+======== ============== ====== ================================================
+0x000    ID             RO     ``0x4253_0100 + PORTS``
+0x004    CONTROL        RW     see below
+0x008    SCRAMBLING     RW     [15:0] ``N_ID``, reset 0
+0x00C    COMMAND        WO     [0] ``RESTART``, [1] ``CLEAR_STATUS``
+0x010    STATUS         RO     see below
+======== ============== ====== ================================================
+
+CONTROL:
+
+======== ================ ======= ==============================================
+Bits     Field            Reset   Meaning
+======== ================ ======= ==============================================
+5:0      SUBBAND_PAIRS    16      subband size in OCC pairs; a write outside 16
+                                  to 32 is clamped into that range
+23:16    WEIGHT           64      smoothing weight ``w``, the new value counts
+                                  ``w/256``
+24       N_SCID           0       ``n_SCID`` of the pilot sequence
+======== ================ ======= ==============================================
+
+Other bits read 0 and ignore writes.
+
+COMMAND: writing 1 to a bit issues the command once. ``RESTART`` clears the
+history flags and marks the index table invalid. ``CLEAR_STATUS`` clears
+the sticky flags of ``STATUS``. Writing 0 does nothing.
+
+STATUS:
+
+====== ================== ========================================================
+Bit    Field              Meaning
+====== ================== ========================================================
+0      REPORT_OVERFLOW    sticky: a complete report was dropped because the other
+                          bank was still being read
+1      SUBBAND_DROPPED    sticky: a subband closed with fewer than 32 beats
+2      LENGTH_ERROR       sticky: a symbol closed other than with ``tlast`` on
+                          its 3,168th beat
+3      STRAY_BEAT         sticky: a beat arrived with no symbol open and without
+                          start of symbol
+8      TABLE_VALID        level: the index table is valid, so data symbols are sent
+====== ================== ========================================================
+
+A sticky flag that is set and cleared in the same core cycle stays set. A
+read returns the flags as they were in the ``core_clk`` cycle before the
+read was taken.

@@ -1,0 +1,460 @@
+Meerane-BSE specification
+=========================
+
+Meerane-BSE is the beamspace channel estimator and beam selector of one
+16-element subarray of an FR2 receiver. Every core cycle it takes one
+subcarrier from all 16 antennas, forms 16 beams with a spatial FFT, and on
+DMRS symbols estimates the channel of every beam and DMRS port over each
+subband. It smooths the estimates and the beam powers across DMRS symbols,
+selects the four strongest beams of each subband while tracking the beam
+squint across the carrier, and on data symbols sends those four beams of
+every subcarrier downstream. The selected estimates and indices leave as a
+report after each DMRS symbol.
+
+The block is a hard macro on ASAP7, implemented flat as one level named
+``meerane_bse``, and closed at 1.125 GHz at the slow corner. The SoC
+carries four instances, one for each 16-element subarray. Ports, registers
+and the outcome of colliding requests are given in the interface
+specification (doc/interface.rst). This document gives the function, the
+number formats, the timing and the physical plan.
+
+Sizing parameter
+----------------
+
+``PORTS`` is the number of DMRS ports estimated per pass. It is 1 to 3 and
+is set to 2. Ports 0 and 1 are the two ports of CDM group 0, and port 2 (at
+``PORTS`` = 3) is the first port of CDM group 1. Every rule below is written
+for any value of ``PORTS``.
+
+Normal operation
+----------------
+
+Upstream OFDM demodulation delivers a symbol as 3,168 beats on the antenna
+stream, one subcarrier per beat, from subcarrier 0 (point A) upwards. The
+first beat carries the symbol header in ``s_ant_tuser`` and the last carries
+``s_ant_tlast``. A 400 MHz carrier at 120 kHz subcarrier spacing gives 3,168
+subcarriers, so one symbol takes 3,168 core cycles when the beats are back to
+back.
+
+On a DMRS symbol the beams of every pilot subcarrier are despread and summed
+per subband. When a subband closes, its sums are taken into a snapshot, and
+the subband update unit smooths them with the stored history, updates the
+smoothed beam powers, selects four beams and writes one report entry. On a
+data symbol the crossbar looks up the four beams chosen for the subband of
+each subcarrier and sends them on the beam stream eight cycles after the
+subcarrier entered.
+
+Symbol framing
+--------------
+
+A beat is a cycle with ``s_ant_tvalid`` high. The stream has no
+backpressure, and ``s_ant_tvalid`` may fall between beats of a symbol.
+
+- A beat with ``s_ant_tuser[0]`` (start of symbol) high opens a symbol when
+  no symbol is open. The header fields are read from that beat only.
+- While a symbol is open, ``s_ant_tuser`` is not read.
+- A symbol closes on its beat with ``s_ant_tlast`` high, or on its 3,168th
+  beat, whichever comes first. The first beat may also close it.
+- A symbol that closes other than with ``s_ant_tlast`` on its 3,168th beat
+  sets the sticky flag ``LENGTH_ERROR``. Its beats are still processed.
+- A beat that arrives with no symbol open and without start of symbol is
+  ignored and sets the sticky flag ``STRAY_BEAT``.
+
+The beat index ``k`` counts the beats of the symbol from 0. It is the
+subcarrier number.
+
+Header fields, read from the first beat:
+
+======================= ====== ===========================================
+Field                   Bits   Meaning
+======================= ====== ===========================================
+start of symbol         0      opens a symbol
+DMRS                    1      1 for a DMRS symbol, 0 for a data symbol
+symbol number ``l``     5:2    0 to 13 within the slot
+slot number ``n_s``     15:6   0 to 1,023, the slot within the frame
+======================= ====== ===========================================
+
+Spatial FFT
+-----------
+
+Antenna ``a`` (0 to 15) is complex, ``x[a] = I + jQ`` with 12-bit two's
+complement parts. The beams are
+
+    X[b] = (1/4) * sum over a of x[a] * W16^(a*b),   W16 = exp(-j*2*pi/16)
+
+computed in two radix-4 stages. Write ``a = n + 4m`` and ``b = k1 + 4*k2``
+with ``n, m, k1, k2`` in 0 to 3. Every rounding below is round half up:
+``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``, an arithmetic shift right by
+``s`` after adding half.
+
+1. Stage 1, for each ``n``, a 4-point DFT over ``m`` with halving:
+   ``Y[n][k1] = rnd(sum over m of x[n+4m] * (-j)^(m*k1), 1)``.
+   The sums need 14 bits and ``Y`` has 13 bits in each part.
+2. Twiddles: ``Z[n][k1] = Y[n][k1] * W16^(n*k1)``. For ``n*k1`` of 0 the
+   value passes unchanged, and for 4 it is multiplied by ``-j`` exactly.
+   The other exponents (1, 2, 3, 6, 9) use 14-bit constants ``C = round(8192
+   * cos(theta))`` and ``S = round(8192 * sin(theta))`` for
+   ``W16^e = cos(theta) + j*sin(theta)``, ``theta = -2*pi*e/16``, and
+   ``Z = rnd((Yr*C - Yi*S) + j(Yr*S + Yi*C), 13)``, each part rounded once
+   from the full sum. ``Z`` has 14 bits in each part.
+3. Stage 2, for each ``k1``, a 4-point DFT over ``n`` with halving:
+   ``X[k1 + 4*k2] = rnd(sum over n of Z[n][k1] * (-j)^(n*k2), 1)``.
+   ``X`` has 15 bits in each part.
+
+The twiddle constants are:
+
+======== ========== ==========
+e        C          S
+======== ========== ==========
+1        7568       -3135
+2        5793       -5793
+3        3135       -7568
+6        -5793      -5793
+9        -7568      3135
+======== ========== ==========
+
+Each constant multiplication is Booth-recoded at radix 4, which gives at
+most seven partial products for a 14-bit constant, as in the reference
+"Hybrid Radix-4/Radix-8 Booth Multipliers" (section on radix-4 recoding).
+The radix-8 and mode-switched recodings of that reference are not used.
+
+Beam values keep their 15 bits through the despreader. Only the beam
+stream saturates them to 14 bits: ``sat14(v)`` clamps to -8,192 to 8,191.
+
+DMRS pilots
+-----------
+
+The DMRS follows configuration type 1 of 3GPP TS 38.211 "Physical channels
+and modulation", clause 6.4.1.1 (PUSCH). CDM group 0 occupies the even
+subcarriers (comb 0) and CDM group 1 the odd subcarriers (comb 1). Beat
+``k`` is pilot ``m = floor(k/2)`` of comb ``k mod 2``. Both combs use the
+same sequence element ``r(m)``, because the carrier starts at point A.
+
+Gold sequence, as in TS 38.211 clause 5.2.1, with ``Nc`` = 1,600:
+
+- ``x1(0) = 1``, ``x1(1..30) = 0``, ``x1(n+31) = x1(n+3) xor x1(n)``
+- ``x2(0..30)`` are the bits of ``c_init``,
+  ``x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n)``
+- ``c(n) = x1(n + 1600) xor x2(n + 1600)``
+
+The initial value, from TS 38.211 clause 6.4.1.1.1.1 with 14 symbols per
+slot, is
+
+    c_init = (2^17 * (14*n_s + l + 1) * (2*N_ID + 1) + 2*N_ID + n_SCID) mod 2^31
+
+with ``N_ID`` (16 bits) and ``n_SCID`` (1 bit) from the configuration.
+Only the low 14 bits of the product ``(14*n_s + l + 1) * (2*N_ID + 1)``
+reach ``c_init``, and ``2*N_ID + n_SCID`` is below 2^17, so no carry
+crosses between the two parts. The product is formed by a radix-4 Booth
+multiplier. The 1,600-step advance of ``x2`` is a constant GF(2) matrix
+applied to ``c_init``, and the advanced ``x1`` is a constant.
+
+Pilot ``m`` is ``r(m) = (a + jb) / sqrt(2)`` with ``a = 1 - 2*c(2m)`` and
+``b = 1 - 2*c(2m + 1)``.
+
+Frequency-domain OCC, for pilot ``m`` with ``k' = m mod 2``:
+
+====== ========== ================================
+Port   Comb       OCC sign ``s``
+====== ========== ================================
+0      0          +1
+1      0          +1 for even ``m``, -1 for odd ``m``
+2      1          +1
+====== ========== ================================
+
+Despreading and accumulation
+----------------------------
+
+On every beat of a DMRS symbol, for each beam ``B = B_I + jB_Q`` of 15 bits,
+the despread value is the product with ``a - jb``:
+
+    D_I = a*B_I + b*B_Q,     D_Q = a*B_Q - b*B_I
+
+which has 16 bits in each part. Each beam ``b``, port ``p`` and part (I or
+Q) has one 20-bit accumulator. On every beat of the port's comb in a DMRS
+symbol, the accumulator takes
+
+    acc = sat20(s*D)          on the first pilot of the port's comb in the subband
+    acc = sat20(acc + s*D)    on every other pilot of that comb
+
+where the sum is exact before ``sat20`` clamps it to -524,288 to 524,287.
+Each accumulator is one register. The full sum is in the register on the
+cycle after the subband's last pilot, and is taken into the snapshot then.
+
+Subbands
+--------
+
+The subband size is ``SUBBAND_PAIRS`` OCC pairs, 16 to 32, so a subband
+holds ``P = 2 * SUBBAND_PAIRS`` pilots of each comb, or ``4 *
+SUBBAND_PAIRS`` subcarriers. Subband ``j`` holds beats ``4 *
+SUBBAND_PAIRS * j`` to ``4 * SUBBAND_PAIRS * (j + 1) - 1``, so an OCC pair
+never straddles two subbands. A subband closes on its last beat, or when
+the symbol closes.
+
+A 3,168-beat symbol has 1,584 pilots in each comb, and therefore
+``ceil(1584 / P)`` subbands, 25 to 50. The last one is partial unless ``P``
+divides 1,584, and it holds at least 16 pilots of each comb (32 beats) at
+every legal size. The shortest last subbands are:
+
+============ ============== ==================
+Pilots P     Subbands       Last subband
+============ ============== ==================
+32           50             16 pilots
+36           44             36 pilots
+48           33             48 pilots
+56           29             16 pilots
+58           28             18 pilots
+64           25             48 pilots
+============ ============== ==================
+
+A subband that closes with fewer than 32 beats can only come from a
+malformed stream. It is dropped: nothing of it is stored, selected or
+reported, and the sticky flag ``SUBBAND_DROPPED`` is set. Every accepted
+subband therefore closes at least 32 cycles after the one before it, which
+is the time that the update unit needs.
+
+Configuration shadow copies
+---------------------------
+
+The configuration registers run on ``lite_clk``. The core reads them through
+shadow copies, taken at fixed points so that a write never changes a symbol
+in progress:
+
+- ``SUBBAND_PAIRS``, ``N_ID`` and ``N_SCID`` are copied on the first beat
+  of each DMRS symbol, and are kept for the data symbols that follow.
+- ``WEIGHT`` is copied when the update unit accepts the first subband of a
+  DMRS symbol, and is kept until the first subband of the next DMRS symbol.
+  The last subband of a symbol is therefore smoothed with its own symbol's
+  weight, even when the next symbol has started.
+
+When a DMRS symbol starts with a ``SUBBAND_PAIRS`` that differs from the
+copy in use, the index table is marked invalid at once and the history
+flags are cleared when the update unit is next idle, which is always before
+the new symbol's first subband is processed. A ``RESTART`` command does the
+same two things.
+
+Subband update
+--------------
+
+The update unit accepts an accepted subband's snapshot on the cycle after
+its close, and is busy for 32 cycles. It processes the 16 beams, writes the
+channel store and the beam-power store, writes one index table entry and
+the subband's report words, all within those 32 cycles.
+
+Estimates. Each snapshot sum is scaled to 16 bits:
+
+    X = sat16(rnd(acc, 4))
+
+with ``sat16`` clamping to -32,768 to 32,767. With ``w`` the 8-bit weight
+copy and ``E_old`` the stored estimate, the smoothed estimate is
+
+    E_new = E_old + rnd(w * (X - E_old), 8)     when the subband has history
+    E_new = X                                    otherwise
+
+``E_new`` always lies between ``E_old`` and ``X``, so it needs no
+saturation. A weight of 0 keeps the stored estimate.
+
+Beam powers. The instantaneous power of beam ``b`` is ``p = sum over ports
+of (X_I^2 + X_Q^2)``, an unsigned value of up to 33 bits. The smoothed
+power uses the same weight:
+
+    P_new = P_old + rnd(w * (p - P_old), 8)     when the subband has history
+    P_new = p                                    otherwise
+
+Powers are computed, smoothed and compared at this full width. Only the
+stored copy is coded, as a 16-bit monotonic floating-point code with a
+5-bit exponent ``e`` and an 11-bit mantissa ``f``:
+
+- encode: a value below 2,048 is stored as ``e = 0``, ``f = v``. Otherwise,
+  with ``n`` the position of the leading one (11 to 32), ``e = n - 10`` and
+  ``f`` is the 11 bits below the leading one, truncated.
+- decode: ``v = f`` for ``e = 0``, otherwise ``v = (2048 + f) * 2^(e-1)``.
+
+``P_old`` is the decoded stored code. The code keeps the order of the
+values, so a weak but clean beam (a power of 65,522 is stored as 65,520) is
+never read as zero.
+
+History. Each of the 64 subband positions has a history flag, set when its
+stores are written. A subband is smoothed with history when its flag is
+set. Core reset clears every flag, and so do ``RESTART`` and a change of
+subband size (see above).
+
+Beam selection
+--------------
+
+The selector takes the 16 values ``P_new`` of the subband. For the first
+subband that the update unit accepts in a symbol, every beam is a
+candidate. For every later subband of that symbol the candidates are the
+seven beams ``(c + d) mod 16`` for ``d`` = -3 to 3, where ``c`` is the
+strongest beam selected in the last accepted subband of the same symbol.
+The four candidates with the largest ``P_new`` are selected, strongest
+first. Equal powers go to the lower beam number (0 to 15), also where the
+window wraps between beams 15 and 0.
+
+The four beam numbers, strongest first, are written to the index table
+entry of the subband, and go into the report.
+
+Beam stream
+-----------
+
+Each data symbol is sent on the beam stream if the index table is valid on
+its first beat, and otherwise is not sent at all. The index table becomes
+valid when a DMRS symbol closes with ``s_ant_tlast`` on its 3,168th beat,
+and a data symbol that starts on the next beat already sees it valid. It
+becomes invalid on core reset, on ``RESTART``, and on a change of subband
+size.
+
+For every beat ``k`` of a sent data symbol, in subband ``j`` under the
+subband size in use, the index table entry ``j`` gives the beams ``s0`` to
+``s3``, and the beam stream carries one word:
+
+=========================== ==========================================
+Field                       Content
+=========================== ==========================================
+``m_beam_tdata[28i+13:28i]``     ``sat14(X_I[s_i])``, ``i`` = 0 to 3
+``m_beam_tdata[28i+27:28i+14]``  ``sat14(X_Q[s_i])``
+``m_beam_tuser[0]``              1 on the symbol's first beat
+``m_beam_tuser[6:1]``            subband ``j``
+``m_beam_tlast``                 1 on the beat that closes the symbol
+=========================== ==========================================
+
+The word appears eight cycles after its beat: ``m_beam_tvalid`` is sampled
+high on the eighth rising edge after the edge that sampled the beat.
+Between words the beam stream holds its last word.
+
+Estimate report
+---------------
+
+After each DMRS symbol, the update unit has written one report of
+``PORTS + 1`` words for each accepted subband, in subband order:
+
+Header word:
+
+=============== ===============================================
+Bits            Content
+=============== ===============================================
+15:0            ``{s3, s2, s1, s0}``, the selected beams, 4 bits each
+21:16           subband ``j``
+25:22           symbol number ``l``
+35:26           slot number ``n_s``
+36              1 when the subband was smoothed with history
+63:37           0
+127:64          ``{code(P_new[s3]), ..., code(P_new[s0])}``, 16 bits each
+=============== ===============================================
+
+Port word ``p``, for ``p`` = 0 to ``PORTS - 1``: bits ``32i+15:32i`` hold
+``E_new`` I and bits ``32i+31:32i+16`` hold ``E_new`` Q of port ``p`` for
+beam ``s_i``.
+
+Reports are built in one bank of the ping-pong output buffer and sent on
+the estimate stream, with ``m_est_tlast`` on the last word. A report is
+complete when its symbol has closed and the last accepted subband's words
+are written. If the other bank is still being read then, the new report is
+dropped whole and ``REPORT_OVERFLOW`` is set, so a reader never sees a
+mixed report. After a dropped subband the whole report of that symbol is
+discarded. In both cases the next report starts again at word 0 of the
+same bank. A report with no words is not sent.
+
+Clocks
+------
+
+``core_clk`` (889 ps) clocks the datapath. ``lite_clk`` (1,778 ps) is
+``core_clk`` divided by two inside the block and clocks the AXI4-Lite slave
+and the register file. It is forwarded to the SoC on ``s_axil_aclk``, and
+the SoC's AXI4-Lite master runs from that pin. The two clocks are
+synchronous, so paths between them are ordinary timed paths.
+
+The divider is one register toggled by ``core_clk`` and followed by a test
+bypass multiplexer. In scan mode (``test_mode`` high) ``lite_clk`` is
+``core_clk``, so every register shifts and captures on one clock.
+
+A ``core_clk`` event that the ``lite_clk`` side must see is held as a level
+(sticky flags, shadow copies). A command from the ``lite_clk`` side is a
+level held for one ``lite_clk`` cycle, followed by at least one idle
+``lite_clk`` cycle. The core side detects its rising edge, with its
+previous-value register reset to 1, so neither reset alone can make a
+command out of a level that changes under it.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered at its
+port before it acts.
+
+========================= ===================================================
+Reset                     Clears
+========================= ===================================================
+``core_rst_n``            ingress framing, pipeline valid bits, pilot
+                          generator state, accumulator control, update unit,
+                          history flags, index table valid flag, output
+                          buffer control, estimate stream, shadow copies (to
+                          the register reset values), sticky flags, command
+                          detectors. It also holds the divider, so
+                          ``lite_clk`` and ``s_axil_aclk`` stop low.
+``s_axil_aresetn``        AXI4-Lite slave and the register file (to their
+                          reset values). It acts only while ``lite_clk``
+                          runs.
+========================= ===================================================
+
+Datapath registers (sample data, accumulators, snapshot, index table
+entries, store contents) have no reset. Every use of them is guarded by a
+reset control bit, so no output shows them before they are written.
+
+Minimum lengths: ``core_rst_n`` low for at least 4 ``core_clk`` cycles, and
+``s_axil_aresetn`` low for at least 4 ``lite_clk`` cycles while ``core_rst_n``
+is high. At power-on ``core_rst_n`` is released first and ``s_axil_aresetn``
+is held for at least 4 ``lite_clk`` cycles after that.
+
+Core reset alone, in mid-traffic: the open symbol is abandoned, the beam
+and estimate streams fall idle, a report being built or sent is lost, and
+the ``lite_clk`` domain is frozen, not reset. A transfer on the AXI4-Lite
+port in progress resumes when ``lite_clk`` restarts. Beats that arrive
+after the release without a start of symbol are stray beats. The
+configuration registers keep their values, and the next DMRS symbol copies
+them.
+
+AXI4-Lite reset alone: the register file returns to its reset values, and an
+outstanding transfer is abandoned. The core goes on with its shadow copies
+until the next DMRS symbol copies the reset values.
+
+No port accepts a transfer while the logic behind it is in reset: the
+AXI4-Lite ready and valid outputs are low while ``s_axil_aresetn`` is
+low, and ``m_est_tvalid`` is low and antenna beats are ignored while
+``core_rst_n`` is low.
+
+Latency and throughput
+----------------------
+
+The block takes one beat every cycle and sends a data symbol's beams at the
+same rate, so a back-to-back symbol takes 3,168 cycles at each stream.
+The latency from the edge that samples a beat to the edge that samples its
+word on the beam stream is 8 cycles, within the limit of 10. It is counted
+as below, in rising edges between captures.
+
+============================== ======
+Stage                          Edges
+============================== ======
+Input register                 0
+FFT stage 1                    1
+Twiddle products               2
+FFT stage 2                    1
+Beam register, fork            1
+Crossbar selection             1
+Output register                1
+Total                          7
+============================== ======
+
+On DMRS symbols the despreader and the accumulators follow the beam
+register (two more edges), and the snapshot is loaded on the edge after a
+subband's last sum.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. It bypasses the divider, and with ``scan_en`` high
+the clock gates pass the clock and the scan flip-flops shift. There are
+eight chains between ``scan_in[i]`` and ``scan_out[i]``, of about equal
+length, stitched by location after placement. Before stitching the RTL ties
+``scan_out`` low. ASAP7's scan flip-flop has only an inverted output, so
+each chain may invert. In functional mode ``test_mode`` and ``scan_en`` are
+low.
