@@ -148,7 +148,6 @@ module meerane_bse #(
     .lite_clk          (lite_clk),
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .scan_en           (scan_en),
     .s_axil_aresetn    (s_axil_aresetn),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
