@@ -81,6 +81,11 @@ is sent as one packet with ``m_est_tlast`` on its last word, and two
 reports are never interleaved. ``m_est_tvalid`` and ``m_est_tlast`` are 0
 after core reset.
 
+A report that is complete while the other bank is still being read is
+dropped (``REPORT_OVERFLOW``). A bank counts as being read until the cycle
+after the one in which its last word is taken, so a report that completes
+in either of those two cycles is also dropped.
+
 AXI4-Lite slave
 ---------------
 

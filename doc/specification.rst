@@ -114,8 +114,9 @@ e        C          S
 ======== ========== ==========
 
 Each constant multiplication is Booth-recoded at radix 4, which gives at
-most seven partial products for a 14-bit constant, as in the reference
-"Hybrid Radix-4/Radix-8 Booth Multipliers" (section on radix-4 recoding).
+most seven partial products for a 14-bit constant, as described in "A
+Low-energy Hybrid Radix-4/-8 Multiplier for Portable Multimedia
+Applications" (section II, the conventional radix-4 multiplier).
 The radix-8 and mode-switched recodings of that reference are not used.
 
 Beam values keep their 15 bits through the despreader. Only the beam
