@@ -1,0 +1,75 @@
+THREADS ?= 8
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# slow corner libraries in the three flavours that layout may use, macros last
+STD_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram_256x128.lib
+
+# synthesis
+$(NETLIST): $(RTL) constraints/$(DESIGN).func.sdc tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR) $(PORTS) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
+	@! grep -h "SDC-002" $(SYNTH_DIR)/synth.log
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# layout tool, with the command line of OpenROAD
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+
+# lint
+lint-rtl:
+	gatesyn lint --top $(DESIGN) --rules chip --portable $(addprefix --ours ,$(CELL_MODELS) $(MACRO_MODELS)) $(RTL)
+
+# four-state simulation
+sim-four-state: $(RTL) $(MACRO_MODELS) $(BENCH)
+	@mkdir -p $(SIM_DIR)/four_state
+	@for test in $(TESTS); do \
+	  log=$(abspath $(SIM_DIR))/four_state/$$test.log; \
+	  (cd $(SIM_DIR)/four_state && poppy sim --top $(BENCH_TOP) --threads $(THREADS) \
+	    $(abspath $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH)) +test=$$test $(PERIOD_ARG)) > $$log 2>&1; \
+	  status=$$?; \
+	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS' && echo "$$test: BENCH PASS" \
+	    || { tail -n 20 $$log; echo "$$test: BENCH FAIL"; exit 1; }; \
+	done
+
+# equivalence of the last placed netlist with the RTL
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down. Scan is held off and
+# the scan outputs come off both designs.
+EQUIV_DIR = $(or $(realpath $(BUILD_DIR)),$(error no build folder $(BUILD_DIR)))/equiv
+
+equiv: $(RESULTS)/placed.v $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || (tail -n 30 $(EQUIV_DIR)/ref.log; exit 1)
+	python3 scripts/drop_ports.py scan_out $(RESULTS)/placed.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(STD_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk']" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -n 30 run.log; exit 1)
+	@tail -n 3 $(EQUIV_DIR)/run.log
+
+comma := ,
+space := $(subst x,,x x)
