@@ -157,6 +157,8 @@ Bit    Field              Meaning
 8      TABLE_VALID        level: the index table is valid, so data symbols are sent
 ====== ================== ========================================================
 
-A sticky flag that is set and cleared in the same core cycle stays set. A
+A sticky flag that is set and cleared in the same core cycle stays set.
+``RESTART`` wins over a DMRS symbol that completes in the same core cycle,
+so ``TABLE_VALID`` is then 0. A
 read returns the flags as they were in the ``core_clk`` cycle before the
 read was taken.

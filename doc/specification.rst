@@ -208,8 +208,8 @@ Pilots P     Subbands       Last subband
 64           25             48 pilots
 ============ ============== ==================
 
-A subband that closes with fewer than 32 beats can only come from a
-malformed stream. It is dropped: nothing of it is stored, selected or
+A subband of a DMRS symbol that closes with fewer than 32 beats can only
+come from a malformed stream. It is dropped: nothing of it is stored, selected or
 reported, and the sticky flag ``SUBBAND_DROPPED`` is set. Every accepted
 subband therefore closes at least 32 cycles after the one before it, which
 is the time that the update unit needs.

@@ -238,6 +238,6 @@ module bse_est_out (
   assign last_taken = ready_q & shown_last_q;
 
   // a report ends after its last word, never with it
-  assert property (@(posedge core_clk) disable iff (core_reset) !(report_valid && (report_done || report_discard)));
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) !(report_valid && (report_done || report_discard)));
 
 endmodule

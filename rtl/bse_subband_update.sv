@@ -164,7 +164,7 @@ module bse_subband_update #(
   end
 
   // accepted subbands close at least 32 cycles apart
-  assert property (@(posedge core_clk) disable iff (core_reset) accept |-> !running || step == STEP_FINAL);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) accept |-> !running || step == STEP_FINAL);
 
   assign capture = running && step == STEP_CAPTURE;
   assign channel_shift = running && step >= STEP_CHANNEL_SHIFT_FIRST && step <= STEP_SHIFT_LAST;
