@@ -1,0 +1,204 @@
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive flavor]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    if {$scan_master eq "NULL"} {
+      error "scan: no scan flop for $master"
+    }
+
+    # odb refuses swapMaster between cells with different pin sets, so the
+    # scan flop is created beside the old one and takes over its name and nets
+    set scan_inst [odb::dbInst_create $block $scan_master ${name}_scan]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    $scan_inst rename $name
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc add_buffer {block master name x y input output} {
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# order one half column along a serpentine of bands, so that neighbours in the
+# chain stay neighbours on the die
+proc serpentine {flops band upward} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [center_of $inst] x y
+    set row [expr {$y / $band}]
+    if {!$upward} {
+      set row [expr {-$row}]
+    }
+    set across [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $across $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc stitch_scan_chains {chain_count fanout band_height} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {int($band_height * $dbu)}]
+  set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
+  set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+  set port_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+  # slices of equal count from west to east
+  set keyed {}
+  foreach inst [scan_flops] {
+    lappend keyed [list [lindex [center_of $inst] 0] $inst]
+  }
+  set flops {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend flops [lindex $item 1]
+  }
+  set total [llength $flops]
+  set scan_enable [port_net $block scan_en]
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set slice [lrange $flops $first $last]
+
+    # north on the west half, back south on the east half
+    set middle [expr {[llength $slice] / 2}]
+    set order [concat [serpentine [lrange $slice 0 [expr {$middle - 1}]] $band 1] \
+                      [serpentine [lrange $slice $middle end] $band 0]]
+
+    set previous [port_net $block scan_in\[$chain\]]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan_q]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # the port keeps a buffer of its own, taken over from synthesis if it has one
+    set out_net [port_net $block scan_out\[$chain\]]
+    set buffer NULL
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+          set buffer $driver
+        } else {
+          $iterm disconnect
+        }
+      }
+    }
+    set last_flop [lindex $order end]
+    if {$buffer eq "NULL"} {
+      lassign [center_of $last_flop] x y
+      add_buffer $block $port_master scan_out_buffer_$chain $x $y $previous $out_net
+    } else {
+      set input [$buffer findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $previous
+      remove_dead_constant $old_net
+    }
+
+    # scan enable tree, one leaf buffer per run of the chain
+    set trunk_net [odb::dbNet_create $block scan_en_chain_$chain]
+    set leaves {}
+    for {set start 0} {$start < [llength $order]} {incr start $fanout} {
+      set group [lrange $order $start [expr {$start + $fanout - 1}]]
+      set leaf_net [odb::dbNet_create $block scan_en_leaf_${chain}_$start]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $group {
+        [$inst findITerm SE] connect $leaf_net
+        lassign [center_of $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      lappend leaves [list $x $y]
+      add_buffer $block $leaf_master scan_en_leaf_${chain}_$start $x $y $trunk_net $leaf_net
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+      incr sum_x [lindex $leaf 0]
+      incr sum_y [lindex $leaf 1]
+    }
+    add_buffer $block $trunk_master scan_en_chain_$chain \
+      [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}] $scan_enable $trunk_net
+    puts "scan: chain $chain has [llength $order] flops and [llength $leaves] enable buffers"
+  }
+}
+
+proc remove_dead_constant {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach inst $drivers {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
