@@ -1,0 +1,77 @@
+DESIGN := meerane_bse
+PORTS ?= 2
+CONFIG := signoff/$(DESIGN).toml
+
+BUILD_DIR ?= build/$(DESIGN)
+RESULTS ?= $(BUILD_DIR)
+SYNTH_DIR := $(BUILD_DIR)/synth
+SIM_DIR := $(BUILD_DIR)/sim
+NETLIST ?= $(BUILD_DIR)/synth.v
+SDC_FILE ?= constraints/$(DESIGN).func.sdc
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MACRO_MODELS := $(wildcard rtl/models/*.sv)
+CELL_MODELS := $(wildcard tb/cells/*.sv)
+BENCH := tb/bse_model_pkg.sv tb/$(DESIGN)_tb.sv
+BENCH_TOP := $(DESIGN)_tb
+TESTS ?= $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+PERIOD_ARG := +period_ns=0.889
+
+.PHONY: all synth lint lint-rtl sim sim-verilator sim-four-state signoff-front early equiv \
+  check-accumulators check-accumulators-placed \
+  check-accumulators-faults ci clean
+
+all: synth
+
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+synth: $(NETLIST)
+
+lint: lint-rtl
+	verilator --lint-only --top-module $(DESIGN) $(RTL) $(MACRO_MODELS) $(CELL_MODELS)
+
+# testbench in both simulators
+sim: sim-verilator sim-four-state
+
+sim-verilator: $(RTL) $(MACRO_MODELS) $(BENCH)
+	@mkdir -p $(SIM_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator \
+	  -o bench $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 30 $(SIM_DIR)/verilator/build.log; exit 1)
+	@for test in $(TESTS); do \
+	  log=$(SIM_DIR)/verilator/$$test.log; \
+	  $(SIM_DIR)/verilator/bench +test=$$test $(PERIOD_ARG) > $$log 2>&1; \
+	  grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && echo "$$test: BENCH PASS" \
+	    || { tail -n 20 $$log; echo "$$test: BENCH FAIL"; exit 1; }; \
+	done
+
+# sign-off
+signoff-front:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-front
+
+early: $(RESULTS)/placed.def
+	signoff run $(CONFIG) --early $(RESULTS)/placed.def
+
+$(RESULTS)/placed.v: $(RESULTS)/placed.def
+	LOAD_DB=$(RESULTS)/place.odb VERILOG=$@ $(PNR) scripts/write_verilog.tcl > $(BUILD_DIR)/write_verilog.log 2>&1 \
+	  || (tail -n 30 $(BUILD_DIR)/write_verilog.log; exit 1)
+
+# accumulator structure
+check-accumulators: $(NETLIST)
+	python3 scripts/check_accumulators.py --ports $(PORTS) $(NETLIST)
+
+check-accumulators-placed: $(RESULTS)/placed.v
+	python3 scripts/check_accumulators.py --ports $(PORTS) $(RESULTS)/placed.v
+
+# the same check on netlists with planted faults, each of which must fail
+check-accumulators-faults: $(NETLIST)
+	python3 tests/cases/accumulator_faults.py $(NETLIST) $(BUILD_DIR)/accumulator_faults
+
+ci: signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed \
+  check-accumulators-faults
+
+clean:
+	rm -rf build/$(DESIGN) build/signoff-front build/signoff
