@@ -459,3 +459,79 @@ length, stitched by location after placement. Before stitching the RTL ties
 ``scan_out`` low. ASAP7's scan flip-flop has only an inverted output, so
 each chain may invert. In functional mode ``test_mode`` and ``scan_en`` are
 low.
+
+Floorplan
+---------
+
+The block is a rectangle 1.2 times as wide as it is tall, sized for a
+starting utilization of 52%. Utilization counts the synthesized standard
+cells and the SRAM footprints over the core area. With a margin ``m`` of
+2.16 um between die and core on every side and ``A`` the cell and SRAM area,
+the die height ``h`` solves
+
+    (1.2*h - 2*m) * (h - 2*m) = A / 0.52
+
+and the core is rounded to whole rows (0.27 um) and sites (0.054 um). The
+outline is computed from the synthesis report on every run until RTL
+freeze, and is fixed then. At ``PORTS`` = 2 the seven SRAMs take 10,589.5
+um2 and the standard cells about 7,500 um2, which gives a core of about 205
+by 170 um. The measured figures of each run are in runs/.
+
+The data enters on the west and flows east. The channel-store pairs stand
+along the north edge from the west, the low half of each port (beams 0 to
+7) mirrored (MY) and the high half in R0, so that the pin edges of a pair
+face one channel that the update unit reaches from the south. The
+beam-power store stands in the northeast corner with its pins to the west,
+and the two report buffers stand below it on the east edge, also with their
+pins to the west, next to the estimate stream's pins. The width left over by
+the north row is shared out as pin channels, two shares for each pair
+channel and one for the beam-power store. Where a share would fall under 4
+um, the easternmost pair moves to the east edge between the beam-power
+store and the report buffers, which is the arrangement at ``PORTS`` = 3.
+Every SRAM has a halo of 2.16 um, and rows narrower than 14 um beside a
+macro are removed, because they would get no tap.
+
+=============================== ==============================================
+Ports                           Place
+=============================== ==============================================
+``s_ant_*``                     west edge
+``m_beam_*``                    east edge, south half
+``m_est_*``                     east edge, north half
+``s_axil_*``, ``s_axil_aclk``   north edge, west third
+``core_clk``, ``core_rst_n``    south edge, 5 um and 10 um from the southwest corner
+``scan_in[i]``, ``scan_out[i]`` south edge, at the slice of die that chain ``i`` serves
+``test_mode``, ``scan_en``      south edge
+=============================== ==============================================
+
+Power grid:
+
+============ ============ ========= =====================================
+Layer        Width (um)   Pitch     Use
+============ ============ ========= =====================================
+M1, M2       0.018        each row  rails
+M5           0.12         5.4       straps, also over the SRAMs
+M6           0.288        5.4       straps
+M7           0.544        10.8      straps
+M8, M9       1.6          21.6      power only, block supply pins on M9
+============ ============ ========= =====================================
+
+The SRAMs' supply pins are M4 stripes, joined to the M5 straps over each
+macro by a macro grid. Signals are routed on M2 to M7 and clock nets on M4
+to M7. Taps are placed every 25 um in alternate rows.
+
+Scan. After the floorplan every flip-flop is replaced by the ASAP7 scan
+flip-flop of the same drive and threshold (SDFH). After the first global
+placement the flip-flops are cut into eight slices of equal count from west
+to east, and each chain runs north through the west half of its slice and
+back south through the east half. ``scan_en`` drives one buffer per chain,
+and each of these one buffer for every 32 flip-flops.
+
+Clock tree. ``core_clk`` enters at the southwest corner, far from the
+stores and accumulators to the north and east. The divider and its bypass
+sit at the clock entry, clocked from the root and left out of leaf
+balancing, and ``lite_clk`` has a trunk of its own to the northwest, where
+the AXI4-Lite slave and the register file stand. The SRAM clock pins join
+the register tree one buffer level ahead of the register leaves, about 50
+ps early, which gives the SRAM inputs their hold time without delay cells.
+The limits are 350 ps of insertion on ``core_clk``, 420 ps on
+``lite_clk``, and 80 ps of skew.

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work
+started, by working concrete cases through it: ordinary operation, limits,
+malformed input and mode changes, and the timing, area and clock budgets.
+A second review of the plan added six cases (rows 10 to 15). Each row below
+was shown by a failing case, and the fix is part of the specification. The
+last column names the bench run or layout run that covers it. Bench runs
+are named by their plusargs (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An odd subband size splits OCC pairs. At 51 pilots the pair (1580,
+       1581) straddles two subbands, every subband leaks 1/51 of port 1 into
+       port 0, and the 3-pilot last subband sums 3h0 - h1.
+     - serious
+     - The subband size is programmed in OCC pairs, 16 to 32 (32 to 64
+       pilots), so a pair never straddles two subbands.
+     - ``test=subbands``: sizes 32, 48 and 64 pilots with one port driven
+       and the other silent, zero leakage checked
+   * - 2
+     - A short last subband overwrites the single snapshot. At 51 pilots
+       subbands 30 and 31 end 6 cycles apart, while reading the snapshot
+       takes 16.
+     - serious
+     - Even sizes only, so the last subband has at least 16 pilots (32
+       beats). The update unit finishes a subband within 32 cycles, and a
+       subband of fewer than 32 beats is dropped and flagged.
+     - ``test=subbands`` (32 and 56 pilots), ``test=early_tlast``
+   * - 3
+     - One-cycle events between ``core_clk`` and ``lite_clk`` are lost or
+       doubled. ``lite_clk`` rises on even core edges and 3,168 is even, so a
+       one-cycle strobe launched on an even edge is never seen by a
+       ``lite_clk`` register, and a one-lite-cycle write strobe is seen
+       twice by ``core_clk``.
+     - serious
+     - Shadow copies and sticky flags are ``core_clk`` registers read as
+       levels. A command is a one-lite-cycle level whose rising edge the core
+       detects once.
+     - ``test=config``: changes and commands on both ``lite_clk`` phases,
+       symbols starting on both parities
+   * - 4
+     - The joint reset leaves the AXI4-Lite domain unreset. Released on the
+       same edge, the divider has held ``lite_clk`` low throughout, so no
+       ``lite_clk`` edge saw ``s_axil_aresetn`` low.
+     - serious
+     - The divider is held by ``core_rst_n`` alone. At power-on
+       ``core_rst_n`` is released first and ``s_axil_aresetn`` is held for at
+       least 4 ``lite_clk`` cycles after it. A core reset alone freezes the
+       AXI4-Lite domain.
+     - ``test=resets``, ``test=reset_phases``, and the four-state
+       power-on simulation
+   * - 5
+     - ``lite_clk`` insertion exceeds 420 ps with the divider as a balanced
+       leaf: about 300 ps to the divider, 70 ps clock to output, 28 ps
+       bypass and 70 ps of ``lite_clk`` tree give about 470 ps.
+     - serious
+     - The divider and bypass sit at the clock entry, clocked from the root
+       and left out of balancing, with a ``lite_clk`` trunk of its own.
+     - clock-tree report after the tree and after routing
+   * - 6
+     - Gating FFT stages by ``s_ant_tvalid`` strands samples: after tlast
+       the last subcarriers wait between stages until the next symbol.
+     - moderate
+     - Each stage is enabled by the valid bit of the sample entering it.
+     - ``test=gaps``: gaps between symbols and a burst that ends, latency
+       checked on every sample
+   * - 7
+     - The latency budget was counted two ways, and 8 planned plus 2 spare
+       edges would be 11 cycles at the ports.
+     - moderate
+     - One definition: 7 edges between captures, 8 cycles at the ports, at
+       most 9 edges.
+     - ``test=workload``: figure ``latency_cycles``, held to 10
+   * - 8
+     - SRAM input hold costs thousands of delay cells: 50 ps of hold plus 10
+       ps uncertainty against about 38 ps clock to output at FF, on about
+       1,600 SRAM inputs.
+     - moderate
+     - SRAM clock pins one buffer level ahead of the register leaves, about
+       50 ps early.
+     - hold-repair cell count in the clock-tree run record, sign-off hold
+       at FF
+   * - 9
+     - At ``PORTS`` = 3 the row of seven 33.25 um stores (233 um) is wider
+       than the core (about 221 um).
+     - moderate
+     - Macro placement is derived from ``PORTS``. At 3 the beam-power store
+       and the third channel-store pair stand on the east edge.
+     - a floorplan run at ``PORTS`` = 3 if synthesis points there
+   * - 10
+     - 16-bit linear beam powers read zero for clean weak signals. Two ports
+       at 16 LSB per antenna on beam 9 give a power of 2 x 181^2 = 65,522,
+       which a 16-bit field keeps as 0, so all beams tie and selection
+       starts from beam 0.
+     - serious
+     - Powers are computed, smoothed and compared at full width, and
+       stored as a monotonic 16-bit floating-point code (5-bit exponent,
+       11-bit mantissa).
+     - ``test=tracking``: a weak clean beam wins
+   * - 11
+     - A new subband size takes effect on data symbols while the index table
+       still holds the old size, and after a change from 64 to 32 pilots the
+       next DMRS symbol smooths with stored estimates of other frequencies.
+     - serious
+     - The size is copied only on the first beat of a DMRS symbol and kept
+       for the data symbols that follow. A change marks the index table
+       invalid and clears the history flags once the update unit is idle.
+     - ``test=config``
+   * - 12
+     - The last subband of a DMRS symbol is smoothed with the next symbol's
+       weight when symbols are back to back, because the shadow copies load
+       before that subband reaches the snapshot.
+     - serious
+     - The update unit copies the weight when it accepts the first subband
+       of a DMRS symbol and keeps it until the next DMRS symbol's first
+       subband.
+     - ``test=config``: weight written just before a DMRS symbol ends
+   * - 13
+     - Resetting either domain alone can issue a false restart or clear: a
+       toggle cleared by ``s_axil_aresetn`` looks like a command, and after a
+       core reset the cleared previous value makes the frozen toggle fire.
+     - serious
+     - Commands are one-lite-cycle levels followed by an idle cycle. The core
+       detects a rising edge, with its previous-value register reset to 1.
+     - ``test=reset_phases``: each reset alone after an odd number of
+       commands
+   * - 14
+     - Data symbols before the first DMRS symbol after reset are sent with
+       undefined beam indices from an unreset table.
+     - serious
+     - The beam stream stays idle for whole data symbols until a DMRS
+       symbol has closed with 3,168 beats since core reset, restart or a
+       change of size.
+     - ``test=resets``
+   * - 15
+     - A subband ending 16 to 31 cycles after the previous one is accepted
+       while the update unit is busy, and when the closing subband is
+       dropped the report is left open.
+     - serious
+     - A subband of fewer than 32 beats is dropped and flagged. Every
+       accepted subband is then at least 32 cycles after the last one,
+       which is the update unit's time. After a drop the whole report of
+       the symbol is discarded and its bank restarts at word 0.
+     - ``test=early_tlast``

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow, named by the commit it ran on and the
+stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
+setup uncertainty. Before the clock tree the clocks are ideal, so hold
+figures there mean little. Figures on SRAM paths rest on the typical-only
+SRAM view and are estimates. A record of each run that decided something is
+linked in the last column. P1 ran with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - S1
+     - 3c9773e
+     - synthesis, ``PORTS`` = 2
+     - +2 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 49,590
+     - 17,858
+     - synthesis_ports2.rst
+   * - P1
+     - 3c9773e
+     - detailed placement, scan stitched
+     - +28.8
+     - 0
+     - -13.8 (ideal clocks)
+     - not run
+     - not run
+     - 51,741
+     - 19,183 (55%)
+     - synthesis_ports2.rst
