@@ -27,6 +27,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include tests/checks.mk
 
 synth: $(NETLIST)
 
@@ -71,7 +72,7 @@ check-accumulators-faults: $(NETLIST)
 	python3 tests/cases/accumulator_faults.py $(NETLIST) $(BUILD_DIR)/accumulator_faults
 
 ci: signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed \
-  check-accumulators-faults
+  check-accumulators-faults checks checks-test
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff-front build/signoff
