@@ -1,0 +1,288 @@
+Meerane-BSE verification
+========================
+
+Meerane-BSE is verified at its ports by one self-checking testbench,
+``meerane_bse_tb`` (tb/meerane_bse_tb.sv), against a transaction-level
+reference model, the package ``bse_model_pkg`` (tb/bse_model_pkg.sv). Both
+are written from the Meerane-BSE specification and the Meerane-BSE interface
+specification alone. The design stands once in the bench, as ``dut``, with
+its default parameters (``PORTS`` = 2), and the bench never looks inside it.
+
+Reference model
+---------------
+
+The model is told what the bench does at the ports and when: every antenna
+beat with the edge that samples it, every register write and read with the
+edge of its handshake, and the edges on which each reset is first sampled
+low and high. From these it builds:
+
+- every beam-stream word, with the edge that must sample it (eight edges
+  after its beat),
+- every report word in order, with its packet boundary,
+- the value of ``STATUS`` at any edge, and the value and response of every
+  other register read.
+
+It computes the spatial FFT with its roundings and constants, the Gold
+sequence and ``c_init`` of 3GPP TS 38.211 "Physical channels and
+modulation" (clauses 5.2.1 and 6.4.1.1.1.1), despreading and the
+saturating accumulators, subband framing and the drop rule, the shadow
+copies, smoothing, beam powers and their floating-point code, the history
+flags, tracking selection, the index table and its validity, report
+overflow and discard, and the sticky flags, each from the formulas of the
+specification. Its FFT, Gold sequence, ``c_init``, power code
+and rounding were compared once with an independent calculation of the same
+formulas: 200 random and full-scale vectors agree bit for bit, and the FFT
+stays within 2.02 LSB of a floating-point DFT.
+
+The specification fixes the order of events but not every internal delay.
+The model therefore places each internal event in a window after the port
+event that causes it:
+
+================================== ======================== ================
+Event                              Window after             Cycles
+================================== ======================== ================
+register write or command acts     its handshake            0 to 8
+shadow copy or core decision       its beat                 -2 to 24
+sticky flag or ``TABLE_VALID``     its beat                 0 to 16
+report complete                    the close of its symbol  0 to 96
+================================== ======================== ================
+
+A write or command whose window meets a copy point or a core decision, a
+``STATUS`` read that falls inside a flag's window, or a report whose
+overflow decision meets the end of the previous report would have no single
+expected outcome. The model reports each such case as a fault of the bench,
+and the run fails. The runs are timed to stay clear of them.
+
+Testbench
+---------
+
+``core_clk`` runs at ``+period_ns`` (0.889 ns when absent). The bench drives
+and samples every port on the falling edge of ``core_clk``. The AXI4-Lite
+master is stepped on the rising edges of ``s_axil_aclk``, the forwarded
+divided clock, and judges each handshake after the edge on which it
+happens, so a clock stopped by core reset can never fake one. All random
+choices come from ``$urandom``, seeded by ``+seed`` where given.
+
+The antenna driver sends symbol plans: DMRS or data symbols with header
+fields as in NR, optional idle cycles before and inside a symbol, an early
+or missing ``tlast``, random ``s_ant_tuser`` inside a symbol, and stray
+beats. While a beat is idle, and during core reset, the data, user and last
+inputs carry random values. The antenna samples come from one of these
+channels:
+
+- a set of paths per port, each steered at a beam that may drift across the
+  carrier, with pilots on DMRS symbols, random QPSK on data symbols and
+  uniform noise,
+- an exact channel on antennas 0, 4, 8 and 12 in multiples of 4, for which
+  every FFT rounding is exact, so every pilot despreads to the same value,
+  a silent port sums to exactly zero, and beam powers tie exactly,
+- full-scale antennas (2047 or -2048) steered at one beam, or all at one
+  value.
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - beam stream
+     - Every word at its exact edge, with data, ``tuser`` and ``tlast``,
+       and no other word. ``tdata``, ``tuser`` and ``tlast`` held while
+       ``m_beam_tvalid`` is low, and ``tuser`` and ``tlast`` 0 after core
+       reset.
+   * - estimate stream
+     - Every word in order with its ``tlast``. ``tdata`` and ``tlast``
+       held until ``m_est_tready``, ``tvalid`` low during core reset and
+       ``tlast`` 0 after it.
+   * - registers
+     - Data and response of every read and write, including clamping,
+       byte strobes, unmapped and unaligned addresses, and a read and a
+       write taken on one edge.
+   * - ``STATUS``
+     - Against the model, and against the value that the run means to
+       show.
+   * - AXI4-Lite
+     - ``awready`` with ``wready``, responses held until ready, no
+       response without a request, every ready and valid output low from
+       the second edge of ``s_axil_aresetn``, and every access complete
+       within 200 cycles of ``s_axil_aclk``.
+   * - explicit properties
+     - A silent port's estimates are zero, pinned selections, the
+       strongest beam and a non-zero power code for a weak beam,
+       saturation reached at both ends.
+   * - completeness
+     - Every expected word arrived, and at least the planned number of
+       words were compared.
+   * - watchdog
+     - 400,000 cycles per run.
+
+A run prints ``BENCH PASS`` as its last line only when every check passed
+and no fault of the bench was reported. Otherwise it prints the first
+mismatches and ``BENCH FAIL``.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The rows are those of the table in
+the design review. Times are for the present RTL, with a period of
+0.889 ns, on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 22 8 8
+
+   * - Run
+     - Stimulus
+     - Specification sections
+     - Rows
+     - Time
+   * - ``workload``
+     - Two DMRS and four data symbols back to back (slot 19, symbols 2,
+       3, 4, 11, 12 and 13), two paths per port with squint and noise,
+       ``m_est_tready`` random at 60%. Prints ``FIGURE
+       cycles_per_symbol`` and ``FIGURE latency_cycles``.
+     - Normal operation, Latency and throughput
+     - 7
+     - 0.3 s
+   * - ``gaps``
+     - A data symbol before any DMRS symbol, then symbols with 3% to 20%
+       idle cycles inside and 1, 2, 11 or 37 between, and a stream that
+       stops after its last beat.
+     - Symbol framing, Latency and throughput
+     - 6, 14
+     - 0.3 s
+   * - ``subbands``
+     - 32, 48 and 64 pilots with port 0 driven and port 1 silent, then
+       the reverse after ``RESTART``. 56 pilots with a 16-pilot last
+       subband.
+     - Subbands, DMRS pilots
+     - 1, 2
+     - 0.4 s
+   * - ``early_tlast``
+     - Last subbands of 16 to 31 beats (dropped, report discarded), a
+       20-beat one stretched by idle cycles, a 40-beat last subband
+       (kept), a symbol closed on its first beat, 3,168 beats without
+       ``tlast``, stray beats, start of symbol inside a symbol, a data
+       symbol closed early.
+     - Symbol framing, Subbands, Estimate report
+     - 2, 15
+     - 0.3 s
+   * - ``config``
+     - The register map. ``WEIGHT`` written 60 beats before a DMRS symbol
+       ends, and a new size written between a DMRS symbol and its data
+       symbols. ``RESTART`` and ``CLEAR_STATUS`` against symbols that
+       start on either core-cycle parity, and a clear during a run of
+       stray beats.
+     - Configuration shadow copies, Clocks; interface sections AXI4-Lite
+       slave and Registers
+     - 3, 11, 12
+     - 0.6 s
+   * - ``tracking``
+     - Exact ties, with the window across beams 15 and 0. A beam that
+       drifts from 2 to 9.5 with a second one outside the window. A weak
+       clean beam (16 LSB per antenna) with and without history.
+       Smoothing at a weight of 255 that lands exactly on the rounding
+       half, for the estimates and for a power.
+     - Beam selection, Subband update
+     - 10
+     - 0.3 s
+   * - ``saturation``
+     - Full-scale antennas: the beam stream at 8191 and -8192, the
+       accumulators at both limits, and sums that reach a limit and come
+       back within a subband.
+     - Spatial FFT, Despreading and accumulation
+     - none
+     - 0.1 s
+   * - ``overflow``
+     - ``m_est_tready`` held low across two reports, then a report read
+       halfway and held.
+     - Estimate report
+     - none
+     - 0.2 s
+   * - ``resets``
+     - Power-on with no reset for a random time, then both resets at
+       their minimum lengths, each port used on the first cycle after its
+       reset. Core reset alone inside a DMRS symbol (with a report and a
+       register read in flight) and inside a data symbol, the AXI4-Lite
+       reset alone, and both together inside a data symbol.
+     - Resets; interface section Antenna stream
+     - 4, 14
+     - 0.3 s
+   * - ``reset_phases``
+     - ``s_axil_aresetn``, then ``core_rst_n``, asserted at each of eight
+       core-cycle offsets around a ``COMMAND`` write. After an odd number
+       of commands, each reset alone.
+     - Clocks, Resets
+     - 4, 13
+     - 0.3 s
+
+Together the ten runs take about 3 s of simulation. Every run passes on
+the present RTL.
+
+In ``reset_phases`` the outcome of a command cut by ``s_axil_aresetn``
+depends on the edge that the reset reaches. The command must have acted
+when its write response was taken before the reset was first sampled, must
+not have acted when its write was never taken, and may have acted either
+way otherwise. A later stray beat must still set ``STRAY_BEAT``, so no
+command appears after either reset.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator (``--binary
+--timing``) and runs it from the project root once for each run listed in
+design.json. A local build needs behavioural models of the kit cells that
+the RTL instantiates, which are in tb/cells/ for local runs only:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module meerane_bse_tb \
+     tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
+   obj_dir/Vmeerane_bse_tb +test=workload +period_ns=0.889
+
+The bench also runs unchanged in the team's four-state simulator (see
+tools/).
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a case open, the bench takes the reading
+below.
+
+- Whether a data symbol's subband of fewer than 32 beats sets
+  ``SUBBAND_DROPPED`` is not stated. No run makes one, and the model
+  reports one as a fault of the bench.
+- A beat is taken once ``core_rst_n`` has been high for one cycle. A beat
+  on the edge that first samples ``core_rst_n`` high is therefore not taken.
+  The bench drives none there, and sends its first symbol on the next edge.
+- Each reset is registered at its port before it acts. A reset first
+  sampled low on edge t acts on edge t + 1, so the outputs must be idle
+  when sampled on edge t + 2 and later, and a beam word due on edge t + 1
+  is still expected.
+- A ``COMMAND`` write cut by ``s_axil_aresetn`` is judged as in
+  ``reset_phases`` above.
+- A command under core reset cannot be observed, because core reset does
+  everything that ``RESTART`` and ``CLEAR_STATUS`` do. The core-reset trials
+  check that the write completes when ``lite_clk`` restarts and that no
+  command appears afterwards.
+- A flag set and cleared in the same core cycle is tested by clearing
+  during a run of stray beats, since the bench cannot place both events in
+  one cycle.
+- A ``COMMAND`` write with ``s_axil_wstrb[0]`` low is taken to issue
+  nothing. It is not exercised.
+
+Limitations
+-----------
+
+Verilator starts every register at zero, and the sign-off command offers no
+random start state to the bench. The resets run therefore starts the design
+with both resets high for a random number of cycles, from whatever state the
+simulator gives it, before the joint minimum-length reset. Random and
+all-ones starts are covered by the gate-level runs of the sign-off command
+and by four-state simulation, which starts from unknown values.
+
+Only ``PORTS`` = 2 is simulated. The model also covers 1 and 3 (port 2 on
+comb 1), but no run uses them. Scan and ``test_mode`` are held low
+throughout.

@@ -1,0 +1,1775 @@
+`timescale 1ns/1ps
+
+module meerane_bse_tb;
+  import bse_model_pkg::*;
+
+  localparam int PORTS = 2;
+  localparam logic [31:0] STATUS_FLAGS = 32'h0000_010F;
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n;
+  logic         s_ant_tvalid = 1'b0;
+  logic [383:0] s_ant_tdata = '0;
+  logic         s_ant_tlast = 1'b0;
+  logic [15:0]  s_ant_tuser = '0;
+  logic         m_beam_tvalid;
+  logic [111:0] m_beam_tdata;
+  logic         m_beam_tlast;
+  logic [6:0]   m_beam_tuser;
+  logic         m_est_tvalid;
+  logic         m_est_tready = 1'b0;
+  logic [127:0] m_est_tdata;
+  logic         m_est_tlast;
+  logic         s_axil_aclk;
+  logic         s_axil_aresetn;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr = '0;
+  logic         s_axil_wvalid = 1'b0;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata = '0;
+  logic [3:0]   s_axil_wstrb = '0;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready = 1'b0;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr = '0;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready = 1'b0;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  meerane_bse dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .s_ant_tvalid   (s_ant_tvalid),
+    .s_ant_tdata    (s_ant_tdata),
+    .s_ant_tlast    (s_ant_tlast),
+    .s_ant_tuser    (s_ant_tuser),
+    .m_beam_tvalid  (m_beam_tvalid),
+    .m_beam_tdata   (m_beam_tdata),
+    .m_beam_tlast   (m_beam_tlast),
+    .m_beam_tuser   (m_beam_tuser),
+    .m_est_tvalid   (m_est_tvalid),
+    .m_est_tready   (m_est_tready),
+    .m_est_tdata    (m_est_tdata),
+    .m_est_tlast    (m_est_tlast),
+    .s_axil_aclk    (s_axil_aclk),
+    .s_axil_aresetn (s_axil_aresetn),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // stimulus sources
+
+  function automatic logic [11:0] to_sample(real value);
+    int whole;
+    whole = (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));
+    if (whole > 2047) whole = 2047;
+    if (whole < -2048) whole = -2048;
+    return 12'(whole);
+  endfunction
+
+  function automatic real uniform();
+    return (real'($urandom_range(20000)) - 10000.0) / 10000.0;
+  endfunction
+
+  class channel;
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      for (int i = 0; i < 12; i++) data[32*i +: 32] = $urandom;
+    endfunction
+  endclass
+
+  class path_channel extends channel;
+    int port [$];
+    real gain [$];
+    real beam_first [$];
+    real beam_last [$];
+    real phase [$];
+    real noise;
+
+    function new(real noise_level);
+      noise = noise_level;
+    endfunction
+
+    function void add(int port_number, real amplitude, real first, real last, real angle);
+      port.push_back(port_number);
+      gain.push_back(amplitude);
+      beam_first.push_back(first);
+      beam_last.push_back(last);
+      phase.push_back(angle);
+    endfunction
+
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      real re [16];
+      real im [16];
+      real symbol_re [MAX_PORTS];
+      real symbol_im [MAX_PORTS];
+      real beam;
+      real angle;
+      real h_re;
+      real h_im;
+      int comb;
+      int pilot;
+      comb = beat & 1;
+      pilot = beat >> 1;
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (dmrs && port_comb(p) == comb) begin
+          symbol_re[p] = occ_sign(p, pilot) * pilot_a * 0.70710678;
+          symbol_im[p] = occ_sign(p, pilot) * pilot_b * 0.70710678;
+        end else begin
+          symbol_re[p] = ($urandom_range(1) ? 0.70710678 : -0.70710678);
+          symbol_im[p] = ($urandom_range(1) ? 0.70710678 : -0.70710678);
+        end
+      end
+      for (int a = 0; a < 16; a++) begin
+        re[a] = noise * uniform();
+        im[a] = noise * uniform();
+      end
+      foreach (port[i]) begin
+        beam = beam_first[i] + (beam_last[i] - beam_first[i]) * beat / real'(SYMBOL_BEATS - 1);
+        for (int a = 0; a < 16; a++) begin
+          angle = 6.283185307 * a * beam / 16.0 + phase[i];
+          h_re = gain[i] * $cos(angle);
+          h_im = gain[i] * $sin(angle);
+          re[a] += symbol_re[port[i]] * h_re - symbol_im[port[i]] * h_im;
+          im[a] += symbol_re[port[i]] * h_im + symbol_im[port[i]] * h_re;
+        end
+      end
+      for (int a = 0; a < 16; a++) data[24*a +: 24] = {to_sample(im[a]), to_sample(re[a])};
+    endfunction
+  endclass
+
+  // Only antennas 0, 4, 8 and 12 carry signal, in multiples of 4, so every
+  // rounding in the FFT is exact and a pilot rotation passes straight through
+  // to the beams. Each pilot then despreads to the same value.
+  class exact_channel extends channel;
+    int h_re [2][4];
+    int h_im [2][4];
+
+    function new();
+      for (int p = 0; p < 2; p++) begin
+        for (int g = 0; g < 4; g++) begin
+          h_re[p][g] = 0;
+          h_im[p][g] = 0;
+        end
+      end
+    endfunction
+
+    function void set(int port_number, int group, int re, int im);
+      h_re[port_number][group] = re;
+      h_im[port_number][group] = im;
+    endfunction
+
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      int unit_re;
+      int unit_im;
+      int sign;
+      int re;
+      int im;
+      int choice;
+      if (dmrs) begin
+        unit_re = (pilot_a + pilot_b) / 2;
+        unit_im = (pilot_b - pilot_a) / 2;
+      end else begin
+        choice = $urandom_range(3);
+        unit_re = (choice == 0) ? 1 : (choice == 2) ? -1 : 0;
+        unit_im = (choice == 1) ? 1 : (choice == 3) ? -1 : 0;
+      end
+      data = '0;
+      for (int g = 0; g < 4; g++) begin
+        re = 0;
+        im = 0;
+        for (int p = 0; p < 2; p++) begin
+          sign = dmrs ? occ_sign(p, beat >> 1) : 1;
+          re += sign * (unit_re * h_re[p][g] - unit_im * h_im[p][g]);
+          im += sign * (unit_re * h_im[p][g] + unit_im * h_re[p][g]);
+        end
+        data[96*g +: 24] = {12'(im), 12'(re)};
+      end
+    endfunction
+  endclass
+
+  // subband 0 steered at one beam, every later subband an exact tie between
+  // beams 0, 3, 4, 7, 8, 11, 12 and 15
+  class tie_channel extends exact_channel;
+    path_channel lead;
+    int lead_beats;
+
+    function new(int pairs, real lead_beam, int amplitude);
+      super.new();
+      lead_beats = (lead_beam < 0.0) ? 0 : 4 * pairs;
+      lead = new(0.0);
+      lead.add(0, 600.0, lead_beam, lead_beam, 0.0);
+      set(0, 0, 2 * amplitude, 0);
+      set(0, 1, amplitude, -amplitude);
+      set(0, 2, 0, 0);
+      set(0, 3, amplitude, amplitude);
+    endfunction
+
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      if (beat < lead_beats) lead.sample(beat, dmrs, pilot_a, pilot_b, data);
+      else super.sample(beat, dmrs, pilot_a, pilot_b, data);
+    endfunction
+  endclass
+
+  // Every antenna at 2047 or -2048, steered at one beam. With reverse_from
+  // set, a DMRS subband turns the pattern round on that beat, so that the
+  // sums first reach the accumulator limits and then come back from them.
+  class fullscale_channel extends channel;
+    int beam;
+    bit flat;
+    logic [11:0] flat_value;
+    int subband_beats;
+    int reverse_from;
+
+    function new(int beam_number, bit flat_pattern, logic [11:0] value);
+      beam = beam_number;
+      flat = flat_pattern;
+      flat_value = value;
+      subband_beats = 1;
+      reverse_from = 0;
+    endfunction
+
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      real angle;
+      int sign_re;
+      int sign_im;
+      int unit_re;
+      int unit_im;
+      int re;
+      int im;
+      for (int a = 0; a < 16; a++) begin
+        if (flat) begin
+          data[24*a +: 24] = {flat_value, flat_value};
+          continue;
+        end
+        angle = 6.283185307 * a * beam / 16.0 + ((!dmrs && beat[1]) ? 3.14159265 : 0.0);
+        sign_re = ($cos(angle) >= 0.0) ? 1 : -1;
+        sign_im = ($sin(angle) >= 0.0) ? 1 : -1;
+        unit_re = dmrs ? (pilot_a + pilot_b) / 2 : 1;
+        unit_im = dmrs ? (pilot_b - pilot_a) / 2 : 0;
+        re = sign_re * unit_re - sign_im * unit_im;
+        im = sign_re * unit_im + sign_im * unit_re;
+        if (dmrs && reverse_from > 0 && beat % subband_beats >= reverse_from) begin
+          re = -re;
+          im = -im;
+        end
+        data[24*a +: 24] = {(im > 0) ? 12'sd2047 : -12'sd2048, (re > 0) ? 12'sd2047 : -12'sd2048};
+      end
+    endfunction
+  endclass
+
+  class symbol_plan;
+    bit dmrs;
+    bit stray;
+    int symbol;
+    int slot;
+    int beats;
+    int last_at;
+    int gap_before;
+    int gap_percent;
+    bit user_noise;
+    bit completed;
+    channel source;
+    bit pilot [SYMBOL_BEATS];
+
+    function new(bit dmrs_symbol, int slot_number, int symbol_number, channel chan);
+      dmrs = dmrs_symbol;
+      stray = 0;
+      slot = slot_number;
+      symbol = symbol_number;
+      beats = SYMBOL_BEATS;
+      last_at = SYMBOL_BEATS - 1;
+      gap_before = 0;
+      gap_percent = 0;
+      user_noise = 1;
+      completed = 0;
+      source = chan;
+    endfunction
+
+    // the symbol ends with tlast on beat `beat`
+    function void end_at(int beat);
+      last_at = beat;
+      beats = beat + 1;
+    endfunction
+
+    function int closing_beat();
+      return (last_at >= 0 && last_at < SYMBOL_BEATS) ? last_at : SYMBOL_BEATS - 1;
+    endfunction
+  endclass
+
+  class axi_op;
+    bit write;
+    bit read;
+    logic [11:0] write_address;
+    logic [31:0] write_data;
+    logic [3:0] strobe;
+    logic [11:0] read_address;
+    bit raw;
+    bit unsure;
+    logic [31:0] required;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    bit done;
+    bit abandoned;
+    longint predicted_edge;
+    longint write_edge;
+    longint response_edge;
+    longint read_edge;
+    logic [1:0] expect_bresp;
+    logic [1:0] expect_rresp;
+    logic [31:0] expect_rdata;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    int lite_cycles;
+
+    function new();
+      write = 0;
+      read = 0;
+      write_address = '0;
+      write_data = '0;
+      strobe = 4'hF;
+      read_address = '0;
+      raw = 0;
+      unsure = 0;
+      required = 32'h0000_010F;
+      aw_done = 0;
+      w_done = 0;
+      b_done = 0;
+      ar_done = 0;
+      r_done = 0;
+      done = 0;
+      abandoned = 0;
+      predicted_edge = -1;
+      write_edge = -1;
+      response_edge = -1;
+      read_edge = -1;
+      expect_bresp = RESP_OKAY;
+      expect_rresp = RESP_OKAY;
+      expect_rdata = '0;
+      lite_cycles = 0;
+    endfunction
+  endclass
+
+  // bench state
+
+  bse_model model;
+  string test_name;
+  real period_ns;
+  longint edge_count = 0;
+  longint now_edge = 0;
+  longint max_cycles = 400000;
+  int errors = 0;
+  string first_errors [$];
+  bit checks_on = 0;
+  longint checks_from = 0;
+  bit finished = 0;
+  bit require_saturation = 0;
+
+  always @(posedge core_clk) edge_count <= edge_count + 1;
+
+  function void fail(string text);
+    errors++;
+    if (first_errors.size() < 8) first_errors.push_back($sformatf("edge %0d: %s", now_edge, text));
+    if (errors <= 20) $display("MISMATCH edge %0d: %s", now_edge, text);
+  endfunction
+
+  // antenna stream
+  symbol_plan plan_queue [$];
+  symbol_plan plan;
+  int plan_beat;
+  int plan_gap;
+
+  // resets
+  int core_reset_request = 0;
+  int core_reset_left = 0;
+  bit in_core_reset = 0;
+  longint core_reset_first = -100;
+  longint core_release_edge = -100;
+  int lite_reset_request = 0;
+  int lite_reset_length = 0;
+  bit lite_reset_active = 0;
+  int lite_low_count = 0;
+  longint lite_first_low = -1;
+  bit lite_low_prev = 0;
+  bit lite_was_high = 0;
+  bit lite_just_released = 0;
+
+  // a reset placed relative to a COMMAND write
+  axi_op trial_op;
+  int trial_kind = 0;
+  int trial_offset = 0;
+  longint trial_fire = -1;
+
+  // AXI4-Lite master
+  axi_op axi_queue [$];
+  axi_op axi_current;
+  logic obs_awready = 1'b0;
+  logic obs_wready = 1'b0;
+  logic obs_bvalid = 1'b0;
+  logic [1:0] obs_bresp = '0;
+  logic obs_arready = 1'b0;
+  logic obs_rvalid = 1'b0;
+  logic [31:0] obs_rdata = '0;
+  logic [1:0] obs_rresp = '0;
+  int axil_ready_percent = 100;
+  int axi_accesses = 0;
+  int command_writes = 0;
+
+  // beam monitor
+  beam_word_t beam_late [$];
+  logic [111:0] beam_hold_data;
+  logic [6:0] beam_hold_user;
+  logic beam_hold_last;
+  bit beam_data_known = 0;
+  bit beam_reset_seen = 1;
+  longint beam_symbol_first = -1;
+  int beam_words = 0;
+  int worst_latency = 0;
+  int longest_symbol = 0;
+  int beam_saturated_high = 0;
+  int beam_saturated_low = 0;
+
+  // estimate monitor
+  int est_ready_percent = 100;
+  bit est_ready_hold = 0;
+  logic est_prev_valid = 0;
+  logic est_prev_ready = 0;
+  logic [127:0] est_prev_data;
+  logic est_prev_last;
+  int est_words_since_reset = 0;
+  int report_words = 0;
+  int reports_received = 0;
+  int est_saturated_high = 0;
+  int est_saturated_low = 0;
+  int silent_port [16];
+  int expect_first [16];
+  int expect_pick [16][SUBBAND_SLOTS];
+  int picks_checked = 0;
+  int silent_checked = 0;
+  int strongest_checked = 0;
+
+  // clock
+
+  initial begin
+    real half_high;
+    real half_low;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    half_high = $floor(period_ns * 500.0) / 1000.0;
+    half_low = period_ns - half_high;
+    forever begin
+      #(half_low) core_clk = 1'b1;
+      #(half_high) core_clk = 1'b0;
+    end
+  end
+
+  // everything that touches the pins happens on the falling edge, in this order
+
+  always @(negedge core_clk) if (!finished) step();
+
+  function void step();
+    longint sample;
+    bit lite_rise;
+    sample = edge_count + 1;
+    now_edge = sample;
+    lite_rise = (s_axil_aclk === 1'b1) && !lite_was_high;
+    lite_was_high = (s_axil_aclk === 1'b1);
+
+    model.report_decide(sample);
+    if (checks_on && sample >= checks_from) beam_monitor(sample);
+    est_monitor(sample);
+    if (lite_rise) axi_step(sample - 1);
+    trial_hook(sample);
+    reset_control(sample);
+    antenna_drive(sample);
+
+    if (sample > max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      conclude();
+    end
+  endfunction
+
+  // beam stream
+
+  function void beam_monitor(longint sample);
+    beam_word_t word;
+    int lanes [8];
+
+    if (!beam_reset_seen && sample >= core_reset_first + 2) begin
+      beam_hold_user = '0;
+      beam_hold_last = 1'b0;
+      beam_data_known = 0;
+      beam_reset_seen = 1;
+    end
+
+    while (model.beam_expected.size() > 0 && model.beam_expected[0].cycle < sample) begin
+      word = model.beam_expected.pop_front();
+      fail($sformatf("beam word due on edge %0d (subband %0d) did not appear", word.cycle, word.user[6:1]));
+      beam_late.push_back(word);
+    end
+
+    if (m_beam_tvalid === 1'b1) begin
+      if (model.beam_expected.size() > 0 && model.beam_expected[0].cycle == sample) begin
+        word = model.beam_expected.pop_front();
+        if (m_beam_tdata !== word.data || m_beam_tuser !== word.user || m_beam_tlast !== word.last)
+          fail($sformatf("beam word: got data %h user %h last %b, expected data %h user %h last %b",
+                         m_beam_tdata, m_beam_tuser, m_beam_tlast, word.data, word.user, word.last));
+        if (worst_latency < LATENCY) worst_latency = LATENCY;
+      end else begin
+        fail($sformatf("unexpected beam word, user %h last %b", m_beam_tuser, m_beam_tlast));
+        if (beam_late.size() > 0) begin
+          word = beam_late.pop_front();
+          if (sample - word.cycle + LATENCY > worst_latency) worst_latency = int'(sample - word.cycle + LATENCY);
+        end
+      end
+      beam_words++;
+      if (m_beam_tuser[0]) beam_symbol_first = sample;
+      if (m_beam_tlast && beam_symbol_first >= 0 && sample - beam_symbol_first + 1 > longest_symbol)
+        longest_symbol = int'(sample - beam_symbol_first + 1);
+      for (int i = 0; i < 8; i++) begin
+        lanes[i] = int'($signed(m_beam_tdata[14*i +: 14]));
+        if (lanes[i] == 8191) beam_saturated_high++;
+        if (lanes[i] == -8192) beam_saturated_low++;
+      end
+      beam_hold_data = m_beam_tdata;
+      beam_hold_user = m_beam_tuser;
+      beam_hold_last = m_beam_tlast;
+      beam_data_known = 1;
+    end else if (m_beam_tvalid === 1'b0) begin
+      if (model.beam_expected.size() > 0 && model.beam_expected[0].cycle == sample) begin
+        word = model.beam_expected.pop_front();
+        fail($sformatf("beam word due on edge %0d (subband %0d) did not appear", word.cycle, word.user[6:1]));
+        beam_late.push_back(word);
+      end
+      if (m_beam_tuser !== beam_hold_user || m_beam_tlast !== beam_hold_last)
+        fail($sformatf("m_beam_tuser/tlast changed while m_beam_tvalid was low: %h %b, held %h %b",
+                       m_beam_tuser, m_beam_tlast, beam_hold_user, beam_hold_last));
+      if (beam_data_known && m_beam_tdata !== beam_hold_data)
+        fail("m_beam_tdata changed while m_beam_tvalid was low");
+    end else begin
+      fail("m_beam_tvalid is unknown");
+    end
+  endfunction
+
+  // estimate stream
+
+  function void est_monitor(longint sample);
+    bit ready;
+    bit reset_acting;
+
+    ready = !est_ready_hold && ($urandom_range(99) < est_ready_percent);
+    m_est_tready = ready;
+    if (!checks_on || sample < checks_from) begin
+      est_prev_valid = 0;
+      return;
+    end
+    reset_acting = sample >= core_reset_first + 2 && (in_core_reset || sample <= core_release_edge);
+    if (sample == core_reset_first + 2) est_words_since_reset = 0;
+
+    if (m_est_tvalid !== 1'b0 && m_est_tvalid !== 1'b1) fail("m_est_tvalid is unknown");
+    if (reset_acting && m_est_tvalid !== 1'b0) fail("m_est_tvalid is high during core reset");
+    if (est_prev_valid && !est_prev_ready && !reset_acting && sample != core_reset_first + 2) begin
+      if (m_est_tvalid !== 1'b1 || m_est_tdata !== est_prev_data || m_est_tlast !== est_prev_last)
+        fail("m_est_tdata/tlast/tvalid changed while waiting for m_est_tready");
+    end
+    if (sample >= core_reset_first + 2 && est_words_since_reset == 0 && m_est_tvalid !== 1'b1 && m_est_tlast !== 1'b0)
+      fail("m_est_tlast is not 0 after core reset");
+
+    if (m_est_tvalid === 1'b1 && ready) begin
+      est_word(sample, m_est_tdata, m_est_tlast);
+      est_words_since_reset++;
+    end
+
+    est_prev_valid = (m_est_tvalid === 1'b1);
+    est_prev_ready = ready;
+    est_prev_data = m_est_tdata;
+    est_prev_last = m_est_tlast;
+  endfunction
+
+  function void est_word(longint sample, logic [127:0] data, logic last);
+    report_word_t word;
+    logic [15:0] lane;
+    if (model.report_expected.size() == 0) begin
+      fail($sformatf("unexpected report word %h last %b", data, last));
+      if (last) model.report_taken(sample);
+      return;
+    end
+    word = model.report_expected.pop_front();
+    if (data !== word.data || last !== word.last)
+      fail($sformatf("report word %0d of subband %0d, symbol %0d: got %h last %b, expected %h last %b",
+                     word.index, word.subband, word.symbol, data, last, word.data, word.last));
+    report_words++;
+    if (last) begin
+      reports_received++;
+      model.report_taken(sample);
+    end
+
+    // explicit properties of chosen runs
+    if (word.index == 0) begin
+      if (expect_first[word.symbol] >= 0) strongest_checked++;
+      if (expect_first[word.symbol] >= 0 && data[3:0] != 4'(expect_first[word.symbol]))
+        fail($sformatf("symbol %0d subband %0d: strongest beam %0d, expected %0d",
+                       word.symbol, word.subband, data[3:0], expect_first[word.symbol]));
+      if (expect_first[word.symbol] >= 0 && data[79:64] == 16'd0)
+        fail($sformatf("symbol %0d subband %0d: power code of the strongest beam is 0", word.symbol, word.subband));
+      if (expect_pick[word.symbol][word.subband] >= 0) begin
+        picks_checked++;
+        if (data[15:0] != 16'(expect_pick[word.symbol][word.subband]))
+          fail($sformatf("symbol %0d subband %0d: selected %h, expected %h", word.symbol, word.subband,
+                         data[15:0], 16'(expect_pick[word.symbol][word.subband])));
+      end
+    end else begin
+      if (silent_port[word.symbol] == word.index - 1) begin
+        silent_checked++;
+        if (data != '0)
+          fail($sformatf("symbol %0d subband %0d: silent port %0d estimate %h is not zero",
+                         word.symbol, word.subband, word.index - 1, data));
+      end
+      for (int i = 0; i < 8; i++) begin
+        lane = data[16*i +: 16];
+        if (lane == 16'h7FFF) est_saturated_high++;
+        if (lane == 16'h8000) est_saturated_low++;
+      end
+    end
+  endfunction
+
+  // AXI4-Lite master, stepped on each rising edge of s_axil_aclk (edge L).
+  // Handshakes are judged after the edge, from the values driven and seen
+  // before it, so that a stopped clock never fakes one.
+
+  function void axi_step(longint lite_edge);
+    bit low_now;
+    logic [31:0] status_value;
+    logic [31:0] status_known;
+    axi_op op;
+
+    low_now = (s_axil_aresetn !== 1'b1);
+    op = axi_current;
+    if (op != null) begin
+      if (op.abandoned) op = null;
+    end
+
+    if (checks_on && lite_low_prev &&
+        (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+         s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0))
+      fail("AXI4-Lite ready or valid output high during s_axil_aresetn");
+
+    // handshakes on lite_edge L
+    if (op != null) begin
+      if (s_axil_arvalid && obs_arready === 1'b1 && !op.ar_done) begin
+        op.ar_done = 1;
+        op.read_edge = lite_edge;
+        op.expect_rresp = model.reg_read(lite_edge, op.read_address, op.expect_rdata);
+      end
+      if (s_axil_awvalid && obs_awready === 1'b1) op.aw_done = 1;
+      if (s_axil_wvalid && obs_wready === 1'b1) op.w_done = 1;
+      if (op.aw_done != op.w_done) fail("awready and wready were not high together");
+      if (op.write && op.aw_done && op.w_done && op.write_edge < 0) begin
+        op.write_edge = lite_edge;
+        if (op.write_address == ADDR_COMMAND) command_writes++;
+        if (op.unsure) begin
+          op.expect_bresp = RESP_OKAY;
+          model.command(lite_edge, op.write_data[0], op.write_data[1], 1);
+        end else begin
+          op.expect_bresp = model.reg_write(lite_edge, op.write_address, op.write_data, op.strobe);
+        end
+      end
+      if (obs_bvalid === 1'b1 && s_axil_bready) begin
+        if (op.write_edge < 0 || op.b_done) fail("write response without a write");
+        else begin
+          op.b_done = 1;
+          op.response_edge = lite_edge;
+          op.bresp = obs_bresp;
+          if (obs_bresp !== op.expect_bresp)
+            fail($sformatf("write to %h: bresp %b, expected %b", op.write_address, obs_bresp, op.expect_bresp));
+        end
+      end
+      if (obs_rvalid === 1'b1 && s_axil_rready) begin
+        if (!op.ar_done || op.r_done) fail("read data without a read");
+        else begin
+          op.r_done = 1;
+          op.rdata = obs_rdata;
+          op.rresp = obs_rresp;
+          if (op.read_address == ADDR_STATUS && op.expect_rresp == RESP_OKAY) begin
+            model.status_at(op.read_edge, status_value, status_known);
+            op.expect_rdata = status_value;
+            if (!op.raw && (status_known & op.required) != op.required)
+              model.fault($sformatf("STATUS read on lite_edge %0d falls in an event window (known %h)",
+                                    op.read_edge, status_known));
+            if (!op.raw && ((obs_rdata ^ status_value) & status_known) != 0)
+              fail($sformatf("STATUS read on lite_edge %0d: got %h, expected %h", op.read_edge, obs_rdata, status_value));
+          end else if (!op.raw && obs_rdata !== op.expect_rdata) begin
+            fail($sformatf("read of %h: got %h, expected %h", op.read_address, obs_rdata, op.expect_rdata));
+          end
+          if (obs_rresp !== op.expect_rresp)
+            fail($sformatf("read of %h: rresp %b, expected %b", op.read_address, obs_rresp, op.expect_rresp));
+        end
+      end
+    end else if (checks_on && !lite_low_prev) begin
+      if (obs_bvalid === 1'b1 && s_axil_bready) fail("write response without a write");
+      if (obs_rvalid === 1'b1 && s_axil_rready) fail("read data without a read");
+    end
+
+    // outputs held while waiting
+    if (checks_on && !low_now && !lite_low_prev) begin
+      if (obs_bvalid === 1'b1 && !s_axil_bready && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== obs_bresp))
+        fail("bvalid/bresp changed before bready");
+      if (obs_rvalid === 1'b1 && !s_axil_rready &&
+          (s_axil_rvalid !== 1'b1 || s_axil_rdata !== obs_rdata || s_axil_rresp !== obs_rresp))
+        fail("rvalid/rdata/rresp changed before rready");
+      if (s_axil_awready !== s_axil_wready) fail("awready and wready differ");
+    end
+
+    // completion
+    if (op != null) begin
+      op.lite_cycles++;
+      if ((!op.write || op.b_done) && (!op.read || op.r_done)) begin
+        op.done = 1;
+        axi_current = null;
+        axi_accesses++;
+      end else if (op.lite_cycles > 200) begin
+        fail($sformatf("AXI4-Lite access to %h did not complete", op.write ? op.write_address : op.read_address));
+        op.abandoned = 1;
+        axi_current = null;
+      end
+    end
+
+    // reset
+    if (lite_reset_active && low_now) begin
+      lite_low_count++;
+      if (lite_first_low < 0) lite_first_low = lite_edge;
+      if (lite_low_count >= lite_reset_length) begin
+        s_axil_aresetn = 1'b1;
+        lite_reset_active = 0;
+        lite_just_released = 1;
+        model.lite_reset(lite_first_low, lite_edge + 4 + REG_SPAN);
+      end
+    end
+
+    if (low_now) begin
+      if (axi_current != null) begin
+        axi_current.abandoned = 1;
+        axi_current = null;
+      end
+      drive_axi_idle();
+    end else if (lite_just_released) begin
+      lite_just_released = 0;
+      drive_axi_idle();
+    end else begin
+      if (axi_current == null && axi_queue.size() > 0) axi_current = axi_queue.pop_front();
+      drive_axi();
+    end
+
+    obs_awready = s_axil_awready;
+    obs_wready = s_axil_wready;
+    obs_bvalid = s_axil_bvalid;
+    obs_bresp = s_axil_bresp;
+    obs_arready = s_axil_arready;
+    obs_rvalid = s_axil_rvalid;
+    obs_rdata = s_axil_rdata;
+    obs_rresp = s_axil_rresp;
+    lite_low_prev = low_now;
+  endfunction
+
+  function void drive_axi_idle();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awaddr = 12'($urandom);
+    s_axil_araddr = 12'($urandom);
+    s_axil_wdata = $urandom;
+    s_axil_wstrb = 4'($urandom);
+  endfunction
+
+  function void drive_axi();
+    axi_op op;
+    op = axi_current;
+    s_axil_bready = ($urandom_range(99) < axil_ready_percent);
+    s_axil_rready = ($urandom_range(99) < axil_ready_percent);
+    if (op == null) begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      return;
+    end
+    s_axil_awvalid = op.write && !op.aw_done;
+    s_axil_wvalid = op.write && !op.w_done;
+    s_axil_awaddr = op.write_address;
+    s_axil_wdata = op.write_data;
+    s_axil_wstrb = op.strobe;
+    s_axil_arvalid = op.read && !op.ar_done;
+    s_axil_araddr = op.read_address;
+    if (op.unsure) s_axil_bready = 1'b1;
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1)
+      op.predicted_edge = now_edge + 1;
+  endfunction
+
+  // resets
+
+  function void trial_hook(longint sample);
+    if (trial_kind == 0) return;
+    if (trial_fire < 0 && trial_op.predicted_edge >= 0) trial_fire = trial_op.predicted_edge - 1 + trial_offset;
+    if (trial_fire >= 0 && sample == trial_fire) begin
+      if (trial_kind == 1) core_reset_request = 4;
+      else lite_reset_request = 4;
+      trial_kind = 0;
+    end
+  endfunction
+
+  function void reset_control(longint sample);
+    if (core_reset_request > 0) begin
+      core_rst_n = 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      in_core_reset = 1;
+      core_reset_first = sample;
+      beam_reset_seen = 0;
+      model.core_reset_assert(sample);
+      if (!checks_on) checks_from = sample + 2;
+      checks_on = 1;
+    end else if (in_core_reset) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        core_rst_n = 1'b1;
+        in_core_reset = 0;
+        core_release_edge = sample;
+        model.core_reset_release(sample);
+      end
+    end
+    if (lite_reset_request > 0) begin
+      s_axil_aresetn = 1'b0;
+      lite_reset_length = lite_reset_request;
+      lite_reset_request = 0;
+      lite_reset_active = 1;
+      lite_low_count = 0;
+      lite_first_low = -1;
+    end
+  endfunction
+
+  // antenna stream
+
+  function void antenna_drive(longint sample);
+    logic [383:0] data;
+    logic [15:0] user;
+    logic last;
+    logic valid;
+    int closing;
+
+    for (int i = 0; i < 12; i++) data[32*i +: 32] = $urandom;
+    user = 16'($urandom);
+    last = 1'($urandom);
+    valid = 1'b0;
+
+    if (in_core_reset || sample <= core_release_edge) begin
+      valid = (sample < core_release_edge) && ($urandom_range(3) == 0);
+    end else begin
+      if (plan == null && plan_queue.size() > 0) begin
+        plan = plan_queue.pop_front();
+        plan_beat = 0;
+        plan_gap = plan.gap_before;
+      end
+      if (plan != null) begin
+        if (plan_gap > 0) begin
+          plan_gap--;
+        end else begin
+          valid = 1'b1;
+          closing = plan.closing_beat();
+          if (plan.stray || plan_beat > closing) begin
+            user[0] = 1'b0;
+          end else if (plan_beat == 0) begin
+            user = {10'(plan.slot), 4'(plan.symbol), plan.dmrs, 1'b1};
+            if (plan.dmrs) gold(c_init(plan.slot, plan.symbol, model.reg_n_id, model.reg_n_scid), SYMBOL_BEATS, plan.pilot);
+          end else if (!plan.user_noise) begin
+            user = '0;
+          end
+          last = !plan.stray && (plan_beat == plan.last_at);
+          if (!plan.stray && plan.source != null && plan_beat < SYMBOL_BEATS) begin
+            plan.source.sample(plan_beat, plan.dmrs,
+                               plan.pilot[2*(plan_beat/2)] ? -1 : 1,
+                               plan.pilot[2*(plan_beat/2)+1] ? -1 : 1, data);
+          end
+          plan_beat++;
+          if (plan_beat >= plan.beats) begin
+            plan.completed = 1;
+            plan = null;
+          end
+          else if (plan.gap_percent > 0 && $urandom_range(99) < plan.gap_percent) plan_gap = $urandom_range(3, 1);
+        end
+      end
+    end
+
+    s_ant_tvalid = valid;
+    s_ant_tdata = data;
+    s_ant_tuser = user;
+    s_ant_tlast = last;
+    if (valid) model.beat_in(sample, data, last, user);
+  endfunction
+
+  // scenario helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_stream();
+    while (plan != null || plan_queue.size() > 0) @(posedge core_clk);
+  endtask
+
+  task automatic wait_beat(symbol_plan item, int beat);
+    while (!item.completed && !(plan == item && plan_beat > beat)) @(posedge core_clk);
+  endtask
+
+  function automatic void abort_symbol();
+    if (plan != null) plan.completed = 1;
+    plan = null;
+  endfunction
+
+  task automatic wait_resets();
+    while (core_reset_request > 0 || in_core_reset || lite_reset_request > 0 || lite_reset_active) @(posedge core_clk);
+  endtask
+
+  task automatic send(symbol_plan item);
+    plan_queue.push_back(item);
+  endtask
+
+  function automatic symbol_plan dmrs_symbol(int slot, int symbol, channel chan);
+    symbol_plan item;
+    item = new(1, slot, symbol, chan);
+    return item;
+  endfunction
+
+  function automatic symbol_plan data_symbol(int slot, int symbol, channel chan);
+    symbol_plan item;
+    item = new(0, slot, symbol, chan);
+    return item;
+  endfunction
+
+  function automatic symbol_plan stray_beats(int count);
+    symbol_plan item;
+    item = new(0, 0, 0, null);
+    item.stray = 1;
+    item.beats = count;
+    return item;
+  endfunction
+
+  function automatic axi_op write_op(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    axi_op op;
+    op = new();
+    op.write = 1;
+    op.write_address = address;
+    op.write_data = data;
+    op.strobe = strobe;
+    return op;
+  endfunction
+
+  function automatic axi_op read_op(logic [11:0] address);
+    axi_op op;
+    op = new();
+    op.read = 1;
+    op.read_address = address;
+    return op;
+  endfunction
+
+  task automatic access(axi_op op);
+    axi_queue.push_back(op);
+    while (!op.done && !op.abandoned) @(posedge core_clk);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    access(write_op(address, data, strobe));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, logic [31:0] expected = 32'hx);
+    axi_op op;
+    op = read_op(address);
+    access(op);
+    if (expected !== 32'hx && op.rdata !== expected)
+      fail($sformatf("read of %h returned %h, the test expects %h", address, op.rdata, expected));
+  endtask
+
+  task automatic raw_status(output logic [31:0] value);
+    axi_op op;
+    op = read_op(ADDR_STATUS);
+    op.raw = 1;
+    access(op);
+    value = op.rdata;
+  endtask
+
+  task automatic configure(int pairs, int weight, int n_id, bit n_scid);
+    reg_write(ADDR_CONTROL, {7'd0, n_scid, 8'(weight), 10'd0, 6'(pairs)});
+    reg_write(ADDR_SCRAMBLING, 32'(n_id));
+    cycles(2 * REG_SPAN);
+  endtask
+
+  task automatic command(bit restart, bit clear);
+    reg_write(ADDR_COMMAND, {30'd0, clear, restart});
+    cycles(2 * REG_SPAN);
+  endtask
+
+  // STATUS, checked against the model and against what the test means to show
+  task automatic check_status(logic [31:0] expected, logic [31:0] mask = STATUS_FLAGS,
+                              logic [31:0] required = STATUS_FLAGS);
+    axi_op op;
+    op = read_op(ADDR_STATUS);
+    op.required = required;
+    access(op);
+    if (((op.rdata ^ expected) & mask) != 0)
+      fail($sformatf("STATUS %h, the test expects %h under mask %h", op.rdata, expected, mask));
+  endtask
+
+  task automatic power_on();
+    core_reset_request = 8;
+    lite_reset_request = 6;
+    cycles(2);
+    wait_resets();
+    cycles(8);
+  endtask
+
+  task automatic finish_run(int min_beam_words, int min_report_words);
+    int waited;
+    wait_stream();
+    cycles(24);
+    est_ready_hold = 0;
+    est_ready_percent = 100;
+    waited = 0;
+    while ((!model.reports_idle() || model.beam_expected.size() > 0 || axi_current != null || axi_queue.size() > 0)
+           && waited < 2 * REPORT_SPAN + 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (model.beam_expected.size() > 0) fail($sformatf("%0d beam words never arrived", model.beam_expected.size()));
+    if (!model.reports_idle())
+      fail($sformatf("%0d report words and %0d reports never arrived", model.report_expected.size(), model.pending.size()));
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h0, 32'h0);
+    if (beam_words < min_beam_words) fail($sformatf("only %0d beam words checked, at least %0d planned", beam_words, min_beam_words));
+    if (report_words < min_report_words)
+      fail($sformatf("only %0d report words checked, at least %0d planned", report_words, min_report_words));
+    conclude();
+  endtask
+
+  function void conclude();
+    finished = 1;
+    foreach (model.faults[i]) begin
+      errors++;
+      if (first_errors.size() < 8) first_errors.push_back({"bench timing: ", model.faults[i]});
+    end
+    $display("%s: %0d beam words, %0d report words in %0d reports, %0d register accesses, %0d selections pinned, %0d cycles",
+             test_name, beam_words, report_words, reports_received, axi_accesses, picks_checked, now_edge);
+    $display("  %0d subbands accepted, %0d dropped, %0d reports dropped", model.subbands_accepted,
+             model.subbands_dropped, model.reports_dropped);
+    if (require_saturation && (beam_saturated_high == 0 || beam_saturated_low == 0 ||
+                               est_saturated_high == 0 || est_saturated_low == 0)) begin
+      errors++;
+      first_errors.push_back($sformatf("saturation not reached at both ends: beam %0d/%0d, estimates %0d/%0d",
+                                       beam_saturated_high, beam_saturated_low, est_saturated_high, est_saturated_low));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failed checks, the first:", errors);
+      foreach (first_errors[i]) $display("  %s", first_errors[i]);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // channels used by several runs
+
+  function automatic path_channel field_channel(real noise);
+    path_channel chan;
+    chan = new(noise);
+    chan.add(0, 260.0, 3.2, 5.6, 0.3);
+    chan.add(0, 110.0, 10.0, 10.4, 1.9);
+    chan.add(1, 220.0, 12.5, 14.8, -0.7);
+    chan.add(1, 70.0, 7.0, 7.3, 2.6);
+    return chan;
+  endfunction
+
+  function automatic exact_channel single_port_channel(int port_number);
+    exact_channel chan;
+    chan = new();
+    chan.set(port_number, 0, 804, -400);
+    chan.set(port_number, 1, -512, 696);
+    chan.set(port_number, 2, 300, 1000);
+    chan.set(port_number, 3, -900, -128);
+    return chan;
+  endfunction
+
+  // only antenna 0, so every beam is exactly a quarter of it
+  function automatic exact_channel antenna_zero_channel(int port0_re, int port0_im, int port1_re, int port1_im);
+    exact_channel chan;
+    chan = new();
+    chan.set(0, 0, port0_re, port0_im);
+    chan.set(1, 0, port1_re, port1_im);
+    return chan;
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    path_channel chan;
+    power_on();
+    configure(16, 91, 16'h02A5, 1);
+    chan = field_channel(6.0);
+    est_ready_percent = 60;
+    send(dmrs_symbol(19, 2, chan));
+    send(data_symbol(19, 3, chan));
+    send(data_symbol(19, 4, chan));
+    send(dmrs_symbol(19, 11, chan));
+    send(data_symbol(19, 12, chan));
+    send(data_symbol(19, 13, chan));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h100);
+    $display("FIGURE cycles_per_symbol %0d", longest_symbol);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (longest_symbol != SYMBOL_BEATS) fail($sformatf("a data symbol took %0d cycles on the beam stream", longest_symbol));
+    finish_run(4 * SYMBOL_BEATS, 2 * 50 * (PORTS + 1));
+  endtask
+
+  task automatic run_gaps();
+    path_channel chan;
+    symbol_plan item;
+    power_on();
+    configure(20, 97, 16'h0133, 0);
+    chan = field_channel(10.0);
+    est_ready_percent = 80;
+
+    // no complete DMRS symbol yet, so nothing is sent
+    item = data_symbol(40, 1, chan);
+    item.gap_percent = 10;
+    send(item);
+    item = dmrs_symbol(40, 2, chan);
+    item.gap_before = 37;
+    item.gap_percent = 8;
+    send(item);
+    item = data_symbol(40, 3, chan);
+    item.gap_before = 1;
+    item.gap_percent = 20;
+    send(item);
+    item = data_symbol(40, 4, chan);
+    item.gap_before = 2;
+    send(item);
+    item = data_symbol(40, 5, chan);
+    item.gap_before = 11;
+    item.gap_percent = 3;
+    send(item);
+    wait_stream();
+    cycles(40);
+    check_status(32'h100);
+    finish_run(3 * SYMBOL_BEATS, 40 * (PORTS + 1));
+  endtask
+
+  task automatic run_subbands();
+    int sizes [3] = '{16, 24, 32};
+    path_channel chan;
+    power_on();
+    est_ready_percent = 70;
+    silent_port[2] = 1;
+    silent_port[11] = 0;
+    foreach (sizes[i]) begin
+      configure(sizes[i], 64, 16'h0F0F + i, i & 1);
+      send(dmrs_symbol(60 + i, 2, single_port_channel(0)));
+      wait_stream();
+      cycles(60);
+      command(1, 0);
+      send(dmrs_symbol(60 + i, 11, single_port_channel(1)));
+      if (sizes[i] == 16) send(data_symbol(60 + i, 12, field_channel(4.0)));
+      wait_stream();
+      cycles(60);
+    end
+    while (!model.reports_idle()) @(posedge core_clk);
+    if (silent_checked != 2 * (50 + 33 + 25))
+      fail($sformatf("%0d silent-port words checked, %0d planned", silent_checked, 2 * (50 + 33 + 25)));
+    silent_port[2] = -1;
+    silent_port[11] = -1;
+
+    // 56 pilots: 28 full subbands and a 16-pilot last one
+    chan = field_channel(8.0);
+    configure(28, 3, 16'hBEEF, 1);
+    send(dmrs_symbol(70, 2, chan));
+    send(data_symbol(70, 3, chan));
+    send(dmrs_symbol(70, 11, chan));
+    send(data_symbol(70, 12, chan));
+    wait_stream();
+    cycles(40);
+    check_status(32'h100);
+    finish_run(3 * SYMBOL_BEATS, (50 + 33 + 25) * (PORTS + 1));
+  endtask
+
+  task automatic run_early_tlast();
+    path_channel chan;
+    symbol_plan item;
+    power_on();
+    configure(16, 255, 16'h03FF, 1);
+    chan = field_channel(6.0);
+    est_ready_percent = 70;
+    send(dmrs_symbol(5, 2, chan));
+
+    // a subband that closes 16 or 31 beats after the one before: dropped,
+    // and the report discarded
+    item = dmrs_symbol(5, 11, chan);
+    item.end_at(64 * 5 + 16 - 1);
+    send(item);
+    item = dmrs_symbol(5, 12, chan);
+    item.gap_before = 80;
+    item.end_at(64 * 2 + 31 - 1);
+    send(item);
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h106);
+    send(data_symbol(5, 13, chan));
+    wait_stream();
+    cycles(40);
+    command(0, 1);
+    cycles(40);
+    check_status(32'h100);
+
+    // a 40-beat last subband is accepted, and its report goes out
+    item = dmrs_symbol(6, 2, chan);
+    item.end_at(64 * 3 + 40 - 1);
+    send(item);
+    item = dmrs_symbol(6, 3, chan);
+    item.gap_before = 80;
+    item.end_at(0);
+    send(item);
+
+    // a 20-beat subband stretched by idle cycles past the update time is
+    // still dropped
+    item = dmrs_symbol(6, 4, chan);
+    item.gap_before = 40;
+    item.gap_percent = 60;
+    item.end_at(64 * 2 + 20 - 1);
+    send(item);
+
+    // drops at every point of the update unit's time
+    for (int length = 17; length < 31; length += 3) begin
+      item = dmrs_symbol(6, 5, chan);
+      item.gap_before = 80;
+      item.end_at(64 + length - 1);
+      send(item);
+    end
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h106);
+    command(0, 1);
+    cycles(20);
+    command(1, 0);
+    cycles(20);
+
+    // 3,168 beats without tlast, then beats that belong to no symbol
+    item = dmrs_symbol(6, 11, chan);
+    item.last_at = -1;
+    item.beats = SYMBOL_BEATS + 6;
+    item.user_noise = 0;
+    send(item);
+    send(data_symbol(6, 12, chan));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h00C);
+
+    // start-of-symbol bits inside a symbol are not read
+    command(0, 1);
+    send(dmrs_symbol(7, 2, chan));
+    item = data_symbol(7, 3, chan);
+    item.end_at(64 * 7 + 40 - 1);
+    send(item);
+    item = stray_beats(5);
+    item.gap_before = 3;
+    send(item);
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h10C);
+    finish_run(SYMBOL_BEATS + 64 * 7 + 40, (50 + 4 + 50) * (PORTS + 1));
+  endtask
+
+  task automatic run_config();
+    path_channel chan;
+    symbol_plan item;
+    axi_op op;
+    power_on();
+
+    // register file
+    axil_ready_percent = 40;
+    reg_read(ADDR_ID, 32'h4253_0100 + PORTS);
+    reg_read(ADDR_CONTROL, 32'h0040_0010);
+    reg_read(ADDR_SCRAMBLING, 32'h0);
+    reg_write(ADDR_CONTROL, 32'hFFC8_FF05);
+    reg_read(ADDR_CONTROL, 32'h01C8_0010);
+    reg_write(ADDR_CONTROL, 32'h0000_0028, 4'b0001);
+    reg_read(ADDR_CONTROL, 32'h01C8_0020);
+    reg_write(ADDR_CONTROL, 32'h0000_0011, 4'b0001);
+    reg_write(ADDR_CONTROL, 32'hFF37_FF3F, 4'b0100);
+    reg_read(ADDR_CONTROL, 32'h0137_0011);
+    reg_write(ADDR_CONTROL, 32'h0000_0000, 4'b1000);
+    reg_read(ADDR_CONTROL, 32'h0037_0011);
+    reg_write(ADDR_SCRAMBLING, 32'h1234_ABCD, 4'b0010);
+    reg_read(ADDR_SCRAMBLING, 32'h0000_AB00);
+    reg_write(ADDR_SCRAMBLING, 32'h1234_ABCD, 4'b0001);
+    reg_read(ADDR_SCRAMBLING, 32'h0000_ABCD);
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_read(ADDR_ID, 32'h4253_0100 + PORTS);
+    reg_read(ADDR_COMMAND, 32'h0);
+    reg_read(12'h014, 32'h0);
+    reg_read(12'hFFC, 32'h0);
+    reg_read(12'h006, 32'h0);
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_write(12'h005, 32'h0000_0020);
+    reg_read(ADDR_CONTROL, 32'h0037_0011);
+    op = write_op(ADDR_CONTROL, 32'h0040_0014, 4'hF);
+    op.read = 1;
+    op.read_address = ADDR_CONTROL;
+    access(op);
+    if (op.read_edge == op.write_edge && op.rdata !== 32'h0037_0011)
+      fail("a read taken with a write on the same edge did not return the old value");
+    reg_read(ADDR_CONTROL, 32'h0040_0014);
+
+    // symbols on both parities; the weight is written near the end of a DMRS
+    // symbol and must not reach its last subband
+    chan = field_channel(8.0);
+    est_ready_percent = 75;
+    configure(20, 64, 16'h1A2B, 1);
+    send(dmrs_symbol(7, 2, chan));
+    item = data_symbol(7, 3, chan);
+    item.gap_before = 1;
+    send(item);
+    item = dmrs_symbol(8, 2, chan);
+    item.gap_before = 2;
+    send(item);
+    wait_beat(item, SYMBOL_BEATS - 60);
+    reg_write(ADDR_CONTROL, {7'd0, 1'b1, 8'd0, 10'd0, 6'd20});
+    send(dmrs_symbol(8, 11, chan));
+
+    // a new size is taken by the next DMRS symbol, not by the data symbols
+    item = data_symbol(8, 12, chan);
+    send(item);
+    wait_beat(item, 200);
+    configure(24, 173, 16'h0777, 0);
+    item = data_symbol(8, 13, chan);
+    item.gap_before = 3;
+    send(item);
+    send(dmrs_symbol(9, 2, chan));
+    send(data_symbol(9, 3, chan));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h100);
+
+    // commands against data symbols that start on either parity
+    for (int parity = 0; parity < 2; parity++) begin
+      send(stray_beats(3));
+      wait_stream();
+      cycles(40);
+      check_status(32'h108);
+      item = data_symbol(9, 4 + parity, chan);
+      item.gap_before = 2 + parity;
+      send(item);
+      wait_beat(item, 300);
+      command(0, 1);
+      wait_stream();
+      cycles(40);
+      check_status(32'h100);
+
+      item = data_symbol(9, 6 + parity, chan);
+      item.gap_before = 1 + parity;
+      send(item);
+      wait_beat(item, 500 + parity);
+      command(1, 0);
+      wait_stream();
+      send(data_symbol(9, 8, chan));
+      wait_stream();
+      cycles(40);
+      check_status(32'h000);
+      item = dmrs_symbol(10 + parity, 2, chan);
+      item.gap_before = parity;
+      send(item);
+      wait_stream();
+      cycles(40);
+      check_status(32'h100);
+    end
+    send(data_symbol(12, 3, chan));
+
+    // a flag set on every cycle around a clear stays set
+    wait_stream();
+    item = stray_beats(120);
+    send(item);
+    wait_beat(item, 30);
+    command(0, 1);
+    wait_stream();
+    cycles(40);
+    check_status(32'h108);
+    finish_run(7 * SYMBOL_BEATS, (3 * 40 + 3 * 33) * (PORTS + 1));
+  endtask
+
+  task automatic run_tracking();
+    tie_channel ties;
+    tie_channel all_ties;
+    path_channel squint;
+    path_channel weak_beam;
+    power_on();
+    configure(16, 129, 16'h0077, 0);
+    est_ready_percent = 85;
+
+    // equal powers go to the lower beam, also across the wrap at 15 and 0
+    ties = new(16, 15.0, 400);
+    expect_pick[2][1] = 16'h1FC0;
+    for (int j = 2; j < 50; j++) expect_pick[2][j] = 16'h1F30;
+    send(dmrs_symbol(30, 2, ties));
+    wait_stream();
+    cycles(60);
+    command(1, 0);
+    all_ties = new(16, -1.0, 320);
+    expect_pick[11][0] = 16'h7430;
+    for (int j = 1; j < 50; j++) expect_pick[11][j] = 16'h1F30;
+    send(dmrs_symbol(30, 11, all_ties));
+    send(data_symbol(30, 12, field_channel(5.0)));
+
+    // a beam that drifts across the carrier, with a second one outside the window
+    squint = new(4.0);
+    squint.add(0, 330.0, 2.0, 9.5, 0.4);
+    squint.add(0, 260.0, 13.0, 13.0, 1.1);
+    squint.add(1, 150.0, 2.5, 10.0, -1.2);
+    send(dmrs_symbol(31, 7, squint));
+    send(data_symbol(31, 8, squint));
+    wait_stream();
+    cycles(60);
+    command(1, 0);
+
+    // a weak clean beam must still win, with and without history
+    weak_beam = new(0.0);
+    weak_beam.add(0, 16.0, 9.0, 9.0, 0.2);
+    weak_beam.add(1, 16.0, 9.0, 9.0, 1.4);
+    expect_first[4] = 9;
+    expect_first[5] = 9;
+    send(dmrs_symbol(32, 4, weak_beam));
+    send(dmrs_symbol(32, 5, weak_beam));
+    send(data_symbol(32, 6, weak_beam));
+
+    // Smoothing that lands exactly on the rounding half: every estimate
+    // moves from 0 by 128 and then the power by 128 modulo 256, with a
+    // weight of 255.
+    wait_stream();
+    cycles(60);
+    while (!model.reports_idle()) @(posedge core_clk);
+    if (picks_checked != 1 + 48 + 50 || strongest_checked != 2 * 50)
+      fail($sformatf("%0d selections and %0d strongest beams checked, 99 and 100 planned",
+                     picks_checked, strongest_checked));
+    command(1, 0);
+    configure(16, 255, 16'h0077, 0);
+    send(dmrs_symbol(33, 9, antenna_zero_channel(0, 0, 0, 0)));
+    send(dmrs_symbol(33, 10, antenna_zero_channel(0, 256, 0, 256)));
+    send(dmrs_symbol(33, 13, antenna_zero_channel(16, 0, 0, 0)));
+    finish_run(3 * SYMBOL_BEATS, 8 * 50 * (PORTS + 1));
+  endtask
+
+  task automatic run_saturation();
+    fullscale_channel steered;
+    fullscale_channel returning;
+    fullscale_channel other;
+    fullscale_channel low;
+    fullscale_channel high;
+    power_on();
+    require_saturation = 1;
+    configure(32, 64, 16'h5555, 1);
+    est_ready_percent = 90;
+    steered = new(5, 0, 12'h0);
+    returning = new(5, 0, 12'h0);
+    returning.subband_beats = 128;
+    returning.reverse_from = 116;
+    other = new(12, 0, 12'h0);
+    low = new(0, 1, 12'h800);
+    high = new(0, 1, 12'h7FF);
+    send(dmrs_symbol(50, 2, steered));
+    send(data_symbol(50, 3, steered));
+    send(data_symbol(50, 4, low));
+    send(data_symbol(50, 5, high));
+    send(dmrs_symbol(50, 11, returning));
+    send(data_symbol(50, 12, other));
+    finish_run(4 * SYMBOL_BEATS, 2 * 25 * (PORTS + 1));
+  endtask
+
+  task automatic run_overflow();
+    path_channel chan;
+    int taken;
+    power_on();
+    configure(16, 190, 16'h0101, 0);
+    chan = field_channel(6.0);
+
+    // the first report is never read while two more complete
+    est_ready_hold = 1;
+    send(dmrs_symbol(3, 2, chan));
+    send(dmrs_symbol(3, 11, chan));
+    send(dmrs_symbol(4, 2, chan));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN + 20);
+    check_status(32'h101);
+    est_ready_percent = 50;
+    est_ready_hold = 0;
+    while (reports_received < 1) @(posedge core_clk);
+    cycles(40);
+    command(0, 1);
+    cycles(20);
+    check_status(32'h100);
+
+    // a report read halfway and then held
+    send(dmrs_symbol(4, 11, chan));
+    wait_stream();
+    taken = report_words;
+    while (report_words < taken + 40) @(posedge core_clk);
+    est_ready_hold = 1;
+    send(dmrs_symbol(5, 2, chan));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN + 20);
+    est_ready_hold = 0;
+    while (reports_received < 2) @(posedge core_clk);
+    cycles(40);
+    check_status(32'h101);
+    command(0, 1);
+    send(dmrs_symbol(5, 11, chan));
+    finish_run(0, 3 * 50 * (PORTS + 1));
+  endtask
+
+  task automatic run_resets();
+    path_channel chan;
+    symbol_plan item;
+    axi_op op;
+    chan = field_channel(6.0);
+
+    // power-on with no reset, then both resets at their minimum lengths,
+    // each port used on the first cycle after its reset
+    axil_ready_percent = 60;
+    cycles($urandom_range(60, 5));
+    core_reset_request = 4;
+    lite_reset_request = 4;
+    send(data_symbol(1, 1, chan));
+    cycles(2);
+    axi_queue.push_back(read_op(ADDR_ID));
+    configure(20, 33, 16'h4321, 0);
+    send(dmrs_symbol(1, 2, chan));
+    send(data_symbol(1, 3, chan));
+    wait_stream();
+    reg_read(ADDR_ID, 32'h4253_0100 + PORTS);
+
+    // core reset alone inside a DMRS symbol, while a report and a register
+    // read are in flight; the rest of the symbol arrives as stray beats
+    est_ready_percent = 20;
+    item = dmrs_symbol(1, 11, chan);
+    item.user_noise = 0;
+    send(item);
+    wait_beat(item, 400);
+    op = read_op(ADDR_CONTROL);
+    axi_queue.push_back(op);
+    cycles(3);
+    core_reset_request = 4;
+    cycles(6);
+    item.beats = plan_beat + 40;
+    wait_stream();
+    while (!op.done && !op.abandoned) @(posedge core_clk);
+    if (!op.done) fail("a register read cut by core reset did not resume");
+    est_ready_percent = 100;
+    cycles(40);
+    check_status(32'h008);
+
+    // core reset alone inside a data symbol, a new symbol on the first cycle after it
+    command(0, 1);
+    send(dmrs_symbol(2, 2, chan));
+    item = data_symbol(2, 3, chan);
+    send(item);
+    wait_beat(item, 1500);
+    core_reset_request = 4;
+    abort_symbol();
+    send(dmrs_symbol(2, 11, chan));
+    item = data_symbol(2, 12, chan);
+    send(item);
+    wait_beat(item, 700);
+
+    // AXI4-Lite reset alone: the core keeps its copies until the next DMRS
+    // symbol takes the reset values
+    axi_queue.push_back(write_op(ADDR_SCRAMBLING, 32'h0000_5A5A, 4'hF));
+    cycles(2);
+    lite_reset_request = 4;
+    cycles(4);
+    axi_queue.push_back(read_op(ADDR_CONTROL));
+    wait_resets();
+    wait_stream();
+    cycles(40);
+    check_status(32'h100);
+    reg_read(ADDR_CONTROL, 32'h0040_0010);
+    send(dmrs_symbol(3, 2, chan));
+    item = data_symbol(3, 3, chan);
+    send(item);
+
+    // both resets together inside a data symbol
+    wait_beat(item, 900);
+    core_reset_request = 4;
+    lite_reset_request = 4;
+    abort_symbol();
+    send(data_symbol(3, 4, chan));
+    axi_queue.push_back(read_op(ADDR_CONTROL));
+    wait_resets();
+    configure(20, 64, 16'h4321, 0);
+    send(dmrs_symbol(3, 11, chan));
+    send(data_symbol(3, 12, chan));
+    wait_stream();
+    cycles(40);
+    check_status(32'h100);
+    finish_run(3 * SYMBOL_BEATS + 2000, 3 * 40 * (PORTS + 1));
+  endtask
+
+  task automatic run_reset_phases();
+    path_channel chan;
+    axi_op op;
+    logic [31:0] status;
+    bit cleared;
+    bit restarted;
+    bit must;
+    bit may;
+    power_on();
+    chan = field_channel(6.0);
+    est_ready_percent = 100;
+
+    // AXI4-Lite reset at each core-cycle offset of a COMMAND write
+    for (int offset = 0; offset < 8; offset++) begin
+      configure(16 + (offset & 1), 64, 16'h0AA0 + offset, 0);
+      send(dmrs_symbol(20 + offset, 2, chan));
+      wait_stream();
+      send(stray_beats(2));
+      wait_stream();
+      cycles(REPORT_SPAN);
+      check_status(32'h108);
+      op = write_op(ADDR_COMMAND, 32'h3, 4'hF);
+      op.unsure = 1;
+      trial_op = op;
+      trial_offset = offset;
+      trial_fire = -1;
+      trial_kind = 2;
+      access(op);
+      wait_resets();
+      cycles(40);
+      raw_status(status);
+      cleared = !status[BIT_STRAY];
+      restarted = !status[BIT_TABLE_VALID];
+      must = op.response_edge >= 0 && op.response_edge < lite_first_low;
+      may = op.write_edge >= 0;
+      if ((cleared || restarted) && !may) fail($sformatf("offset %0d: a command issued without a write", offset));
+      if (must && !(cleared && restarted)) fail($sformatf("offset %0d: a completed command was lost", offset));
+      send(stray_beats(1));
+      wait_stream();
+      cycles(40);
+      raw_status(status);
+      if (!status[BIT_STRAY]) fail($sformatf("offset %0d: STRAY_BEAT cleared after the reset", offset));
+      command(0, 1);
+      cycles(20);
+    end
+
+    // core reset at each core-cycle offset; the write resumes afterwards
+    for (int offset = 0; offset < 8; offset++) begin
+      send(stray_beats(1));
+      wait_stream();
+      cycles(30);
+      op = write_op(ADDR_COMMAND, 32'h2, 4'hF);
+      op.unsure = 1;
+      trial_op = op;
+      trial_offset = offset;
+      trial_fire = -1;
+      trial_kind = 1;
+      access(op);
+      if (!op.done) fail($sformatf("offset %0d: the COMMAND write did not complete after core reset", offset));
+      wait_resets();
+      cycles(30);
+      send(stray_beats(1));
+      wait_stream();
+      cycles(40);
+      check_status(32'h008, 32'h008, 32'h008);
+      command(0, 1);
+      cycles(20);
+      check_status(32'h000, 32'h00F);
+    end
+
+    // after an odd number of commands, neither reset alone issues one
+    if ((command_writes & 1) == 0) command(0, 1);
+    configure(20, 190, 16'h0F00, 1);
+    send(dmrs_symbol(29, 2, chan));
+    send(stray_beats(1));
+    wait_stream();
+    cycles(REPORT_SPAN);
+    check_status(32'h108);
+    lite_reset_request = 4;
+    wait_resets();
+    cycles(40);
+    check_status(32'h108);
+    core_reset_request = 4;
+    wait_resets();
+    cycles(30);
+    send(stray_beats(1));
+    wait_stream();
+    cycles(40);
+    check_status(32'h008);
+    finish_run(0, 9 * 40 * (PORTS + 1));
+  endtask
+
+  // run selection
+
+  initial begin
+    int seed;
+    model = new(PORTS);
+    foreach (silent_port[i]) silent_port[i] = -1;
+    foreach (expect_first[i]) expect_first[i] = -1;
+    foreach (expect_pick[i, j]) expect_pick[i][j] = -1;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    core_rst_n = (test_name == "resets") ? 1'b1 : 1'b0;
+    s_axil_aresetn = (test_name == "resets") ? 1'b1 : 1'b0;
+
+    case (test_name)
+      "workload": run_workload();
+      "gaps": run_gaps();
+      "subbands": run_subbands();
+      "early_tlast": run_early_tlast();
+      "config": run_config();
+      "tracking": run_tracking();
+      "saturation": run_saturation();
+      "overflow": run_overflow();
+      "resets": run_resets();
+      "reset_phases": run_reset_phases();
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        conclude();
+      end
+    endcase
+  end
+
+endmodule
