@@ -71,8 +71,12 @@ check-accumulators-placed: $(RESULTS)/placed.v
 check-accumulators-faults: $(NETLIST)
 	python3 tests/cases/accumulator_faults.py $(NETLIST) $(BUILD_DIR)/accumulator_faults
 
-ci: signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed \
+CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed \
   check-accumulators-faults checks checks-test
+
+# make stops at the first step that fails, so reaching the end means all passed
+ci: $(CI_STEPS)
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff-front build/signoff
