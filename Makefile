@@ -51,7 +51,7 @@ sim-verilator: $(RTL) $(MACRO_MODELS) $(BENCH)
 
 # sign-off
 signoff-front:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-front
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-front
 
 early: $(RESULTS)/placed.def
 	signoff run $(CONFIG) --early $(RESULTS)/placed.def

@@ -79,7 +79,9 @@ The estimate stream follows AXI4-Stream. Once ``m_est_tvalid`` is high,
 ``m_est_tready`` is high. ``m_est_tready`` may be low for any time. A report
 is sent as one packet with ``m_est_tlast`` on its last word, and two
 reports are never interleaved. ``m_est_tvalid`` and ``m_est_tlast`` are 0
-after core reset.
+after core reset. ``m_est_tdata`` and ``m_est_tlast`` hold their last values
+while ``m_est_tvalid`` is low, and ``m_est_tdata`` is undefined after core
+reset until the next word.
 
 A report that is complete while the other bank is still being read is
 dropped (``REPORT_OVERFLOW``). A bank counts as being read until the cycle

@@ -94,8 +94,9 @@ The checks are:
        reset.
    * - estimate stream
      - Every word in order with its ``tlast``. ``tdata`` and ``tlast``
-       held until ``m_est_tready``, ``tvalid`` low during core reset and
-       ``tlast`` 0 after it.
+       held until ``m_est_tready``, and held while ``m_est_tvalid`` is low
+       (``tdata`` from the first word after core reset on). ``tvalid``
+       low during core reset and ``tlast`` 0 after it.
    * - registers
      - Data and response of every read and write, including clamping,
        byte strobes, unmapped and unaligned addresses, and a read and a
@@ -126,8 +127,8 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. The rows are those of the table in
-the design review. Times are for the present RTL, with a period of
-0.889 ns, on one core.
+the design review. Times are for the present RTL in Verilator, with a
+period of 0.889 ns, on one core.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +166,12 @@ the design review. Times are for the present RTL, with a period of
        20-beat one stretched by idle cycles, a 40-beat last subband
        (kept), a symbol closed on its first beat, 3,168 beats without
        ``tlast``, stray beats, start of symbol inside a symbol, a data
-       symbol closed early.
-     - Symbol framing, Subbands, Estimate report
+       symbol closed early. A 2-beat last subband dropped while the
+       subband before it, whose history flag differs, is still in the
+       update unit, and a full symbol after it.
+     - Symbol framing, Subbands, Subband update, Estimate report
      - 2, 15
-     - 0.3 s
+     - 0.4 s
    * - ``config``
      - The register map. ``WEIGHT`` written 60 beats before a DMRS symbol
        ends, and a new size written between a DMRS symbol and its data
@@ -209,17 +212,19 @@ the design review. Times are for the present RTL, with a period of
        reset alone, and both together inside a data symbol.
      - Resets; interface section Antenna stream
      - 4, 14
-     - 0.3 s
+     - 0.4 s
    * - ``reset_phases``
      - ``s_axil_aresetn``, then ``core_rst_n``, asserted at each of eight
        core-cycle offsets around a ``COMMAND`` write. After an odd number
        of commands, each reset alone.
      - Clocks, Resets
      - 4, 13
-     - 0.3 s
+     - 0.4 s
 
-Together the ten runs take about 3 s of simulation. Every run passes on
-the present RTL.
+Together the ten runs take 2.5 s of simulation in the sign-off command's
+Verilator build (its figure ``rtl_simulation_s``), and about 11 s in the
+four-state simulator, where each run includes its own compilation. Every
+run passes on the present RTL in both simulators.
 
 In ``reset_phases`` the outcome of a command cut by ``s_axil_aresetn``
 depends on the edge that the reset reaches. The command must have acted
@@ -243,7 +248,152 @@ the RTL instantiates, which are in tb/cells/ for local runs only:
    obj_dir/Vmeerane_bse_tb +test=workload +period_ns=0.889
 
 The bench also runs unchanged in the team's four-state simulator (see
-tools/).
+tools/). ``make sim`` runs every run in both simulators.
+
+Coverage
+--------
+
+The sign-off command measures line and branch coverage of the RTL over all
+runs together in Verilator, and requires 90% of each. Code that ``PORTS`` =
+2 switches off, such as the comb 1 accumulators, is not counted. The figures
+below come from ``signoff run signoff/meerane_bse.toml --only coverage``
+with the ten runs listed above.
+
+====================================== ==================== ====================
+Measurement                            Lines                Branches
+====================================== ==================== ====================
+ten runs, no exclusion                 588 of 590 (99.66%)  236 of 237 (99.58%)
+ten runs, with the exclusion below     588 of 588 (100%)    235 of 235 (100%)
+====================================== ==================== ====================
+
+The only code not reached is the second arm of the drop bookkeeping in
+bse_subband_update (``end else if (drop)``), which marks a symbol whose
+dropped subband leaves it open. No input can reach it. A subband closes
+before its symbol only on its last beat, after ``4 * SUBBAND_PAIRS`` beats
+(at least 64), and is then always accepted, so every drop comes with the
+close of its symbol and is taken by the first arm. It is the one entry
+under ``[[coverage.exclude]]`` in signoff/meerane_bse.toml.
+
+Mutants
+-------
+
+The sign-off command draws mutants from the RTL and runs the bench on each
+(``signoff run signoff/meerane_bse.toml --only mutants``, with ``--seed``
+for another draw). It requires 26 of 30 caught over all modules and 14 of
+20 in the control logic. Mutants that the command proves equivalent, or
+sets aside by its rule for RAM pins, are replaced and not counted. Two
+draws were run:
+
+====== =========== ========== ===============================
+Seed   Set         Caught     Survivors
+====== =========== ========== ===============================
+1      all         29 of 30   21
+1      control     17 of 20   93, 94, 102
+2      all         28 of 30   1, 22
+2      control     17 of 20   96, 101, 102
+====== =========== ========== ===============================
+
+Without the hold check on the estimate stream and the late drop in
+``early_tlast``, draw 1 also left mutant 91 alive, and draw 2 mutants 99
+and 107. The survivors and their status:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - Seed
+     - Number
+     - Mutant
+     - Status
+   * - 1
+     - 91
+     - bse_est_out loads the estimate output register on every cycle in
+       which it is free, so ``m_est_tdata`` and ``m_est_tlast`` follow the
+       buffer read data while ``m_est_tvalid`` is low.
+     - Caught in every run by the hold check on the estimate stream (see
+       the interface specification, section Estimate stream).
+   * - 2
+     - 99
+     - The subband update reloads its history bit on every cycle except
+       the accepting one.
+     - Caught by ``early_tlast``. The drop that closes the symbol changes
+       the subband tag while the previous subband is still in the update
+       unit, so that subband is stored as smoothed without history.
+   * - 2
+     - 107
+     - The subband update follows the subband tag on every cycle.
+     - Caught by the same case of ``early_tlast``. The previous subband is
+       stored, and its history flag set, under the dropped subband's
+       number.
+   * - 1
+     - 21
+     - The clock pin of one channel-store macro is inverted.
+     - Cannot be observed. Every input of the store is a register on the
+       rising edge and holds for a whole cycle, accesses are at least 11
+       cycles apart, and the read data is taken a full cycle after the
+       read, so the falling edge reads and writes the same words. The
+       macro's clock is checked by equivalence and timing analysis.
+   * - 1
+     - 93
+     - The snapshot capture ignores ``running``.
+     - Equivalent. ``step`` is 0 whenever the update unit is idle, so
+       ``step == STEP_CAPTURE`` only holds while it runs.
+   * - 1
+     - 94
+     - A pending report discard waits for the update unit to go idle
+       instead of issuing after ``STEP_END``.
+     - Cannot be observed. The discard moves by at most five cycles, and
+       no report word or report end reaches the output buffer in that
+       time. A discard is pending only after a drop, so the next accepted
+       subband closes at least 33 cycles after the one in the update
+       unit, and writes its words 24 cycles after that.
+   * - 1
+     - 102
+     - The comb enable register of beam 4 in bse_accum resets to 1, so
+       those accumulators load during core reset.
+     - Cannot be observed. Every subband reloads its accumulators on its
+       first pilot of each comb, so a value loaded before is never summed.
+   * - 2
+     - 1
+     - The status view in bse_regs is loaded on every core edge instead of
+       on the edges where ``lite_clk`` falls.
+     - Cannot be observed in simulation without delays. The view still
+       changes on the core edge before every ``lite_clk`` rising edge, so
+       each read returns the same value. What it would change is the hold
+       timing between the two clock trees, which timing analysis checks.
+   * - 2
+     - 22
+     - The write enable of one channel-store macro is stuck high, so the
+       read at the start of a subband also writes.
+     - Cannot be observed with the macro model, which returns the replaced
+       word on a write. The word written is overwritten by the same
+       subband's own write before any read, and after a core reset in
+       between the history flags are clear, so it is never read with
+       history. A macro that returned no data on a write would show it.
+   * - 2
+     - 96
+     - Index table entry 57 is loaded on every table write except its
+       own.
+     - Cannot be observed. A symbol has at most 50 subbands, so entries 50
+       to 63 are never read.
+   * - 2
+     - 101
+     - The update unit accepts on ``snap_accept`` alone, without
+       ``snap_close``.
+     - Equivalent. ``snap_accept`` is only ever high together with
+       ``snap_close``, since both come from the same stage registers.
+   * - 2
+     - 102
+     - The report discard of a subband that ends a symbol with an earlier
+       drop is held for the whole update instead of one cycle.
+     - Equivalent. No input makes an earlier drop within a symbol (see
+       Coverage above), so ``symbol_discard_q`` is always 0.
+
+Equivalent here means that the RTL behaves the same from every state
+after reset, for the reason given. The command's own proof did not finish
+for these mutants, so it counts them as survivors. Each mutant that cannot
+be observed or is equivalent was also run in every run with three seeds and
+three start states (zeros, ones and random) in Verilator, and none failed.
 
 Readings of the specification
 -----------------------------
@@ -282,6 +432,18 @@ with both resets high for a random number of cycles, from whatever state the
 simulator gives it, before the joint minimum-length reset. Random and
 all-ones starts are covered by the gate-level runs of the sign-off command
 and by four-state simulation, which starts from unknown values.
+
+In the four-state simulator the resets run holds ``core_rst_n`` unknown,
+not high, until the first reset. The design starts unknown there, and the
+assertion in bse_est_out, which is held off only while the core reset is not
+0, would otherwise fail on that state before any reset has acted. The
+two-state runs keep the level high.
+
+The mutants in the table above that cannot be observed are the weaknesses
+of the bench. It cannot see which clock edge a macro uses, a write enable
+raised during a read of the same word, the status view's timing between the
+clock trees, a load of an accumulator before its reload, or the unused
+index table entries 50 to 63.
 
 Only ``PORTS`` = 2 is simulated. The model also covers 1 and 3 (port 2 on
 comb 1), but no run uses them. Scan and ``test_mode`` are held low

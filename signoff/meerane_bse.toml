@@ -37,3 +37,8 @@ reason = "no register field lies above CONTROL bit 24, and the interface specifi
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "bse_subband_update"
+text = ["end else if (drop) begin"]
+reason = "a subband that closes before its symbol holds 4 * SUBBAND_PAIRS beats, at least 64, and is always accepted, so a drop always comes with the symbol's close and the first arm takes it"

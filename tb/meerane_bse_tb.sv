@@ -466,6 +466,9 @@ module meerane_bse_tb;
   logic est_prev_ready = 0;
   logic [127:0] est_prev_data;
   logic est_prev_last;
+  logic [127:0] est_hold_data;
+  logic est_hold_last = 1'b0;
+  bit est_data_known = 0;
   int est_words_since_reset = 0;
   int report_words = 0;
   int reports_received = 0;
@@ -593,7 +596,11 @@ module meerane_bse_tb;
       return;
     end
     reset_acting = sample >= core_reset_first + 2 && (in_core_reset || sample <= core_release_edge);
-    if (sample == core_reset_first + 2) est_words_since_reset = 0;
+    if (sample == core_reset_first + 2) begin
+      est_words_since_reset = 0;
+      est_hold_last = 1'b0;
+      est_data_known = 0;
+    end
 
     if (m_est_tvalid !== 1'b0 && m_est_tvalid !== 1'b1) fail("m_est_tvalid is unknown");
     if (reset_acting && m_est_tvalid !== 1'b0) fail("m_est_tvalid is high during core reset");
@@ -603,6 +610,18 @@ module meerane_bse_tb;
     end
     if (sample >= core_reset_first + 2 && est_words_since_reset == 0 && m_est_tvalid !== 1'b1 && m_est_tlast !== 1'b0)
       fail("m_est_tlast is not 0 after core reset");
+
+    // held between words and between reports
+    if (m_est_tvalid === 1'b1) begin
+      est_hold_data = m_est_tdata;
+      est_hold_last = m_est_tlast;
+      est_data_known = 1;
+    end else if (sample > core_reset_first + 2) begin
+      if (m_est_tlast !== est_hold_last)
+        fail($sformatf("m_est_tlast changed to %b while m_est_tvalid was low", m_est_tlast));
+      if (est_data_known && m_est_tdata !== est_hold_data)
+        fail("m_est_tdata changed while m_est_tvalid was low");
+    end
 
     if (m_est_tvalid === 1'b1 && ready) begin
       est_word(sample, m_est_tdata, m_est_tlast);
@@ -1231,6 +1250,7 @@ module meerane_bse_tb;
 
   task automatic run_early_tlast();
     path_channel chan;
+    path_channel moved;
     symbol_plan item;
     power_on();
     configure(16, 255, 16'h03FF, 1);
@@ -1312,7 +1332,30 @@ module meerane_bse_tb;
     wait_stream();
     cycles(REPORT_SPAN + FLAG_SPAN);
     check_status(32'h10C);
-    finish_run(SYMBOL_BEATS + 64 * 7 + 40, (50 + 4 + 50) * (PORTS + 1));
+
+    // A 2-beat last subband is dropped while the subband before it is still
+    // in the update unit. The two have different history, and the next full
+    // symbol shows what the update stored and where.
+    command(0, 1);
+    configure(16, 64, 16'h03FF, 1);
+    command(1, 0);
+    moved = new(6.0);
+    moved.add(0, 420.0, 8.0, 8.0, 0.5);
+    moved.add(1, 300.0, 1.0, 1.0, -0.4);
+    item = dmrs_symbol(8, 2, chan);
+    item.end_at(64 * 2 + 40 - 1);
+    send(item);
+    item = dmrs_symbol(8, 3, moved);
+    item.gap_before = 80;
+    item.end_at(64 * 3 + 2 - 1);
+    send(item);
+    item = dmrs_symbol(8, 4, chan);
+    item.gap_before = 80;
+    send(item);
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h106);
+    finish_run(SYMBOL_BEATS + 64 * 7 + 40, (50 + 4 + 50 + 3 + 50) * (PORTS + 1));
   endtask
 
   task automatic run_config();
@@ -1751,8 +1794,17 @@ module meerane_bse_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
-    core_rst_n = (test_name == "resets") ? 1'b1 : 1'b0;
+    core_rst_n = 1'b0;
     s_axil_aresetn = (test_name == "resets") ? 1'b1 : 1'b0;
+
+    // A four-state simulator starts the design unknown, and the RTL
+    // assertions are held off only while the core reset is not 0, so there
+    // the core reset level stays unknown until the first reset. A two-state
+    // simulator keeps it high.
+    if (test_name == "resets") begin
+      core_rst_n = 1'bx;
+      if (core_rst_n !== 1'bx) core_rst_n = 1'b1;
+    end
 
     case (test_name)
       "workload": run_workload();
