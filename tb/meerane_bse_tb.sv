@@ -421,6 +421,7 @@ module meerane_bse_tb;
   int lite_low_count = 0;
   longint lite_first_low = -1;
   bit lite_low_prev = 0;
+  bit lite_reset_seen = 0;
   bit lite_was_high = 0;
   bit lite_just_released = 0;
 
@@ -753,13 +754,13 @@ module meerane_bse_tb;
             fail($sformatf("read of %h: rresp %b, expected %b", op.read_address, obs_rresp, op.expect_rresp));
         end
       end
-    end else if (checks_on && !lite_low_prev) begin
+    end else if (checks_on && lite_reset_seen && !lite_low_prev) begin
       if (obs_bvalid === 1'b1 && s_axil_bready) fail("write response without a write");
       if (obs_rvalid === 1'b1 && s_axil_rready) fail("read data without a read");
     end
 
     // outputs held while waiting
-    if (checks_on && !low_now && !lite_low_prev) begin
+    if (checks_on && lite_reset_seen && !low_now && !lite_low_prev) begin
       if (obs_bvalid === 1'b1 && !s_axil_bready && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== obs_bresp))
         fail("bvalid/bresp changed before bready");
       if (obs_rvalid === 1'b1 && !s_axil_rready &&
@@ -816,6 +817,8 @@ module meerane_bse_tb;
     obs_rvalid = s_axil_rvalid;
     obs_rdata = s_axil_rdata;
     obs_rresp = s_axil_rresp;
+    // the slave's state means nothing until a lite_clk edge has seen its reset
+    if (low_now) lite_reset_seen = 1;
     lite_low_prev = low_now;
   endfunction
 
