@@ -18,8 +18,9 @@ $(NETLIST): $(RTL) constraints/$(DESIGN).func.sdc tools/synth.tcl
 	@! grep -h "SDC-002" $(SYNTH_DIR)/synth.log
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
-# layout tool, with the command line of OpenROAD
+# layout tool, with the command line of OpenROAD, and its hooks for the stages
 PNR := laypnr -exit -no_splash -threads $(THREADS)
+export FLOW_HOOKS := tools/hooks
 
 # lint
 lint-rtl:

@@ -1,0 +1,3 @@
+# The tree builder spends skew on timing unless a limit bounds it, and builds
+# a latency set on a clock pin as skew instead of timing the pin as ideal.
+lappend cts_options -max_skew $clock_skew_aim -latency_as_skew
