@@ -82,3 +82,28 @@ Exceptions
 The two modes hold only the case analysis in the table above. There is no
 false path, multicycle path or clock group, and each generated clock on an
 inner pin carries its reason in the SDC.
+
+Layout constraints
+------------------
+
+The layout flow reads constraints/meerane_bse.flow.sdc, which sources the
+functional file and changes it in three ways. Sign-off never reads it.
+
+``scan_en`` is left free, so that the shift paths from each scan
+flip-flop's output to the next one's scan input are timed at 889 ps and get
+hold repair in the same pass as the functional paths. ``test_mode`` stays at
+0, because with the bypass open ``core_clk`` would reach the AXI4-Lite
+registers and their 890 ps budgets would be timed against 889 ps.
+
+Paths from the ``scan_en`` port get a multicycle of 6 for setup and 5 for
+hold. The port is a static test pin: the specification holds it low in the
+functional mode, where the sign-off file holds it at 0 by case analysis, and
+it changes only in the scan mode, whose own file times it at 10 ns with a
+5 ns input budget. The multicycle gives layout the same time (six cycles
+less the 355 ps input delay), so it removes no check that sign-off makes.
+
+The hold uncertainty from ``lite_clk`` to ``core_clk`` is raised to 65 ps.
+In the scan mode the bypass clocks the ``lite_clk`` registers straight from
+``core_clk``, about 45 ps earlier at the fast corner than through the
+divider, and layout repairs the functional mode alone. The first routed run
+without this margin missed scan-mode hold at the fast corner by 9 ps.

@@ -266,8 +266,65 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $corner_kee
 insert_tiecells TIELOx1_ASAP7_75t_R/L -prefix tie_
 insert_tiecells TIEHIx1_ASAP7_75t_R/H -prefix tie_
 
-close $report
 write_def $::env(RESULTS)/floorplan.def
 
 swap_scan_flops
+
+# clock entry
+# The divider and its bypass stand in the first row beside the core_clk pin,
+# so that the divider can be clocked from the root of the tree. They are found
+# from the source pin of the divided clock.
+set bypass [$block findInst [get_full_name [[lindex [get_property [get_clocks lite_clk] sources] 0] instance]]]
+set entry_cells [list $bypass]
+foreach iterm [$bypass getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend entry_cells [$driver getInst]
+    }
+  }
+}
+
+set first_row [lindex [$block getRows] 0]
+set row_box [$first_row getBBox]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend fixed_boxes [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set site_step [$site getWidth]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set x [expr {[$row_box xMin] + ([$pin_box xCenter] - [$row_box xMin]) / $site_step * $site_step}]
+foreach inst $entry_cells {
+  set width [[$inst getMaster] getWidth]
+  foreach span [lsort -integer -index 0 $fixed_boxes] {
+    lassign $span left right
+    if {$x < $right && $x + $width > $left} {
+      set x [expr {[$row_box xMin] + ($right - [$row_box xMin] + $site_step - 1) / $site_step * $site_step}]
+    }
+  }
+  $inst setOrient [$first_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [list $x [expr {$x + $width}]]
+  puts $report [format "clock entry             %s at %.3f um" [$inst getName] [microns $x]]
+  set x [expr {$x + $width}]
+}
+
+# Repairs take the divider output for a data net and would buffer it inside
+# the clock path, so it is left untouched.
+foreach inst $entry_cells {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    [[$inst findITerm QN] getNet] setDoNotTouch 1
+  }
+}
+
+close $report
 save_stage floorplan

@@ -10,6 +10,11 @@ save_stage global_place
 stitch_scan_chains $scan_chains $scan_enable_fanout $scan_band
 save_stage scan
 
+# port buffers
+# Every port that switches meets a buffer first. test_mode, held constant in
+# every mode, is left without.
+buffer_ports -inputs -outputs
+
 # legal placement
 estimate_parasitics -placement
 repair_design

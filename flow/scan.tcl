@@ -114,6 +114,17 @@ proc stitch_scan_chains {chain_count fanout band_height} {
     set order [concat [serpentine [lrange $slice 0 [expr {$middle - 1}]] $band 1] \
                       [serpentine [lrange $slice $middle end] $band 0]]
 
+    # The divider, clocked from the root, never takes an end of a chain,
+    # where it would be a port register far from the mean clock arrival.
+    foreach {end next} {0 1 end end-1} {
+      set outer [lindex $order $end]
+      set inner [lindex $order $next]
+      set qn [[$outer findITerm QN] getNet]
+      if {$qn ne "NULL" && [$qn isDoNotTouch]} {
+        set order [lreplace [lreplace $order $end $end $inner] $next $next $outer]
+      }
+    }
+
     set previous [port_net $block scan_in\[$chain\]]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
@@ -121,6 +132,17 @@ proc stitch_scan_chains {chain_count fanout band_height} {
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block [$inst getName]_scan_q]
         [$inst findITerm QN] connect $previous
+      }
+
+      # The divider output is held untouched, so the chain leaves it through
+      # a buffer of its own, behind which hold repair can pad the shift path.
+      if {[$previous isDoNotTouch]} {
+        set tapped [odb::dbNet_create $block [$inst getName]_scan_q]
+        lassign [center_of $inst] x y
+        $previous setDoNotTouch 0
+        add_buffer $block $port_master [$inst getName]_scan_buffer $x $y $previous $tapped
+        $previous setDoNotTouch 1
+        set previous $tapped
       }
     }
 
@@ -166,7 +188,7 @@ proc stitch_scan_chains {chain_count fanout band_height} {
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
       lappend leaves [list $x $y]
-      add_buffer $block $leaf_master scan_en_leaf_${chain}_$start $x $y $trunk_net $leaf_net
+      add_buffer $block $leaf_master scan_en_leaf_buffer_${chain}_$start $x $y $trunk_net $leaf_net
     }
     set sum_x 0
     set sum_y 0
@@ -174,7 +196,7 @@ proc stitch_scan_chains {chain_count fanout band_height} {
       incr sum_x [lindex $leaf 0]
       incr sum_y [lindex $leaf 1]
     }
-    add_buffer $block $trunk_master scan_en_chain_$chain \
+    add_buffer $block $trunk_master scan_en_chain_buffer_$chain \
       [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}] $scan_enable $trunk_net
     puts "scan: chain $chain has [llength $order] flops and [llength $leaves] enable buffers"
   }

@@ -24,10 +24,22 @@ set supply_pin_layer M9
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set route_adjustment 0.25
+set fill_cells [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx$size _ASAP7_75t_L}]
+set clock_skew_aim 50
+set clock_insertion_limits {core_clk 350 lite_clk 420}
+set clock_skew_limit 80
+set sram_clock_lead 75
+set lite_trunk_buffer BUFx4f_ASAP7_75t_L
+set lite_trunk_step 15
+set hold_margin 5
 
 # scan
 set scan_chains 8

@@ -1,0 +1,23 @@
+# times in ps, loads in fF
+
+source [file join [file dirname [info script]] meerane_bse.func.sdc]
+
+# scan shift
+# Layout reads the functional constraints with scan_en left free, so that the
+# shift paths from QN to SI are timed at 889 ps and get hold repair like any
+# other path. test_mode stays at 0: with the bypass open, core_clk would reach
+# the AXI4-Lite registers and time their 890 ps port budgets against 889 ps.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en changes only in the scan mode, whose 10 ns period leaves it 5 ns
+# after its input delay. Six core_clk cycles less 355 ps give it the same time
+# here, and the hold check stays on the launching edge.
+set_multicycle_path -setup -end 6 -from [get_ports scan_en]
+set_multicycle_path -hold -end 5 -from [get_ports scan_en]
+
+# scan mode clocking
+# In the scan mode the bypass hands core_clk to the lite_clk registers
+# without the divider, which clocks them about 45 ps earlier at the fast
+# corner than in the functional mode. Layout times the functional mode
+# alone, so hold from lite_clk to core_clk keeps 55 ps more in hand here.
+set_clock_uncertainty -hold 65 -from [get_clocks lite_clk] -to [get_clocks core_clk]
