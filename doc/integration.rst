@@ -68,5 +68,9 @@ Power
 -----
 
 The static IR drop inside the macro is held to 3% of the supply per rail,
-with 3 mW assumed for each SRAM macro. The SoC's own grid drop comes on top
-of this, so the SoC's budget must leave the macro its share.
+with 3 mW assumed for each SRAM macro. The figure is computed with the
+macro fed from power bumps on a grid of 50 um per rail, VDD and VSS offset
+by 25 um, each landing on an M9 strap of its rail (the feed points are in
+the sign-off configuration). A sparser bump map raises the drop. The SoC's
+own grid drop comes on top of this, so the SoC's budget must leave the
+macro its share.

@@ -535,3 +535,13 @@ the register tree one buffer level ahead of the register leaves, about 50
 ps early, which gives the SRAM inputs their hold time without delay cells.
 The limits are 350 ps of insertion on ``core_clk``, 420 ps on
 ``lite_clk``, and 80 ps of skew.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6829c7b, the last change to rtl/. The
+outline is frozen with it: a die of 209.304 by 174.420 um (36,506.8 um2)
+and a core of 630 rows of 3,796 sites (204.984 by 170.100 um), from the
+synthesis of that RTL at ``PORTS`` = 2 (runs/first_routed.rst). The layout
+flow stops if a synthesis would give another outline, and the sign-off
+configuration holds the die to these sizes.

@@ -64,8 +64,16 @@ set a $aspect_ratio
 set m $core_margin
 set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a - 1) * ($a - 1) + 4 * $a * $core_area)) / (2 * $a)}]
 set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
+set sites [expr {int(round((($rows * $row_height + 2 * $m) * $a - 2 * $m) / $site_width))}]
+
+# The outline is fixed at RTL freeze. A synthesis that would now give
+# another outline stops the run, since the frozen one must not move.
+if {[info exists frozen_rows]} {
+  if {$rows != $frozen_rows || $sites != $frozen_sites} {
+    error "floorplan: synthesis gives $rows rows of $sites sites, the frozen outline $frozen_rows of $frozen_sites"
+  }
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round((($core_height + 2 * $m) * $a - 2 * $m) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 set core_x0 $core_margin

@@ -11,6 +11,8 @@ set macro_masters {fakeram7_64x256 fakeram_256x128}
 set site_name asap7sc7p5t
 set start_utilization 0.52
 set aspect_ratio 1.2
+set frozen_rows 630
+set frozen_sites 3796
 set core_margin 2.16
 set macro_halo 2.16
 set channel_min 4.0
