@@ -9,33 +9,42 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 1.125 GHz at the slow corner, flat, with one level named `meerane_bse`, about
 50,000 cells and seven SRAMs.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of run P1 (runs/index.rst): the
-channel and beam-power stores along the north edge, the report buffers on the
-east edge, and the logic flowing from the antenna pins on the west.
+The picture shows the routed design of run R1 (runs/first_routed.rst): the
+channel and beam-power stores along the north edge with their shared pin
+channels, the report buffers on the east edge, and the logic flowing from the
+antenna pins on the west.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the layout flow
-through detailed placement are in place at commit 3c9773e. The clock tree,
-routing, GDS and the whole sign-off run are still open, and every open
-sign-off item is listed in signoff/pending.
+The RTL is frozen at commit 6829c7b, with the outline fixed at 209.304 by
+174.420 um. The design is **not signed off** yet: the last whole sign-off
+run is listed below, and every item still open stands in signoff/pending.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps | +28.8 ps of setup slack after placement, ideal clocks | P1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +18.6 ps | R1, sign-off timing |
+| Hold at SS and FF | no violation | +23.2 ps at SS, +7.0 ps at FF | R1, sign-off timing |
+| Scan shift at 100 MHz | no violation | setup +4,090 ps, hold +7.0 ps | R1, sign-off timing |
+| Insertion delay, core_clk | 350 ps | 263 ps mean, 270 ps max at SS | R1, clock report |
+| Insertion delay, lite_clk | 420 ps | 278 ps mean, 279 ps max at SS | R1, clock report |
+| Clock skew | 80 ps | 20.1 ps core_clk, 1.0 ps lite_clk | R1, clock report |
 | Throughput | 3,168 cycles per symbol | 3,168 | bench `test=workload` |
 | Latency, antenna sample to its beams | 10 cycles | 8 | bench `test=workload` |
-| Size | about 50,000 cells | 51,741 placed (49,590 synthesized) | P1, S1 |
-| SLVT share | at most 28% of cells | 4.6% | P1 |
+| Size | about 50,000 cells | 49,590 synthesized, 57,176 placed with tree, hold and port buffers | S1, R1 |
+| SLVT share | at most 28% of cells | 5.6% | R1 |
 | Starting utilization | 52% | 51.9% | P1 |
-| Aspect ratio | 1.2:1 | 1.200 (209.30 x 174.42 um die) | P1 |
-| Insertion delay | 350 ps core, 420 ps divided | not built yet | |
-| Clock skew | 80 ps | not built yet | |
-| Hold at SS and FF | no violation | not timed yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) | P1 |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 4.01% (open), VSS 2.50%, with the assumed bump map | R2 |
+| DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts | R1 |
+| Coverage | 90% lines and branches | 100% and 100% | CI |
+| Mutants | 85% and 70% caught | 96.7% and 85% | R1 |
+| One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself | CI |
+
+Runs are listed in runs/index.rst. Figures on paths through the SRAMs rest on
+their typical-only timing view and are estimates. The design is flat, so flat
+timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -45,9 +54,9 @@ tools listed in tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: front sign-off items (lock, design, bench), synthesis, the layout through placement, the equivalence proof of the placed netlist, the early sign-off run, and the floorplan and accumulator checks |
-| `make synth` | synthesis into build/meerane_bse/synth.v |
-| `make place` | floorplan, power grid, scan and placement |
+| `make ci` | the test command: front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist, the early sign-off run, and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, and the project's own checks |
+| `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make sim` | every testbench run in both simulators |
 | `make picture` | the layout picture |
 
@@ -56,7 +65,7 @@ uses and calls `make ci`.
 
 ## Documents
 
-- doc/specification.rst: function, number formats, timing, floorplan and clocking
+- doc/specification.rst: function, number formats, timing, floorplan, clocking and the RTL freeze
 - doc/interface.rst: ports, registers and the outcome of colliding requests
 - doc/integration.rst: notes for the SoC team
 - doc/constraints.rst: the timing constraints by mode, clock and interface
