@@ -7,7 +7,7 @@ malformed input and mode changes, and the timing, area and clock budgets.
 A second review of the plan added six cases (rows 10 to 15). Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
-are named by their plusargs (doc/verification.rst).
+are named by their plusargs, as the verification plan lists them.
 
 .. list-table::
    :header-rows: 1

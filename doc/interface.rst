@@ -2,8 +2,8 @@ Meerane-BSE interface
 =====================
 
 This document specifies what is seen at the ports and registers of
-``meerane_bse``. The function behind them is in the specification
-(doc/specification.rst). Every output is driven from a register, and every
+``meerane_bse``. The function behind them is in the Meerane-BSE
+specification. Every output is driven from a register, and every
 input is sampled by a register before any logic.
 
 Ports

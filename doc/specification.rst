@@ -14,8 +14,8 @@ report after each DMRS symbol.
 The block is a hard macro on ASAP7, implemented flat as one level named
 ``meerane_bse``, and closed at 1.125 GHz at the slow corner. The SoC
 carries four instances, one for each 16-element subarray. Ports, registers
-and the outcome of colliding requests are given in the interface
-specification (doc/interface.rst). This document gives the function, the
+and the outcome of colliding requests are given in the Meerane-BSE
+interface specification. This document gives the function, the
 number formats, the timing and the physical plan.
 
 Sizing parameter
@@ -542,6 +542,7 @@ RTL freeze
 The RTL is frozen as of commit 6829c7b, the last change to rtl/. The
 outline is frozen with it: a die of 209.304 by 174.420 um (36,506.8 um2)
 and a core of 630 rows of 3,796 sites (204.984 by 170.100 um), from the
-synthesis of that RTL at ``PORTS`` = 2 (runs/first_routed.rst). The layout
+synthesis of that RTL at ``PORTS`` = 2 (run record "First routed design
+and sign-off"). The layout
 flow stops if a synthesis would give another outline, and the sign-off
 configuration holds the die to these sizes.

@@ -78,6 +78,28 @@ power, workload at TT           71.3 mW
 static IR drop                  0.85% with the default feed over all M9 pins
 =============================== ============================================
 
+IR drop with bump feed points
+-----------------------------
+
+Run R2 fed the grid from an assumed SoC bump map instead of from every M9
+pin. A first map of one bump per rail every 50 um, in three rows from y = 25
+um, left the north row of SRAMs 23 to 47 um from the nearest bump and read
+4.3% on VDD and 5.8% on VSS at the SRAM pins. The map was then aligned with
+every second pair of M9 straps (43.2 um) in four rows across the height:
+
+========= ================ ============================================
+Rail      Drop             Worst place
+========= ================ ============================================
+VDD       4.01% (28.1 mV)  clock buffer at the west edge (4.4, 39.2 um)
+VSS       2.50% (17.5 mV)  beam-power store pins (190.5, 148.4 um)
+========= ================ ============================================
+
+The VDD miss sits where the ingress and FFT logic draw the most current and
+the first VDD bump column stands 31 um in from the west edge, while VSS has
+a column at 6 um. It stays open in signoff/pending. The next fix to try is a
+VDD feed near the west edge, which the SoC's bump map must give, or denser
+M8 and M9 straps along that edge.
+
 Not checked
 -----------
 

@@ -5,8 +5,8 @@ Each row is one run of the flow, named by the commit it ran on and the
 stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
 setup uncertainty. Before the clock tree the clocks are ideal, so hold
 figures there mean little. Figures on SRAM paths rest on the typical-only
-SRAM view and are estimates. A record of each run that decided something is
-linked in the last column. P1 ran with four threads.
+SRAM view and are estimates. The last column names the record of each run
+that decided something. P1 ran with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ linked in the last column. P1 ran with four threads.
      - not run
      - 49,590
      - 17,858
-     - synthesis_ports2.rst
+     - First synthesis at PORTS = 2
    * - P1
      - 3c9773e
      - detailed placement, scan stitched
@@ -43,4 +43,26 @@ linked in the last column. P1 ran with four threads.
      - not run
      - 51,741
      - 19,183 (55%)
-     - synthesis_ports2.rst
+     - First synthesis at PORTS = 2
+   * - R1
+     - 43bbc32
+     - routed, GDS, whole sign-off (third run)
+     - +18.6
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 57,176
+     - 19,809 (cells and macros)
+     - First routed design and sign-off
+   * - R2
+     - 9daea89
+     - power and IR drop with bump feed points
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - First routed design and sign-off
