@@ -71,7 +71,7 @@ The static IR drop inside the macro is held to 3% of the supply per rail,
 with 3 mW assumed for each SRAM macro. The figure is computed with the
 macro fed from one VDD and one VSS power bump in every 43.2 by 43.6 um cell,
 each landing on an M9 strap of its rail (the feed points are in the sign-off
-configuration). With that map VDD drops 4.0% at the west edge, where the
+configuration). With that map VDD drops 3.4% near the west edge, where the
 ingress and FFT logic draw the most current and the first VDD column stands
 31 um in from the edge, so the SoC's bump map must place a VDD feed near the
 west edge of the macro. A sparser bump map raises the drop. The SoC's

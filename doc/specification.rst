@@ -512,7 +512,7 @@ M1, M2       0.018        each row  rails
 M5           0.12         5.4       straps, also over the SRAMs
 M6           0.288        5.4       straps
 M7           0.544        10.8      straps
-M8, M9       1.6          21.6      power only, block supply pins on M9
+M8, M9       1.6          10.8      power only, block supply pins on M9
 ============ ============ ========= =====================================
 
 The SRAMs' supply pins are M4 stripes, joined to the M5 straps over each

@@ -40,7 +40,7 @@ workload = "test=workload"
 # The SoC feeds each rail from flip-chip power bumps over the macro, each
 # bump a 16 um pad landing on an M9 strap of its rail below it. The radio
 # SoC's bump map is not part of this project, so a map is assumed: one VDD
-# and one VSS bump in every 43.2 by 43.6 um cell, on every second pair of M9
+# and one VSS bump in every 43.2 by 43.6 um cell, on every fourth pair of M9
 # straps and in four rows across the height. A sparser map raises the drop,
 # and the integration notes state this assumption.
 sources.VDD = [["M9", 30.96, 21.8], ["M9", 30.96, 65.4], ["M9", 30.96, 109.0], ["M9", 30.96, 152.6], ["M9", 74.16, 21.8], ["M9", 74.16, 65.4], ["M9", 74.16, 109.0], ["M9", 74.16, 152.6], ["M9", 117.36, 21.8], ["M9", 117.36, 65.4], ["M9", 117.36, 109.0], ["M9", 117.36, 152.6], ["M9", 160.56, 21.8], ["M9", 160.56, 65.4], ["M9", 160.56, 109.0], ["M9", 160.56, 152.6], ["M9", 203.76, 21.8], ["M9", 203.76, 65.4], ["M9", 203.76, 109.0], ["M9", 203.76, 152.6]]
