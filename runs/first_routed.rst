@@ -100,7 +100,8 @@ a column at 6 um. The M8 and M9 straps carry that current sideways from the
 bumps, so their pitch was halved from 21.6 um to 10.8 um, which doubles
 their conductance without touching a signal layer. On a trial build (six
 threads) VDD fell to 3.40% (23.8 mV), now at the southwest corner
-(10.9, 12.2 um), and routing stayed clean. It stays open in signoff/pending.
+(10.9, 12.2 um), and routing stayed clean. Run R3 (Whole sign-off from a
+clean checkout) confirmed the figure. It stays open in signoff/pending.
 The next fix to try is a VDD feed near the west edge, which the SoC's bump
 map must give, or wider M8 and M9 straps along that edge.
 

@@ -66,3 +66,14 @@ that decided something. P1 ran with four threads.
      - as R1
      - as R1
      - First routed design and sign-off
+   * - R3
+     - 681d897
+     - clean checkout to GDS, whole sign-off, ``--record``
+     - +23.1
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 56,979
+     - 36,507 (die)
+     - Whole sign-off from a clean checkout

@@ -19,28 +19,32 @@ antenna pins on the west.
 ## Status
 
 The RTL is frozen at commit 6829c7b, with the outline fixed at 209.304 by
-174.420 um. The design is **not signed off** yet: the last whole sign-off
-run is listed below, and every item still open stands in signoff/pending.
+174.420 um. The design is **not signed off**. The last whole sign-off run,
+R3 from a clean checkout at commit 681d897, gave SIGNOFF OPEN with one open
+item, the static VDD drop with an assumed SoC bump map. That item and the
+clock report's estimate after the tree stand in signoff/pending with their
+figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +18.6 ps | R1, sign-off timing |
-| Hold at SS and FF | no violation | +23.2 ps at SS, +7.0 ps at FF | R1, sign-off timing |
-| Scan shift at 100 MHz | no violation | setup +4,090 ps, hold +7.0 ps | R1, sign-off timing |
-| Insertion delay, core_clk | 350 ps | 263 ps mean, 270 ps max at SS | R1, clock report |
-| Insertion delay, lite_clk | 420 ps | 278 ps mean, 279 ps max at SS | R1, clock report |
-| Clock skew | 80 ps | 20.1 ps core_clk, 1.0 ps lite_clk | R1, clock report |
-| Throughput | 3,168 cycles per symbol | 3,168 | bench `test=workload` |
-| Latency, antenna sample to its beams | 10 cycles | 8 | bench `test=workload` |
-| Size | about 50,000 cells | 49,590 synthesized, 57,176 placed with tree, hold and port buffers | S1, R1 |
-| SLVT share | at most 28% of cells | 5.6% | R1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.1 ps | R3, sign-off timing |
+| Hold at SS and FF | no violation | +22.2 ps at SS, +7.1 ps at FF | R3, sign-off timing |
+| Scan shift at 100 MHz | no violation | setup +3,615 ps, hold +7.1 ps | R3, sign-off timing |
+| Insertion delay, core_clk | 350 ps | 311 ps mean, 319 ps max at SS routed; 376 ps max by the estimate after the tree (open) | R3, clock report |
+| Insertion delay, lite_clk | 420 ps | 322 ps mean, 323 ps max at SS | R3, clock report |
+| Clock skew | 80 ps | 14.7 ps core_clk, 1.2 ps lite_clk | R3, clock report |
+| Throughput | 3,168 cycles per symbol | 3,168 | R3, bench `test=workload` |
+| Latency, antenna sample to its beams | 10 cycles | 8 | R3, bench `test=workload` |
+| Size | about 50,000 cells | 49,583 synthesized, 56,979 placed with tree, hold and port buffers | R3 |
+| SLVT share | at most 28% of cells | 4.7% | R3 |
 | Starting utilization | 52% | 51.9% | P1 |
-| Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) | P1 |
-| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 4.01% (open), VSS 2.50%, with the assumed bump map | R2 |
-| DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts | R1 |
-| Coverage | 90% lines and branches | 100% and 100% | CI |
-| Mutants | 85% and 70% caught | 96.7% and 85% | R1 |
-| One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself | CI |
+| Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) | R3 |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 3.40% (open), VSS 2.10%, with an assumed bump map | R3 |
+| DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | R3 |
+| Coverage | 90% lines and branches | 100% and 100% | R3 |
+| Mutants | 85% and 70% caught | 96.7% and 85% | R3 |
+| One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself | R3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open: ir (VDD) | R3 |
 
 Runs are listed in runs/index.rst. Figures on paths through the SRAMs rest on
 their typical-only timing view and are estimates. The design is flat, so flat
