@@ -69,3 +69,9 @@ max = 3168
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline, fixed at RTL freeze: a 1.2:1 die of 209.304 x 174.420 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36506.0
+max = 36507.0
