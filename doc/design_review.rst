@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work
 started, by working concrete cases through it: ordinary operation, limits,
 malformed input and mode changes, and the timing, area and clock budgets.
-A second review of the plan added six cases (rows 10 to 15). Each row below
+A second review of the plan added six cases (rows 10 to 15), and a review
+of the design after RTL freeze added row 16. Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
 are named by their plusargs, as the verification plan lists them.
@@ -152,3 +153,17 @@ are named by their plusargs, as the verification plan lists them.
        which is the update unit's time. After a drop the whole report of
        the symbol is discarded and its bank restarts at word 0.
      - ``test=early_tlast``
+   * - 16
+     - Logic with no function. A symbol has at most 50 subbands, so index
+       table entries 50 to 63 (224 flip-flops and 14 clock gates) and
+       history flags 50 to 63 (14 flip-flops) are written by no input and
+       read by none, and a mutant on entry 57 survived. The update unit's
+       discard arm for a drop inside an open symbol is never reached,
+       because a subband that closes before its symbol has at least 64
+       beats and is always accepted.
+     - minor
+     - The index table and the history flags have 50 entries each, sized
+       from the last beat (3,167) and the smallest subband (64 beats). The
+       discard arm and the two registers that only it used are removed.
+     - mutant draws of the sign-off command (seeds 1 and 2), and coverage
+       with no exclusion

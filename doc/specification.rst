@@ -275,7 +275,7 @@ stored copy is coded, as a 16-bit monotonic floating-point code with a
 values, so a weak but clean beam (a power of 65,522 is stored as 65,520) is
 never read as zero.
 
-History. Each of the 64 subband positions has a history flag, set when its
+History. Each of the 50 subband positions has a history flag, set when its
 stores are written. A subband is smoothed with history when its flag is
 set. Core reset clears every flag, and so do ``RESTART`` and a change of
 subband size (see above).
@@ -539,10 +539,29 @@ The limits are 350 ps of insertion on ``core_clk``, 420 ps on
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 6829c7b, the last change to rtl/. The
-outline is frozen with it: a die of 209.304 by 174.420 um (36,506.8 um2)
-and a core of 630 rows of 3,796 sites (204.984 by 170.100 um), from the
-synthesis of that RTL at ``PORTS`` = 2 (run record "First routed design
-and sign-off"). The layout
-flow stops if a synthesis would give another outline, and the sign-off
-configuration holds the die to these sizes.
+The RTL was frozen as of commit 6829c7b. The outline is frozen with it: a
+die of 209.304 by 174.420 um (36,506.8 um2) and a core of 630 rows of 3,796
+sites (204.984 by 170.100 um), from the synthesis of that RTL at ``PORTS`` =
+2 (run record "First routed design and sign-off"). A later synthesis is placed
+in the same outline, and the layout flow stops if one would need a larger
+one. The sign-off configuration holds the die to these sizes.
+
+The RTL was changed once after freeze, because a second review of the
+design found logic with no function in the mutant and coverage runs (design
+review, row 16). The index table and the history flags were sized to 50
+entries, the most subbands that a symbol can hold, since entries 50 to 63
+were never written or read. The discard path of the update unit for a drop
+inside an open symbol, which no input reaches, was removed. The frozen
+outline stays. Synthesis of the changed RTL gives the figures below, and
+the starting utilization counts the macros at their 10,589.5 um2 footprint
+in the frozen core of 34,867.4 um2.
+
+============================= ============ ============
+Figure                        At freeze    Changed RTL
+============================= ============ ============
+cells (macros included)       49,590       48,549
+registers                     11,429       11,189
+clock gates                   184          170
+standard-cell area            7,519.3 um2  7,360.4 um2
+starting utilization          51.9%        51.5%
+============================= ============ ============

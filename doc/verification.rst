@@ -262,17 +262,10 @@ with the ten runs listed above.
 ====================================== ==================== ====================
 Measurement                            Lines                Branches
 ====================================== ==================== ====================
-ten runs, no exclusion                 588 of 590 (99.66%)  236 of 237 (99.58%)
-ten runs, with the exclusion below     588 of 588 (100%)    235 of 235 (100%)
+ten runs                               595 of 595 (100%)    234 of 234 (100%)
 ====================================== ==================== ====================
 
-The only code not reached is the second arm of the drop bookkeeping in
-bse_subband_update (``end else if (drop)``), which marks a symbol whose
-dropped subband leaves it open. No input can reach it. A subband closes
-before its symbol only on its last beat, after ``4 * SUBBAND_PAIRS`` beats
-(at least 64), and is then always accepted, so every drop comes with the
-close of its symbol and is taken by the first arm. It is the one entry
-under ``[[coverage.exclude]]`` in signoff/meerane_bse.toml.
+Every line and branch is reached, and nothing is excluded from the count.
 
 Mutants
 -------
@@ -288,14 +281,14 @@ draws were run:
 Seed   Set         Caught     Survivors
 ====== =========== ========== ===============================
 1      all         29 of 30   21
-1      control     17 of 20   93, 94, 102
+1      control     16 of 20   93, 94, 101, 110
 2      all         28 of 30   1, 22
-2      control     17 of 20   96, 101, 102
+2      control     19 of 20   100
 ====== =========== ========== ===============================
 
 Without the hold check on the estimate stream and the late drop in
-``early_tlast``, draw 1 also left mutant 91 alive, and draw 2 mutants 99
-and 107. The survivors and their status:
+``early_tlast``, draw 1 also left mutant 91 alive, and draw 2 mutants 98
+and 105. The survivors and their status:
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +306,14 @@ and 107. The survivors and their status:
      - Caught in every run by the hold check on the estimate stream (see
        the interface specification, section Estimate stream).
    * - 2
-     - 99
+     - 98
      - The subband update reloads its history bit on every cycle except
        the accepting one.
      - Caught by ``early_tlast``. The drop that closes the symbol changes
        the subband tag while the previous subband is still in the update
        unit, so that subband is stored as smoothed without history.
    * - 2
-     - 107
+     - 105
      - The subband update follows the subband tag on every cycle.
      - Caught by the same case of ``early_tlast``. The previous subband is
        stored, and its history flag set, under the dropped subband's
@@ -348,11 +341,22 @@ and 107. The survivors and their status:
        subband closes at least 33 cycles after the one in the update
        unit, and writes its words 24 cycles after that.
    * - 1
-     - 102
+     - 101
      - The comb enable register of beam 4 in bse_accum resets to 1, so
        those accumulators load during core reset.
      - Cannot be observed. Every subband reloads its accumulators on its
        first pilot of each comb, so a value loaded before is never summed.
+   * - 1
+     - 110
+     - Index table entry 39 is loaded on every cycle in which the update
+       unit's subband number is 39, not only on the table write.
+     - Cannot be observed. The selector changes only while a subband is
+       in the update unit, so the entry holds the final selection from
+       the table write on. The beam stream reads entry 39 from beat 2,496
+       of a data symbol on, never while subband 39 of a DMRS symbol is in
+       the update unit. A core reset or ``RESTART`` in between leaves the
+       table invalid until a whole DMRS symbol has written every entry
+       that its subband size uses.
    * - 2
      - 1
      - The status view in bse_regs is loaded on every core edge instead of
@@ -371,23 +375,11 @@ and 107. The survivors and their status:
        between the history flags are clear, so it is never read with
        history. A macro that returned no data on a write would show it.
    * - 2
-     - 96
-     - Index table entry 57 is loaded on every table write except its
-       own.
-     - Cannot be observed. A symbol has at most 50 subbands, so entries 50
-       to 63 are never read.
-   * - 2
-     - 101
+     - 100
      - The update unit accepts on ``snap_accept`` alone, without
        ``snap_close``.
      - Equivalent. ``snap_accept`` is only ever high together with
        ``snap_close``, since both come from the same stage registers.
-   * - 2
-     - 102
-     - The report discard of a subband that ends a symbol with an earlier
-       drop is held for the whole update instead of one cycle.
-     - Equivalent. No input makes an earlier drop within a symbol (see
-       Coverage above), so ``symbol_discard_q`` is always 0.
 
 Equivalent here means that the RTL behaves the same from every state
 after reset, for the reason given. The command's own proof did not finish
@@ -442,8 +434,8 @@ two-state runs keep the level high.
 The mutants in the table above that cannot be observed are the weaknesses
 of the bench. It cannot see which clock edge a macro uses, a write enable
 raised during a read of the same word, the status view's timing between the
-clock trees, a load of an accumulator before its reload, or the unused
-index table entries 50 to 63.
+clock trees, a load of an accumulator before its reload, or an index
+table entry loaded while its own subband is still being selected.
 
 Only ``PORTS`` = 2 is simulated. The model also covers 1 and 3 (port 2 on
 comb 1), but no run uses them. Scan and ``test_mode`` are held low

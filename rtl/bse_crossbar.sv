@@ -22,10 +22,16 @@ module bse_crossbar (
   output logic [6:0]   m_beam_tuser
 );
 
-  // index table, one clock gate per entry
-  logic [63:0][15:0] table_entry;
+  // Subband j starts at beat 4 * SUBBAND_PAIRS * j, at least 64 * j, and a
+  // symbol closes by beat 3167, so subband numbers stop at 49.
+  localparam int LAST_BEAT = 3167;
+  localparam int PAIRS_MIN = 16;
+  localparam int SUBBANDS_MAX = LAST_BEAT / (4 * PAIRS_MIN) + 1;
 
-  for (genvar i = 0; i < 64; i++) begin : gen_entry
+  // index table, one clock gate per entry
+  logic [SUBBANDS_MAX-1:0][15:0] table_entry;
+
+  for (genvar i = 0; i < SUBBANDS_MAX; i++) begin : gen_entry
     logic        entry_clk;
     logic [15:0] entry_q;
 
@@ -44,8 +50,18 @@ module bse_crossbar (
   end
 
   // stage 5, lookup
+  // The entries are decoded and ORed, so a number past the table reads 0
+  // instead of a value that each synthesis may choose differently.
   logic        lookup_clk;
+  logic [15:0] entry_read;
   logic [15:0] selection;
+
+  always_comb begin
+    entry_read = '0;
+    for (int i = 0; i < SUBBANDS_MAX; i++) begin
+      entry_read = entry_read | (table_entry[i] & {16{ctl4_subband == 6'(i)}});
+    end
+  end
 
   bse_clock_gate u_lookup_gate (
     .clk         (core_clk),
@@ -55,7 +71,7 @@ module bse_crossbar (
   );
 
   always_ff @(posedge lookup_clk) begin
-    selection <= table_entry[ctl4_subband];
+    selection <= entry_read;
   end
 
   // stage 6, four 16:1 selections
@@ -128,5 +144,9 @@ module bse_crossbar (
 
   // a sent beat is always a valid beat
   a_send_valid: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) ctl5_send |-> ctl5_valid);
+
+  // table indices
+  a_write_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) table_we |-> table_addr < 6'(SUBBANDS_MAX));
+  a_lookup_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) ctl4_valid |-> ctl4_subband < 6'(SUBBANDS_MAX));
 
 endmodule

@@ -28,6 +28,12 @@ module bse_subband_update #(
   localparam int ESTIMATE_SUM_BITS = 24;
   localparam int POWER_SUM_BITS = 41;
 
+  // Subband j starts at beat 4 * SUBBAND_PAIRS * j, at least 64 * j, and a
+  // symbol closes by beat 3167, so subband numbers stop at 49.
+  localparam int LAST_BEAT = 3167;
+  localparam int PAIRS_MIN = 16;
+  localparam int SUBBANDS_MAX = LAST_BEAT / (4 * PAIRS_MIN) + 1;
+
   // Schedule in steps after the accepting edge. A register that loads in
   // step n holds its result from step n + 1. Beam b is read from the
   // snapshot in step 1 + b, its estimates enter the channel slots in step
@@ -60,7 +66,10 @@ module bse_subband_update #(
   logic [4:0]  step;
   logic        clear_pending;
   logic        clear_now;
-  logic [63:0] history;
+
+  logic [SUBBANDS_MAX-1:0] history;
+  logic [SUBBANDS_MAX-1:0] history_mark;
+  logic                    history_read;
 
   logic [5:0]  subband_q;
   logic [3:0]  symbol_q;
@@ -68,9 +77,7 @@ module bse_subband_update #(
   logic        history_q;
   logic        all_beams_q;
   logic        symbol_end_q;
-  logic        symbol_discard_q;
   logic        first_pending;
-  logic        symbol_dropped;
   logic        discard_pending;
   logic        discard_issue;
 
@@ -186,10 +193,9 @@ module bse_subband_update #(
       subband_q <= snap_subband;
       symbol_q <= snap_symbol;
       slot_q <= snap_slot;
-      history_q <= history[snap_subband] & ~clear_now;
+      history_q <= history_read & ~clear_now;
       all_beams_q <= first_pending;
       symbol_end_q <= snap_sym_close;
-      symbol_discard_q <= symbol_dropped;
     end
   end
 
@@ -227,18 +233,12 @@ module bse_subband_update #(
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       first_pending <= 1'b1;
-      symbol_dropped <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
       if (accept) begin
         first_pending <= snap_sym_close;
       end else if (drop && snap_sym_close) begin
         first_pending <= 1'b1;
-      end
-      if (snap_close && snap_sym_close) begin
-        symbol_dropped <= 1'b0;
-      end else if (drop) begin
-        symbol_dropped <= 1'b1;
       end
       if (drop && snap_sym_close) begin
         discard_pending <= 1'b1;
@@ -253,6 +253,21 @@ module bse_subband_update #(
   // flag that the subband sets is cleared with the rest.
   assign clear_now = (history_clear | clear_pending) & ~running;
 
+  // The flags are decoded, so a number past them reads 0 and sets none
+  // instead of a bit that each synthesis may choose differently.
+  always_comb begin
+    history_read = 1'b0;
+    for (int i = 0; i < SUBBANDS_MAX; i++) begin
+      history_read = history_read | (history[i] & (snap_subband == 6'(i)));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SUBBANDS_MAX; i++) begin
+      history_mark[i] = subband_q == 6'(i);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       clear_pending <= 1'b0;
@@ -262,10 +277,14 @@ module bse_subband_update #(
       if (clear_now) begin
         history <= '0;
       end else if (running && step == STEP_POWER_WRITE) begin
-        history[subband_q] <= 1'b1;
+        history <= history | history_mark;
       end
     end
   end
+
+  // flag indices
+  a_read_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) accept |-> snap_subband < 6'(SUBBANDS_MAX));
+  a_write_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) running && step == STEP_POWER_WRITE |-> subband_q < 6'(SUBBANDS_MAX));
 
   // store requests
   always_ff @(posedge core_clk) begin
@@ -647,8 +666,8 @@ module bse_subband_update #(
     end else begin
       table_we <= running && step == STEP_HEADER;
       report_valid <= running && step >= STEP_HEADER && step <= STEP_LAST_WORD;
-      report_done <= running && step == STEP_END && symbol_end_q && !symbol_discard_q;
-      report_discard <= (running && step == STEP_END && symbol_end_q && symbol_discard_q) || discard_issue;
+      report_done <= running && step == STEP_END && symbol_end_q;
+      report_discard <= discard_issue;
     end
   end
 

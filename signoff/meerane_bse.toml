@@ -46,11 +46,6 @@ workload = "test=workload"
 sources.VDD = [["M9", 30.96, 21.8], ["M9", 30.96, 65.4], ["M9", 30.96, 109.0], ["M9", 30.96, 152.6], ["M9", 74.16, 21.8], ["M9", 74.16, 65.4], ["M9", 74.16, 109.0], ["M9", 74.16, 152.6], ["M9", 117.36, 21.8], ["M9", 117.36, 65.4], ["M9", 117.36, 109.0], ["M9", 117.36, 152.6], ["M9", 160.56, 21.8], ["M9", 160.56, 65.4], ["M9", 160.56, 109.0], ["M9", 160.56, 152.6], ["M9", 203.76, 21.8], ["M9", 203.76, 65.4], ["M9", 203.76, 109.0], ["M9", 203.76, 152.6]]
 sources.VSS = [["M9", 6.16, 21.8], ["M9", 6.16, 65.4], ["M9", 6.16, 109.0], ["M9", 6.16, 152.6], ["M9", 49.36, 21.8], ["M9", 49.36, 65.4], ["M9", 49.36, 109.0], ["M9", 49.36, 152.6], ["M9", 92.56, 21.8], ["M9", 92.56, 65.4], ["M9", 92.56, 109.0], ["M9", 92.56, 152.6], ["M9", 135.76, 21.8], ["M9", 135.76, 65.4], ["M9", 135.76, 109.0], ["M9", 135.76, 152.6], ["M9", 178.96, 21.8], ["M9", 178.96, 65.4], ["M9", 178.96, 109.0], ["M9", 178.96, 152.6]]
 
-[[coverage.exclude]]
-module = "bse_subband_update"
-text = ["end else if (drop) begin"]
-reason = "a subband that closes before its symbol holds 4 * SUBBAND_PAIRS beats, at least 64, and is always accepted, so a drop always comes with the symbol's close and the first arm takes it"
-
 # outline, frozen with the RTL
 [[goal]]
 figure = "die_width_um"
