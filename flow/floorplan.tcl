@@ -66,12 +66,15 @@ set die_height [expr {(2 * $m * ($a + 1) + sqrt(4 * $m * $m * ($a - 1) * ($a - 1
 set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
 set sites [expr {int(round((($rows * $row_height + 2 * $m) * $a - 2 * $m) / $site_width))}]
 
-# The outline is fixed at RTL freeze. A synthesis that would now give
-# another outline stops the run, since the frozen one must not move.
+# The outline is fixed at RTL freeze. A later synthesis is placed in it as
+# long as it fits at the planned utilization, and one that needs a larger
+# outline stops the run, since the frozen one must not move.
 if {[info exists frozen_rows]} {
-  if {$rows != $frozen_rows || $sites != $frozen_sites} {
-    error "floorplan: synthesis gives $rows rows of $sites sites, the frozen outline $frozen_rows of $frozen_sites"
+  if {$rows > $frozen_rows || $sites > $frozen_sites} {
+    error "floorplan: synthesis needs $rows rows of $sites sites, more than the frozen outline of $frozen_rows of $frozen_sites"
   }
+  set rows $frozen_rows
+  set sites $frozen_sites
 }
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
