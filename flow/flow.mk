@@ -28,7 +28,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(LOGS)/$(3).log 2>&1 || (tail -n 30 $(LOGS)/$(3).log; exit 1)
 endef
 
-.PHONY: floorplan place cts route eco gds views picture check-floorplan check-floorplan-test \
+.PHONY: floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
   check-clocks check-clocks-test signoff
 
 floorplan: $(RESULTS)/pdn.odb
@@ -119,26 +119,47 @@ check-floorplan-test: $(BAD_FLOORPLAN)
 	! $(call CHECK_FLOORPLAN,placed,$<,$(REPORTS)/check_bad_placed.log)
 	@grep -c '^FAIL' $(REPORTS)/check_bad_floorplan.log $(REPORTS)/check_bad_placed.log
 
-# insertion delay and skew, after the tree on placement estimates and after
-# routing on the extracted parasitics, one corner in each session
-CHECK_CLOCKS = CLOCK_DEF=$(1) CORNERS=$(2) $(3) $(OPENROAD) -exit scripts/clock_report.tcl > $(4) 2>&1 \
-  || (grep -E '^(core_clk|lite_clk|FAIL|Error)' $(4); exit 1)
+# insertion delay and skew
+# The limits are judged on the routed design with its extracted parasitics,
+# one corner in each session. After the tree the figures rest on placement
+# estimates and are only shown. The same estimate on the routed tree must
+# agree with extraction, since the tree is built against it.
+CHECK_CLOCKS = CLOCK_DEF=$(1) CORNERS=$(2) $(3) $(OPENROAD) -exit scripts/clock_report.tcl > $(4) 2>&1
+CLOCK_REPORT_LINES = grep -E '^(core_clk|lite_clk)' $(1) || { tail -n 20 $(1); echo "no clock figures in $(1)"; exit 1; }
+CLOCK_CORRELATION_PS := 10
 BAD_CLOCKS := tests/cases/clock_bad
 
-check-clocks: $(RESULTS)/cts.def $(RESULTS)/final.def $(RESULTS)/final.spef
+check-clocks: $(RESULTS)/cts.def $(RESULTS)/final.def $(RESULTS)/final.spef scripts/clock_correlation.tcl
 	@mkdir -p $(REPORTS)
-	$(foreach corner,ss ff,$(call CHECK_CLOCKS,$(RESULTS)/cts.def,$(corner),,$(REPORTS)/check_clocks_cts_$(corner).log) &&) true
-	$(foreach corner,ss ff,$(call CHECK_CLOCKS,$(RESULTS)/final.def,$(corner),SPEF_FILE=$(RESULTS)/final.spef,$(REPORTS)/check_clocks_final_$(corner).log) &&) true
-	@grep -E '^(core_clk|lite_clk|u_|PASSED)' $(REPORTS)/check_clocks_*.log
+	@$(foreach corner,ss ff,$(call CHECK_CLOCKS,$(RESULTS)/cts.def,$(corner),,$(REPORTS)/check_clocks_cts_$(corner).log); \
+	  echo "after the tree, estimated, $(corner):"; $(call CLOCK_REPORT_LINES,$(REPORTS)/check_clocks_cts_$(corner).log);) true
+	@$(call CHECK_CLOCKS,$(RESULTS)/final.def,ss,,$(REPORTS)/check_clocks_estimate_ss.log); \
+	  $(call CLOCK_REPORT_LINES,$(REPORTS)/check_clocks_estimate_ss.log) > /dev/null
+	$(foreach corner,ss ff,$(call CHECK_CLOCKS,$(RESULTS)/final.def,$(corner),SPEF_FILE=$(RESULTS)/final.spef,$(REPORTS)/check_clocks_final_$(corner).log) \
+	  || { grep -E '^(core_clk|lite_clk|FAIL|Error)' $(REPORTS)/check_clocks_final_$(corner).log; exit 1; };) true
+	@grep -E '^(core_clk|lite_clk|u_|PASSED)' $(REPORTS)/check_clocks_final_*.log
+	tclsh scripts/clock_correlation.tcl $(REPORTS)/check_clocks_estimate_ss.log $(REPORTS)/check_clocks_final_ss.log \
+	  $(CLOCK_CORRELATION_PS)
 
-check-clocks-test: $(BAD_CLOCKS)/placed.def $(BAD_CLOCKS)/clocks.sdc
+check-clocks-test: $(BAD_CLOCKS)/placed.def $(BAD_CLOCKS)/clocks.sdc $(BAD_CLOCKS)/estimate.log $(BAD_CLOCKS)/extracted.log
 	@mkdir -p $(REPORTS)
 	! CLOCK_DEF=$< CORNERS=ss SDC_FILE=$(BAD_CLOCKS)/clocks.sdc $(OPENROAD) -exit scripts/clock_report.tcl \
 	  > $(REPORTS)/check_bad_clocks.log 2>&1
 	@grep -E '^(core_clk|lite_clk)' $(REPORTS)/check_bad_clocks.log
+	! tclsh scripts/clock_correlation.tcl $(BAD_CLOCKS)/estimate.log $(BAD_CLOCKS)/extracted.log $(CLOCK_CORRELATION_PS)
+
+# feed points under the SoC's power bumps, written from the final layout for
+# the sign-off configuration, which commits a copy
+BUMP_PAD_UM := 16
+
+bumps: $(RESULTS)/bumps.toml
+
+$(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_feeds.py
+	$(PYTHON_EXE) scripts/bump_feeds.py --def $< --bumps signoff/bump_map.csv --pad $(BUMP_PAD_UM) > $@.tmp
+	mv $@.tmp $@
 
 # sign-off of the routed design, with the project's own checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(NETLIST) views
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) check-clocks checks check-accumulators check-floorplan

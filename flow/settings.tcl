@@ -34,6 +34,7 @@ set fill_cells [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour
 set place_density 0.60
 
 # clock tree
+set clock_wire_rc {1.25e-02 1.25e-01}
 set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx$size _ASAP7_75t_L}]
 set clock_skew_aim 50
 set clock_insertion_limits {core_clk 350 lite_clk 420}

@@ -43,9 +43,10 @@ if {[info exists ::env(LOAD_DB)]} {
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-# The platform prices clock wires at more than twice the resistance of M5,
-# where the trunks run, so clock wires are estimated on M5.
-set_wire_rc -clock -layer M5
+# Clock wires are priced as extraction prices the routed tree. Priced as M5,
+# the estimate of one routed tree lay 55 ps above its extracted insertion,
+# and the tree builder buffered against that.
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
 # constraints
 # Stages behind the clock tree set clock_tree_built first. The port budgets
