@@ -17,7 +17,7 @@ RESULTS := $(BUILD_DIR)
 REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 VIEWS := $(BUILD_DIR)/views
-export PLATFORM_DIR RESULTS REPORTS NETLIST SDC_FILE SYNTH_AREA_REPORT
+export PLATFORM_DIR RESULTS REPORTS NETLIST SDC_FILE SYNTH_AREA_REPORT THREADS
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl $(LAYOUT_SDC)
 
@@ -29,7 +29,7 @@ define run_stage
 endef
 
 .PHONY: floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
-  check-clocks check-clocks-test signoff
+  check-clocks check-clocks-test check-views check-views-test signoff
 
 floorplan: $(RESULTS)/pdn.odb
 place: $(RESULTS)/placed.def
@@ -61,6 +61,7 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.sp
 	$(call run_stage,LOAD_DB=$<,flow/eco.tcl,eco)
 
 # GDS, with the cell layouts as instances and the SRAMs as black boxes
+# The kit has layouts of its standard cells only, and none of the SRAMs.
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -71,28 +72,132 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/write_gds.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --black-box 'fakeram.*' --out $@ \
 	  > $(LOGS)/gds.log 2>&1 || (tail -n 30 $(LOGS)/gds.log; exit 1)
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of each mode
 # The Liberty models are written from the functional constraints without the
-# driving cells, which would count the port driver into every arc.
-views: $(RESULTS)/final.gds $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
-	cp $(RESULTS)/final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).spef
-	@ls $(VIEWS)
+# driving cells, which would count the port driver into every arc. Each view
+# is written in a session of its own, from the final database.
+MODES := func scan
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _ss.lib _ff.lib $(MODES:%=.%.sdc))
+
+views: $(VIEW_FILES)
+	@ls -l $^
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(RESULTS)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(DESIGN).views.sdc: constraints/$(DESIGN).func.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-VIEW_SESSION = LOAD_DB=$(RESULTS)/final.odb CORNERS=$(1) SPEF_FILE=$(RESULTS)/final.spef \
-  SDC_FILE=$(VIEWS)/$(DESIGN).views.sdc VIEWS=$(VIEWS)
+VIEW_SESSION = LOAD_DB=$(RESULTS)/final.odb SPEF_FILE=$(RESULTS)/final.spef VIEWS=$(VIEWS) VIEW=$(1)
 
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc &: $(RESULTS)/final.odb \
-  $(VIEWS)/$(DESIGN).views.sdc flow/views.tcl
-	$(call run_stage,$(call VIEW_SESSION,ss),flow/views.tcl,views_ss)
+VIEW_SCRIPTS := flow/views.tcl flow/setup.tcl flow/settings.tcl
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(RESULTS)/final.odb $(VIEWS)/$(DESIGN).views.sdc flow/views.tcl
-	$(call run_stage,$(call VIEW_SESSION,ff),flow/views.tcl,views_ff)
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).views.sdc $(VIEW_SCRIPTS)
+	$(call run_stage,$(call VIEW_SESSION,timing) CORNERS=$* SDC_FILE=$(VIEWS)/$(DESIGN).views.sdc,flow/views.tcl,views_$*)
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEW_SCRIPTS)
+	$(call run_stage,$(call VIEW_SESSION,abstract) CORNERS=ss,flow/views.tcl,views_lef)
+
+# Both corners are loaded, so that each port budget is written against the
+# register nearest the mean clock arrival at both.
+$(VIEWS)/$(DESIGN).%.sdc: $(RESULTS)/final.odb $(RESULTS)/final.spef constraints/$(DESIGN).%.sdc $(VIEW_SCRIPTS)
+	$(call run_stage,$(call VIEW_SESSION,sdc) MODE=$* SDC_FILE=constraints/$(DESIGN).$*.sdc,flow/views.tcl,views_$*_sdc)
+
+# read-back of the hand-off views, each as its consumer reads it
+# The tolerances are derived in the integration notes, section Hand-off views.
+STA ?= sta
+VIEW_CHECKS = $(BUILD_DIR)/checks/views
+VIEW_DAMAGE = $(VIEW_CHECKS)/damaged
+PIN_TOLERANCE_NM := 1
+MODEL_OPTIMISM_PS := 2
+MODEL_PESSIMISM_PS := 25
+CLOCK_TOLERANCE_PS := 2
+BLOCKED_LAYERS := M1-M7
+SUPPLY_LAYER := M9
+CORNERS_OF_VIEWS := ss ff
+VIEW_CHECK_SCRIPTS := scripts/check_abstract.py scripts/port_timing.tcl scripts/compare_port_timing.py \
+  scripts/check_parasitics.tcl scripts/check_sdc.tcl scripts/view_libraries.tcl
+
+# $(call check_abstract,LEF,GDS,LOG)
+check_abstract = $(PYTHON_EXE) scripts/check_abstract.py --def $(RESULTS)/final.def --lef $(1) --gds $(2) \
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) --supply-layer $(SUPPLY_LAYER) \
+  --blocked-layers $(BLOCKED_LAYERS) --tolerance-nm $(PIN_TOLERANCE_NM) > $(3) 2>&1
+
+# $(call port_timing,SIDE,CORNER,TABLE,LIBERTY,LOG) writes the port timing of the flat design or of a model
+port_timing = TIMING_SIDE=$(1) CORNER=$(2) TIMING_TABLE=$(3) LIBERTY=$(4) WRAPPER=$(basename $(3)).v \
+  NETLIST=$(VIEWS)/$(DESIGN).v SPEF_FILE=$(VIEWS)/$(DESIGN).spef SDC_FILE=$(VIEWS)/$(DESIGN).views.sdc \
+  $(STA) -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(5) 2>&1
+
+# $(call compare_timing,FLAT,MODEL,CORNER,LOG)
+compare_timing = $(PYTHON_EXE) scripts/compare_port_timing.py $(1) $(2) --corner $(3) \
+  --optimism $(MODEL_OPTIMISM_PS) --pessimism $(MODEL_PESSIMISM_PS) --clock-tolerance $(CLOCK_TOLERANCE_PS) > $(4) 2>&1
+
+# $(call check_parasitics,SPEF,LOG) and $(call check_sdc,SDC,LOG) read the views against the netlist
+check_parasitics = NETLIST=$(VIEWS)/$(DESIGN).v SPEF_FILE=$(1) $(STA) -no_splash -threads $(THREADS) -exit \
+  scripts/check_parasitics.tcl > $(2) 2>&1
+check_sdc = NETLIST=$(VIEWS)/$(DESIGN).v SDC_FILE=$(1) $(STA) -no_splash -threads $(THREADS) -exit \
+  scripts/check_sdc.tcl > $(2) 2>&1
+
+# $(call show,LOG,STATUS) prints the findings of a check and passes on its status
+show = grep -E '^(outline|signal|supply|obstructions|empty|parasitics|corner|ss|ff|PASS|FAIL)' $(1) | head -n 60; \
+  [ $(2) -eq 0 ] || { tail -n 5 $(1); exit 1; }
+
+$(VIEW_CHECKS)/flat_%.tsv: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).views.sdc $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call port_timing,flat,$*,$@,,$(VIEW_CHECKS)/flat_$*.log) || (tail -n 20 $(VIEW_CHECKS)/flat_$*.log; exit 1)
+
+# $(call check_model,CORNER,LIBERTY,LOG)
+define check_model
+@$(call port_timing,model,$(1),$(VIEW_CHECKS)/model_$(1).tsv,$(2),$(VIEW_CHECKS)/model_$(1).log) \
+  || (tail -n 20 $(VIEW_CHECKS)/model_$(1).log; exit 1)
+@$(call compare_timing,$(VIEW_CHECKS)/flat_$(1).tsv,$(VIEW_CHECKS)/model_$(1).tsv,$(1),$(3)); \
+  status=$$?; $(call show,$(3),$$status)
+endef
+
+check-views: $(VIEW_FILES) $(VIEWS)/$(DESIGN).views.sdc $(RESULTS)/final.def \
+  $(CORNERS_OF_VIEWS:%=$(VIEW_CHECKS)/flat_%.tsv) $(VIEW_CHECK_SCRIPTS)
+	@$(call check_abstract,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN).gds,$(VIEW_CHECKS)/abstract.log); \
+	  status=$$?; $(call show,$(VIEW_CHECKS)/abstract.log,$$status)
+	$(call check_model,ss,$(VIEWS)/$(DESIGN)_ss.lib,$(VIEW_CHECKS)/compare_ss.log)
+	$(call check_model,ff,$(VIEWS)/$(DESIGN)_ff.lib,$(VIEW_CHECKS)/compare_ff.log)
+	@$(call check_parasitics,$(VIEWS)/$(DESIGN).spef,$(VIEW_CHECKS)/parasitics.log); \
+	  status=$$?; $(call show,$(VIEW_CHECKS)/parasitics.log,$$status)
+	@$(foreach mode,$(MODES),$(call check_sdc,$(VIEWS)/$(DESIGN).$(mode).sdc,$(VIEW_CHECKS)/sdc_$(mode).log); \
+	  status=$$?; $(call show,$(VIEW_CHECKS)/sdc_$(mode).log,$$status);)
+
+# Each damaged copy of a view must fail its read-back with the finding named.
+# $(call rejected,FAULT,CHECK,LOG,FINDING)
+rejected = if $(2); then echo "$(1): not rejected"; missed=$$((missed + 1)); \
+  elif grep -q -E '$(4)' $(3); then echo "$(1): rejected, $$(grep -m 1 -E '$(4)' $(3))"; caught=$$((caught + 1)); \
+  else echo "$(1): failed without the finding"; tail -n 5 $(3); missed=$$((missed + 1)); fi
+DAMAGE = $(PYTHON_EXE) tests/cases/damage_views.py
+
+check-views-test: $(VIEW_FILES) $(VIEWS)/$(DESIGN).views.sdc $(RESULTS)/final.def $(VIEW_CHECKS)/flat_ss.tsv \
+  $(VIEW_CHECK_SCRIPTS) tests/cases/damage_views.py
+	@rm -rf $(VIEW_DAMAGE) && mkdir -p $(VIEW_DAMAGE)
+	$(DAMAGE) move_pin $(VIEWS)/$(DESIGN).lef $(VIEW_DAMAGE)/moved_pin.lef
+	$(DAMAGE) shrink_outline $(VIEWS)/$(DESIGN).gds $(VIEW_DAMAGE)/shrunk_outline.gds
+	$(DAMAGE) shift_arc $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_DAMAGE)/shifted_arc_ss.lib
+	$(DAMAGE) drop_net $(VIEWS)/$(DESIGN).spef $(VIEW_DAMAGE)/dropped_net.spef
+	$(DAMAGE) misname $(VIEWS)/$(DESIGN).func.sdc $(VIEW_DAMAGE)/misnamed.func.sdc
+	@caught=0; missed=0; \
+	$(call rejected,moved pin,$(call check_abstract,$(VIEW_DAMAGE)/moved_pin.lef,$(VIEWS)/$(DESIGN).gds,$(VIEW_DAMAGE)/moved_pin.log),$(VIEW_DAMAGE)/moved_pin.log,^FAIL pin s_ant_tdata\[0\] has .* in the LEF); \
+	$(call rejected,shrunk outline,$(call check_abstract,$(VIEWS)/$(DESIGN).lef,$(VIEW_DAMAGE)/shrunk_outline.gds,$(VIEW_DAMAGE)/shrunk_outline.log),$(VIEW_DAMAGE)/shrunk_outline.log,^FAIL GDS outline); \
+	$(call rejected,shifted arc,$(call port_timing,model,ss,$(VIEW_DAMAGE)/shifted_arc_ss.tsv,$(VIEW_DAMAGE)/shifted_arc_ss.lib,$(VIEW_DAMAGE)/shifted_arc_model.log) \
+	  && $(call compare_timing,$(VIEW_CHECKS)/flat_ss.tsv,$(VIEW_DAMAGE)/shifted_arc_ss.tsv,ss,$(VIEW_DAMAGE)/shifted_arc.log),$(VIEW_DAMAGE)/shifted_arc.log,^FAIL ss m_beam_tvalid clock_to_output_max); \
+	$(call rejected,dropped net,$(call check_parasitics,$(VIEW_DAMAGE)/dropped_net.spef,$(VIEW_DAMAGE)/dropped_net.log),$(VIEW_DAMAGE)/dropped_net.log,^FAIL no parasitics on); \
+	$(call rejected,misnamed object,$(call check_sdc,$(VIEW_DAMAGE)/misnamed.func.sdc,$(VIEW_DAMAGE)/misnamed.log),$(VIEW_DAMAGE)/misnamed.log,^FAIL Warning .*u_clkdiv.u_bypas/Y.*not found); \
+	echo "view faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # picture of the placed design
 picture: $(RESULTS)/placed.png
@@ -162,4 +267,4 @@ $(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_fe
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-clocks checks check-accumulators check-floorplan
+	$(MAKE) check-clocks check-views checks check-accumulators check-floorplan

@@ -1,6 +1,6 @@
 set design meerane_bse
 set platform $::env(PLATFORM_DIR)
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # libraries
 set vt_flavors {L R SL}
