@@ -1,4 +1,4 @@
-include = "signoff/meerane_bse.limits.toml"
+include = ["signoff/meerane_bse.limits.toml", "signoff/meerane_bse.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -37,14 +37,19 @@ reason = "no register field lies above CONTROL bit 24, and the interface specifi
 
 [power]
 workload = "test=workload"
-# The SoC feeds each rail from flip-chip power bumps over the macro, each
-# bump a 16 um pad landing on an M9 strap of its rail below it. The radio
-# SoC's bump map is not part of this project, so a map is assumed: one VDD
-# and one VSS bump in every 43.2 by 43.6 um cell, on every fourth pair of M9
-# straps and in four rows across the height. A sparser map raises the drop,
-# and the integration notes state this assumption.
-sources.VDD = [["M9", 30.96, 21.8], ["M9", 30.96, 65.4], ["M9", 30.96, 109.0], ["M9", 30.96, 152.6], ["M9", 74.16, 21.8], ["M9", 74.16, 65.4], ["M9", 74.16, 109.0], ["M9", 74.16, 152.6], ["M9", 117.36, 21.8], ["M9", 117.36, 65.4], ["M9", 117.36, 109.0], ["M9", 117.36, 152.6], ["M9", 160.56, 21.8], ["M9", 160.56, 65.4], ["M9", 160.56, 109.0], ["M9", 160.56, 152.6], ["M9", 203.76, 21.8], ["M9", 203.76, 65.4], ["M9", 203.76, 109.0], ["M9", 203.76, 152.6]]
-sources.VSS = [["M9", 6.16, 21.8], ["M9", 6.16, 65.4], ["M9", 6.16, 109.0], ["M9", 6.16, 152.6], ["M9", 49.36, 21.8], ["M9", 49.36, 65.4], ["M9", 49.36, 109.0], ["M9", 49.36, 152.6], ["M9", 92.56, 21.8], ["M9", 92.56, 65.4], ["M9", 92.56, 109.0], ["M9", 92.56, 152.6], ["M9", 135.76, 21.8], ["M9", 135.76, 65.4], ["M9", 135.76, 109.0], ["M9", 135.76, 152.6], ["M9", 178.96, 21.8], ["M9", 178.96, 65.4], ["M9", 178.96, 109.0], ["M9", 178.96, 152.6]]
+# The SoC feeds each rail from flip-chip power bumps over the macro. Its bump
+# map is not part of this project, so a map is assumed (signoff/bump_map.csv):
+# one VDD and one VSS bump in every 43.2 by 43.6 um cell, in five columns of
+# each rail and four rows across the height. Each bump is a 16 um pad that
+# lands on every M9 strap of its rail lying under it, so it feeds those
+# straps over 16 um of their length, which signoff/meerane_bse.bumps.toml
+# lists as feed points. A sparser map raises the drop, and the integration
+# notes state this assumption.
+
+# feed points under the bumps, written from the final layout
+[[rebuilt]]
+committed = "signoff/meerane_bse.bumps.toml"
+built = "build/meerane_bse/bumps.toml"
 
 # outline, frozen with the RTL
 [[goal]]

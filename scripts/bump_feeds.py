@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Feed points of the supply nets under the SoC's power bumps.
+
+Each bump of the map is a square pad centred on its point. The pad lands on
+every strap of its net on the map's layer that lies wholly under it, over the
+length that it covers, so a bump feeds the grid along that length and not at
+one point. The sign-off configuration takes feed points, each the square of
+its strap's width, so the covered length is written as a row of such points.
+"""
+
+import argparse
+import csv
+import re
+import sys
+
+
+def fail(message):
+    print(f"Error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_straps(text, net, layer):
+    """Rectangles (x0, y0, x1, y1) in um of a net's straight wires on a layer."""
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
+    if not units or not section:
+        fail("the DEF has no units or no special nets")
+    scale = float(units.group(1))
+    straps = []
+    for block in section.group(0).split(";"):
+        head = block.split()
+        if len(head) < 2 or head[0] != "-" or head[1] != net:
+            continue
+        pattern = rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)"
+        for width, x0, y0, x1, y1 in re.findall(pattern, block):
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            if x0 == x1:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            elif y0 == y1:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                fail(f"a wire of {net} on {layer} is not straight")
+            straps.append(tuple(value / scale for value in box))
+    if not straps:
+        fail(f"no strap of {net} on {layer} in the DEF")
+    return straps
+
+
+def landings(straps, x, y, pad):
+    """(strap, low, high) for each strap wholly under the pad, with the covered span along it."""
+    reach = pad / 2
+    found = []
+    for strap in straps:
+        x0, y0, x1, y1 = strap
+        vertical = (y1 - y0) > (x1 - x0)
+        if vertical:
+            inside = x0 >= x - reach - 1e-6 and x1 <= x + reach + 1e-6
+            low, high = max(y0, y - reach), min(y1, y + reach)
+        else:
+            inside = y0 >= y - reach - 1e-6 and y1 <= y + reach + 1e-6
+            low, high = max(x0, x - reach), min(x1, x + reach)
+        width = min(x1 - x0, y1 - y0)
+        if inside and high - low >= width - 1e-6:
+            found.append((strap, low, high))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF with the power grid")
+    parser.add_argument("--bumps", required=True, help="bump map: net, layer, x_um, y_um")
+    parser.add_argument("--pad", type=float, required=True, help="pad edge in um")
+    parser.add_argument("--boxes", metavar="NET",
+                        help="write the covered boxes of one net (layer x0 y0 x1 y1), not TOML points")
+    args = parser.parse_args()
+
+    text = open(args.def_path).read()
+    bumps = {}
+    with open(args.bumps, newline="") as handle:
+        for row in csv.DictReader(handle):
+            try:
+                bumps.setdefault(row["net"], []).append((row["layer"], float(row["x_um"]), float(row["y_um"])))
+            except (KeyError, TypeError, ValueError):
+                fail(f"cannot read bump {row}")
+    if not bumps:
+        fail(f"{args.bumps} lists no bump")
+
+    points = {}
+    boxes = []
+    for net, sites in bumps.items():
+        for layer, x, y in sites:
+            found = landings(read_straps(text, net, layer), x, y, args.pad)
+            if not found:
+                fail(f"no strap of {net} on {layer} lies under the bump at ({x}, {y})")
+            for (x0, y0, x1, y1), low, high in found:
+                vertical = (y1 - y0) > (x1 - x0)
+                width = min(x1 - x0, y1 - y0)
+                if vertical:
+                    boxes.append((net, f"{layer} {x0:.3f} {low:.3f} {x1:.3f} {high:.3f}"))
+                else:
+                    boxes.append((net, f"{layer} {low:.3f} {y0:.3f} {high:.3f} {y1:.3f}"))
+                centre = (x0 + x1) / 2 if vertical else (y0 + y1) / 2
+                count = max(1, int((high - low + 1e-6) // width))
+                step = (high - low) / count
+                for index in range(count):
+                    along = low + step * (index + 0.5)
+                    point = (centre, along) if vertical else (along, centre)
+                    points.setdefault(net, []).append(f'["{layer}", {point[0]:.3f}, {point[1]:.3f}]')
+
+    if args.boxes:
+        if args.boxes not in bumps:
+            fail(f"the bump map has no {args.boxes}")
+        print("\n".join(line for net, line in boxes if net == args.boxes))
+        return
+
+    print(f"# Generated by scripts/bump_feeds.py from {args.bumps} and the final DEF, with")
+    print(f"# {args.pad:g} um pads; make bumps writes it again. Not edited by hand.")
+    print("[power]")
+    for net in sorted(points):
+        print(f"sources.{net} = [")
+        for point in points[net]:
+            print(f"  {point},")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
