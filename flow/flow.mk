@@ -199,12 +199,13 @@ check-views-test: $(VIEW_FILES) $(VIEWS)/$(DESIGN).views.sdc $(RESULTS)/final.de
 	$(call rejected,misnamed object,$(call check_sdc,$(VIEW_DAMAGE)/misnamed.func.sdc,$(VIEW_DAMAGE)/misnamed.log),$(VIEW_DAMAGE)/misnamed.log,^FAIL Warning .*u_clkdiv.u_bypas/Y.*not found); \
 	echo "view faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
 
-# picture of the placed design
-picture: $(RESULTS)/placed.png
+# pictures of the placed and the routed design; doc/layout.png is a copy of
+# the routed one
+picture: $(RESULTS)/placed.png $(RESULTS)/final.png
 
-$(RESULTS)/placed.png: $(RESULTS)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ $(OPENROAD) -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	  || (tail -n 30 $(LOGS)/picture.log; exit 1)
+$(RESULTS)/placed.png $(RESULTS)/final.png: $(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ $(OPENROAD) -exit flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1 \
+	  || (tail -n 30 $(LOGS)/picture_$*.log; exit 1)
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = CHECK_STAGE=$(1) CHECK_DEF=$(2) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(3) 2>&1

@@ -63,7 +63,7 @@ tools listed in tools/README.rst, which says which tool runs each step.
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
 | `make sim` | every testbench run in both simulators |
-| `make picture` | the layout picture |
+| `make picture` | pictures of the placed and the routed layout (doc/layout.png is a copy of the routed one) |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
 uses and calls `make ci`.
