@@ -1,48 +1,195 @@
 Integration notes
 =================
 
-These notes are for the team that places the four Meerane-BSE macros in the
-FR2 radio SoC. The ports and registers are specified in the interface
-specification, and the function in the specification.
+Meerane-BSE is a hard macro on ASAP7 that estimates the beamspace channel of
+one 16-element subarray and sends on the four strongest beams. The FR2 radio
+SoC places four instances, one for each subarray. These notes give what the
+SoC needs to place, feed, clock and test them. The ports and registers are
+specified in the Meerane-BSE interface specification, and the function in the
+Meerane-BSE specification.
 
-Placement and pins
-------------------
+Every figure names its run. Run R3 is the whole sign-off from a clean checkout
+at commit 681d897. Run R4 is the layout of the current design, with M8 and M9
+straps 2 um wide and each bump fed over its 16 um pad.
 
-The macro is a rectangle 1.2 times as wide as it is tall. Its pins sit on
-the edges that face the data flow:
+Outline and pins
+----------------
 
-=============== ========================================================
-Edge            Pins
-=============== ========================================================
-west            antenna stream (``s_ant_*``)
-east, north     estimate stream (``m_est_*``)
-east, south     beam stream (``m_beam_*``)
-north, west     AXI4-Lite (``s_axil_*``) and the forwarded ``s_axil_aclk``
-south           ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-                ``scan_out``
-southwest       ``core_clk``, at the corner where the SoC's clock spine ends
-=============== ========================================================
+The outline is a rectangle of 209.304 by 174.420 um with its origin at the
+southwest corner (run R4, final DEF). The 782 signal pins stand on the edges
+as below, in the block's own coordinates.
 
-Signals use M1 to M7 inside the macro. M8 and M9 carry only power, and the
-supply pins are M9 straps that the SoC's grid joins from above.
+======= ======================== ===== ====== ===================================
+Edge    Ports                    Pins  Layers Position (um)
+======= ======================== ===== ====== ===================================
+west    ``s_ant_*``              402   M4, M6 y from 8.1 to 96.1
+east    ``m_beam_*``             121   M4, M6 y from 44.4 to 78.3
+east    ``m_est_*``              131   M4, M6 y from 87.3 to 101.1
+north   ``s_axil_*``             108   M5, M7 x from 61.7 to 69.7, the forwarded
+                                              ``s_axil_aclk`` at 64.9, and the
+                                              unread ``s_axil_wdata[31:27]``
+                                              at 5.1 to 5.3
+south   ``core_clk``             1     M5     x = 5.0
+south   ``core_rst_n``           1     M5     x = 10.0
+south   ``test_mode``            1     M7     x = 64.8
+south   ``scan_en``              1     M5     x = 96.5
+south   ``scan_in``,             16    M5     x from 14.0 to 195.3, each pair
+        ``scan_out``                          below the eighth of the die that
+                                              its chain serves
+======= ======================== ===== ====== ===================================
+
+The supply pins are straps on M9, 2 um wide, running from y = 2.15 to
+172.27 um. Each rail has 34 of them at a pitch of 6 um, VSS centred at
+x = 3.16 + 6k um and VDD at x = 6.16 + 6k um (k from 0 to 33).
+
+The SoC must route nothing across the block. The abstract obstructs M1 to M8
+over the whole outline, and on M9 the block's own straps leave gaps of 1 um.
+The SoC reaches the straps from above, with its bump pads only (see Power).
+
+Orientation
+-----------
+
+``core_clk`` must face the end of the chip's clock spine. It stands on the
+south edge 5.0 um from the southwest corner, and R0, MY, MX and R180 each
+bring it to a different corner:
+
+=========== ===== ============ ======== ======== ================= ========
+Orientation DEF   ``core_clk`` Antenna  Output   AXI4-Lite         Scan and
+                               stream   streams                    test
+=========== ===== ============ ======== ======== ================= ========
+R0          N     southwest    west     east     north, west third south
+MY          FN    southeast    east     west     north, east third south
+MX          FS    northwest    west     east     south, west third north
+R180        S     northeast    east     west     south, east third north
+=========== ===== ============ ======== ======== ================= ========
+
+MY and R180 reverse the order of the pins along the north and south edges,
+and MX and R180 along the east and west edges.
+
+Where the four instances stand two by two around one spine end, each takes the
+orientation that brings its clock pin to the corner facing that end. This is a
+suggestion that follows from the pin sides alone. The SoC's floorplan, the
+source of the antenna streams and the sinks of the outputs decide.
+
+=================================== ===========
+Instance, seen from the spine end   Orientation
+=================================== ===========
+northeast                           R0
+northwest                           MY
+southeast                           MX
+southwest                           R180
+=================================== ===========
+
+The four clock pins then stand 5.0 um from the corners that meet at the spine
+end. The antenna
+pins of all four face the channel between the two columns, mostly in the half
+of the edge nearer the spine end, so that channel carries all four antenna
+streams (1,608 pins). The output streams leave on the outer east and west
+edges, the AXI4-Lite ports on the outer north and south edges, and the scan
+and test pins face the channel between the two rows.
 
 Clocks
 ------
 
-Drive ``core_clk`` at 1.125 GHz from the end of the clock spine at the
-southwest corner. The macro divides it by two for its AXI4-Lite slave and
-forwards that clock on ``s_axil_aclk``. Clock the SoC's AXI4-Lite master
-for this macro from ``s_axil_aclk``, not from a divider of its own, because
-the port budgets (890 ps each way) are written against that pin. The four
-instances each forward their own ``s_axil_aclk``.
+Drive ``core_clk`` at 1.125 GHz from the end of the clock spine. The macro
+divides it by two for its AXI4-Lite slave and forwards that clock on
+``s_axil_aclk``. In scan mode (``test_mode`` high) every register runs on
+``core_clk``, and scan shifts at 100 MHz.
 
-In scan mode (``test_mode`` high) every register runs on ``core_clk``, and
-scan shifts at 100 MHz.
+The insertion delay below runs from the ``core_clk`` pin to the register
+clock pins of the routed design with its extracted parasitics, with the pin
+driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R4, the
+project's clock report). Each register counts with the middle of its early and
+late arrival. ``lite_clk`` reaches its registers through the divider at the
+clock entry, which is part of its figures.
+
+========== ====== ========= ========= ========= ========= =========
+Clock      Corner Registers Min (ps)  Mean (ps) Max (ps)  Skew (ps)
+========== ====== ========= ========= ========= ========= =========
+core_clk   SS     11,114    279.3     285.0     291.5     12.2
+core_clk   FF     11,114    171.3     178.1     183.9     12.6
+lite_clk   SS     74        282.4     283.6     285.7     3.2
+lite_clk   FF     74        162.5     163.6     164.8     2.4
+========== ====== ========= ========= ========= ========= =========
+
+The SoC balances its registers on the ``core_clk`` interfaces against the
+mean, which moves by 107 ps from SS to FF. The SRAM clock pins are built ahead
+of the registers, by 73 to 91 ps at SS and 43 to 49 ps at FF, and take part in
+no port path.
+
+``s_axil_aclk`` rises on every second rising edge of ``core_clk``. Its arrival
+at the pin, after the rising edge at ``core_clk`` and with 5 fF on the pin and
+the 5% derates of the constraints, was measured with scripts/port_timing.tcl
+on the final netlist and SPEF of run R4:
+
+========= ======== ========
+Arrival   SS (ps)  FF (ps)
+========= ======== ========
+early     253.3    149.7
+late      293.4    172.5
+========= ======== ========
+
+Clock the SoC's AXI4-Lite master for this macro from ``s_axil_aclk``, not from
+a divider of its own, because the AXI4-Lite port budgets (890 ps each way)
+count from the clock at that pin. The four instances each forward their own
+``s_axil_aclk``. At the top the forwarded clock is defined on the instance's
+pin, as shown under Timing models.
+
+Port budgets
+------------
+
+A budget is the SoC's share of a port path. For an input it is the latest
+arrival at the pin after the clock edge, and for an output the time that the
+SoC needs after the pin. Budgets on ``core_clk`` count from the edge as it
+reaches the block's registers, at the mean insertion under Clocks. Budgets
+on the AXI4-Lite ports count from ``s_axil_aclk`` at its pin. Every minimum
+delay is 0, so hold is checked at every port against the same edge. The block
+is timed with ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every
+output.
+
+================ ======================================== ===== ====== ======== ===============
+Interface        Ports                                    Dir   func   scan     Counts from
+================ ======================================== ===== ====== ======== ===============
+antenna stream   ``s_ant_tvalid``, ``s_ant_tdata``,       in    355 ps 5,000 ps ``core_clk`` at
+                 ``s_ant_tlast``, ``s_ant_tuser``                               the registers
+beam stream      ``m_beam_*``                             out   400 ps 5,000 ps ``core_clk`` at
+                                                                                the registers
+estimate stream  ``m_est_tvalid``, ``m_est_tdata``,       out   400 ps 5,000 ps ``core_clk`` at
+                 ``m_est_tlast``                                                the registers
+estimate stream  ``m_est_tready``                         in    355 ps 5,000 ps ``core_clk`` at
+                                                                                the registers
+core reset       ``core_rst_n``                           in    355 ps 5,000 ps ``core_clk`` at
+                                                                                the registers
+test and scan    ``test_mode``, ``scan_en``, ``scan_in``  in    355 ps 5,000 ps ``core_clk`` at
+                                                                                the registers
+scan             ``scan_out``                             out   400 ps 5,000 ps ``core_clk`` at
+                                                                                the registers
+AXI4-Lite        ``s_axil_aresetn``, ``s_axil_aw*``,      in    890 ps 5,000 ps ``s_axil_aclk``
+                 ``s_axil_w*``, ``s_axil_bready``,                              at the pin
+                 ``s_axil_ar*``, ``s_axil_rready``
+AXI4-Lite        ``s_axil_awready``, ``s_axil_wready``,   out   890 ps 5,000 ps ``s_axil_aclk``
+                 ``s_axil_b*``, ``s_axil_arready``,                             at the pin
+                 ``s_axil_r*``
+================ ======================================== ===== ====== ======== ===============
+
+In the functional mode ``test_mode`` and ``scan_en`` are held at 0, so their
+budget counts in the scan mode only. In the scan mode ``core_clk`` has a period
+of 10 ns and ``s_axil_aclk`` is ``core_clk`` through the bypass.
 
 Resets and power-on
 -------------------
 
 Both resets are synchronous and active low, and both need running clocks.
+
+=================== ================= ============================ ============================
+Reset               Clock             Minimum length               At power-on
+=================== ================= ============================ ============================
+``core_rst_n``      ``core_clk``      4 ``core_clk`` cycles        released first
+``s_axil_aresetn``  ``s_axil_aclk``   4 ``s_axil_aclk`` cycles     released at least 4
+                                      while ``core_rst_n`` is high ``s_axil_aclk`` cycles after
+                                                                   ``core_rst_n``
+=================== ================= ============================ ============================
+
 At power-on:
 
 1. Start ``core_clk`` and hold both resets low.
@@ -67,24 +214,113 @@ that time. The estimate stream has backpressure, but a reader that holds
 Power
 -----
 
-The static IR drop inside the macro is held to 3% of the supply per rail,
-with 3 mW assumed for each SRAM macro. The figure is computed with the
-macro fed from one VDD and one VSS power bump in every 43.2 by 43.6 um cell,
-each landing on an M9 strap of its rail (the feed points are in the sign-off
-configuration). With that map VDD drops 3.4% near the west edge, where the
-ingress and FFT logic draw the most current and the first VDD column stands
-31 um in from the edge, so the SoC's bump map must place a VDD feed near the
-west edge of the macro. A sparser bump map raises the drop. The SoC's
-own grid drop comes on top of this, so the SoC's budget must leave the
-macro its share.
+The SoC feeds each rail through flip-chip bumps over the block. Its bump map
+was not available, so the block was signed off with an assumed map
+(signoff/bump_map.csv), which the SoC's map must match or exceed:
+
+- one VDD and one VSS bump in every cell of 43.2 by 43.6 um over the block,
+  20 of each rail,
+- each bump a pad of 16 um on the M9 straps, joined to every strap of its rail
+  that it covers.
+
+================ ======================================= =======================
+Rail             Bump columns, x (um)                    Bump rows, y (um)
+================ ======================================= =======================
+VDD              30.96, 74.16, 117.36, 160.56, 203.76    21.8, 65.4, 109.0, 152.6
+VSS              6.16, 49.36, 92.56, 135.76, 178.96      21.8, 65.4, 109.0, 152.6
+================ ======================================= =======================
+
+The positions are bump centres in the block's own coordinates. A 16 um pad
+covers two or three straps of each rail wherever it stands, so it finds its
+rail over a mirrored instance as well. The drop figures below hold for the
+positions listed.
+
+The static drop inside the block, at TT with the power below and 3 mW for each
+SRAM as the specification assumes, is:
+
+=============================================== ================ ================ =================
+Feed                                            VDD              VSS              Source
+=============================================== ================ ================ =================
+assumed map, 16 um pads                         4.97 mV (0.71%)  4.91 mV (0.70%)  R4, sign-off
+assumed map, each bump one square of strap      8.20 mV (1.17%)  not computed     R4, project's
+width                                                                             analysis
+one bump in four (every other column and row,   10.09 mV (1.44%) not computed     R4, project's
+6 VDD bumps 86.4 by 87.2 um apart), 16 um pads                                    analysis
+=============================================== ================ ================ =================
+
+The sign-off drop peaks at a clock buffer near the west edge (6.6, 47.3 um)
+on VDD and at an output buffer near the east edge (206.9, 33.5 um) on VSS. The
+project's analysis (scripts/ir_breakdown.tcl) uses the same layout and power
+as sign-off. The specification allows 3% of the supply per rail, 21 mV at
+0.70 V, shared between the levels of the hierarchy because their drops add.
+With the assumed map the SoC's own grid, package and bumps may therefore drop
+at most 16.0 mV (2.29%) on VDD and 16.1 mV (2.30%) on VSS. With one bump in
+four, 10.9 mV (1.56%) is left on VDD.
+
+The power and current of one instance on the testbench's sustained workload
+are below (run R4). The SRAM column holds 22.09 mW from the kit's SRAM Liberty
+and 21.00 mW from the 3 mW added for each of the seven SRAMs. The SRAM
+Liberty is typical only (0.70 V, 25 C), so the same figure enters every
+corner, and every SRAM figure is an estimate.
+
+====== ============== =============== ========== ========== ==========
+Corner Supply         Standard cells  SRAMs      Total      Current
+====== ============== =============== ========== ========== ==========
+TT     0.70 V, 25 C   28.60 mW        43.09 mW   71.69 mW   102.4 mA
+SS     0.63 V, 100 C  23.33 mW        43.09 mW   66.42 mW   105.4 mA
+FF     0.77 V, 0 C    37.45 mW        43.09 mW   80.54 mW   104.6 mA
+====== ============== =============== ========== ========== ==========
+
+The supplies are the ``nom_voltage`` of the kit's Liberty at each corner. The
+figures come from scripts/power_corner.tcl, which reads the corner's Liberty
+as the layout flow does, the final netlist with its extracted SPEF and the
+functional constraints, and sets on every pin the activity that sign-off's
+power check recorded from the workload. At TT on sign-off's own extraction it
+gives 71.35 mW, against 71.36 mW from sign-off (about 102 mA), and the
+layout's extraction in the table adds 0.3 mW of switching power. At SS the
+20 VDD bumps of the assumed map carry 5.3 mA each on average. The command for
+one corner, after ``signoff run signoff/meerane_bse.toml --only power,ir --out
+build/signoff-ir``, is::
+
+    CORNER=ss SRAM_MW=3 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+      NETLIST=build/meerane_bse/final.v SPEF_FILE=build/meerane_bse/final.spef \
+      SDC_FILE=constraints/meerane_bse.func.sdc \
+      ACTIVITY=build/signoff-ir/activity/activity.tcl \
+      sta -no_splash -threads 4 -exit scripts/power_corner.tcl
+
+Scan
+----
+
+Scan runs with ``test_mode`` high, which bypasses the divider so that every
+register shifts and captures on ``core_clk``, at up to 100 MHz. ``scan_en``
+high shifts the chains and also opens every clock gate. The eight chains run
+from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and polarity follow the
+layout, and scripts/scan_shift.tcl reads them from the final netlist. Each
+scan flip-flop passes on its inverted output, so a chain of odd length
+inverts. In run R4:
+
+====== ============= ========
+Chain  Flip-flops    Inverts
+====== ============= ========
+0      1,398         no
+1      1,399         yes
+2      1,398         no
+3      1,399         yes
+4      1,399         yes
+5      1,398         no
+6      1,399         yes
+7      1,399         yes
+====== ============= ========
+
+The 11,189 flip-flops load in 1,399 shift cycles, 14 us at 100 MHz.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/meerane_bse/views``
 from the final database of the layout, each view in a session of its own.
-The figures in this section come from the final database of run R3
-(commit 681d897).
+The figures in this section come from the final database of run R4, except
+where R3 (commit 681d897) is named.
 
 ========================= ===================================================
 File                      Content
@@ -116,7 +352,7 @@ before its own DRC and LVS.
 The outline of the abstract is 209.304 by 174.420 um. The 782 signal pins are
 24 by 84 nm shapes on M4 to M7 at the edges listed under Placement and pins.
 Every layer that the block uses is blocked over the whole die, which covers
-M1 to M8. M9 holds nothing in the block but the ten VDD and ten VSS straps,
+M1 to M8. M9 holds nothing in the block but the 34 VDD and 34 VSS straps,
 which are pins, so it carries no blockage and the straps stay open to the
 SoC's grid from above. The abstract has no antenna figures, since the kit has
 no antenna rules.
@@ -175,8 +411,8 @@ models therefore carry no delay of the typical-only SRAM view. The minimum
 period that the models state for ``core_clk`` (875.9 ps at SS, 483.9 ps at
 FF) comes from the internal paths, the SRAM paths among them, and is an
 estimate. The models have no power data, the area they state (19,450 um2) is
-that of the cells and not of the outline (36,507 um2), and the parasitics
-carry no coupling, so no crosstalk is modelled.
+that of the cells and not of the outline (36,507 um2), and no crosstalk is
+modelled.
 
 SDC
 ~~~
@@ -225,35 +461,36 @@ The tolerances are these:
   database, so any difference is a fault.
 - A model figure may be at most 2 ps more optimistic than the flat design.
   Interpolation between the characterized slews and loads moved the stream,
-  reset and scan figures by up to 0.8 ps in R3, the most optimistic figure
-  was 0.36 ps off, and 2 ps is a fifth of the hold uncertainty.
+  reset and scan figures by up to 0.9 ps in R4, the most optimistic figure
+  was 0.45 ps off, and 2 ps is a fifth of the hold uncertainty.
 - A model figure may be at most 25 ps more pessimistic. The layout tool's
   timer, which writes the models, takes other delays than sign-off's timer
   through some AND-OR cells, so a few AXI4-Lite inputs read later setup and
-  hold requirements (18.9 ps at most, in R3). Pessimism costs the top margin
+  hold requirements (18.9 ps at most in R3, 15.3 ps in R4). Pessimism costs the top margin
   and hides no failure, and 25 ps stays below the setup uncertainty of
   27 ps.
 - The insertion and the forwarded clock, 2 ps either way, since an error in
   either direction misleads the top's clock tree and its hold checks.
 
 Later setup and hold requirements, later latest outputs and earlier earliest
-outputs count as pessimistic. Results on the final database of run R3:
+outputs count as pessimistic. Results on the final database of run R4:
 
 ========================================= ======================== ========================
 Figure                                    SS                       FF
 ========================================= ======================== ========================
 outline and 782 signal pins               equal                    equal
-insertion of ``core_clk``, max rise       262.38 ps flat,          167.38 ps flat,
-                                          262.32 ps model          167.38 ps model
-``s_axil_aclk`` rise, late                289.91 ps flat,          174.39 ps flat,
-                                          289.98 ps model          174.38 ps model
-most optimistic port figure               0.36 ps                  0.20 ps
-most pessimistic port figure, hold of     18.93 ps                 9.18 ps
+insertion of ``core_clk``, max rise       281.69 ps flat,          180.58 ps flat,
+                                          281.64 ps model          180.58 ps model
+``s_axil_aclk`` rise, late                293.37 ps flat,          172.50 ps flat,
+                                          293.40 ps model          172.50 ps model
+most optimistic port figure               0.45 ps                  0.19 ps
+most pessimistic port figure, hold of     15.32 ps                 9.23 ps
 ``s_axil_araddr[4]``
-streams, reset and scan ports             within 0.8 ps            within 0.4 ps
+streams, reset and scan ports             within 0.9 ps            within 0.6 ps
 ========================================= ======================== ========================
 
-The SPEF annotates all 64,080 nets that have a load. The other 221 nets are
+The SPEF annotates every net of R4 that has a load (62,922 nets in all).
+The other 201 nets are
 open outputs of full adders, with a driver and no load, which have no wire
 to extract. Both SDC files read without a warning.
 
@@ -274,3 +511,28 @@ first net with a load left out of the SPEF          net without parasitics
 ``u_clkdiv.u_bypass/Y`` misspelt in the functional  pin not found
 SDC
 =================================================== ===========================
+
+What was not checked
+--------------------
+
+- The SoC's bump map was not available. The drop figures rest on the assumed
+  map under Power, and the map with one bump in four was computed on VDD only.
+- The drop is static. No dynamic drop was computed.
+- The kit's Liberty of both SRAMs is typical only, so their timing at SS and
+  FF and their power at every corner are estimates. The kit has no layout of
+  either SRAM, and LVS treats them as black boxes.
+- The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.
+- No crosstalk delay or noise was analysed. The timer counts the extracted
+  coupling capacitance as capacitance to ground.
+- The ASAP7 technology LEF states no current density limits, so neither the
+  grid nor the signal wires were checked for electromigration.
+- The kit has no antenna rules, so antennas were not checked and the abstract
+  has no antenna figures.
+- Sign-off runs DRC on a sample of windows at this die size (76 of 378 in run
+  R3). LVS traces the metal to the pins and extracts no devices.
+- The timing models cover the functional mode only.
+- The block is timed with ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on
+  every output. The SoC's own drivers and loads are timed only at the top.
+- No instance was placed in MX, MY or R180. The abstract states no
+  ``SYMMETRY``, and every read-back of the views is made in R0.

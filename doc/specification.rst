@@ -512,12 +512,14 @@ M1, M2       0.018        each row  rails
 M5           0.12         5.4       straps, also over the SRAMs
 M6           0.288        5.4       straps
 M7           0.544        10.8      straps
-M8, M9       1.6          10.8      power only, block supply pins on M9
+M8, M9       2.0          6.0       power only, block supply pins on M9
 ============ ============ ========= =====================================
 
 The SRAMs' supply pins are M4 stripes, joined to the M5 straps over each
-macro by a macro grid. Signals are routed on M2 to M7 and clock nets on M4
-to M7. Taps are placed every 25 um in alternate rows.
+macro by a macro grid. M8 and M9 carry no signals, so their straps are
+the widest that the deck allows, and every 16 um power bump of the SoC lands
+on two or three M9 straps of its rail. Signals are routed on M2 to M7, and
+clock nets are steered to M6 and M7. Taps are placed every 25 um in alternate rows.
 
 Scan. After the floorplan every flip-flop is replaced by the ASAP7 scan
 flip-flop of the same drive and threshold (SDFH). After the first global

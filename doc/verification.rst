@@ -286,9 +286,13 @@ Seed   Set         Caught     Survivors
 2      control     19 of 20   100
 ====== =========== ========== ===============================
 
-Without the hold check on the estimate stream and the late drop in
-``early_tlast``, draw 1 also left mutant 91 alive, and draw 2 mutants 98
-and 105. The survivors and their status:
+In the whole sign-off run R4, with every check running side by side, the
+command's proof did not finish for mutant 17 of draw 1, which the draw run
+alone had set aside as equivalent, so that run counted 28 of 30 and
+survivors 17 and 21 over all modules. Without the hold check on the
+estimate stream and the late drop in ``early_tlast``, draw 1 also left
+mutant 91 alive, and draw 2 mutants 98 and 105. The survivors and their
+status:
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +302,13 @@ and 105. The survivors and their status:
      - Number
      - Mutant
      - Status
+   * - 1
+     - 17
+     - The valid bit of the FFT's last stage is stuck at 1, so the beam
+       register behind its clock gate loads on every cycle.
+     - Equivalent by the command's own proof in the draw run alone, which
+       set it aside. In run R4 the proof did not finish and the mutant was
+       counted as a survivor; every bench run passed with it.
    * - 1
      - 91
      - bse_est_out loads the estimate output register on every cycle in

@@ -77,3 +77,51 @@ that decided something. P1 ran with four threads.
      - 56,979
      - 36,507 (die)
      - Whole sign-off from a clean checkout
+   * - R1r
+     - 43bbc32
+     - R1's layout rebuilt to the routed database, to trace the clock
+       insertion (R3's synthesis, eight threads)
+     - +13.1 (layout timer)
+     - 0
+     - +7.3 (layout timer)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - Clock insertion
+   * - E1
+     - f446ef8 and the new grid
+     - R3's synthesis routed with R4's grid and clock wire price
+     - +11.6 (layout timer)
+     - 0
+     - +7.3 (layout timer)
+     - 0
+     - 0
+     - not counted
+     - not counted
+     - Clock insertion
+   * - C1 to C6
+     - c23b038 and the new grid
+     - tree stage only, on R4's placement, four threads, with six sets of
+       tree options
+     - +14.8 to +17.9 (layout timer)
+     - 0
+     - +5.2 to +6.3 (layout timer)
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - Clock insertion
+   * - R4
+     - 5ad3216
+     - changed RTL, new grid and clock wire price, routed, GDS, whole
+       sign-off without ``--record``; every check passes but ``record``,
+       whose figures it moved
+     - +23.3
+     - 0
+     - +7.2 (FF)
+     - 0 (11 edges over the adjusted capacity)
+     - 0
+     - 55,696
+     - 36,507 (die)
+     - Static VDD drop closed; Clock insertion
