@@ -18,7 +18,7 @@ TESTS ?= $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run i
 PERIOD_ARG := +period_ns=0.889
 
 .PHONY: all synth lint lint-rtl sim sim-verilator sim-four-state signoff-front early equiv \
-  check-accumulators check-accumulators-placed \
+  check-accumulators check-accumulators-placed check-accumulators-final \
   check-accumulators-faults ci clean
 
 all: synth
@@ -66,6 +66,9 @@ check-accumulators: $(NETLIST)
 
 check-accumulators-placed: $(RESULTS)/placed.v
 	python3 scripts/check_accumulators.py --ports $(PORTS) $(RESULTS)/placed.v
+
+check-accumulators-final: $(RESULTS)/final.v
+	python3 scripts/check_accumulators.py --ports $(PORTS) $(RESULTS)/final.v
 
 # the same check on netlists with planted faults, each of which must fail
 check-accumulators-faults: $(NETLIST)
