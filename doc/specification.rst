@@ -309,15 +309,15 @@ For every beat ``k`` of a sent data symbol, in subband ``j`` under the
 subband size in use, the index table entry ``j`` gives the beams ``s0`` to
 ``s3``, and the beam stream carries one word:
 
-=========================== ==========================================
-Field                       Content
-=========================== ==========================================
-``m_beam_tdata[28i+13:28i]``     ``sat14(X_I[s_i])``, ``i`` = 0 to 3
-``m_beam_tdata[28i+27:28i+14]``  ``sat14(X_Q[s_i])``
-``m_beam_tuser[0]``              1 on the symbol's first beat
-``m_beam_tuser[6:1]``            subband ``j``
-``m_beam_tlast``                 1 on the beat that closes the symbol
-=========================== ==========================================
+================================= ==========================================
+Field                             Content
+================================= ==========================================
+``m_beam_tdata[28i+13:28i]``      ``sat14(X_I[s_i])``, ``i`` = 0 to 3
+``m_beam_tdata[28i+27:28i+14]``   ``sat14(X_Q[s_i])``
+``m_beam_tuser[0]``               1 on the symbol's first beat
+``m_beam_tuser[6:1]``             subband ``j``
+``m_beam_tlast``                  1 on the beat that closes the symbol
+================================= ==========================================
 
 The word appears eight cycles after its beat: ``m_beam_tvalid`` is sampled
 high on the eighth rising edge after the edge that sampled the beat.

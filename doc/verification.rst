@@ -286,10 +286,11 @@ Seed   Set         Caught     Survivors
 2      control     19 of 20   100
 ====== =========== ========== ===============================
 
-In the whole sign-off run R4, with every check running side by side, the
-command's proof did not finish for mutant 17 of draw 1, which the draw run
-alone had set aside as equivalent, so that run counted 28 of 30 and
-survivors 17 and 21 over all modules. Without the hold check on the
+Draw 1 run alone and the whole sign-off run R5 set mutant 17 aside by the
+command's rule, without proof, and drew another in its place. In the whole
+run R4, which ran beside other jobs, the command kept it and counted it as a
+survivor, so R4 counted 28 of 30 over all modules with survivors 17 and 21.
+Without the hold check on the
 estimate stream and the late drop in ``early_tlast``, draw 1 also left
 mutant 91 alive, and draw 2 mutants 98 and 105. The survivors and their
 status:
@@ -306,9 +307,11 @@ status:
      - 17
      - The valid bit of the FFT's last stage is stuck at 1, so the beam
        register behind its clock gate loads on every cycle.
-     - Equivalent by the command's own proof in the draw run alone, which
-       set it aside. In run R4 the proof did not finish and the mutant was
-       counted as a survivor; every bench run passed with it.
+     - Set aside by the command's rule in draw 1 run alone and in run R5,
+       and survived in run R4. The beam register is read only on beats
+       that the valid pipeline marks (the despread and the crossbar load
+       it behind clock gates enabled by ``pilot_beat`` and ``ctl5_send``),
+       so a load on other cycles is not seen at the ports.
    * - 1
      - 91
      - bse_est_out loads the estimate output register on every cycle in

@@ -125,3 +125,15 @@ that decided something. P1 ran with four threads.
      - 55,696
      - 36,507 (die)
      - Static VDD drop closed; Clock insertion
+   * - R5
+     - 80447a9
+     - clean checkout to GDS and views, whole sign-off with ``--record``,
+       every project script; SIGNOFF PASS
+     - +23.3
+     - 0
+     - +7.2 (FF)
+     - 0 (11 edges over the adjusted capacity)
+     - 0
+     - 55,696
+     - 36,507 (die)
+     - Sign-off of the closed design

@@ -97,7 +97,7 @@ R3 grid, one square a bump (R3)              23.81          3.40%
 R3 grid, 16 um pads                          8.89           1.27%
 R4 grid, one square a bump                   8.20           1.17%
 R4 grid, 16 um pads (sign-off, R4)           4.97           0.71%
-R4 grid, pads, 6 of the 20 bumps            10.09          1.44%
+R4 grid, pads, 6 of the 20 bumps             10.09          1.44%
 ============================================ ============== =========
 
 Either change alone meets 3%. With the R4 grid and pads, no single group of

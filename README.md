@@ -11,50 +11,60 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run R1 (runs/first_routed.rst): the
-channel and beam-power stores along the north edge with their shared pin
-channels, the report buffers on the east edge, and the logic flowing from the
-antenna pins on the west.
+The picture shows the routed design of run R5 (`make picture`): the channel
+and beam-power stores along the north edge with their shared pin channels,
+the report buffers on the east edge, and the logic flowing from the antenna
+pins on the west.
 
 ## Status
 
-The RTL is frozen at commit 6829c7b, with the outline fixed at 209.304 by
-174.420 um. The design is **not signed off**. The last whole sign-off run,
-R3 from a clean checkout at commit 681d897, gave SIGNOFF OPEN with one open
-item, the static VDD drop with an assumed SoC bump map. That item and the
-clock report's estimate after the tree stand in signoff/pending with their
-figures and causes.
+The design is **signed off**. Run R5 cloned the repository at commit
+80447a9, ran `make signoff` with eight threads and `--record`, and gave
+`SIGNOFF PASS meerane_bse: 29 passed; not applicable: frozen, antenna,
+levels, faults, record`, and every project script passed (runs/release.rst).
+signoff/pending is empty.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.1 ps | R3, sign-off timing |
-| Hold at SS and FF | no violation | +22.2 ps at SS, +7.1 ps at FF | R3, sign-off timing |
-| Scan shift at 100 MHz | no violation | setup +3,615 ps, hold +7.1 ps | R3, sign-off timing |
-| Insertion delay, core_clk | 350 ps | 311 ps mean, 319 ps max at SS routed; 376 ps max by the estimate after the tree (open) | R3, clock report |
-| Insertion delay, lite_clk | 420 ps | 322 ps mean, 323 ps max at SS | R3, clock report |
-| Clock skew | 80 ps | 14.7 ps core_clk, 1.2 ps lite_clk | R3, clock report |
-| Throughput | 3,168 cycles per symbol | 3,168 | R3, bench `test=workload` |
-| Latency, antenna sample to its beams | 10 cycles | 8 | R3, bench `test=workload` |
-| Size | about 50,000 cells | 49,583 synthesized, 56,979 placed with tree, hold and port buffers | R3 |
-| SLVT share | at most 28% of cells | 4.7% | R3 |
-| Starting utilization | 52% | 51.9% | P1 |
-| Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) | R3 |
-| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 3.40% (open), VSS 2.10%, with an assumed bump map | R3 |
-| DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules | R3 |
-| Coverage | 90% lines and branches | 100% and 100% | R3 |
-| Mutants | 85% and 70% caught | 96.7% and 85% | R3 |
-| One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself | R3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, open: ir (VDD) | R3 |
+The RTL was frozen at commit 6829c7b and changed once after freeze, at
+commit c23b038, to remove 238 flip-flops and a path that no input reaches
+(specification, section RTL freeze). The outline stays at 209.304 by
+174.420 um.
+
+| Target | Limit | Measured in R5 |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.3 ps |
+| Hold at SS and FF | no violation | +23.6 ps at SS, +7.2 ps at FF |
+| Scan shift at 100 MHz | no violation | setup +4,198 ps at SS, hold +7.2 ps at FF |
+| Insertion delay, core_clk | 350 ps | 285.0 ps mean, 291.5 ps max at SS, 183.9 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 283.6 ps mean, 285.7 ps max at SS |
+| Clock skew | 80 ps | 12.2 ps core_clk and 3.2 ps lite_clk at SS |
+| Throughput | 3,168 cycles per symbol | 3,168 (bench `test=workload`) |
+| Latency, antenna sample to its beams | 10 cycles | 8 (bench `test=workload`) |
+| Size | about 50,000 cells | 48,542 synthesized, 55,696 placed with tree, hold and port buffers |
+| SLVT share | at most 28% of cells | 5.65% |
+| Starting utilization | 52% | 51.5% in the frozen outline |
+| Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.71% (4.97 mV), VSS 0.70%, with an assumed bump map |
+| DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules |
+| Coverage | 90% lines and branches | 100% and 100% |
+| Mutants | 85% and 70% caught | 96.7% and 80% |
+| One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself, in the synthesized and the final netlist (scripts/check_accumulators.py) |
+| Power, sustained workload | no limit | 71.4 mW at TT, 66.4 mW at SS (integration notes) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 Runs are listed in runs/index.rst. Figures on paths through the SRAMs rest on
-their typical-only timing view and are estimates. The design is flat, so flat
-timing across a hierarchy does not apply.
+their typical-only timing view and are estimates, and so are SRAM power and
+the IR drop, which rests on it. The SoC's bump map is not part of the
+project: the drop is computed with the map assumed in signoff/bump_map.csv,
+which the integration notes give as a requirement. Sign-off's DRC runs on 76
+of the die's 378 windows, and its LVS traces metal only. The design is flat,
+so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
-The project needs the sign-off command `signoff`, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and the
-tools listed in tools/README.rst, which says which tool runs each step.
+The project needs the sign-off command `signoff`, whose SIGNOFF PASS is the
+project's sign-off, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator and the tools listed in
+tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
