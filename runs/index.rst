@@ -137,3 +137,15 @@ that decided something. P1 ran with four threads.
      - 55,696
      - 36,507 (die)
      - Sign-off of the closed design
+   * - R6
+     - eddcef6 (release 1.0)
+     - clean checkout to GDS and views, whole sign-off with ``--release``,
+       every project script; SIGNOFF PASS, figures equal to R5
+     - +23.3
+     - 0
+     - +7.2 (FF)
+     - 0 (11 edges over the adjusted capacity)
+     - 0
+     - 55,696
+     - 36,507 (die)
+     - Sign-off of the closed design

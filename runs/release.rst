@@ -1,6 +1,35 @@
 Sign-off of the closed design
 =============================
 
+Release 1.0 is commit eddcef6, tagged 1.0. Its release run R6 cloned that
+commit into an empty folder and ran ``make signoff`` with eight threads and
+``SIGNOFF_ARGS=--release``, so the sign-off command held the release bars
+and compared the figures with runs/signoff.csv::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script that ``make signoff`` runs after the command passed
+in R6::
+
+    core_clk   ss         11114     279.3     285.0     291.5      12.2  PASS
+    core_clk   ff         11114     171.3     178.1     183.9      12.6  PASS
+    PASSED clock estimate correlation (0 failed)
+    PASS ss: 1550 figures, at most 2 ps optimistic and 25 ps pessimistic at the ports, 2 ps on the clocks
+    PASS ff: 1550 figures, at most 2 ps optimistic and 25 ps pessimistic at the ports, 2 ps on the clocks
+    SCAN SHIFT PASS: 8 chains, 5852 shift cycles
+    netlist: POWER ON PASS: 12 outputs known and idle over 73 samples
+    PASS SLVT share 5.65% of standard cells (L 8578, R 43972, SL 3146), limit 28%
+    netlist          build/meerane_bse/final.v
+    registers found  1280 in 64 words
+    closed loops     1280 of 1280 through logic alone
+    ACCUMULATORS PASS
+    PASSED placement checks on build/meerane_bse/placed.def (0 failed)
+
+R6's final DEF is byte for byte that of R5 and R4, and its figures equal
+R5's. The rest of this record is R5's, from which runs/signoff.csv was
+recorded.
+
 Run R5 cloned the repository at commit 80447a9 into an empty folder and ran
 ``make signoff`` with eight threads and ``SIGNOFF_ARGS=--record``. It rebuilt
 synthesis, every layout stage, the GDS and the hand-off views, ran the

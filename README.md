@@ -11,25 +11,28 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run R5 (`make picture`): the channel
+The picture shows the routed design of runs R5 and R6 (`make picture`): the channel
 and beam-power stores along the north edge with their shared pin channels,
 the report buffers on the east edge, and the logic flowing from the antenna
 pins on the west.
 
 ## Status
 
-The design is **signed off**. Run R5 cloned the repository at commit
-80447a9, ran `make signoff` with eight threads and `--record`, and gave
-`SIGNOFF PASS meerane_bse: 29 passed; not applicable: frozen, antenna,
-levels, faults, record`, and every project script passed (runs/release.rst).
-signoff/pending is empty.
+The design is **signed off** and released as 1.0, commit eddcef6 (tag 1.0).
+Its release run R6 cloned that commit, ran `make signoff` with eight threads
+and `--release`, and gave `SIGNOFF PASS meerane_bse: 30 passed; not
+applicable: frozen, antenna, levels, faults`, and every project script
+passed, the accumulator script with 1,280 of 1,280 registers on the final
+netlist among them (runs/release.rst). R6 repeats the figures of R5, the
+clean-checkout run at commit 80447a9 from which runs/signoff.csv was
+recorded. signoff/pending is empty.
 
 The RTL was frozen at commit 6829c7b and changed once after freeze, at
 commit c23b038, to remove 238 flip-flops and a path that no input reaches
 (specification, section RTL freeze). The outline stays at 209.304 by
 174.420 um.
 
-| Target | Limit | Measured in R5 |
+| Target | Limit | Measured in R6 (equal to R5) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.3 ps |
 | Hold at SS and FF | no violation | +23.6 ps at SS, +7.2 ps at FF |
