@@ -15,13 +15,39 @@ eastern bumps. VSS, whose first column stands at x = 6.16 um, reached
 Where the drop was
 ------------------
 
-The sign-off analysis was repeated with the project's own script
-(scripts/ir_breakdown.tcl) on R3's layout and R3's sign-off power table,
-with 3 mW added to each SRAM as sign-off does for the IR analysis. It gave
-the same 23.81 mV. Each row below cuts the resistance of one group of
-layers a thousandfold and reads the worst and the mean drop again, so the
-fall from 23.81 mV is the share of the drop that those layers hold. The
-shares overlap and do not add up.
+The drop at the worst pin was split by layer with the project's own script
+(scripts/ir_breakdown.tcl), which repeats the sign-off analysis on R3's
+layout and R3's sign-off power table, with 3 mW added to each SRAM as
+sign-off does for the IR analysis, and gives the same 23.81 mV. With the
+feed currents fixed, the drop at a pin is the sum over all wires of each
+wire's share, and a layer's share is what one percent more resistance on
+that layer adds to the drop, times one hundred. The shares below add up to
+the drop within the 0.1 mV that the voltage file resolves. The same split
+of R4's worst pin (after the fix below) is given beside it.
+
+============================== ========================== ==========================
+Layer or via stack             R3, clkbuf_leaf_1__013081_ R4, clkbuf_leaf_2__012732_
+                               at (10.9, 12.2) um         at (6.6, 47.3) um
+============================== ========================== ==========================
+M9                             14.2 mV (60%)              0.5 mV
+V8                             0.3 mV                     0.1 mV
+M8                             4.1 mV (17%)               0.8 mV
+V7                             0.1 mV                     0.0 mV
+M7                             0.9 mV                     0.3 mV
+V5 and V6                      0.1 mV                     0.2 mV
+M6                             1.4 mV                     0.7 mV
+M5                             0.7 mV                     0.5 mV
+V1 to V4                       0.8 mV                     0.9 mV
+M3 and M4                      0.0 mV                     0.0 mV
+M2 rails                       0.7 mV                     0.5 mV
+M1 rails                       0.5 mV                     0.3 mV
+total                          23.8 mV                    4.8 mV (4.97 mV solved)
+============================== ========================== ==========================
+
+A second view makes one group of layers near ideal (a thousandth of its
+resistance) and reads the worst and the mean drop again, anywhere in the
+macro. The fall from 23.81 mV shows where the drop is held. These shares
+overlap and do not add up.
 
 ================================ ============== =============
 Layers made near ideal           Worst (mV)     Mean (mV)
@@ -35,12 +61,12 @@ M5                               19.41          13.59
 M7                               19.60          12.92
 ================================ ============== =============
 
-M9 held most of the drop. Each bump was modelled as one 1.6 um square on a
-1.6 um strap, so its 5 mA spread along 0.25 ohm per um of strap before the
+M9 held 60% of the drop and M8 17%, so the drop was lateral on M9 and M8,
+as suspected, with M9 the larger share. Each bump was modelled as one
+1.6 um square on a 1.6 um strap, so its 5 mA spread along 0.25 ohm per um of strap before the
 first via arrays to M8 took it, which alone accounts for some 7 mV under
 every bump. M8 came next, carrying the current west from the first VDD
-column. The drop is lateral on M9 and M8, as suspected, with M9 the larger
-share.
+column.
 
 Within 20 um of the worst pin the cells draw 2.79 mW (4.0 mA), 1.4 times
 the mean power density of the macro:
