@@ -9,8 +9,10 @@ specified in the Meerane-BSE interface specification, and the function in the
 Meerane-BSE specification.
 
 Every figure names its run. Run R3 is the whole sign-off from a clean checkout
-at commit 681d897. Run R4 is the layout of the current design, with M8 and M9
-straps 2 um wide and each bump fed over its 16 um pad.
+at commit 681d897, before closure. Run R4 is the layout of the closed design,
+with M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. The
+release run of 1.0, R6, rebuilt the same layout from a clean checkout, byte
+for byte, so R4's figures are those of the released views.
 
 Outline and pins
 ----------------
