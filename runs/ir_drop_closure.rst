@@ -126,6 +126,16 @@ R4 grid, 16 um pads (sign-off, R4)           4.97           0.71%
 R4 grid, pads, 6 of the 20 bumps             10.09          1.44%
 ============================================ ============== =========
 
+After the grid change, global routing of R4 ended with no gcell edge short
+of tracks (11 edges over the capacity adjusted for the routing reserve, all
+with free tracks), and detailed routing with no violation. Sign-off timing
+of R4 gave +23.3 ps of setup slack at SS and +7.2 ps of hold at FF, and
+scan setup +4,198 ps. The grid is above M7, so it moved no signal
+wire directly, but it moved the placement and with it the clock tree.
+On R3's synthesis with the same clock wire price (run E1), the new grid gave
+308.7 ps of mean core_clk insertion at SS against R3's 311.4 ps, and R4,
+with the changed RTL, 285.0 ps (runs/clock_insertion.rst).
+
 Either change alone meets 3%. With the R4 grid and pads, no single group of
 layers holds more than 1.9 mV (the via stacks, V1 to V8 together). Current
 density is not judged, since the ASAP7 technology LEF has no limits.
