@@ -132,9 +132,9 @@ with free tracks), and detailed routing with no violation. Sign-off timing
 of R4 gave +23.3 ps of setup slack at SS and +7.2 ps of hold at FF, and
 scan setup +4,198 ps. The grid is above M7, so it moved no signal
 wire directly, but it moved the placement and with it the clock tree.
-On R3's synthesis with the same clock wire price (run E1), the new grid gave
-308.7 ps of mean core_clk insertion at SS against R3's 311.4 ps, and R4,
-with the changed RTL, 285.0 ps (runs/clock_insertion.rst).
+On R3's synthesis, the new grid together with the new clock wire price
+(run E1) gave 308.7 ps of mean core_clk insertion at SS against R3's
+311.4 ps, and R4, with the changed RTL, 285.0 ps (runs/clock_insertion.rst).
 
 Either change alone meets 3%. With the R4 grid and pads, no single group of
 layers holds more than 1.9 mV (the via stacks, V1 to V8 together). Current
