@@ -38,19 +38,21 @@ sim-four-state: $(RTL) $(MACRO_MODELS) $(BENCH)
 	    || { tail -n 20 $$log; echo "$$test: BENCH FAIL"; exit 1; }; \
 	done
 
-# equivalence of the last placed netlist with the RTL
+# equivalence of a netlist with the RTL: the last placed one in CI, the final
+# routed one in the whole sign-off
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan is held off and
 # the scan outputs come off both designs.
-EQUIV_DIR = $(or $(realpath $(BUILD_DIR)),$(error no build folder $(BUILD_DIR)))/equiv
+EQUIV_ROOT = $(or $(realpath $(BUILD_DIR)),$(error no build folder $(BUILD_DIR)))
 
-equiv: $(RESULTS)/placed.v $(NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+# $(call equiv_job,NETLIST,FOLDER) writes the reference, the netlist and the job
+define equiv_job
+	rm -rf $(2) && mkdir -p $(2)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(STD_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/findings.txt $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || (tail -n 30 $(EQUIV_DIR)/ref.log; exit 1)
-	python3 scripts/drop_ports.py scan_out $(RESULTS)/placed.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	  -o $(2)/in/ref.v --findings $(2)/findings.txt $(RTL) > $(2)/ref.log 2>&1 \
+	  || (tail -n 30 $(2)/ref.log; exit 1)
+	python3 scripts/drop_ports.py scan_out $(1) $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -68,9 +70,38 @@ equiv: $(RESULTS)/placed.v $(NETLIST)
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
-	  "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -n 30 run.log; exit 1)
-	@tail -n 3 $(EQUIV_DIR)/run.log
+	  "log_file: equiv.log" > $(2)/job.yaml
+endef
+
+# $(call equiv_proof,NETLIST,FOLDER) passes only on the verdict EQUIVALENT
+define equiv_proof
+	$(call equiv_job,$(1),$(2))
+	cd $(2) && eqcheck --config job.yaml > run.log 2>&1 || (tail -n 30 run.log; exit 1)
+	@grep 'Verdict: ' $(2)/run.log | tail -n 1 | grep -q 'Verdict: EQUIVALENT (exit 0)' \
+	  || { echo "equivalence: no verdict EQUIVALENT in $(2)/run.log"; exit 1; }
+	@tail -n 3 $(2)/run.log
+endef
+
+equiv: $(RESULTS)/placed.v $(NETLIST)
+	$(call equiv_proof,$<,$(EQUIV_ROOT)/equiv)
+
+equiv-final: $(RESULTS)/final.v $(NETLIST)
+	$(call equiv_proof,$<,$(EQUIV_ROOT)/equiv_final)
+
+# The placed netlist with one AND gate turned into an OR gate must be proved
+# different: exit 1 with the verdict NOT-EQUIVALENT. No answer (exit 2), a
+# crash or a proof of equality fails this test.
+equiv-test: $(RESULTS)/placed.v $(NETLIST) tests/cases/equiv_fault.py
+	$(call equiv_job,$<,$(EQUIV_ROOT)/equiv_test)
+	python3 tests/cases/equiv_fault.py $(EQUIV_ROOT)/equiv_test/in/net.v $(EQUIV_ROOT)/equiv_test/in/faulty.v
+	mv $(EQUIV_ROOT)/equiv_test/in/faulty.v $(EQUIV_ROOT)/equiv_test/in/net.v
+	@cd $(EQUIV_ROOT)/equiv_test && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -n 1 run.log; \
+	  if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' run.log; then \
+	    echo "equivalence test: the faulty netlist was rejected"; \
+	  else \
+	    echo "equivalence test: the faulty netlist was not rejected (exit $$status)"; exit 1; \
+	  fi; }
 
 comma := ,
 space := $(subst x,,x x)
