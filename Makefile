@@ -17,7 +17,7 @@ BENCH_TOP := $(DESIGN)_tb
 TESTS ?= $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 PERIOD_ARG := +period_ns=0.889
 
-.PHONY: all synth lint lint-rtl sim sim-verilator sim-four-state signoff-front early equiv \
+.PHONY: all synth lint lint-rtl sim sim-verilator sim-four-state signoff-front early equiv equiv-final equiv-test \
   check-accumulators check-accumulators-placed check-accumulators-final \
   check-accumulators-faults ci clean
 
@@ -74,7 +74,7 @@ check-accumulators-final: $(RESULTS)/final.v
 check-accumulators-faults: $(NETLIST)
 	python3 tests/cases/accumulator_faults.py $(NETLIST) $(BUILD_DIR)/accumulator_faults
 
-CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed \
+CI_STEPS := signoff-front synth place equiv equiv-test early check-floorplan check-accumulators check-accumulators-placed \
   check-accumulators-faults checks checks-test
 
 # make stops at the first step that fails, so reaching the end means all passed

@@ -268,4 +268,4 @@ $(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_fe
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan
+	$(MAKE) equiv-final check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan

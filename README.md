@@ -71,8 +71,8 @@ tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist, the early sign-off run, and the project's own checks |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, and the project's own checks |
+| `make ci` | the test command: front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run, and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, and the project's own checks |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
 | `make sim` | every testbench run in both simulators |
