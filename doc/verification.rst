@@ -283,13 +283,23 @@ Seed   Set         Caught     Survivors
 1      all         29 of 30   21
 1      control     16 of 20   93, 94, 101, 110
 2      all         28 of 30   1, 22
-2      control     19 of 20   100
+2      control     18 of 20   100, 101
 ====== =========== ========== ===============================
 
-Draw 1 run alone and the whole sign-off run R5 set mutant 17 aside by the
-command's rule, without proof, and drew another in its place. In the whole
-run R4, which ran beside other jobs, the command kept it and counted it as a
-survivor, so R4 counted 28 of 30 over all modules with survivors 17 and 21.
+Draw 2 is given as the command at version 1.6d drew it
+(``--only mutants --seed 2``, four threads, on commit 47cabb6). It set
+mutants 8 and 12 of all modules and 102 of the control logic aside by its
+rule, without proof, as changing only a RAM's idle pins, unused reads or
+order of words, or scan mode, and drew others in their place. An earlier
+version of the command had counted 19 of 20 in the control logic in this
+draw, with survivor 100 alone.
+
+Draw 1 run alone and the whole sign-off runs R5 and R6 set mutant 17 aside
+by the command's rule, without proof, and drew another in its place. In the
+whole runs R4 and R7 the command kept it and counted it as a survivor, so
+they counted 28 of 30 (93.3%) over all modules with survivors 17 and 21,
+against the bar of 85%. R7's control set gave 16 of 20 with survivors 93,
+94, 101 and 110, as in the table.
 Without the hold check on the
 estimate stream and the late drop in ``early_tlast``, draw 1 also left
 mutant 91 alive, and draw 2 mutants 98 and 105. The survivors and their
@@ -394,12 +404,32 @@ status:
        ``snap_close``.
      - Equivalent. ``snap_accept`` is only ever high together with
        ``snap_close``, since both come from the same stage registers.
+   * - 2
+     - 101
+     - While the update unit is idle, bit 3 of its step counter is set on
+       every cycle instead of holding.
+     - Equivalent. Every decode of ``step`` but two is gated by
+       ``running``; ``discard_issue`` is forced by ``~running`` while
+       idle, and ``report_word`` takes only the two low bits of
+       ``step - STEP_HEADER``, which bit 3 does not change. An accept
+       clears the counter before it runs.
 
 Equivalent here means that the RTL behaves the same from every state
 after reset, for the reason given. The command's own proof did not finish
 for these mutants, so it counts them as survivors. Each mutant that cannot
 be observed or is equivalent was also run in every run with three seeds and
-three start states (zeros, ones and random) in Verilator, and none failed.
+three start states (zeros, ones and random) in Verilator, and none failed
+where the unmutated design passed.
+
+Mutant 101 of draw 2 was checked so on commit 47cabb6: the RTL with the
+mutant written in by hand and the unmutated RTL, each built in Verilator
+with ``--x-initial unique``, ran the ten runs with ``+seed`` and
+``+verilator+seed`` at 1, 2 and 3 and ``+verilator+rand+reset`` at 0, 1
+and 2, 90 runs each. Both gave the same result in every one of them: 70
+passed, and 20 of the 30 random starts stopped at time 0 on an RTL
+assertion (``a_send_valid`` in bse_crossbar, or the one in bse_est_out)
+before any reset had acted, as the section Limitations describes. Those 20
+runs show nothing of the mutant.
 
 Readings of the specification
 -----------------------------

@@ -149,3 +149,28 @@ that decided something. P1 ran with four threads.
      - 55,696
      - 36,507 (die)
      - Sign-off of the closed design
+   * - R7
+     - a6d0286
+     - clean checkout to GDS and views, whole sign-off with ``--release``
+       by sign-off command 1.6d, every project script; SIGNOFF PASS,
+       figures equal to R6 but for one mutant
+     - +23.3
+     - 0
+     - +7.2 (FF)
+     - 0 (11 edges over the adjusted capacity)
+     - 0
+     - 55,696
+     - 36,507 (die)
+     - Release bars again, with sign-off command 1.6d
+   * - R8
+     - 47cabb6
+     - as R7, and the equivalence proof of the final netlist with the RTL;
+       SIGNOFF PASS, final DEF equal to R7's
+     - +23.3
+     - 0
+     - +7.2 (FF)
+     - 0 (11 edges over the adjusted capacity)
+     - 0
+     - 55,696
+     - 36,507 (die)
+     - Release bars again, with sign-off command 1.6d

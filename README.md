@@ -27,6 +27,13 @@ netlist among them (runs/release.rst). R6 repeats the figures of R5, the
 clean-checkout run at commit 80447a9 from which runs/signoff.csv was
 recorded. signoff/pending is empty.
 
+The sign-off command installed now, version 1.6d, held the same release
+bars in runs R7 (commit a6d0286) and R8 (commit 47cabb6), each from a clean
+checkout, with `SIGNOFF PASS meerane_bse: 30 passed` and every project
+script passing; in R8, `make signoff` also proved the final netlist equal
+to the RTL. Their figures equal R6's but for one mutant that the command
+now counts as a survivor (runs/release_rerun.rst).
+
 The RTL was frozen at commit 6829c7b and changed once after freeze, at
 commit c23b038, to remove 238 flip-flops and a path that no input reaches
 (specification, section RTL freeze). The outline stays at 209.304 by
@@ -49,7 +56,7 @@ commit c23b038, to remove 238 flip-flops and a path that no input reaches
 | Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.71% (4.97 mV), VSS 0.70%, with an assumed bump map |
 | DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules |
 | Coverage | 90% lines and branches | 100% and 100% |
-| Mutants | 85% and 70% caught | 96.7% and 80% |
+| Mutants | 85% and 70% caught | 96.7% and 80% (93.3% and 80% in R7 and R8, where the command kept mutant 17) |
 | One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself, in the synthesized and the final netlist (scripts/check_accumulators.py) |
 | Power, sustained workload | no limit | 71.4 mW at TT, 66.4 mW at SS (integration notes) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
