@@ -271,7 +271,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$x - 1}] 0] -force_to_die_boundary
   place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$x + 1}] 0] -force_to_die_boundary
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $corner_keep
+# One layer a direction: the tracks of M4 and M6 (and of M5 and M7) start at
+# offsets that no mirrored origin can meet together, so pins on both would
+# leave some of them off the top's tracks in MX, MY or R180
+# (scripts/check_pin_tracks.py).
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_keep
 
 # tie cells
 insert_tiecells TIELOx1_ASAP7_75t_R/L -prefix tie_

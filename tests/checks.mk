@@ -6,10 +6,10 @@ export PLATFORM_DIR
 CHECKS_DIR = $(BUILD_DIR)/checks
 
 .PHONY: checks checks-test scan-shift scan-shift-test power-on power-on-test \
-  check-slvt check-slvt-test check-outline check-outline-test
+  check-slvt check-slvt-test check-outline check-outline-test check-pins check-pins-test
 
-checks: scan-shift power-on check-slvt check-outline
-checks-test: scan-shift-test power-on-test check-slvt-test check-outline-test
+checks: scan-shift power-on check-slvt check-outline check-pins
+checks-test: scan-shift-test power-on-test check-slvt-test check-outline-test check-pins-test
 
 # cell models
 # The kit has models of the RVT cells only. The LVT and SLVT cells have the
@@ -125,3 +125,16 @@ check-outline-test: scripts/check_outline.tcl tests/cases/outline_bad/floorplan.
 	@tclsh scripts/check_outline.tcl tests/cases/outline_bad/floorplan.def > $(CHECKS_DIR)/outline_bad.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/outline_bad.log; \
 	  [ $$status -eq 1 ] && grep -q '^FAIL outline .* not a rectangle' $(CHECKS_DIR)/outline_bad.log
+
+# signal pins on the top's tracks in every orientation of the integration notes
+PIN_DEF ?= $(lastword $(RESULTS)/placed.def $(wildcard $(RESULTS)/final.def))
+
+check-pins: $(PIN_DEF) scripts/check_pin_tracks.py
+	python3 scripts/check_pin_tracks.py $<
+
+check-pins-test: scripts/check_pin_tracks.py tests/cases/pins_bad/floorplan.def
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_pin_tracks.py tests/cases/pins_bad/floorplan.def > $(CHECKS_DIR)/pins_bad.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/pins_bad.log; \
+	  [ $$status -eq 1 ] && grep -q '^PASS R0:' $(CHECKS_DIR)/pins_bad.log && grep -q '^PASS MY:' $(CHECKS_DIR)/pins_bad.log \
+	    && grep -q '^FAIL MX: .* along y' $(CHECKS_DIR)/pins_bad.log && grep -q '^FAIL R180: .* along y' $(CHECKS_DIR)/pins_bad.log
