@@ -503,6 +503,14 @@ Ports                           Place
 ``test_mode``, ``scan_en``      south edge
 =============================== ==============================================
 
+Pins on the west and east edges are on M4, and pins on the north and south
+edges on M5. Each layer's tracks start at their own offset from the origin
+(12 nm on M4 and M5 at a 48 nm step, 16 nm on M6 and M7 at 64 nm), and a
+mirror about an axis asks the instance's origin for a different offset on
+each layer, so pins on two layers of one direction could not all lie on the
+top's tracks in MX, MY or R180. With one layer a direction every pin is on
+track in the four orientations of the integration notes.
+
 Power grid:
 
 ============ ============ ========= =====================================

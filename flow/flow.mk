@@ -103,14 +103,17 @@ VIEW_SESSION = LOAD_DB=$(RESULTS)/final.odb SPEF_FILE=$(RESULTS)/final.spef VIEW
 VIEW_SCRIPTS := flow/views.tcl flow/setup.tcl flow/settings.tcl
 
 $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEWS)/$(DESIGN).views.sdc $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
 	$(call run_stage,$(call VIEW_SESSION,timing) CORNERS=$* SDC_FILE=$(VIEWS)/$(DESIGN).views.sdc,flow/views.tcl,views_$*)
 
 $(VIEWS)/$(DESIGN).lef: $(RESULTS)/final.odb $(RESULTS)/final.spef $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
 	$(call run_stage,$(call VIEW_SESSION,abstract) CORNERS=ss,flow/views.tcl,views_lef)
 
 # Both corners are loaded, so that each port budget is written against the
 # register nearest the mean clock arrival at both.
 $(VIEWS)/$(DESIGN).%.sdc: $(RESULTS)/final.odb $(RESULTS)/final.spef constraints/$(DESIGN).%.sdc $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
 	$(call run_stage,$(call VIEW_SESSION,sdc) MODE=$* SDC_FILE=constraints/$(DESIGN).$*.sdc,flow/views.tcl,views_$*_sdc)
 
 # read-back of the hand-off views, each as its consumer reads it
@@ -124,6 +127,7 @@ MODEL_PESSIMISM_PS := 25
 CLOCK_TOLERANCE_PS := 2
 BLOCKED_LAYERS := M1-M7
 SUPPLY_LAYER := M9
+SYMMETRY := X Y
 CORNERS_OF_VIEWS := ss ff
 VIEW_CHECK_SCRIPTS := scripts/check_abstract.py scripts/port_timing.tcl scripts/compare_port_timing.py \
   scripts/check_parasitics.tcl scripts/check_sdc.tcl scripts/view_libraries.tcl
@@ -131,7 +135,7 @@ VIEW_CHECK_SCRIPTS := scripts/check_abstract.py scripts/port_timing.tcl scripts/
 # $(call check_abstract,LEF,GDS,LOG)
 check_abstract = $(PYTHON_EXE) scripts/check_abstract.py --def $(RESULTS)/final.def --lef $(1) --gds $(2) \
   --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) --supply-layer $(SUPPLY_LAYER) \
-  --blocked-layers $(BLOCKED_LAYERS) --tolerance-nm $(PIN_TOLERANCE_NM) > $(3) 2>&1
+  --blocked-layers $(BLOCKED_LAYERS) --tolerance-nm $(PIN_TOLERANCE_NM) --symmetry "$(SYMMETRY)" > $(3) 2>&1
 
 # $(call port_timing,SIDE,CORNER,TABLE,LIBERTY,LOG) writes the port timing of the flat design or of a model
 port_timing = TIMING_SIDE=$(1) CORNER=$(2) TIMING_TABLE=$(3) LIBERTY=$(4) WRAPPER=$(basename $(3)).v \
@@ -186,12 +190,14 @@ check-views-test: $(VIEW_FILES) $(VIEWS)/$(DESIGN).views.sdc $(RESULTS)/final.de
   $(VIEW_CHECK_SCRIPTS) tests/cases/damage_views.py
 	@rm -rf $(VIEW_DAMAGE) && mkdir -p $(VIEW_DAMAGE)
 	$(DAMAGE) move_pin $(VIEWS)/$(DESIGN).lef $(VIEW_DAMAGE)/moved_pin.lef
+	$(DAMAGE) drop_symmetry $(VIEWS)/$(DESIGN).lef $(VIEW_DAMAGE)/no_symmetry.lef
 	$(DAMAGE) shrink_outline $(VIEWS)/$(DESIGN).gds $(VIEW_DAMAGE)/shrunk_outline.gds
 	$(DAMAGE) shift_arc $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_DAMAGE)/shifted_arc_ss.lib
 	$(DAMAGE) drop_net $(VIEWS)/$(DESIGN).spef $(VIEW_DAMAGE)/dropped_net.spef
 	$(DAMAGE) misname $(VIEWS)/$(DESIGN).func.sdc $(VIEW_DAMAGE)/misnamed.func.sdc
 	@caught=0; missed=0; \
 	$(call rejected,moved pin,$(call check_abstract,$(VIEW_DAMAGE)/moved_pin.lef,$(VIEWS)/$(DESIGN).gds,$(VIEW_DAMAGE)/moved_pin.log),$(VIEW_DAMAGE)/moved_pin.log,^FAIL pin s_ant_tdata\[0\] has .* in the LEF); \
+	$(call rejected,no symmetry,$(call check_abstract,$(VIEW_DAMAGE)/no_symmetry.lef,$(VIEWS)/$(DESIGN).gds,$(VIEW_DAMAGE)/no_symmetry.log),$(VIEW_DAMAGE)/no_symmetry.log,^FAIL the LEF states symmetry none); \
 	$(call rejected,shrunk outline,$(call check_abstract,$(VIEWS)/$(DESIGN).lef,$(VIEW_DAMAGE)/shrunk_outline.gds,$(VIEW_DAMAGE)/shrunk_outline.log),$(VIEW_DAMAGE)/shrunk_outline.log,^FAIL GDS outline); \
 	$(call rejected,shifted arc,$(call port_timing,model,ss,$(VIEW_DAMAGE)/shifted_arc_ss.tsv,$(VIEW_DAMAGE)/shifted_arc_ss.lib,$(VIEW_DAMAGE)/shifted_arc_model.log) \
 	  && $(call compare_timing,$(VIEW_CHECKS)/flat_ss.tsv,$(VIEW_DAMAGE)/shifted_arc_ss.tsv,ss,$(VIEW_DAMAGE)/shifted_arc.log),$(VIEW_DAMAGE)/shifted_arc.log,^FAIL ss m_beam_tvalid clock_to_output_max); \

@@ -164,6 +164,12 @@ switch $::env(VIEW) {
     if {[regsub -all $pattern $text "" text] != 1} {
       error "views: no single blockage on $open_layer in $lef"
     }
+
+    # Every pin lies on the top's tracks when mirrored about either axis
+    # (scripts/check_pin_tracks.py), so the abstract allows MX, MY and R180.
+    if {[regsub -all {\n(  SIZE [^\n]*;)\n} $text "\n\\1\n  SYMMETRY X Y ;\n" text] != 1} {
+      error "views: no single SIZE line in $lef"
+    }
     set handle [open $lef w]
     puts -nonewline $handle $text
     close $handle

@@ -115,6 +115,7 @@ def read_lef(path, units):
     if len(macros) != 1:
         raise Failure(f"{path} holds {len(macros)} macros, not one")
     size = origin = None
+    symmetry = set()
     pins = {}
     obstructions = set()
     index = tokens.index("MACRO") + 2
@@ -124,6 +125,10 @@ def read_lef(path, units):
             size = (value(tokens[index + 1]), value(tokens[index + 3]))
         elif token == "ORIGIN":
             origin = (value(tokens[index + 1]), value(tokens[index + 2]))
+        elif token == "SYMMETRY":
+            end = tokens.index(";", index)
+            symmetry = set(tokens[index + 1:end])
+            index = end
         elif token in ("PIN", "OBS"):
             name = tokens[index + 1] if token == "PIN" else None
             direction = use = layer = None
@@ -157,7 +162,7 @@ def read_lef(path, units):
         index += 1
     if size is None:
         raise Failure(f"{path} gives no size for {macros[0]}")
-    return macros[0], size, origin or (0, 0), pins, obstructions
+    return macros[0], size, origin or (0, 0), symmetry, pins, obstructions
 
 
 def layer_map(technology):
@@ -251,12 +256,13 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--blocked-layers", required=True, help="layers that the obstructions must cover, such as M1-M7")
     parser.add_argument("--tolerance-nm", type=float, required=True)
+    parser.add_argument("--symmetry", required=True, help="the symmetry that the abstract must state, such as 'X Y'")
     args = parser.parse_args()
 
     failures = []
     units, die, def_pins, masters = read_def(args.def_file)
     tolerance = round(args.tolerance_nm * units / 1000)
-    macro, size, origin, lef_pins, obstructions = read_lef(args.lef, units)
+    macro, size, origin, symmetry, lef_pins, obstructions = read_lef(args.lef, units)
     mapping = layer_map(args.technology)
     gds_die, gds_pins, unlabelled, cells = read_gds(args.gds, args.top, mapping, units)
 
@@ -265,6 +271,8 @@ def main():
     width, height = die.width() / units, die.height() / units
     if macro != args.top:
         failures.append(f"the LEF macro is {macro}, not {args.top}")
+    if symmetry != set(args.symmetry.split()):
+        failures.append(f"the LEF states symmetry {' '.join(sorted(symmetry)) or 'none'}, not {args.symmetry}")
     for view, box in (("LEF", lef_die), ("GDS", gds_die)):
         if not same_box(box, die, tolerance):
             failures.append(f"{view} outline {box.width() / units:.3f} x {box.height() / units:.3f} um at "

@@ -79,14 +79,26 @@ def misname(source, target, name, wrong):
     open(target, "w").write(text.replace(name, wrong, 1))
 
 
+def drop_symmetry(source, target):
+    """Takes the SYMMETRY statement out of the abstract LEF."""
+    text = open(source).read()
+    damaged, count = re.subn(r"\n  SYMMETRY [^\n]*;", "", text)
+    if count != 1:
+        sys.exit(f"damage: {count} SYMMETRY statements in {source}")
+    open(target, "w").write(damaged)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["move_pin", "shrink_outline", "shift_arc", "drop_net", "misname"])
+    parser.add_argument("fault", choices=["move_pin", "drop_symmetry", "shrink_outline", "shift_arc", "drop_net",
+                                          "misname"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
     if args.fault == "move_pin":
         move_pin(args.source, args.target, "s_ant_tdata[0]", 0.5)
+    elif args.fault == "drop_symmetry":
+        drop_symmetry(args.source, args.target)
     elif args.fault == "shrink_outline":
         shrink_outline(args.source, args.target, 1.0)
     elif args.fault == "shift_arc":
