@@ -9,33 +9,35 @@ specified in the Meerane-BSE interface specification, and the function in the
 Meerane-BSE specification.
 
 Every figure names its run. Run R3 is the whole sign-off from a clean checkout
-at commit 681d897, before closure. Run R4 is the layout of the closed design,
-with M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. The
-release run of 1.0, R6, rebuilt the same layout from a clean checkout, byte
-for byte, so R4's figures are those of the released views.
+at commit 681d897, before closure. Run R9 is the layout of release 1.1 and
+its whole sign-off from a clean checkout, with the signal pins on M4 and M5,
+M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. Run R8
+rebuilt the layout of release 1.0 from a clean checkout at commit 47cabb6 and
+is named only where a result of that layout is kept for comparison.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 209.304 by 174.420 um with its origin at the
-southwest corner (run R4, final DEF). The 782 signal pins stand on the edges
+southwest corner (run R9, final DEF). The 782 signal pins stand on the edges
 as below, in the block's own coordinates.
 
 ======= ======================== ===== ====== ===================================
-Edge    Ports                    Pins  Layers Position (um)
+Edge    Ports                    Pins  Layer  Position (um)
 ======= ======================== ===== ====== ===================================
-west    ``s_ant_*``              402   M4, M6 y from 8.1 to 96.1
-east    ``m_beam_*``             121   M4, M6 y from 44.4 to 78.3
-east    ``m_est_*``              131   M4, M6 y from 87.3 to 101.1
-north   ``s_axil_*``             108   M5, M7 x from 61.7 to 69.7, the forwarded
-                                              ``s_axil_aclk`` at 64.9, and the
-                                              unread ``s_axil_wdata[31:27]``
-                                              at 5.1 to 5.3
-south   ``core_clk``             1     M5     x = 5.0
-south   ``core_rst_n``           1     M5     x = 10.0
-south   ``test_mode``            1     M7     x = 64.8
-south   ``scan_en``              1     M5     x = 96.5
-south   ``scan_in``,             16    M5     x from 14.0 to 195.3, each pair
+west    ``s_ant_*``              402   M4     y from 7.98 to 96.20
+east    ``m_beam_*``             121   M4     y from 42.83 to 78.35
+east    ``m_est_*``              131   M4     y from 87.28 to 101.10
+north   ``s_axil_*``             108   M5     x from 60.11 to 69.71, the
+                                              forwarded ``s_axil_aclk`` at
+                                              60.68, and the unread
+                                              ``s_axil_wdata[31:25]`` at 5.10
+                                              to 5.68
+south   ``core_clk``             1     M5     x = 5.00
+south   ``core_rst_n``           1     M5     x = 10.00
+south   ``test_mode``            1     M5     x = 64.81
+south   ``scan_en``              1     M5     x = 96.49
+south   ``scan_in``,             16    M5     x from 13.98 to 195.32, each pair
         ``scan_out``                          below the eighth of the die that
                                               its chain serves
 ======= ======================== ===== ====== ===================================
@@ -67,6 +69,17 @@ R180        S     northeast    east     west     south, east third north
 
 MY and R180 reverse the order of the pins along the north and south edges,
 and MX and R180 along the east and west edges.
+
+Every signal pin lands on a routing track of the SoC in all four orientations
+when the point at which DEF places the instance has an x that is a multiple of
+48 nm, and a y that is a multiple of 48 nm in R0 and MY or 36 nm above one in
+MX and R180. scripts/check_pin_tracks.py, which ``make checks`` runs, solves
+for these positions from the final DEF (run R9). It assumes that the SoC uses
+the platform's own tracks, counted from its own origin. Release 1.0 had its
+pins on two layers a direction (M4 and M6 on the west and east, M5 and M7 on
+the north and south). The tracks of each pair start at offsets that no one
+mirrored position meets for both layers, so its pins could not all be on
+track in MX, MY or R180 (the same check on the final DEF of run R8).
 
 Where the four instances stand two by two around one spine end, each takes the
 orientation that brings its clock pin to the corner facing that end. This is a
@@ -100,7 +113,7 @@ divides it by two for its AXI4-Lite slave and forwards that clock on
 
 The insertion delay below runs from the ``core_clk`` pin to the register
 clock pins of the routed design with its extracted parasitics, with the pin
-driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R4, the
+driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R9, the
 project's clock report). Each register counts with the middle of its early and
 late arrival. ``lite_clk`` reaches its registers through the divider at the
 clock entry, which is part of its figures.
@@ -108,27 +121,27 @@ clock entry, which is part of its figures.
 ========== ====== ========= ========= ========= ========= =========
 Clock      Corner Registers Min (ps)  Mean (ps) Max (ps)  Skew (ps)
 ========== ====== ========= ========= ========= ========= =========
-core_clk   SS     11,114    279.3     285.0     291.5     12.2
-core_clk   FF     11,114    171.3     178.1     183.9     12.6
-lite_clk   SS     74        282.4     283.6     285.7     3.2
-lite_clk   FF     74        162.5     163.6     164.8     2.4
+core_clk   SS     11,114    267.9     275.8     280.7     12.8
+core_clk   FF     11,114    162.5     170.8     174.7     12.2
+lite_clk   SS     74        280.1     280.4     280.9     0.8
+lite_clk   FF     74        162.7     163.0     163.5     0.8
 ========== ====== ========= ========= ========= ========= =========
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean, which moves by 107 ps from SS to FF. The SRAM clock pins are built ahead
-of the registers, by 73 to 91 ps at SS and 43 to 49 ps at FF, and take part in
+mean, which moves by 105 ps from SS to FF. The SRAM clock pins are built ahead
+of the registers, by 69 to 88 ps at SS and 41 to 48 ps at FF, and take part in
 no port path.
 
 ``s_axil_aclk`` rises on every second rising edge of ``core_clk``. Its arrival
 at the pin, after the rising edge at ``core_clk`` and with 5 fF on the pin and
 the 5% derates of the constraints, was measured with scripts/port_timing.tcl
-on the final netlist and SPEF of run R4:
+on the final netlist and SPEF of run R9:
 
 ========= ======== ========
 Arrival   SS (ps)  FF (ps)
 ========= ======== ========
-early     253.3    149.7
-late      293.4    172.5
+early     251.8    149.7
+late      293.6    173.6
 ========= ======== ========
 
 Clock the SoC's AXI4-Lite master for this macro from ``s_axil_aclk``, not from
@@ -243,24 +256,25 @@ SRAM as the specification assumes, is:
 =============================================== ================ ================ =================
 Feed                                            VDD              VSS              Source
 =============================================== ================ ================ =================
-assumed map, 16 um pads                         4.97 mV (0.71%)  4.91 mV (0.70%)  R4, sign-off
-assumed map, each bump one square of strap      8.20 mV (1.17%)  not computed     R4, project's
+assumed map, 16 um pads                         5.11 mV (0.73%)  5.60 mV (0.80%)  R9, sign-off
+assumed map, each bump one square of strap      8.08 mV (1.15%)  not computed     R9, project's
 width                                                                             analysis
-one bump in four (every other column and row,   10.09 mV (1.44%) not computed     R4, project's
+one bump in four (every other column and row,   10.09 mV (1.44%) not computed     R9, project's
 6 VDD bumps 86.4 by 87.2 um apart), 16 um pads                                    analysis
 =============================================== ================ ================ =================
 
-The sign-off drop peaks at a clock buffer near the west edge (6.6, 47.3 um)
-on VDD and at an output buffer near the east edge (206.9, 33.5 um) on VSS. The
-project's analysis (scripts/ir_breakdown.tcl) uses the same layout and power
-as sign-off. The specification allows 3% of the supply per rail, 21 mV at
-0.70 V, shared between the levels of the hierarchy because their drops add.
+The sign-off drop peaks at a gate just south of the beam-power store
+(166.5, 120.2 um) on VDD and at an output buffer near the east edge
+(206.9, 34.0 um) on VSS. The project's analysis (scripts/ir_breakdown.tcl)
+uses the same layout and power as sign-off. The specification allows 3% of
+the supply per rail, 21 mV at 0.70 V, shared between the levels of the
+hierarchy because their drops add.
 With the assumed map the SoC's own grid, package and bumps may therefore drop
-at most 16.0 mV (2.29%) on VDD and 16.1 mV (2.30%) on VSS. With one bump in
+at most 15.9 mV (2.27%) on VDD and 15.4 mV (2.20%) on VSS. With one bump in
 four, 10.9 mV (1.56%) is left on VDD.
 
 The power and current of one instance on the testbench's sustained workload
-are below (run R4). The SRAM column holds 22.09 mW from the kit's SRAM Liberty
+are below (run R9). The SRAM column holds 22.09 mW from the kit's SRAM Liberty
 and 21.00 mW from the 3 mW added for each of the seven SRAMs. The SRAM
 Liberty is typical only (0.70 V, 25 C), so the same figure enters every
 corner, and every SRAM figure is an estimate.
@@ -268,9 +282,9 @@ corner, and every SRAM figure is an estimate.
 ====== ============== =============== ========== ========== ==========
 Corner Supply         Standard cells  SRAMs      Total      Current
 ====== ============== =============== ========== ========== ==========
-TT     0.70 V, 25 C   28.60 mW        43.09 mW   71.69 mW   102.4 mA
-SS     0.63 V, 100 C  23.33 mW        43.09 mW   66.42 mW   105.4 mA
-FF     0.77 V, 0 C    37.45 mW        43.09 mW   80.54 mW   104.6 mA
+TT     0.70 V, 25 C   28.88 mW        43.09 mW   71.96 mW   102.8 mA
+SS     0.63 V, 100 C  23.74 mW        43.09 mW   66.83 mW   106.1 mA
+FF     0.77 V, 0 C    37.81 mW        43.09 mW   80.90 mW   105.1 mA
 ====== ============== =============== ========== ========== ==========
 
 The supplies are the ``nom_voltage`` of the kit's Liberty at each corner. The
@@ -278,7 +292,7 @@ figures come from scripts/power_corner.tcl, which reads the corner's Liberty
 as the layout flow does, the final netlist with its extracted SPEF and the
 functional constraints, and sets on every pin the activity that sign-off's
 power check recorded from the workload. At TT on sign-off's own extraction it
-gives 71.35 mW, against 71.36 mW from sign-off (about 102 mA), and the
+gives 71.62 mW, against 71.63 mW from sign-off (about 102 mA), and the
 layout's extraction in the table adds 0.3 mW of switching power. At SS the
 20 VDD bumps of the assumed map carry 5.3 mA each on average. The command for
 one corner, after ``signoff run signoff/meerane_bse.toml --only power,ir --out
@@ -299,7 +313,7 @@ high shifts the chains and also opens every clock gate. The eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and polarity follow the
 layout, and scripts/scan_shift.tcl reads them from the final netlist. Each
 scan flip-flop passes on its inverted output, so a chain of odd length
-inverts. In run R4:
+inverts. In run R9:
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
@@ -321,7 +335,7 @@ Hand-off views
 
 ``make views`` writes the hand-off views into ``build/meerane_bse/views``
 from the final database of the layout, each view in a session of its own.
-The figures in this section come from the final database of run R4, except
+The figures in this section come from the final database of run R9, except
 where R3 (commit 681d897) is named.
 
 ========================= ===================================================
@@ -352,12 +366,15 @@ GDS, placed as in the DEF. The SoC must merge the memory layouts by cell name
 before its own DRC and LVS.
 
 The outline of the abstract is 209.304 by 174.420 um. The 782 signal pins are
-24 by 84 nm shapes on M4 to M7 at the edges listed under Placement and pins.
-Every layer that the block uses is blocked over the whole die, which covers
-M1 to M8. M9 holds nothing in the block but the 34 VDD and 34 VSS straps,
-which are pins, so it carries no blockage and the straps stay open to the
-SoC's grid from above. The abstract has no antenna figures, since the kit has
-no antenna rules.
+shapes on M4 and M5, 24 nm along the edge and 84 nm deep, at the positions
+listed under Outline and pins. Every layer that the block uses is blocked
+over the whole die, which covers M1 to M8. M9 holds nothing in the block but
+the 34 VDD and 34 VSS straps, which are pins, so it carries no blockage and
+the straps stay open to the SoC's grid from above. The abstract states
+``SYMMETRY X Y``, since every pin lands on the SoC's tracks in MX, MY and
+R180 as well (see Orientation). Every read-back of the views below is still
+made in R0, and no instance was placed mirrored. The abstract has no antenna
+figures, since the kit has no antenna rules.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -376,11 +393,17 @@ insertion is given without derates.
 
 The model writer leaves out the arc from ``core_clk`` to ``s_axil_aclk``,
 and its clock insertion takes the ``lite_clk`` registers without the divider
-ahead of them (271.5 ps at SS where the ``core_clk`` registers have
-262.3 ps). The views step therefore measures both on the same timer and
-writes them into the model: the insertion of ``core_clk`` over the input
-slew, and the early and late arrival of the forwarded clock over the input
-slew and the load on ``s_axil_aclk``.
+ahead of them. In run R3 it gave 271.5 ps at SS where the ``core_clk``
+registers had 262.3 ps. In run R9 the two lie 0.3 ps apart (275.7 and
+275.4 ps with no input slew). The views step therefore measures both on the
+same timer and writes them into the model: the insertion of ``core_clk`` over
+the input slew, and the early and late arrival of the forwarded clock over
+the input slew and the load on ``s_axil_aclk``.
+
+The early insertion of ``core_clk`` in the models (0.14 ps at SS in run R9)
+is that of the divider's register, which stands beside the pin at the root
+of the tree and takes part in no port path. The SoC should balance its tree
+on the register figures under Clocks, not on that value.
 
 At the top, the forwarded clock is defined on the instance's pin, and the
 model gives its latency::
@@ -410,9 +433,9 @@ part.
 No port path passes through an SRAM: in run R3 the timer found no path from
 an input to an SRAM pin, nor from an SRAM to an output. The arcs of the
 models therefore carry no delay of the typical-only SRAM view. The minimum
-period that the models state for ``core_clk`` (875.9 ps at SS, 483.9 ps at
+period that the models state for ``core_clk`` (865.1 ps at SS, 482.5 ps at
 FF) comes from the internal paths, the SRAM paths among them, and is an
-estimate. The models have no power data, the area they state (19,450 um2) is
+estimate. The models have no power data, the area they state (19,338 um2) is
 that of the cells and not of the outline (36,507 um2), and no crosstalk is
 modelled.
 
@@ -463,35 +486,35 @@ The tolerances are these:
   database, so any difference is a fault.
 - A model figure may be at most 2 ps more optimistic than the flat design.
   Interpolation between the characterized slews and loads moved the stream,
-  reset and scan figures by up to 0.9 ps in R4, the most optimistic figure
-  was 0.45 ps off, and 2 ps is a fifth of the hold uncertainty.
+  reset and scan figures by up to 0.9 ps in R9, the most optimistic figure
+  was 0.25 ps off, and 2 ps is a fifth of the hold uncertainty.
 - A model figure may be at most 25 ps more pessimistic. The layout tool's
   timer, which writes the models, takes other delays than sign-off's timer
   through some AND-OR cells, so a few AXI4-Lite inputs read later setup and
-  hold requirements (18.9 ps at most in R3, 15.3 ps in R4). Pessimism costs the top margin
-  and hides no failure, and 25 ps stays below the setup uncertainty of
-  27 ps.
+  hold requirements (18.9 ps at most in R3, 9.7 ps in R9). Pessimism costs
+  the top margin and hides no failure, and 25 ps stays below the setup
+  uncertainty of 27 ps.
 - The insertion and the forwarded clock, 2 ps either way, since an error in
   either direction misleads the top's clock tree and its hold checks.
 
 Later setup and hold requirements, later latest outputs and earlier earliest
-outputs count as pessimistic. Results on the final database of run R4:
+outputs count as pessimistic. Results on the final database of run R9:
 
 ========================================= ======================== ========================
 Figure                                    SS                       FF
 ========================================= ======================== ========================
 outline and 782 signal pins               equal                    equal
-insertion of ``core_clk``, max rise       281.69 ps flat,          180.58 ps flat,
-                                          281.64 ps model          180.58 ps model
-``s_axil_aclk`` rise, late                293.37 ps flat,          172.50 ps flat,
-                                          293.40 ps model          172.50 ps model
-most optimistic port figure               0.45 ps                  0.19 ps
-most pessimistic port figure, hold of     15.32 ps                 9.23 ps
-``s_axil_araddr[4]``
-streams, reset and scan ports             within 0.9 ps            within 0.6 ps
+insertion of ``core_clk``, max rise       275.42 ps flat,          173.51 ps flat,
+                                          275.43 ps model          173.51 ps model
+``s_axil_aclk`` rise, late                293.64 ps flat,          173.62 ps flat,
+                                          293.68 ps model          173.63 ps model
+most optimistic port figure               0.25 ps                  0.15 ps
+most pessimistic port figure              9.74 ps, setup of        9.25 ps, hold of
+                                          ``s_axil_araddr[8]``     ``s_axil_araddr[4]``
+streams, reset and scan ports             within 0.9 ps            within 0.5 ps
 ========================================= ======================== ========================
 
-The SPEF annotates every net of R4 that has a load (62,922 nets in all).
+The SPEF annotates every net of R9 that has a load (63,675 nets in all).
 The other 201 nets are
 open outputs of full adders, with a driver and no load, which have no wire
 to extract. Both SDC files read without a warning.
@@ -505,6 +528,7 @@ Damage                                              Finding
 =================================================== ===========================
 ``s_ant_tdata[0]`` moved 0.5 um along the west edge pin box differs from the
 in the LEF                                          DEF
+``SYMMETRY`` statement taken out of the LEF         LEF states no symmetry
 die area 1 um smaller at the east and north in the  GDS outline differs from
 GDS                                                 the DEF
 clock to output of ``m_beam_tvalid`` 50 ps earlier  clock to output optimistic
@@ -536,5 +560,5 @@ What was not checked
 - The timing models cover the functional mode only.
 - The block is timed with ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on
   every output. The SoC's own drivers and loads are timed only at the top.
-- No instance was placed in MX, MY or R180. The abstract states no
-  ``SYMMETRY``, and every read-back of the views is made in R0.
+- No instance was placed in MX, MY or R180. The abstract states
+  ``SYMMETRY X Y``, and every read-back of the views is still made in R0.

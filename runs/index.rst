@@ -174,3 +174,15 @@ that decided something. P1 ran with four threads.
      - 55,696
      - 36,507 (die)
      - Release bars again, with sign-off command 1.6d
+   * - R9
+     - 353e125
+     - pins on M4 and M5 alone; clean checkout to GDS and views, whole
+       sign-off with ``--record``, every project script; SIGNOFF PASS
+     - +28.8
+     - 0
+     - +7.5 (FF)
+     - 0 (13 edges over the adjusted capacity)
+     - 0
+     - 56,449
+     - 36,507 (die)
+     - Pins on the top's tracks

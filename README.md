@@ -11,54 +11,54 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of runs R5 and R6 (`make picture`): the channel
+The picture shows the routed design of run R9 (`make picture`): the channel
 and beam-power stores along the north edge with their shared pin channels,
 the report buffers on the east edge, and the logic flowing from the antenna
 pins on the west.
 
 ## Status
 
-The design is **signed off** and released as 1.0, commit eddcef6 (tag 1.0).
-Its release run R6 cloned that commit, ran `make signoff` with eight threads
-and `--release`, and gave `SIGNOFF PASS meerane_bse: 30 passed; not
-applicable: frozen, antenna, levels, faults`, and every project script
-passed, the accumulator script with 1,280 of 1,280 registers on the final
-netlist among them (runs/release.rst). R6 repeats the figures of R5, the
-clean-checkout run at commit 80447a9 from which runs/signoff.csv was
-recorded. signoff/pending is empty.
+The design is **signed off**. Run R9 cloned commit 353e125, ran `make
+signoff` with eight threads and `--record`, and gave `SIGNOFF PASS
+meerane_bse: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`. The project's proof of the final netlist against the RTL and every
+project script passed, the accumulator script with 1,280 of 1,280 registers
+on the final netlist among them (runs/pin_tracks.rst). runs/signoff.csv was
+recorded from R9. signoff/pending is empty.
 
-The sign-off command installed now, version 1.6d, held the same release
-bars in runs R7 (commit a6d0286) and R8 (commit 47cabb6), each from a clean
-checkout, with `SIGNOFF PASS meerane_bse: 30 passed` and every project
-script passing; in R8, `make signoff` also proved the final netlist equal
-to the RTL. Their figures equal R6's but for one mutant that the command
-now counts as a survivor (runs/release_rerun.rst).
+R9's layout differs from release 1.0 (commit eddcef6, tag 1.0, runs R6 to
+R8) in the pin layers alone. Release 1.0 had pins on two layers a direction,
+which a mirrored instance could not put on the top's tracks together, and
+the integration notes place three of the four instances mirrored. Every pin
+is now on M4 (west and east) or M5 (north and south), on track in R0, MX, MY
+and R180, and the abstract states `SYMMETRY X Y`.
 
 The RTL was frozen at commit 6829c7b and changed once after freeze, at
 commit c23b038, to remove 238 flip-flops and a path that no input reaches
 (specification, section RTL freeze). The outline stays at 209.304 by
 174.420 um.
 
-| Target | Limit | Measured in R6 (equal to R5) |
+| Target | Limit | Measured in R9 |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.3 ps |
-| Hold at SS and FF | no violation | +23.6 ps at SS, +7.2 ps at FF |
-| Scan shift at 100 MHz | no violation | setup +4,198 ps at SS, hold +7.2 ps at FF |
-| Insertion delay, core_clk | 350 ps | 285.0 ps mean, 291.5 ps max at SS, 183.9 ps max at FF, routed and extracted |
-| Insertion delay, lite_clk | 420 ps | 283.6 ps mean, 285.7 ps max at SS |
-| Clock skew | 80 ps | 12.2 ps core_clk and 3.2 ps lite_clk at SS |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +28.8 ps |
+| Hold at SS and FF | no violation | +23.8 ps at SS, +7.5 ps at FF |
+| Scan shift at 100 MHz | no violation | setup +3,986 ps at SS, hold +7.5 ps at FF |
+| Insertion delay, core_clk | 350 ps | 275.8 ps mean, 280.7 ps max at SS, 174.7 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 280.4 ps mean, 280.9 ps max at SS |
+| Clock skew | 80 ps | 12.8 ps core_clk and 0.8 ps lite_clk at SS |
 | Throughput | 3,168 cycles per symbol | 3,168 (bench `test=workload`) |
 | Latency, antenna sample to its beams | 10 cycles | 8 (bench `test=workload`) |
-| Size | about 50,000 cells | 48,542 synthesized, 55,696 placed with tree, hold and port buffers |
-| SLVT share | at most 28% of cells | 5.65% |
+| Size | about 50,000 cells | 48,542 synthesized, 56,449 placed with tree, hold and port buffers |
+| SLVT share | at most 28% of cells | 6.91% |
 | Starting utilization | 52% | 51.5% in the frozen outline |
 | Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) |
-| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.71% (4.97 mV), VSS 0.70%, with an assumed bump map |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.73% (5.11 mV), VSS 0.80% (5.60 mV), with an assumed bump map |
 | DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules |
 | Coverage | 90% lines and branches | 100% and 100% |
-| Mutants | 85% and 70% caught | 96.7% and 80% (93.3% and 80% in R7 and R8, where the command kept mutant 17) |
+| Mutants | 85% and 70% caught | 93.3% and 80% |
 | One register per accumulator bit | 1,280 registers, no partial sums | 1,280, each closing on itself, in the synthesized and the final netlist (scripts/check_accumulators.py) |
-| Power, sustained workload | no limit | 71.4 mW at TT, 66.4 mW at SS (integration notes) |
+| Pins on the top's tracks | every pin, in R0, MX, MY and R180 | every pin (scripts/check_pin_tracks.py) |
+| Power, sustained workload | no limit | 71.6 mW at TT, 66.8 mW at SS (integration notes) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
 Runs are listed in runs/index.rst. Figures on paths through the SRAMs rest on
