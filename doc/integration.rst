@@ -9,8 +9,9 @@ specified in the Meerane-BSE interface specification, and the function in the
 Meerane-BSE specification.
 
 Every figure names its run. Run R3 is the whole sign-off from a clean checkout
-at commit 681d897, before closure. Run R9 is the layout of release 1.1 and
-its whole sign-off from a clean checkout, with the signal pins on M4 and M5,
+at commit 681d897, before closure. Run R9 is the layout of release 1.1
+(commit 9702c43, whose release run R10 rebuilt it byte for byte) and its
+whole sign-off from a clean checkout, with the signal pins on M4 and M5,
 M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. Run R8
 rebuilt the layout of release 1.0 from a clean checkout at commit 47cabb6 and
 is named only where a result of that layout is kept for comparison.

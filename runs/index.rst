@@ -186,3 +186,15 @@ that decided something. P1 ran with four threads.
      - 56,449
      - 36,507 (die)
      - Pins on the top's tracks
+   * - R10
+     - 9702c43 (release 1.1)
+     - clean checkout to GDS and views, whole sign-off with ``--release``,
+       every project script; SIGNOFF PASS, final DEF equal to R9's
+     - +28.8
+     - 0
+     - +7.5 (FF)
+     - 0 (13 edges over the adjusted capacity)
+     - 0
+     - 56,449
+     - 36,507 (die)
+     - Pins on the top's tracks

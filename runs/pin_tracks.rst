@@ -82,6 +82,40 @@ tracks, and the router finished with no violation. The tree came out 9 ps
 earlier at SS and the layout took 503 more hold buffers. Both follow from a
 placement that starts from other pin positions.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 9702c43, which holds R9's record and runs/signoff.csv
+and adds ``SYMMETRY X Y`` to the abstract. Its release run R10 cloned that
+commit into an empty folder and ran ``make signoff`` with eight threads and
+``SIGNOFF_ARGS=--release``::
+
+    PASS  slack        36 of 36 items passed, 303 s
+    PASS  drc          3 of 3 items passed, 1502 s
+    PASS  mutants      2 of 2 items passed, 1602 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script that followed passed::
+
+    PASS abstract and GDS: outline, 782 signal pins and 2 supplies agree with the DEF within 1 nm, obstructions cover M1-M7
+    PASS ss: 1550 figures, at most 2 ps optimistic and 25 ps pessimistic at the ports, 2 ps on the clocks
+    PASS ff: 1550 figures, at most 2 ps optimistic and 25 ps pessimistic at the ports, 2 ps on the clocks
+    PASSED clock estimate correlation (0 failed)
+    SCAN SHIFT PASS: 8 chains, 5852 shift cycles
+    netlist: POWER ON PASS: 12 outputs known and idle over 73 samples
+    PASS SLVT share 6.91% of standard cells (L 8756, R 43794, SL 3899), limit 28%
+    PIN TRACKS PASS
+    closed loops     1280 of 1280 through logic alone
+    ACCUMULATORS PASS
+    PASSED placement checks on build/meerane_bse/placed.def (0 failed)
+
+and the equivalence proof of the final netlist with the RTL passed before
+them. R10's final DEF is the same file as R9's (SHA-256 beginning
+53128fab8f80810e), and its LEF states ``SYMMETRY X Y``. A CI run from a
+fresh clone of 9702c43 with four threads and an empty HOME ended
+``12 passed, 0 failed``.
+
 What was not run
 ----------------
 

@@ -11,34 +11,38 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run R9 (`make picture`): the channel
-and beam-power stores along the north edge with their shared pin channels,
-the report buffers on the east edge, and the logic flowing from the antenna
-pins on the west.
+The picture shows the routed design of runs R9 and R10 (`make picture`):
+the channel and beam-power stores along the north edge with their shared pin
+channels, the report buffers on the east edge, and the logic flowing from
+the antenna pins on the west.
 
 ## Status
 
-The design is **signed off**. Run R9 cloned commit 353e125, ran `make
-signoff` with eight threads and `--record`, and gave `SIGNOFF PASS
-meerane_bse: 29 passed; not applicable: frozen, antenna, levels, faults,
-record`. The project's proof of the final netlist against the RTL and every
-project script passed, the accumulator script with 1,280 of 1,280 registers
-on the final netlist among them (runs/pin_tracks.rst). runs/signoff.csv was
-recorded from R9. signoff/pending is empty.
+The design is **signed off** and released as 1.1, commit 9702c43 (tag 1.1).
+Its release run R10 cloned that commit into an empty folder, ran `make
+signoff` with eight threads and `--release`, and gave `SIGNOFF PASS
+meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults`.
+The project's proof of the final netlist against the RTL and every project
+script passed, the accumulator script with 1,280 of 1,280 registers on the
+final netlist and the pin track check in all four orientations among them
+(runs/pin_tracks.rst). R10's final DEF is the same file as that of run R9,
+the clean-checkout run at commit 353e125 from which runs/signoff.csv was
+recorded, and its figures equal R9's. signoff/pending is empty.
 
-R9's layout differs from release 1.0 (commit eddcef6, tag 1.0, runs R6 to
-R8) in the pin layers alone. Release 1.0 had pins on two layers a direction,
-which a mirrored instance could not put on the top's tracks together, and
-the integration notes place three of the four instances mirrored. Every pin
-is now on M4 (west and east) or M5 (north and south), on track in R0, MX, MY
-and R180, and the abstract states `SYMMETRY X Y`.
+Release 1.1 differs from release 1.0 (commit eddcef6, tag 1.0, runs R6 to
+R8) in the pin layers and the abstract's symmetry. Release 1.0 had pins on
+two layers a direction, which a mirrored instance could not put on the top's
+tracks together, and the integration notes place three of the four
+instances mirrored. Every pin is now on M4 (west and east) or M5 (north and
+south), on track in R0, MX, MY and R180, and the abstract states
+`SYMMETRY X Y`.
 
 The RTL was frozen at commit 6829c7b and changed once after freeze, at
 commit c23b038, to remove 238 flip-flops and a path that no input reaches
 (specification, section RTL freeze). The outline stays at 209.304 by
 174.420 um.
 
-| Target | Limit | Measured in R9 |
+| Target | Limit | Measured in R10 (equal to R9) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +28.8 ps |
 | Hold at SS and FF | no violation | +23.8 ps at SS, +7.5 ps at FF |
