@@ -13,8 +13,11 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# 3 mW for each SRAM, added to its Liberty power in the power and IR figures
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram_256x128 = 3.0
+# power is judged on the testbench's sustained workload
+workload = "test=workload"
 
 # clocks: the first entry that matches binds
 # the divided clock, and its forwarded copy by its source port
@@ -75,3 +78,10 @@ max = 10
 figure = "die_area_um2"
 min = 36506.0
 max = 36507.0
+
+# power recovery at the same clock, outline and bars: at most 48 mW at TT on
+# the sustained workload, 21 mW of it the fixed 3 mW for each of the seven
+# SRAMs (71.6 mW before the recovery)
+[[goal]]
+figure = "power_mw"
+max = 48.0

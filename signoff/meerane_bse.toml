@@ -36,7 +36,6 @@ names = ["s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wda
 reason = "no register field lies above CONTROL bit 24, and the interface specification has writes to those bits ignored"
 
 [power]
-workload = "test=workload"
 # The SoC feeds each rail from flip-chip power bumps over the macro. Its bump
 # map is not part of this project, so a map is assumed (signoff/bump_map.csv):
 # one VDD and one VSS bump in every 43.2 by 43.6 um cell, in five columns of
