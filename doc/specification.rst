@@ -442,7 +442,8 @@ FFT stage 2                    1
 Beam register, fork            1
 Crossbar selection             1
 Output register                1
-Total                          7
+Receiver's capture             1
+Total                          8
 ============================== ======
 
 On DMRS symbols the despreader and the accumulators follow the beam
@@ -459,6 +460,102 @@ length, stitched by location after placement. Before stitching the RTL ties
 ``scan_out`` low. ASAP7's scan flip-flop has only an inverted output, so
 each chain may invert. In functional mode ``test_mode`` and ``scan_en`` are
 low.
+
+Power
+-----
+
+Power is judged at TT on the testbench's sustained workload (two DMRS
+symbols, each followed by two data symbols, back to back at 1,125 MHz).
+The block's limits set 48 mW for one instance and add 3 mW for each SRAM
+to the SRAM's Liberty power, the figure that the IR drop target assumes.
+The block's own part, without those 21 mW, may therefore draw at most 27
+mW. The SRAM figures rest on the macros' typical-only Liberty view and are
+estimates.
+
+Release 1.1 drew 71.6 mW on that workload (power run P0, on its routed
+design):
+
+======================== ======= ========== ==========
+Class                    mW      Internal   Switching
+======================== ======= ========== ==========
+SRAMs, from Liberty      22.09   21.18      0.00
+SRAMs, 3 mW each         21.00
+Flip-flops               12.08   9.55       2.51
+Combinational cells      10.01   4.05       5.93
+Clock tree buffers       4.65    2.00       2.64
+Hold buffers             0.96    0.75       0.21
+Clock gates              0.84    0.41       0.42
+Total                    71.63
+======================== ======= ========== ==========
+
+Each SRAM took 3.03 mW at its clock pin alone, on every edge, while its
+``ce_in`` was high in 1.0% (channel and beam-power stores) to 2.0% (report
+banks) of the cycles. The FFT took 15.5 mW, the register banks behind it
+most of the rest. Of the 11,189 flip-flops, 10,606 were behind a clock
+gate, but the 2,864 of the FFT and the 558 of the input register and
+control stages, whose gates open on every beat, drew 9.1 of the 12.1 mW of
+the flip-flops. The workload keeps
+the input busy in 98% of its cycles, so gating by the valid bit alone saves
+little more. The block therefore stops work that nothing reads:
+
+- Each SRAM wrapper gates its macro's clock with the macro's ``ce``, which
+  is a register. A cycle without an edge is one in which the macro would
+  do nothing, so reads and writes are unchanged.
+- For up to two ports the accumulators use comb 0 alone, so the comb 1
+  beats of a DMRS symbol are read by nothing after the input register. The
+  FFT's valid bit (``fft_in_valid``) is low for them, for the beats of a
+  data symbol that is not sent, and for stray beats, and the FFT pipeline
+  holds. With three ports every beat of a DMRS symbol loads. Whether a data
+  symbol is sent is decided on its first beat, and the FFT, the control
+  stages and the crossbar all follow that one decision.
+- The beam register has one clock gate for each beam. On a DMRS symbol
+  every beam loads for the despreader. On a data symbol that is sent, only
+  the four beams that the index table selects for the beat's subband load.
+  The table is read with the stage-4 subband number, and that one read
+  both loads the crossbar's selection register and decodes ``beam_load``,
+  so the selection register and the beam register load on the same edge
+  (stage 5), and the stage-6 multiplexers pick exactly the beams that were
+  loaded. The beams that hold keep the despreader's and the crossbar's
+  inputs still.
+- The despreader loads only on the comb 0 beats of a DMRS symbol (both
+  combs with three ports), and the accumulators' reload and sign copies
+  load only with a beat of their comb, the beat whose sum the accumulators
+  take on the next edge. The adders' inputs then hold on data symbols and
+  on comb 1 beats. The accumulators keep one register per bit, updated on
+  every beat of their comb in a DMRS symbol.
+
+The crossbar's selection and output registers already load only on sent
+beats. Its multiplexers see the beam register change on DMRS symbols, and
+isolating their 480 inputs would take gates that switch on every data
+beat, so they are left as they are.
+
+Every clock gate is a ``bse_clock_gate`` and every enable is a decode of
+registers of the stage before, never of the subband's last-pilot logic.
+``scan_en`` opens every gate, so every flip-flop shifts, and in capture the
+gates follow their functional enables. A gate's latch follows its enable in
+every low phase of the clock and keeps no state of its own, so no gate
+stays closed after a reset or a change of mode.
+
+The gates below are the ones that the plan adds or changes, with their
+register counts at ``PORTS`` = 2.
+
+================================ ============== ==================================
+Gate                             Registers      Enable
+================================ ============== ==================================
+SRAM wrappers (one each)         one macro      ``ce``
+FFT stage n, twiddles            2,384          valid bit of stage n-1 (``fft_in_valid`` for stage 1)
+beam register (16)               30 each        stage-4 valid and the beam's bit of ``beam_load``
+despreader (4)                   128 each       DMRS beat of comb 0 (of either comb at three ports)
+accumulators (16 for each comb)  80 each        comb valid copy of the beam, a register
+reload and sign copies (1/comb)  96             DMRS beat of that comb
+================================ ============== ==================================
+
+At ``PORTS`` = 3 each beam has a second accumulator gate and a second copy
+gate for comb 1, which port 2 uses, and at ``PORTS`` = 1 a beam has 40
+accumulators.
+
+The other gates (input register, control stages, snapshot, update unit,
+selector, index table, crossbar, report buffers) are unchanged.
 
 Floorplan
 ---------
@@ -556,22 +653,31 @@ sites (204.984 by 170.100 um), from the synthesis of that RTL at ``PORTS`` =
 in the same outline, and the layout flow stops if one would need a larger
 one. The sign-off configuration holds the die to these sizes.
 
-The RTL was changed once after freeze, because a second review of the
-design found logic with no function in the mutant and coverage runs (design
-review, row 16). The index table and the history flags were sized to 50
-entries, the most subbands that a symbol can hold, since entries 50 to 63
-were never written or read. The discard path of the update unit for a drop
-inside an open symbol, which no input reaches, was removed. The frozen
-outline stays. Synthesis of the changed RTL gives the figures below, and
-the starting utilization counts the macros at their 10,589.5 um2 footprint
-in the frozen core of 34,867.4 um2.
+The RTL was changed twice after freeze. The first change came from a
+second review of the design, which found logic with no function in the
+mutant and coverage runs (design review, row 16). The index table and the
+history flags were sized to 50 entries, the most subbands that a symbol can
+hold, since entries 50 to 63 were never written or read. The discard path of
+the update unit for a drop inside an open symbol, which no input reaches,
+was removed.
 
-============================= ============ ============
-Figure                        At freeze    Changed RTL
-============================= ============ ============
-cells (macros included)       49,590       48,549
-registers                     11,429       11,189
-clock gates                   184          170
-standard-cell area            7,519.3 um2  7,360.4 um2
-starting utilization          51.9%        51.5%
-============================= ============ ============
+The second change cuts power. Release 1.1 drew 71.6 mW on the sustained
+workload against a limit of 48 mW, and its power table (section Power)
+showed the SRAM clocks and the FFT's unread work as the causes. The SRAM
+wrappers gained clock gates, the beam register one gate for each beam, and
+the FFT, the despreader and the accumulators' control copies load only on
+beats that are read. Ports, latency and function are unchanged.
+
+The frozen outline stays through both changes. Synthesis of the changed RTL
+gives the figures below, and the starting utilization counts the macros at
+their 10,589.5 um2 footprint in the frozen core of 34,867.4 um2.
+
+============================= ============ ============ ============
+Figure                        At freeze    First change Power change
+============================= ============ ============ ============
+cells (macros included)       49,590       48,549       48,334
+registers                     11,429       11,189       11,189
+clock gates                   184          170          190
+standard-cell area            7,519.3 um2  7,360.4 um2  7,120.6 um2
+starting utilization          51.9%        51.5%        50.8%
+============================= ============ ============ ============

@@ -29,10 +29,23 @@ module bse_accum #(
 
   localparam int COMBS = (PORTS > 2) ? 2 : 1;
 
-  logic [1:0] comb_valid;
-  logic       tag_clk;
+  logic [1:0]       comb_valid;
+  logic [COMBS-1:0] control_clk;
+  logic             tag_clk;
 
   assign comb_valid = {desp_comb1, desp_comb0};
+
+  // The reload and sign copies load only with a beat of their comb, the
+  // beat that the accumulators add on the next edge. In other cycles they
+  // hold, and so do the adders' inputs.
+  for (genvar c = 0; c < COMBS; c++) begin : gen_control
+    bse_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (comb_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk[c])
+    );
+  end
 
   for (genvar b = 0; b < 16; b++) begin : gen_beam
     logic [COMBS-1:0] comb_q;
@@ -72,13 +85,13 @@ module bse_accum #(
         // The reload and the sign enter the adder, so each accumulator has
         // its own copy. A shared copy would put a buffer tree into the loop.
         // The despreader sends both one stage early for this.
-        always_ff @(posedge core_clk) begin
+        always_ff @(posedge control_clk[p/2]) begin
           first_q <= desp_first;
         end
 
         // OCC [+1, -1] on port 1
         if (p == 1) begin : gen_occ
-          always_ff @(posedge core_clk) begin
+          always_ff @(posedge control_clk[p/2]) begin
             negate_q <= desp_odd;
           end
         end else begin : gen_no_occ

@@ -5,6 +5,8 @@ module bse_crossbar (
 
   input  logic [479:0] beam_data,
   input  logic         ctl4_valid,
+  input  logic         ctl4_dmrs,
+  input  logic         ctl4_send,
   input  logic [5:0]   ctl4_subband,
   input  logic         ctl5_valid,
   input  logic         ctl5_send,
@@ -15,6 +17,8 @@ module bse_crossbar (
   input  logic         table_we,
   input  logic [5:0]   table_addr,
   input  logic [15:0]  table_data,
+
+  output logic [15:0]  beam_load,
 
   output logic         m_beam_tvalid,
   output logic [111:0] m_beam_tdata,
@@ -72,6 +76,22 @@ module bse_crossbar (
 
   always_ff @(posedge lookup_clk) begin
     selection <= entry_read;
+  end
+
+  // beams that the beam register loads with this beat
+  // The selection register and the beam register load on the same edge
+  // from the same table read, so on a data symbol the four beams that
+  // stage 6 selects are the ones loaded. A DMRS symbol loads every beam for
+  // the despreader.
+  always_comb begin
+    beam_load = '0;
+    if (ctl4_dmrs) begin
+      beam_load = '1;
+    end else if (ctl4_send) begin
+      for (int i = 0; i < 4; i++) begin
+        beam_load[entry_read[4*i +: 4]] = 1'b1;
+      end
+    end
   end
 
   // stage 6, four 16:1 selections

@@ -1,4 +1,6 @@
-module bse_despread (
+module bse_despread #(
+  parameter int PORTS = 2
+) (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -29,12 +31,22 @@ module bse_despread (
 );
 
   logic pilot_beat;
+  logic despread_load;
   logic close_beat;
   logic tag_clk;
   logic pilot_same;
 
   assign pilot_beat = ctl5_valid & ctl5_dmrs;
   assign close_beat = pilot_beat & ctl5_sb_close;
+
+  // The despread values load only on the beats that an accumulator takes:
+  // comb 0 alone for up to two ports, so that the accumulators' adders
+  // hold still on the comb 1 beats and on data symbols.
+  if (PORTS > 2) begin : gen_both_combs
+    assign despread_load = pilot_beat;
+  end else begin : gen_comb0_only
+    assign despread_load = pilot_beat & ~ctl5_k[0];
+  end
 
   // accumulator controls
   // These leave at stage 5, unregistered. bse_accum registers its own copies
@@ -54,7 +66,7 @@ module bse_despread (
 
     bse_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (pilot_beat),
+      .enable      (despread_load),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );

@@ -165,12 +165,13 @@ module bse_est_out (
     end
 
     bse_sram_256x128 u_out_bank (
-      .clk   (core_clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (write_data),
-      .rdata (rdata)
+      .clk     (core_clk),
+      .scan_en (scan_en),
+      .ce      (ce),
+      .we      (we),
+      .addr    (addr),
+      .wdata   (write_data),
+      .rdata   (rdata)
     );
 
     assign bank_rdata[k] = rdata;

@@ -4,6 +4,7 @@ module bse_fft16 (
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [383:0] in_data,
+  input  logic [15:0]  beam_load,
   output logic [479:0] beam_data
 );
 
@@ -134,25 +135,29 @@ module bse_fft16 (
   end
 
   // stage 5, beam register, beam k1 + 4*k2
+  // Each beam has its own gate. beam_load, decoded from the stage-4
+  // control registers, names the beams that the despreader or the crossbar
+  // reads from this beat: all of them on a DMRS symbol, the four selected
+  // beams of the subband on a data symbol that is sent, none otherwise.
   for (genvar k1 = 0; k1 < 4; k1++) begin : gen_beam
-    logic [119:0] beams;
-    logic [119:0] beams_q;
-    logic         beam_clk;
-
     for (genvar k2 = 0; k2 < 4; k2++) begin : gen_part
-      assign beams[30*k2 +: 30] = {x_imag[k1][k2], x_real[k1][k2]};
-      assign beam_data[30*(k1+4*k2) +: 30] = beams_q[30*k2 +: 30];
-    end
+      localparam int B = k1 + 4 * k2;
 
-    bse_clock_gate u_gate (
-      .clk         (core_clk),
-      .enable      (valid_stage4),
-      .test_enable (scan_en),
-      .gated_clk   (beam_clk)
-    );
+      logic [29:0] beam_q;
+      logic        beam_clk;
 
-    always_ff @(posedge beam_clk) begin
-      beams_q <= beams;
+      bse_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (valid_stage4 && beam_load[B]),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+      );
+
+      always_ff @(posedge beam_clk) begin
+        beam_q <= {x_imag[k1][k2], x_real[k1][k2]};
+      end
+
+      assign beam_data[30*B +: 30] = beam_q;
     end
   end
 

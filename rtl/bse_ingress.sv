@@ -1,4 +1,6 @@
-module bse_ingress (
+module bse_ingress #(
+  parameter int PORTS = 2
+) (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         scan_en,
@@ -23,6 +25,8 @@ module bse_ingress (
   output logic         pilot_n_scid,
 
   output logic         ctl4_valid,
+  output logic         ctl4_dmrs,
+  output logic         ctl4_send,
   output logic [5:0]   ctl4_subband,
 
   output logic         ctl5_valid,
@@ -107,7 +111,6 @@ module bse_ingress (
     end
   end
 
-  assign fft_in_valid = beat_valid;
   assign fft_in_data = beat_data;
 
   // framing state and stage-1 registers
@@ -140,6 +143,7 @@ module bse_ingress (
   logic        symbol_close;
   logic        full_length;
   logic        beat_dmrs;
+  logic        beat_send;
   logic [7:0]  position;
   logic [5:0]  subband;
   logic [7:0]  subband_last_position;
@@ -170,6 +174,19 @@ module bse_ingress (
   assign subband_accept = subband_close && position >= SHORTEST_SUBBAND;
 
   assign size_change = dmrs_first && cfg_subband_pairs != shadow_pairs;
+
+  // The FFT loads only the beats whose beams something reads: the beats of
+  // a data symbol that is sent, and the beats of a DMRS symbol on a comb
+  // that a port uses. Up to two ports use comb 0 alone. The send decision
+  // is the one that the symbol's first beat takes into send_q.
+  assign beat_send = symbol_open ? send_q : !beat_user[1] && table_valid;
+
+  if (PORTS > 2) begin : gen_both_combs
+    assign fft_in_valid = symbol_beat && (beat_dmrs || beat_send);
+  end else begin : gen_comb0_only
+    assign fft_in_valid = symbol_beat && (beat_dmrs ? !beat_k[0] : beat_send);
+  end
+
   assign table_set = symbol_beat && beat_dmrs && full_length;
 
   // symbol state, shadow copies, table valid flag and events
@@ -330,6 +347,8 @@ module bse_ingress (
   end
 
   assign ctl4_valid = valid_stage4;
+  assign ctl4_dmrs = stage4.dmrs;
+  assign ctl4_send = stage4.send;
   assign ctl4_subband = stage4.subband;
 
   // stage 5, flags qualified by the valid bit

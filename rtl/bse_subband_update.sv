@@ -398,21 +398,23 @@ module bse_subband_update #(
     assign channel_tap[32*p+:32] = slot_hi[4];
 
     bse_sram_64x256 u_chan_store_lo (
-      .clk   (core_clk),
-      .ce    (channel_ce),
-      .we    (channel_we),
-      .addr  (subband_q),
-      .wdata (write_lo),
-      .rdata (read_lo)
+      .clk     (core_clk),
+      .scan_en (scan_en),
+      .ce      (channel_ce),
+      .we      (channel_we),
+      .addr    (subband_q),
+      .wdata   (write_lo),
+      .rdata   (read_lo)
     );
 
     bse_sram_64x256 u_chan_store_hi (
-      .clk   (core_clk),
-      .ce    (channel_ce),
-      .we    (channel_we),
-      .addr  (subband_q),
-      .wdata (write_hi),
-      .rdata (read_hi)
+      .clk     (core_clk),
+      .scan_en (scan_en),
+      .ce      (channel_ce),
+      .we      (channel_we),
+      .addr    (subband_q),
+      .wdata   (write_hi),
+      .rdata   (read_hi)
     );
   end
 
@@ -628,12 +630,13 @@ module bse_subband_update #(
   end
 
   bse_sram_64x256 u_power_store (
-    .clk   (core_clk),
-    .ce    (power_ce),
-    .we    (power_we),
-    .addr  (subband_q),
-    .wdata (power_write),
-    .rdata (power_read)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (power_ce),
+    .we      (power_we),
+    .addr    (subband_q),
+    .wdata   (power_write),
+    .rdata   (power_read)
   );
 
   // selection

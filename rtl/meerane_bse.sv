@@ -76,6 +76,8 @@ module meerane_bse #(
 
   // stage 4 control
   logic       ctl4_valid;
+  logic       ctl4_dmrs;
+  logic       ctl4_send;
   logic [5:0] ctl4_subband;
 
   // stage 5 control
@@ -96,6 +98,7 @@ module meerane_bse #(
 
   // stage 5 beams and pilots
   logic [479:0] beam_data;
+  logic [15:0]  beam_load;
   logic         pilot_a;
   logic         pilot_b;
 
@@ -178,7 +181,9 @@ module meerane_bse #(
     .event_stray       (event_stray)
   );
 
-  bse_ingress u_ingress (
+  bse_ingress #(
+    .PORTS (PORTS)
+  ) u_ingress (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
     .scan_en           (scan_en),
@@ -198,6 +203,8 @@ module meerane_bse #(
     .pilot_n_id        (pilot_n_id),
     .pilot_n_scid      (pilot_n_scid),
     .ctl4_valid        (ctl4_valid),
+    .ctl4_dmrs         (ctl4_dmrs),
+    .ctl4_send         (ctl4_send),
     .ctl4_subband      (ctl4_subband),
     .ctl5_valid        (ctl5_valid),
     .ctl5_dmrs         (ctl5_dmrs),
@@ -225,6 +232,7 @@ module meerane_bse #(
     .scan_en     (scan_en),
     .in_valid    (fft_in_valid),
     .in_data     (fft_in_data),
+    .beam_load   (beam_load),
     .beam_data   (beam_data)
   );
 
@@ -241,7 +249,9 @@ module meerane_bse #(
     .pilot_b      (pilot_b)
   );
 
-  bse_despread u_despread (
+  bse_despread #(
+    .PORTS (PORTS)
+  ) u_despread (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
     .scan_en        (scan_en),
@@ -327,6 +337,8 @@ module meerane_bse #(
     .scan_en       (scan_en),
     .beam_data     (beam_data),
     .ctl4_valid    (ctl4_valid),
+    .ctl4_dmrs     (ctl4_dmrs),
+    .ctl4_send     (ctl4_send),
     .ctl4_subband  (ctl4_subband),
     .ctl5_valid    (ctl5_valid),
     .ctl5_send     (ctl5_send),
@@ -336,6 +348,7 @@ module meerane_bse #(
     .table_we      (table_we),
     .table_addr    (table_addr),
     .table_data    (table_data),
+    .beam_load     (beam_load),
     .m_beam_tvalid (m_beam_tvalid),
     .m_beam_tdata  (m_beam_tdata),
     .m_beam_tlast  (m_beam_tlast),
