@@ -28,7 +28,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(LOGS)/$(3).log 2>&1 || (tail -n 30 $(LOGS)/$(3).log; exit 1)
 endef
 
-.PHONY: floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
+.PHONY: power-table floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
   check-clocks check-clocks-test check-views check-views-test signoff
 
 floorplan: $(RESULTS)/pdn.odb
@@ -274,4 +274,13 @@ $(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_fe
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) equiv-final check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan
+	$(MAKE) equiv-final check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan \
+	  power-table
+
+# power by unit and cell class, with gate and SRAM duties, from sign-off's power run
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT) --activity > $(BUILD_DIR)/power_table.txt \
+	  || { tail -n 3 $(BUILD_DIR)/power_table.txt; exit 1; }
+	sed -n '/^Power by unit/,/^$$/p' $(BUILD_DIR)/power_table.txt
