@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the statement of work before design work
 started, by working concrete cases through it: ordinary operation, limits,
 malformed input and mode changes, and the timing, area and clock budgets.
-A second review of the plan added six cases (rows 10 to 15), and a review
-of the design after RTL freeze added row 16. Each row below
+A second review of the plan added six cases (rows 10 to 15), a review
+of the design after RTL freeze added row 16, and a review of the power plan
+(specification, section Power), given only the statement of work and the
+specification, added rows 17 to 23. Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
 are named by their plusargs, as the verification plan lists them.
@@ -167,3 +169,69 @@ are named by their plusargs, as the verification plan lists them.
        discard arm and the two registers that only it used are removed.
      - mutant draws of the sign-off command (seeds 1 and 2), and coverage
        with no exclusion
+   * - 17
+     - The plan said that ``beam_load`` is decoded from the table read that
+       loads the crossbar's selection, and the latency table lists the
+       crossbar selection one edge after the beam register. Read that way,
+       the enable of the first beat of subband 1 comes from entry 0, so
+       three of four beams of that beat are stale on the stream.
+     - serious, as written
+     - The table is read once, with the stage-4 subband number, and that
+       read loads both the selection register and the beam register on the
+       stage-5 edge. The stage-6 multiplexers then pick the loaded beams.
+       The specification now says so. The RTL already read it this way.
+     - ``test=tracking`` and ``test=workload`` (neighbouring subbands with
+       different selections, every beam word against the model), passing
+       on the changed RTL in both simulators
+   * - 18
+     - The SRAM gate sits between the tree and the macro's clock pin, so the
+       macro clock comes the gate's delay later than the tap that was once
+       50 ps early, and the SRAM inputs lose the hold time that the early
+       clock gave them.
+     - major
+     - The tree builder is asked for the SRAM lead at the macro's clock pin
+       behind its gate, so the gate's delay is taken off the lead, and each
+       SRAM gate is placed beside its macro's clock pin.
+     - layout runs of the power record (runs/power_recovery.rst): hold
+       cells ahead of SRAM inputs and the SRAM lead at SS and FF
+   * - 19
+     - The plan did not show that its measures reach 27 mW. Counting the
+       SRAM gating alone, the block's own part would be 29.7 mW.
+     - major
+     - The power record gives the measured table by unit and class after
+       each step, and the SRAM figures are marked as estimates from the
+       typical-only view.
+     - sign-off power runs W1 and W2 and the release run
+   * - 20
+     - The gate table gave 80 accumulators a beam, true only at ``PORTS`` =
+       2. At ``PORTS`` = 3 one gate a beam would either miss port 2's comb 1
+       pilots or add comb 1 products into ports 0 and 1.
+     - minor
+     - The accumulators and their reload and sign copies have one gate for
+       each comb that a port uses, as the RTL builds them, and the table
+       says so.
+     - lint of the RTL at ``PORTS`` = 1 and 3 only; no bench runs at those
+       sizes
+   * - 21
+     - "Valid bit of the stage" read literally gates stage n by its own
+       valid bit, one edge late.
+     - minor
+     - The table names the valid bit of stage n-1 (``fft_in_valid`` for
+       stage 1).
+     - ``test=workload`` and ``test=subbands`` (estimates checked on every
+       subband)
+   * - 22
+     - The FFT still loads on a data symbol that is not sent, whose beams
+       nothing reads.
+     - minor
+     - ``fft_in_valid`` is low for the beats of a data symbol that is not
+       sent, decided on the symbol's first beat as the crossbar decides.
+     - ``test=gaps`` and ``test=resets`` (data symbols before the table is
+       valid, streams checked idle)
+   * - 23
+     - The RTL freeze section recorded one change after freeze, and the
+       latency table totals 7 edges where its text gives 8 cycles.
+     - minor
+     - The freeze section records the power change and its synthesis
+       figures, and the latency table lists the receiver's capture.
+     - specification

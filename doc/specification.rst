@@ -637,9 +637,13 @@ Clock tree. ``core_clk`` enters at the southwest corner, far from the
 stores and accumulators to the north and east. The divider and its bypass
 sit at the clock entry, clocked from the root and left out of leaf
 balancing, and ``lite_clk`` has a trunk of its own to the northwest, where
-the AXI4-Lite slave and the register file stand. The SRAM clock pins join
-the register tree one buffer level ahead of the register leaves, about 50
-ps early, which gives the SRAM inputs their hold time without delay cells.
+the AXI4-Lite slave and the register file stand. Each clock gate is placed
+at the middle of the clock pins that it drives, so a bank's gate stands
+among its registers and an SRAM's gate beside the macro's clock pin. The
+SRAM clocks join the register tree through their gates and are built 45 ps
+ahead of the register leaves at the macro pin, which comes to about 40 ps
+at SS and 20 ps at FF and gives the SRAM inputs most of their hold time
+without delay cells.
 The limits are 350 ps of insertion on ``core_clk``, 420 ps on
 ``lite_clk``, and 80 ps of skew.
 

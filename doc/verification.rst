@@ -274,36 +274,26 @@ The sign-off command draws mutants from the RTL and runs the bench on each
 (``signoff run signoff/meerane_bse.toml --only mutants``, with ``--seed``
 for another draw). It requires 26 of 30 caught over all modules and 14 of
 20 in the control logic. Mutants that the command proves equivalent, or
-sets aside by its rule for RAM pins, are replaced and not counted. Two
-draws were run:
+sets aside by its rule for RAM pins, are replaced and not counted. Both
+draws were run again on the RTL of the power change (commit 243d532, four
+and six threads):
 
 ====== =========== ========== ===============================
 Seed   Set         Caught     Survivors
 ====== =========== ========== ===============================
-1      all         29 of 30   21
-1      control     16 of 20   93, 94, 101, 110
+1      all         30 of 30
+1      control     17 of 20   93, 94, 102
 2      all         28 of 30   1, 22
-2      control     18 of 20   100, 101
+2      control     17 of 20   96, 101, 102
 ====== =========== ========== ===============================
 
-Draw 2 is given as the command at version 1.6d drew it
-(``--only mutants --seed 2``, four threads, on commit 47cabb6). It set
-mutants 8 and 12 of all modules and 102 of the control logic aside by its
-rule, without proof, as changing only a RAM's idle pins, unused reads or
-order of words, or scan mode, and drew others in their place. An earlier
-version of the command had counted 19 of 20 in the control logic in this
-draw, with survivor 100 alone.
-
-Draw 1 run alone and the whole sign-off runs R5 and R6 set mutant 17 aside
-by the command's rule, without proof, and drew another in its place. In the
-whole runs R4 and R7 the command kept it and counted it as a survivor, so
-they counted 28 of 30 (93.3%) over all modules with survivors 17 and 21,
-against the bar of 85%. R7's control set gave 16 of 20 with survivors 93,
-94, 101 and 110, as in the table.
-Without the hold check on the
-estimate stream and the late drop in ``early_tlast``, draw 1 also left
-mutant 91 alive, and draw 2 mutants 98 and 105. The survivors and their
-status:
+In draw 1 the command proved control mutant 97 equivalent and drew another.
+In draw 2 it set mutants 8 and 12 of all modules and 103 of the control
+logic aside by its rule, without proof, as changing only a RAM's idle pins,
+unused reads or order of words, or scan mode. On the RTL of release 1.1
+the same draws gave 29 of 30 and 16 of 20 (seed 1) and 28 of 30 and 18 of
+20 (seed 2); the numbers below are those of the new draws. The survivors
+and their status:
 
 .. list-table::
    :header-rows: 1
@@ -313,43 +303,6 @@ status:
      - Number
      - Mutant
      - Status
-   * - 1
-     - 17
-     - The valid bit of the FFT's last stage is stuck at 1, so the beam
-       register behind its clock gate loads on every cycle.
-     - Set aside by the command's rule in draw 1 run alone and in run R5,
-       and survived in run R4. The beam register is read only on beats
-       that the valid pipeline marks (the despread and the crossbar load
-       it behind clock gates enabled by ``pilot_beat`` and ``ctl5_send``),
-       so a load on other cycles is not seen at the ports.
-   * - 1
-     - 91
-     - bse_est_out loads the estimate output register on every cycle in
-       which it is free, so ``m_est_tdata`` and ``m_est_tlast`` follow the
-       buffer read data while ``m_est_tvalid`` is low.
-     - Caught in every run by the hold check on the estimate stream (see
-       the interface specification, section Estimate stream).
-   * - 2
-     - 98
-     - The subband update reloads its history bit on every cycle except
-       the accepting one.
-     - Caught by ``early_tlast``. The drop that closes the symbol changes
-       the subband tag while the previous subband is still in the update
-       unit, so that subband is stored as smoothed without history.
-   * - 2
-     - 105
-     - The subband update follows the subband tag on every cycle.
-     - Caught by the same case of ``early_tlast``. The previous subband is
-       stored, and its history flag set, under the dropped subband's
-       number.
-   * - 1
-     - 21
-     - The clock pin of one channel-store macro is inverted.
-     - Cannot be observed. Every input of the store is a register on the
-       rising edge and holds for a whole cycle, accesses are at least 11
-       cycles apart, and the read data is taken a full cycle after the
-       read, so the falling edge reads and writes the same words. The
-       macro's clock is checked by equivalence and timing analysis.
    * - 1
      - 93
      - The snapshot capture ignores ``running``.
@@ -365,22 +318,11 @@ status:
        subband closes at least 33 cycles after the one in the update
        unit, and writes its words 24 cycles after that.
    * - 1
-     - 101
+     - 102
      - The comb enable register of beam 4 in bse_accum resets to 1, so
        those accumulators load during core reset.
      - Cannot be observed. Every subband reloads its accumulators on its
        first pilot of each comb, so a value loaded before is never summed.
-   * - 1
-     - 110
-     - Index table entry 39 is loaded on every cycle in which the update
-       unit's subband number is 39, not only on the table write.
-     - Cannot be observed. The selector changes only while a subband is
-       in the update unit, so the entry holds the final selection from
-       the table write on. The beam stream reads entry 39 from beat 2,496
-       of a data symbol on, never while subband 39 of a DMRS symbol is in
-       the update unit. A core reset or ``RESTART`` in between leaves the
-       table invalid until a whole DMRS symbol has written every entry
-       that its subband size uses.
    * - 2
      - 1
      - The status view in bse_regs is loaded on every core edge instead of
@@ -399,13 +341,23 @@ status:
        between the history flags are clear, so it is never read with
        history. A macro that returned no data on a write would show it.
    * - 2
-     - 100
+     - 96
+     - The send decision that ``fft_in_valid`` takes on a symbol's first
+       beat is stuck at 1, so the FFT loads the first beat of a data
+       symbol that is not sent.
+     - Cannot be observed, because it changes power only. The beam
+       register loads by ``beam_load``, which follows the send flag that
+       the control stages carry (``send_q``, unchanged), so the extra FFT
+       load is read by nothing. The workload sends every data symbol, so
+       the mutant does not change the power figure either.
+   * - 2
+     - 101
      - The update unit accepts on ``snap_accept`` alone, without
        ``snap_close``.
      - Equivalent. ``snap_accept`` is only ever high together with
        ``snap_close``, since both come from the same stage registers.
    * - 2
-     - 101
+     - 102
      - While the update unit is idle, bit 3 of its step counter is set on
        every cycle instead of holding.
      - Equivalent. Every decode of ``step`` but two is gated by
@@ -416,12 +368,15 @@ status:
 
 Equivalent here means that the RTL behaves the same from every state
 after reset, for the reason given. The command's own proof did not finish
-for these mutants, so it counts them as survivors. Each mutant that cannot
-be observed or is equivalent was also run in every run with three seeds and
-three start states (zeros, ones and random) in Verilator, and none failed
-where the unmutated design passed.
+for these mutants, so it counts them as survivors. On the RTL of release
+1.1 each of these mutants but 96 of draw 2, under its number of then, was
+also run in every run with three seeds and three start states (zeros, ones
+and random) in Verilator, and none failed where the unmutated design
+passed. That was not repeated on the power change's RTL,
+and mutant 96 of draw 2 is new with it: its status rests on the reasoning
+in the table.
 
-Mutant 101 of draw 2 was checked so on commit 47cabb6: the RTL with the
+The step counter mutant (then 101 of draw 2) was checked so on commit 47cabb6: the RTL with the
 mutant written in by hand and the unmutated RTL, each built in Verilator
 with ``--x-initial unique``, ran the ten runs with ``+seed`` and
 ``+verilator+seed`` at 1, 2 and 3 and ``+verilator+rand+reset`` at 0, 1

@@ -71,22 +71,32 @@ $lite_root rename lite_clk_root
 # SRAM clocks
 # The SRAM clock pins stay on the register tree and are built ahead of the
 # registers, so the SRAM inputs, launched from the leaves, get their hold
-# time from the tree and not from delay cells. The lead is asked at the slow
-# corner, where the tree is built, and comes to about 30 ps at the fast
-# corner, where hold is decided.
-foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    set_clock_latency -$sram_clock_lead [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+# time from the tree and not from delay cells. Each macro is clocked through
+# a gate of its own, and the lead is set on the macro pin behind that gate,
+# so the tree builder takes the gate's delay off it. Asked at the slow
+# corner, where the tree is built, the lead comes to about 40 ps there and
+# 20 ps at the fast corner, where hold is decided.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
   }
+  foreach load [[$gated getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend sram_clock_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+}
+foreach pin $sram_clock_pins {
+  set_clock_latency -$sram_clock_lead $pin
 }
 
 set cts_options {}
 hook cts
 clock_tree_synthesis -buf_list $clock_buffers {*}$cts_options
-foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    unset_clock_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
+foreach pin $sram_clock_pins {
+  unset_clock_latency $pin
 }
 
 foreach iterm $root_loads {

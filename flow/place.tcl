@@ -7,6 +7,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 save_stage global_place
 
+# clock gates by their loads
+# Each gate moves to the middle of the clock pins that it drives, so a bank's
+# gate stands among its registers and an SRAM's gate beside the clock pin of
+# its macro. The legal placement below puts them on the rows.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach load [[$gated getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set box [$load getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+      incr loads
+    }
+  }
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x / $loads - [$box getDX] / 2}] [expr {$y / $loads - [$box getDY] / 2}]
+}
+
 stitch_scan_chains $scan_chains $scan_enable_fanout $scan_band
 save_stage scan
 
