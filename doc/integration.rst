@@ -257,45 +257,49 @@ SRAM as the specification assumes, is:
 =============================================== ================ ================ =================
 Feed                                            VDD              VSS              Source
 =============================================== ================ ================ =================
-assumed map, 16 um pads                         5.11 mV (0.73%)  5.60 mV (0.80%)  R9, sign-off
+assumed map, 16 um pads                         5.04 mV (0.72%)  4.58 mV (0.65%)  R11, sign-off
 assumed map, each bump one square of strap      8.08 mV (1.15%)  not computed     R9, project's
 width                                                                             analysis
 one bump in four (every other column and row,   10.09 mV (1.44%) not computed     R9, project's
 6 VDD bumps 86.4 by 87.2 um apart), 16 um pads                                    analysis
 =============================================== ================ ================ =================
 
-The sign-off drop peaks at a gate just south of the beam-power store
-(166.5, 120.2 um) on VDD and at an output buffer near the east edge
-(206.9, 34.0 um) on VSS. The project's analysis (scripts/ir_breakdown.tcl)
-uses the same layout and power as sign-off. The specification allows 3% of
+The sign-off drop peaks at a clock buffer at the west edge (4.1, 38.6
+um) on VDD and at an output buffer near the east edge (206.9, 34.0 um) on
+VSS. The two rows of the project's analysis (scripts/ir_breakdown.tcl)
+were computed on release 1.1's layout and power (run R9, 71.6 mW) and were
+not repeated for release 1.2, whose power is 44.4 mW. The specification allows 3% of
 the supply per rail, 21 mV at 0.70 V, shared between the levels of the
 hierarchy because their drops add.
 With the assumed map the SoC's own grid, package and bumps may therefore drop
-at most 15.9 mV (2.27%) on VDD and 15.4 mV (2.20%) on VSS. With one bump in
-four, 10.9 mV (1.56%) is left on VDD.
+at most 15.96 mV (2.28%) on VDD and 16.42 mV (2.35%) on VSS. With one bump in
+four, 10.9 mV (1.56%) was left on VDD at release 1.1's power.
 
 The power and current of one instance on the testbench's sustained workload
-are below (run R9). The SRAM column holds 22.09 mW from the kit's SRAM Liberty
-and 21.00 mW from the 3 mW added for each of the seven SRAMs. The SRAM
+are below (run R11, equal in R12). The SRAM column holds 1.18 mW from the kit's
+SRAM Liberty and 21.00 mW from the 3 mW added for each of the seven SRAMs.
+Each SRAM is clocked only in the cycles that access it, 1% to 2% of the
+cycles of this workload, so its Liberty power follows its access rate. The SRAM
 Liberty is typical only (0.70 V, 25 C), so the same figure enters every
 corner, and every SRAM figure is an estimate.
 
 ====== ============== =============== ========== ========== ==========
 Corner Supply         Standard cells  SRAMs      Total      Current
 ====== ============== =============== ========== ========== ==========
-TT     0.70 V, 25 C   28.88 mW        43.09 mW   71.96 mW   102.8 mA
-SS     0.63 V, 100 C  23.74 mW        43.09 mW   66.83 mW   106.1 mA
-FF     0.77 V, 0 C    37.81 mW        43.09 mW   80.90 mW   105.1 mA
+TT     0.70 V, 25 C   22.48 mW        22.18 mW   44.66 mW   63.8 mA
+SS     0.63 V, 100 C  18.53 mW        22.18 mW   40.71 mW   64.6 mA
+FF     0.77 V, 0 C    29.38 mW        22.18 mW   51.56 mW   67.0 mA
 ====== ============== =============== ========== ========== ==========
 
 The supplies are the ``nom_voltage`` of the kit's Liberty at each corner. The
 figures come from scripts/power_corner.tcl, which reads the corner's Liberty
 as the layout flow does, the final netlist with its extracted SPEF and the
 functional constraints, and sets on every pin the activity that sign-off's
-power check recorded from the workload. At TT on sign-off's own extraction it
-gives 71.62 mW, against 71.63 mW from sign-off (about 102 mA), and the
-layout's extraction in the table adds 0.3 mW of switching power. At SS the
-20 VDD bumps of the assumed map carry 5.3 mA each on average. The command for
+power check recorded from the workload. On release 1.1 it gave 71.62 mW at
+TT on sign-off's own extraction, against 71.63 mW from sign-off. For release
+1.2 it was run on the layout's extraction only, which gives 44.66 mW at TT
+against sign-off's 44.41 mW. At SS the 20 VDD bumps of the assumed map carry
+3.2 mA each on average. The command for
 one corner, after ``signoff run signoff/meerane_bse.toml --only power,ir --out
 build/signoff-ir``, is::
 

@@ -639,11 +639,13 @@ sit at the clock entry, clocked from the root and left out of leaf
 balancing, and ``lite_clk`` has a trunk of its own to the northwest, where
 the AXI4-Lite slave and the register file stand. Each clock gate is placed
 at the middle of the clock pins that it drives, so a bank's gate stands
-among its registers and an SRAM's gate beside the macro's clock pin. The
-SRAM clocks join the register tree through their gates and are built 45 ps
-ahead of the register leaves at the macro pin, which comes to about 40 ps
-at SS and 20 ps at FF and gives the SRAM inputs most of their hold time
-without delay cells.
+among its registers. An SRAM's gate goes to the macro's clock pin, but the
+pin channels hold no rows, so six of the seven gates stand on the nearest
+row outside the channel, 23 to 49 um from the pin, with a tree buffer
+after them. The SRAM clocks join the register tree through their gates and
+are built 45 ps ahead of the register leaves at the macro pin, which comes
+to 32 to 47 ps at SS and 16 to 25 ps at FF and gives the SRAM inputs part
+of their hold time without delay cells.
 The limits are 350 ps of insertion on ``core_clk``, 420 ps on
 ``lite_clk``, and 80 ps of skew.
 
@@ -679,9 +681,9 @@ their 10,589.5 um2 footprint in the frozen core of 34,867.4 um2.
 ============================= ============ ============ ============
 Figure                        At freeze    First change Power change
 ============================= ============ ============ ============
-cells (macros included)       49,590       48,549       48,334
+cells (macros included)       49,590       48,549       48,339
 registers                     11,429       11,189       11,189
 clock gates                   184          170          190
-standard-cell area            7,519.3 um2  7,360.4 um2  7,120.6 um2
+standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2
 starting utilization          51.9%        51.5%        50.8%
 ============================= ============ ============ ============

@@ -198,3 +198,16 @@ that decided something. P1 ran with four threads.
      - 56,449
      - 36,507 (die)
      - Pins on the top's tracks
+   * - R11
+     - 5739078
+     - power change (SRAM clocks gated, unread work held, gates placed by
+       their loads); clean checkout to GDS and views, whole sign-off with
+       ``--record``, every project script; SIGNOFF PASS, 44.41 mW at TT
+     - +29.7
+     - 0
+     - +7.6 (FF)
+     - 0 (23 edges over the adjusted capacity)
+     - 0
+     - 57,878
+     - 36,507 (die)
+     - Power recovery
