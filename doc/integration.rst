@@ -12,32 +12,35 @@ Every figure names its run. Run R3 is the whole sign-off from a clean checkout
 at commit 681d897, before closure. Run R9 is the layout of release 1.1
 (commit 9702c43, whose release run R10 rebuilt it byte for byte) and its
 whole sign-off from a clean checkout, with the signal pins on M4 and M5,
-M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. Run R8
-rebuilt the layout of release 1.0 from a clean checkout at commit 47cabb6 and
+M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. Run R11 is
+the layout of release 1.2 (commit 5739078, with the SRAM clocks gated, new
+clock gates and a new clock tree) and its whole sign-off from a clean
+checkout, and the release run R12 (commit 9d0c264) rebuilt it byte for
+byte. Run R8 rebuilt the layout of release 1.0 from a clean checkout at commit 47cabb6 and
 is named only where a result of that layout is kept for comparison.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 209.304 by 174.420 um with its origin at the
-southwest corner (run R9, final DEF). The 782 signal pins stand on the edges
+southwest corner (run R11, final DEF). The 782 signal pins stand on the edges
 as below, in the block's own coordinates.
 
 ======= ======================== ===== ====== ===================================
 Edge    Ports                    Pins  Layer  Position (um)
 ======= ======================== ===== ====== ===================================
-west    ``s_ant_*``              402   M4     y from 7.98 to 96.20
-east    ``m_beam_*``             121   M4     y from 42.83 to 78.35
-east    ``m_est_*``              131   M4     y from 87.28 to 101.10
+west    ``s_ant_*``              402   M4     y from 14.32 to 94.48
+east    ``m_beam_*``             121   M4     y from 38.51 to 79.69
+east    ``m_est_*``              131   M4     y from 87.28 to 100.43
 north   ``s_axil_*``             108   M5     x from 60.11 to 69.71, the
                                               forwarded ``s_axil_aclk`` at
-                                              60.68, and the unread
+                                              62.03, and the unread
                                               ``s_axil_wdata[31:25]`` at 5.10
                                               to 5.68
 south   ``core_clk``             1     M5     x = 5.00
 south   ``core_rst_n``           1     M5     x = 10.00
-south   ``test_mode``            1     M5     x = 64.81
-south   ``scan_en``              1     M5     x = 96.49
+south   ``test_mode``            1     M5     x = 66.54
+south   ``scan_en``              1     M5     x = 95.15
 south   ``scan_in``,             16    M5     x from 13.98 to 195.32, each pair
         ``scan_out``                          below the eighth of the die that
                                               its chain serves
@@ -75,7 +78,7 @@ Every signal pin lands on a routing track of the SoC in all four orientations
 when the point at which DEF places the instance has an x that is a multiple of
 48 nm, and a y that is a multiple of 48 nm in R0 and MY or 36 nm above one in
 MX and R180. scripts/check_pin_tracks.py, which ``make checks`` runs, solves
-for these positions from the final DEF (run R9). It assumes that the SoC uses
+for these positions from the final DEF (run R11). It assumes that the SoC uses
 the platform's own tracks, counted from its own origin. Release 1.0 had its
 pins on two layers a direction (M4 and M6 on the west and east, M5 and M7 on
 the north and south). The tracks of each pair start at offsets that no one
@@ -114,7 +117,7 @@ divides it by two for its AXI4-Lite slave and forwards that clock on
 
 The insertion delay below runs from the ``core_clk`` pin to the register
 clock pins of the routed design with its extracted parasitics, with the pin
-driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R9, the
+driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R11, the
 project's clock report). Each register counts with the middle of its early and
 late arrival. ``lite_clk`` reaches its registers through the divider at the
 clock entry, which is part of its figures.
@@ -122,27 +125,27 @@ clock entry, which is part of its figures.
 ========== ====== ========= ========= ========= ========= =========
 Clock      Corner Registers Min (ps)  Mean (ps) Max (ps)  Skew (ps)
 ========== ====== ========= ========= ========= ========= =========
-core_clk   SS     11,114    267.9     275.8     280.7     12.8
-core_clk   FF     11,114    162.5     170.8     174.7     12.2
-lite_clk   SS     74        280.1     280.4     280.9     0.8
-lite_clk   FF     74        162.7     163.0     163.5     0.8
+core_clk   SS     11,114    256.0     264.9     272.4     16.4
+core_clk   FF     11,114    157.0     164.1     171.9     14.9
+lite_clk   SS     74        273.2     273.7     274.1     0.9
+lite_clk   FF     74        161.8     162.3     162.8     1.0
 ========== ====== ========= ========= ========= ========= =========
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean, which moves by 105 ps from SS to FF. The SRAM clock pins are built ahead
-of the registers, by 69 to 88 ps at SS and 41 to 48 ps at FF, and take part in
+mean, which moves by 101 ps from SS to FF. The SRAM clock pins are built ahead
+of the registers, by 32 to 47 ps at SS and 16 to 25 ps at FF, and take part in
 no port path.
 
 ``s_axil_aclk`` rises on every second rising edge of ``core_clk``. Its arrival
 at the pin, after the rising edge at ``core_clk`` and with 5 fF on the pin and
 the 5% derates of the constraints, was measured with scripts/port_timing.tcl
-on the final netlist and SPEF of run R9:
+on the final netlist and SPEF of run R11:
 
 ========= ======== ========
 Arrival   SS (ps)  FF (ps)
 ========= ======== ========
-early     251.8    149.7
-late      293.6    173.6
+early     244.8    148.6
+late      285.0    172.1
 ========= ======== ========
 
 Clock the SoC's AXI4-Lite master for this macro from ``s_axil_aclk``, not from
@@ -318,7 +321,7 @@ high shifts the chains and also opens every clock gate. The eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and polarity follow the
 layout, and scripts/scan_shift.tcl reads them from the final netlist. Each
 scan flip-flop passes on its inverted output, so a chain of odd length
-inverts. In run R9:
+inverts. In run R11:
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
@@ -340,7 +343,7 @@ Hand-off views
 
 ``make views`` writes the hand-off views into ``build/meerane_bse/views``
 from the final database of the layout, each view in a session of its own.
-The figures in this section come from the final database of run R9, except
+The figures in this section come from the final database of run R11, except
 where R3 (commit 681d897) is named.
 
 ========================= ===================================================
@@ -399,13 +402,14 @@ insertion is given without derates.
 The model writer leaves out the arc from ``core_clk`` to ``s_axil_aclk``,
 and its clock insertion takes the ``lite_clk`` registers without the divider
 ahead of them. In run R3 it gave 271.5 ps at SS where the ``core_clk``
-registers had 262.3 ps. In run R9 the two lie 0.3 ps apart (275.7 and
-275.4 ps with no input slew). The views step therefore measures both on the
+registers had 262.3 ps. In run R9, the layout of release 1.1, the two lay
+0.3 ps apart (275.7 and 275.4 ps with no input slew). This comparison was not
+repeated for release 1.2. The views step therefore measures both on the
 same timer and writes them into the model: the insertion of ``core_clk`` over
 the input slew, and the early and late arrival of the forwarded clock over
 the input slew and the load on ``s_axil_aclk``.
 
-The early insertion of ``core_clk`` in the models (0.14 ps at SS in run R9)
+The early insertion of ``core_clk`` in the models (0.19 ps at SS in run R11)
 is that of the divider's register, which stands beside the pin at the root
 of the tree and takes part in no port path. The SoC should balance its tree
 on the register figures under Clocks, not on that value.
@@ -438,9 +442,9 @@ part.
 No port path passes through an SRAM: in run R3 the timer found no path from
 an input to an SRAM pin, nor from an SRAM to an output. The arcs of the
 models therefore carry no delay of the typical-only SRAM view. The minimum
-period that the models state for ``core_clk`` (865.1 ps at SS, 482.5 ps at
+period that the models state for ``core_clk`` (865.2 ps at SS, 478.6 ps at
 FF) comes from the internal paths, the SRAM paths among them, and is an
-estimate. The models have no power data, the area they state (19,338 um2) is
+estimate. The models have no power data, the area they state (19,440 um2) is
 that of the cells and not of the outline (36,507 um2), and no crosstalk is
 modelled.
 
@@ -491,38 +495,37 @@ The tolerances are these:
   database, so any difference is a fault.
 - A model figure may be at most 2 ps more optimistic than the flat design.
   Interpolation between the characterized slews and loads moved the stream,
-  reset and scan figures by up to 0.9 ps in R9, the most optimistic figure
-  was 0.25 ps off, and 2 ps is a fifth of the hold uncertainty.
+  reset and scan figures by up to 0.9 ps in R11, the most optimistic figure
+  was 0.28 ps off, and 2 ps is a fifth of the hold uncertainty.
 - A model figure may be at most 25 ps more pessimistic. The layout tool's
   timer, which writes the models, takes other delays than sign-off's timer
   through some AND-OR cells, so a few AXI4-Lite inputs read later setup and
-  hold requirements (18.9 ps at most in R3, 9.7 ps in R9). Pessimism costs
+  hold requirements (18.9 ps at most in R3, 16.2 ps in R11). Pessimism costs
   the top margin and hides no failure, and 25 ps stays below the setup
   uncertainty of 27 ps.
 - The insertion and the forwarded clock, 2 ps either way, since an error in
   either direction misleads the top's clock tree and its hold checks.
 
 Later setup and hold requirements, later latest outputs and earlier earliest
-outputs count as pessimistic. Results on the final database of run R9:
+outputs count as pessimistic. Results on the final database of run R11:
 
 ========================================= ======================== ========================
 Figure                                    SS                       FF
 ========================================= ======================== ========================
 outline and 782 signal pins               equal                    equal
-insertion of ``core_clk``, max rise       275.42 ps flat,          173.51 ps flat,
-                                          275.43 ps model          173.51 ps model
-``s_axil_aclk`` rise, late                293.64 ps flat,          173.62 ps flat,
-                                          293.68 ps model          173.63 ps model
-most optimistic port figure               0.25 ps                  0.15 ps
-most pessimistic port figure              9.74 ps, setup of        9.25 ps, hold of
-                                          ``s_axil_araddr[8]``     ``s_axil_araddr[4]``
-streams, reset and scan ports             within 0.9 ps            within 0.5 ps
+insertion of ``core_clk``, max rise       265.53 ps flat,          169.87 ps flat,
+                                          265.49 ps model          169.86 ps model
+``s_axil_aclk`` rise, late                285.04 ps flat,          172.12 ps flat,
+                                          285.12 ps model          172.14 ps model
+most optimistic port figure               0.28 ps                  0.12 ps
+most pessimistic port figure              16.23 ps, hold of        7.26 ps, hold of
+                                          ``s_axil_arvalid``       ``s_axil_arvalid``
+streams, reset and scan ports             within 0.9 ps            within 0.4 ps
 ========================================= ======================== ========================
 
-The SPEF annotates every net of R9 that has a load (63,675 nets in all).
-The other 201 nets are
-open outputs of full adders, with a driver and no load, which have no wire
-to extract. Both SDC files read without a warning.
+The SPEF of R11 annotates every net that has a load. Of the 65,201 nets,
+195 are open cell outputs, with a driver and no load, which have no wire to
+extract. Both SDC files read without a warning.
 
 ``make check-views-test`` damages a copy of one view for each read-back
 (``tests/cases/damage_views.py``) and passes only when each read-back rejects

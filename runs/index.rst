@@ -211,3 +211,15 @@ that decided something. P1 ran with four threads.
      - 57,878
      - 36,507 (die)
      - Power recovery
+   * - R12
+     - 9d0c264 (release 1.2)
+     - clean checkout to GDS and views, whole sign-off with ``--release``,
+       every project script; SIGNOFF PASS, final DEF equal to R11's
+     - +29.7
+     - 0
+     - +7.6 (FF)
+     - 0 (23 edges over the adjusted capacity)
+     - 0
+     - 57,878
+     - 36,507 (die)
+     - Power recovery

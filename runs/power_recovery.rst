@@ -151,3 +151,17 @@ built: it would take about 480 gates that switch on every data beat, for
 about 0.2 mW. The FFT's own logic, 12.6 mW in W2, works on every beat that is
 read, and no change to it was tried. Glitch power is not counted, since the
 workload's activity comes from a simulation without cell delays.
+
+Release 1.2
+-----------
+
+Run R12 cloned commit 9d0c264, which carries R11's record, into an empty
+folder and ran ``make signoff`` with eight threads and ``--release``::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its final DEF is the same file as R11's (SHA-256 beginning
+17e2315f81cd919a), its power is 44.409 mW, and every project script passed.
+That commit is release 1.2 (tag 1.2).

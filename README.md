@@ -18,15 +18,17 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.2 cuts the power on the sustained workload from 71.6 mW to 44.4
-mW at TT, under the goal of 48 mW, at the same clock, outline and bars. Run
-R11 cloned commit 5739078 into an empty folder, ran `make signoff` with
-eight threads and `--record`, and gave `SIGNOFF PASS meerane_bse: 29
-passed; not applicable: frozen, antenna, levels, faults, record`. The
-project's proof of the final netlist against the RTL and every project
-script passed, and runs/signoff.csv was recorded from it. The release run
-with `--release` follows on the commit that carries this record. tb/pending,
-the list of open items, holds no open item of the design.
+The design is **signed off** and released as 1.2, commit 9d0c264 (tag
+1.2). Release 1.2 cuts the power on the sustained workload from 71.6 mW to
+44.4 mW at TT, under the goal of 48 mW, at the same clock, outline and bars.
+Its release run R12 cloned that commit into an empty folder, ran `make
+signoff` with eight threads and `--release`, and gave `SIGNOFF PASS
+meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults`.
+The project's proof of the final netlist against the RTL and every project
+script passed. R12's final DEF is the same file as that of run R11, the
+clean-checkout run at commit 5739078 from which runs/signoff.csv was
+recorded, and its figures equal R11's. tb/pending, the list of open items,
+holds no open row.
 
 The SRAM clocks are now gated on access, the FFT does not compute the beats
 that nothing reads, and the beam register loads only the beams that are
@@ -36,7 +38,7 @@ Ports, function, latency and the outline (209.304 by 174.420 um) are
 unchanged. Release 1.1 (commit 9702c43, tag 1.1) stays buildable from its
 tag.
 
-| Target | Limit | Measured in R11 |
+| Target | Limit | Measured in R12 (equal to R11) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +29.7 ps |
 | Hold at SS and FF | no violation | +24.9 ps at SS, +7.6 ps at FF |
