@@ -28,7 +28,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(LOGS)/$(3).log 2>&1 || (tail -n 30 $(LOGS)/$(3).log; exit 1)
 endef
 
-.PHONY: power-table floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
+.PHONY: power-table hold-table floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
   check-clocks check-clocks-test check-views check-views-test signoff
 
 floorplan: $(RESULTS)/pdn.odb
@@ -275,7 +275,7 @@ $(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_fe
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) equiv-final check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan \
-	  power-table
+	  power-table hold-table
 
 # power by unit and cell class, with gate and SRAM duties, from sign-off's power run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -284,3 +284,28 @@ power-table:
 	python3 scripts/power_table.py $(SIGNOFF_OUT) --activity > $(BUILD_DIR)/power_table.txt \
 	  || { tail -n 3 $(BUILD_DIR)/power_table.txt; exit 1; }
 	sed -n '/^Power by unit/,/^$$/p' $(BUILD_DIR)/power_table.txt
+
+# hold-repair cells of the final layout by endpoint class and by the stage
+# that added them
+# Each stage writes its list when it is saved. A list that is missing, or
+# older than its database, is written again from the database, so a layout
+# saved before the lists existed can still be tabulated.
+HOLD_STAGES := place cts global_route route final
+HOLD_LISTS = $(HOLD_STAGES:%=$(REPORTS)/%.hold_cells)
+
+hold-table: scripts/hold_cells.tcl scripts/hold_table.py
+	@mkdir -p $(BUILD_DIR) $(REPORTS) $(LOGS)
+	@for stage in $(HOLD_STAGES); do \
+	  list=$(REPORTS)/$$stage.hold_cells; database=$(RESULTS)/$$stage.odb; \
+	  if [ ! -f $$list ] || [ $$database -nt $$list ]; then \
+	    [ -f $$database ] || { echo "hold table: neither $$list nor $$database"; exit 1; }; \
+	    echo "hold table: $$list written from $$database"; \
+	    LOAD_DB=$$database HOLD_LIST=$$list CORNERS=ss $(PNR) scripts/hold_cells.tcl > $(LOGS)/hold_list_$$stage.log 2>&1 \
+	      || { tail -n 20 $(LOGS)/hold_list_$$stage.log; exit 1; }; \
+	  fi; \
+	done
+	$(call run_stage,LOAD_DB=$(RESULTS)/final.odb HOLD_CLASSES=$(REPORTS)/final.hold_classes,scripts/hold_cells.tcl,hold_classes)
+	@grep '^hold cells:' $(LOGS)/hold_classes.log
+	python3 scripts/hold_table.py --classes $(REPORTS)/final.hold_classes $(HOLD_LISTS) > $(BUILD_DIR)/hold_table.txt \
+	  || { tail -n 3 $(BUILD_DIR)/hold_table.txt; exit 1; }
+	sed -n '/^Hold-repair cells by class/,/^$$/p' $(BUILD_DIR)/hold_table.txt

@@ -96,6 +96,25 @@ proc report_stage_timing {file} {
   }
 }
 
+# hold-repair cells, which the repair names hold*, one line each with its
+# master, and the count last, so that a cut-off list can be told
+proc write_hold_cells {file} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend cells [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  set handle [open $file w]
+  puts $handle "instance\tmaster"
+  foreach cell [lsort -index 0 $cells] {
+    puts $handle [join $cell \t]
+  }
+  puts $handle "# [llength $cells] cells"
+  close $handle
+}
+
 proc save_stage {stage} {
   write_db $::env(RESULTS)/$stage.odb
+  write_hold_cells $::env(REPORTS)/$stage.hold_cells
 }

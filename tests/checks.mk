@@ -6,10 +6,11 @@ export PLATFORM_DIR
 CHECKS_DIR = $(BUILD_DIR)/checks
 
 .PHONY: checks checks-test scan-shift scan-shift-test power-on power-on-test \
-  check-slvt check-slvt-test check-outline check-outline-test check-pins check-pins-test power-table-test
+  check-slvt check-slvt-test check-outline check-outline-test check-pins check-pins-test power-table-test hold-table-test
 
 checks: scan-shift power-on check-slvt check-outline check-pins
-checks-test: scan-shift-test power-on-test check-slvt-test check-outline-test check-pins-test power-table-test
+checks-test: scan-shift-test power-on-test check-slvt-test check-outline-test check-pins-test power-table-test \
+  hold-table-test
 
 # cell models
 # The kit has models of the RVT cells only. The LVT and SLVT cells have the
@@ -142,3 +143,7 @@ check-pins-test: scripts/check_pin_tracks.py tests/cases/pins_bad/floorplan.def
 # power table on a small sign-off folder and on damaged copies of it
 power-table-test: scripts/power_table.py tests/cases/power_table_faults.py
 	python3 tests/cases/power_table_faults.py $(CHECKS_DIR)/power_table
+
+# hold table on small stage lists and on damaged copies of them
+hold-table-test: scripts/hold_table.py tests/cases/hold_table_faults.py
+	python3 tests/cases/hold_table_faults.py $(CHECKS_DIR)/hold_table
