@@ -659,7 +659,7 @@ sites (204.984 by 170.100 um), from the synthesis of that RTL at ``PORTS`` =
 in the same outline, and the layout flow stops if one would need a larger
 one. The sign-off configuration holds the die to these sizes.
 
-The RTL was changed twice after freeze. The first change came from a
+The RTL was changed three times after freeze. The first change came from a
 second review of the design, which found logic with no function in the
 mutant and coverage runs (design review, row 16). The index table and the
 history flags were sized to 50 entries, the most subbands that a symbol can
@@ -674,16 +674,26 @@ wrappers gained clock gates, the beam register one gate for each beam, and
 the FFT, the despreader and the accumulators' control copies load only on
 beats that are read. Ports, latency and function are unchanged.
 
-The frozen outline stays through both changes. Synthesis of the changed RTL
-gives the figures below, and the starting utilization counts the macros at
-their 10,589.5 um2 footprint in the frozen core of 34,867.4 um2.
+The third change holds every RTL assertion off until the first core reset.
+The assertions were held off only while the registered core reset was not
+0, so a simulation from a random start state could stop on one at time 0,
+before any reset had acted, and such a run tested no reset at all. Each
+module with assertions now sets a flag on the first edge that samples its
+core reset at 1, and the assertions are also held off until then. The flag
+and the assertions stand under ```ifndef SYNTHESIS``, a macro that synthesis
+defines, so they are simulation only and no synthesizable logic changes.
+The synthesized netlist is the same file as that of the power change.
 
-============================= ============ ============ ============
-Figure                        At freeze    First change Power change
-============================= ============ ============ ============
-cells (macros included)       49,590       48,549       48,339
-registers                     11,429       11,189       11,189
-clock gates                   184          170          190
-standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2
-starting utilization          51.9%        51.5%        50.8%
-============================= ============ ============ ============
+The frozen outline stays through all three changes. Synthesis of the changed
+RTL gives the figures below, and the starting utilization counts the macros
+at their 10,589.5 um2 footprint in the frozen core of 34,867.4 um2.
+
+============================= ============ ============ ============ ============
+Figure                        At freeze    First change Power change Assertions
+============================= ============ ============ ============ ============
+cells (macros included)       49,590       48,549       48,339       48,339
+registers                     11,429       11,189       11,189       11,189
+clock gates                   184          170          190          190
+standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2  7,115.9 um2
+starting utilization          51.9%        51.5%        50.8%        50.8%
+============================= ============ ============ ============ ============

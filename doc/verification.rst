@@ -257,12 +257,14 @@ The sign-off command measures line and branch coverage of the RTL over all
 runs together in Verilator, and requires 90% of each. Code that ``PORTS`` =
 2 switches off, such as the comb 1 accumulators, is not counted. The figures
 below come from ``signoff run signoff/meerane_bse.toml --only coverage``
-with the ten runs listed above.
+with the ten runs listed above, on the RTL with the assertions held off
+until reset. The flags that hold them off (section Limitations) are counted
+too, and add 12 lines and 6 branches.
 
 ====================================== ==================== ====================
 Measurement                            Lines                Branches
 ====================================== ==================== ====================
-ten runs                               595 of 595 (100%)    234 of 234 (100%)
+ten runs                               617 of 617 (100%)    245 of 245 (100%)
 ====================================== ==================== ====================
 
 Every line and branch is reached, and nothing is excluded from the count.
@@ -275,8 +277,8 @@ The sign-off command draws mutants from the RTL and runs the bench on each
 for another draw). It requires 26 of 30 caught over all modules and 14 of
 20 in the control logic. Mutants that the command proves equivalent, or
 sets aside by its rule for RAM pins, are replaced and not counted. Both
-draws were run again on the RTL of the power change (commit 243d532, four
-and six threads):
+draws were run again on the RTL with the assertions held off until reset,
+with four threads (``-j 4``):
 
 ====== =========== ========== ===============================
 Seed   Set         Caught     Survivors
@@ -284,16 +286,22 @@ Seed   Set         Caught     Survivors
 1      all         30 of 30
 1      control     17 of 20   93, 94, 102
 2      all         28 of 30   1, 22
-2      control     17 of 20   96, 101, 102
+2      control     18 of 20   96, 101
 ====== =========== ========== ===============================
 
 In draw 1 the command proved control mutant 97 equivalent and drew another.
-In draw 2 it set mutants 8 and 12 of all modules and 103 of the control
+In draw 2 it proved mutant 4 of all modules and 102 of the control logic
+equivalent, and set mutants 8 and 12 of all modules and 103 of the control
 logic aside by its rule, without proof, as changing only a RAM's idle pins,
-unused reads or order of words, or scan mode. On the RTL of release 1.1
-the same draws gave 29 of 30 and 16 of 20 (seed 1) and 28 of 30 and 18 of
-20 (seed 2); the numbers below are those of the new draws. The survivors
-and their status:
+unused reads or order of words, or scan mode. Mutant 102 sets bit 3 of the
+update unit's step counter on every idle cycle. It was a survivor on the
+RTL of the power change (commit 243d532), where the command's proof did
+not finish, and that draw gave 17 of 20 in the control logic. Its place is
+now taken by mutant 104, which the bench catches. Draw 1, and
+draw 2 over all modules, gave the same numbers and survivors as on the
+power change's RTL. On the RTL of release 1.1 the same draws gave 29 of 30
+and 16 of 20 (seed 1) and 28 of 30 and 18 of 20 (seed 2). The numbers
+below are those of the new draws. The survivors and their status:
 
 .. list-table::
    :header-rows: 1
@@ -356,15 +364,6 @@ and their status:
        ``snap_close``.
      - Equivalent. ``snap_accept`` is only ever high together with
        ``snap_close``, since both come from the same stage registers.
-   * - 2
-     - 102
-     - While the update unit is idle, bit 3 of its step counter is set on
-       every cycle instead of holding.
-     - Equivalent. Every decode of ``step`` but two is gated by
-       ``running``; ``discard_issue`` is forced by ``~running`` while
-       idle, and ``report_word`` takes only the two low bits of
-       ``step - STEP_HEADER``, which bit 3 does not change. An accept
-       clears the counter before it runs.
 
 Equivalent here means that the RTL behaves the same from every state
 after reset, for the reason given. The command's own proof did not finish
@@ -376,15 +375,15 @@ passed. That was not repeated on the power change's RTL,
 and mutant 96 of draw 2 is new with it: its status rests on the reasoning
 in the table.
 
-The step counter mutant (then 101 of draw 2) was checked so on commit 47cabb6: the RTL with the
-mutant written in by hand and the unmutated RTL, each built in Verilator
-with ``--x-initial unique``, ran the ten runs with ``+seed`` and
-``+verilator+seed`` at 1, 2 and 3 and ``+verilator+rand+reset`` at 0, 1
-and 2, 90 runs each. Both gave the same result in every one of them: 70
-passed, and 20 of the 30 random starts stopped at time 0 on an RTL
-assertion (``a_send_valid`` in bse_crossbar, or the one in bse_est_out)
-before any reset had acted, as the section Limitations describes. Those 20
-runs show nothing of the mutant.
+The step counter mutant (102 of draw 2 above, then 101) was also run by
+hand from random starts on commit 47cabb6. The RTL with the mutant written
+in and the unmutated RTL, each built in Verilator with ``--x-initial
+unique``, ran the ten runs with ``+seed`` and ``+verilator+seed`` at 1, 2
+and 3 and ``+verilator+rand+reset`` at 0, 1 and 2, 90 runs each. Both gave
+70 passes, and 20 of the 30 random starts stopped at time 0 on an RTL
+assertion before any reset had acted, so those 20 runs showed nothing of
+the mutant. On the RTL with the assertions held off until reset, both were
+run the same way again (section Limitations), and all 90 runs of each pass.
 
 Readings of the specification
 -----------------------------
@@ -424,11 +423,49 @@ simulator gives it, before the joint minimum-length reset. Random and
 all-ones starts are covered by the gate-level runs of the sign-off command
 and by four-state simulation, which starts from unknown values.
 
+Every RTL assertion is held off while the registered core reset is not 0,
+and also until an edge of ``core_clk`` has sampled that reset at 1. Before
+then the state of the design is arbitrary, and an assertion on it tells
+nothing. The flag that records the first reset stands beside the assertions
+under ```ifndef SYNTHESIS``, so synthesis reads neither, and the netlist is
+unchanged (Meerane-BSE specification, section RTL freeze). Held off only in
+reset, the assertions stopped 20 of 30 runs from a random start at time 0,
+before any reset had acted. These runs were repeated in Verilator on the
+RTL with the assertions held off until reset, from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --x-initial unique --top-module meerane_bse_tb \
+     tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
+   obj_dir/Vmeerane_bse_tb +test=RUN +period_ns=0.889 +seed=S +verilator+seed+S +verilator+rand+reset+R
+
+RUN is each of the ten runs of design.json, S is 1, 2 and 3, and R is 0
+(zeros), 1 (ones) and 2 (random), 90 runs in all.
+
+=============== ====== ================================= =====================
+Start state     Runs   Held off only in reset            Held off until reset
+=============== ====== ================================= =====================
+zeros (R = 0)   30     30 passed                         30 passed
+ones (R = 1)    30     30 passed                         30 passed
+random (R = 2)  30     10 passed, 20 stopped at time 0   30 passed
+=============== ====== ================================= =====================
+
+The 20 stopped runs were the random starts at seeds 1 and 2 of each of
+the ten runs, ten on
+``a_send_valid`` in bse_crossbar and ten on the assertion in bse_est_out.
+Held off until reset, every run ends in ``BENCH PASS`` and no assertion
+fails. With one assertion in each of bse_crossbar, bse_est_out and
+bse_subband_update inverted by hand, the workload run from a random start
+still fails on all three, so the flag does not keep them off after the
+first reset.
+
 In the four-state simulator the resets run holds ``core_rst_n`` unknown,
-not high, until the first reset. The design starts unknown there, and the
-assertion in bse_est_out, which is held off only while the core reset is not
-0, would otherwise fail on that state before any reset has acted. The
-two-state runs keep the level high.
+not high, until the first reset, and the two-state runs keep the level
+high. The design starts unknown there. While the assertions were held off
+only in reset, that unknown level was what kept the one in bse_est_out off
+before any reset had acted. They now wait for the first reset in any case,
+so the level no longer matters to them, and every run passes in both
+simulators (``make sim``).
 
 The mutants in the table above that cannot be observed are the weaknesses
 of the bench. It cannot see which clock edge a macro uses, a write enable

@@ -162,11 +162,22 @@ module bse_crossbar (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, held off until the first core reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a sent beat is always a valid beat
-  a_send_valid: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) ctl5_send |-> ctl5_valid);
+  a_send_valid: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) ctl5_send |-> ctl5_valid);
 
   // table indices
-  a_write_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) table_we |-> table_addr < 6'(SUBBANDS_MAX));
-  a_lookup_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) ctl4_valid |-> ctl4_subband < 6'(SUBBANDS_MAX));
+  a_write_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) table_we |-> table_addr < 6'(SUBBANDS_MAX));
+  a_lookup_entry: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) ctl4_valid |-> ctl4_subband < 6'(SUBBANDS_MAX));
+`endif
 
 endmodule

@@ -238,7 +238,18 @@ module bse_est_out (
 
   assign last_taken = ready_q & shown_last_q;
 
+`ifndef SYNTHESIS
+  // checks, held off until the first core reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a report ends after its last word, never with it
-  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) !(report_valid && (report_done || report_discard)));
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) !(report_valid && (report_done || report_discard)));
+`endif
 
 endmodule

@@ -170,9 +170,6 @@ module bse_subband_update #(
     end
   end
 
-  // accepted subbands close at least 32 cycles apart
-  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) accept |-> !running || step == STEP_FINAL);
-
   assign capture = running && step == STEP_CAPTURE;
   assign channel_shift = running && step >= STEP_CHANNEL_SHIFT_FIRST && step <= STEP_SHIFT_LAST;
   assign power_shift = running && step >= STEP_POWER_SHIFT_FIRST && step <= STEP_SHIFT_LAST;
@@ -281,10 +278,6 @@ module bse_subband_update #(
       end
     end
   end
-
-  // flag indices
-  a_read_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) accept |-> snap_subband < 6'(SUBBANDS_MAX));
-  a_write_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) running && step == STEP_POWER_WRITE |-> subband_q < 6'(SUBBANDS_MAX));
 
   // store requests
   always_ff @(posedge core_clk) begin
@@ -691,5 +684,23 @@ module bse_subband_update #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // checks, held off until the first core reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // accepted subbands close at least 32 cycles apart
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) accept |-> !running || step == STEP_FINAL);
+
+  // flag indices
+  a_read_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) accept |-> snap_subband < 6'(SUBBANDS_MAX));
+  a_write_history: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) running && step == STEP_POWER_WRITE |-> subband_q < 6'(SUBBANDS_MAX));
+`endif
 
 endmodule
