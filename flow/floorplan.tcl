@@ -138,6 +138,10 @@ proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
 }
 
+# Each macro of the east column has a strip of rows between the halos below
+# it, where the clock gate of its macro stands at the clock pin.
+set column_gap [expr {2 * $macro_halo + $gate_strip}]
+
 set row_pairs $pair_list
 set column_pairs {}
 set bank_channel $channel_min
@@ -145,8 +149,8 @@ while {1} {
   set shares [expr {2 * [llength $row_pairs] + 1}]
   set spare [expr {$core_width - (2 * [llength $row_pairs] + 1) * $store_width}]
   set share [expr {min($channel_max, $spare / $shares)}]
-  set column_height [expr {$store_height + [llength $column_pairs] * ($store_height + 2 * $macro_halo)
-    + 2 * $macro_halo + $bank_height}]
+  set column_height [expr {$store_height + [llength $column_pairs] * ($store_height + $column_gap)
+    + $column_gap + $bank_height}]
   if {$share >= $channel_min} {
     break
   }
@@ -170,32 +174,35 @@ set store_channel $share
 set top_y [snap_down [expr {$core_y1 - $store_height}] $core_y0 $row_height]
 set x [snap_down [expr {$core_x0 + $west_space}] $core_x0 $site_width]
 set channels {}
+# The SRAMs' clock pins are at the top of their pin edge. The stores in the
+# north row are mirrored in y, so each clock pin comes to the mouth of its
+# channel and its clock gate can stand on the row just below it.
 foreach pair $row_pairs {
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $top_y] -orientation MY
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $top_y] -orientation R180
   set channel_x [expr {$x + $store_width}]
   lappend channels [list $channel_x $top_y [expr {$channel_x + $pair_channel}] $core_y1]
   set x [expr {$channel_x + $pair_channel}]
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $top_y] -orientation R0
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $top_y] -orientation MX
   set x [expr {$x + $store_width}]
 }
 
 set store_x [expr {$core_x1 - $store_width}]
-place_macro -macro_name [$store getName] -location [list $store_x $top_y] -orientation R0
+place_macro -macro_name [$store getName] -location [list $store_x $top_y] -orientation MX
 
 set y $top_y
 set pair_width [expr {2 * $store_width + $pair_channel}]
 foreach pair $column_pairs {
-  set y [expr {$y - 2 * $macro_halo - $store_height}]
+  set y [expr {$y - $column_gap - $store_height}]
   set x [expr {$core_x1 - $pair_width}]
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $y] -orientation MY
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $y] -orientation R180
   lappend channels [list [expr {$x + $store_width}] $y [expr {$x + $store_width + $pair_channel}] [expr {$y + $store_height}]]
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {$x + $store_width + $pair_channel}] $y] -orientation R0
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {$x + $store_width + $pair_channel}] $y] -orientation MX
 }
 
-set bank_y [snap_down [expr {$y - 2 * $macro_halo - $bank_height}] $core_y0 $row_height]
+set bank_y [snap_down [expr {$y - $column_gap - $bank_height}] $core_y0 $row_height]
 set x [expr {$core_x1 - $bank_width}]
 foreach bank [lreverse $output_banks] {
-  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation MX
   set x [expr {$x - $bank_channel - $bank_width}]
 }
 

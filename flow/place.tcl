@@ -10,9 +10,8 @@ save_stage global_place
 # clock gates by their loads
 # Each gate moves to the middle of the clock pins that it drives, so a bank's
 # gate stands among its registers and an SRAM's gate at the clock pin of its
-# macro. The legal placement below puts them on the rows. The pin channels
-# are too narrow for rows, so an SRAM gate whose pin faces one ends up on the
-# nearest row outside it, up to 49 um from the pin.
+# macro. The legal placement below puts them on the rows, and the SRAMs'
+# orientations bring every clock pin next to one.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]

@@ -15,6 +15,7 @@ set frozen_rows 630
 set frozen_sites 3796
 set core_margin 2.16
 set macro_halo 2.16
+set gate_strip 1.08
 set channel_min 4.0
 set channel_max 10.0
 set channel_density 50
