@@ -16,8 +16,9 @@ set_multicycle_path -setup -end 6 -from [get_ports scan_en]
 set_multicycle_path -hold -end 5 -from [get_ports scan_en]
 
 # scan mode clocking
-# In the scan mode the bypass hands core_clk to the lite_clk registers
-# without the divider, which clocks them about 45 ps earlier at the fast
-# corner than in the functional mode. Layout times the functional mode
-# alone, so hold from lite_clk to core_clk keeps 55 ps more in hand here.
-set_clock_uncertainty -hold 65 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+# In the scan mode the bypass passes core_clk through four buffers that stand
+# in for the divider, and the lite_clk registers clock up to 4 ps away from
+# their functional arrival. Layout times the functional mode alone, so hold
+# between the two clocks keeps 5 ps more in hand here.
+set_clock_uncertainty -hold 15 -from [get_clocks lite_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 15 -from [get_clocks core_clk] -to [get_clocks lite_clk]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -73,9 +74,9 @@ $lite_root rename lite_clk_root
 # registers, so the SRAM inputs, launched from the leaves, get their hold
 # time from the tree and not from delay cells. Each macro is clocked through
 # a gate of its own, and the lead is set on the macro pin behind that gate,
-# so the tree builder takes the gate's delay off it. Asked at the slow
-# corner, where the tree is built, the lead comes to about 40 ps there and
-# 20 ps at the fast corner, where hold is decided.
+# so the tree builder takes the gate's delay off it. The lead is asked at the
+# slow corner, where the tree is built, and comes to about 60% of it at the
+# fast corner, where hold is decided.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -92,16 +93,53 @@ foreach pin $sram_clock_pins {
   set_clock_latency -$sram_clock_lead $pin
 }
 
+# input registers
+# The port budgets count from the mean clock arrival with no minimum input
+# delay, so a register that takes a port straight from its buffer needs its
+# whole clock arrival, derated, as delay in its data path. These registers are
+# built ahead of the others instead, which costs nothing at their inputs,
+# where 534 ps of the period are left to the port's path.
+proc capture_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend found [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[capture_pins [output_net $inst]]
+    }
+  }
+  return $found
+}
+set input_clock_pins {}
+foreach port [get_ports -quiet $input_lead_ports] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [capture_pins $net] {
+    lappend input_clock_pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+}
+puts "cts: [llength $input_clock_pins] input registers built $input_clock_lead ps ahead"
+foreach pin $input_clock_pins {
+  set_clock_latency -$input_clock_lead $pin
+}
+
 set cts_options {}
 hook cts
 clock_tree_synthesis -buf_list $clock_buffers {*}$cts_options
-foreach pin $sram_clock_pins {
+foreach pin [concat $sram_clock_pins $input_clock_pins] {
   unset_clock_latency $pin
 }
 
 foreach iterm $root_loads {
   $iterm connect $root_net
 }
+
+# scan order by clock leaf
+order_chains_by_leaf $scan_chains $scan_band
 
 # tree nets
 # Nets reached from a root through buffers alone are ungated. A leaf buffer
@@ -197,6 +235,29 @@ for {set stage 0} {$stage < 16} {incr stage} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# scan mode clock of lite_clk
+# In test mode the bypass takes core_clk from the root, without the divider,
+# and the lite_clk registers would clock about 38 ps (FF) to 73 ps (SS) ahead
+# of the functional mode. Buffers on that input stand in for the divider's
+# clock-to-output delay, which they follow from corner to corner, so the
+# paths between the two sets of registers time alike in both modes.
+set test_input NULL
+foreach iterm [$bypass getITerms] {
+  if {[$iterm getNet] eq $root_net} {
+    set test_input $iterm
+  }
+}
+if {$test_input eq "NULL"} {
+  error "cts: [$bypass getName] takes no input from the root"
+}
+set test_pin [get_pins [$bypass getName]/[[$test_input getMTerm] getName]]
+set location [list [expr {double([[$bypass getBBox] xMin]) / $dbu}] [expr {double([[$bypass getBBox] yMin]) / $dbu}]]
+for {set stage 0} {$stage < $scan_bypass_buffers} {incr stage} {
+  insert_buffer -buffer_cell $scan_bypass_buffer -load_pins $test_pin \
+    -buffer_name scan_bypass_$stage -net_name scan_bypass_$stage -location $location
+}
+detailed_placement
 
 # constraints with the tree
 # Port budgets now count from the mean clock arrival at the registers.

@@ -41,8 +41,12 @@ set clock_skew_aim 50
 set clock_insertion_limits {core_clk 350 lite_clk 420}
 set clock_skew_limit 80
 set sram_clock_lead 45
+set input_clock_lead 40
+set input_lead_ports {s_ant_*}
 set lite_trunk_buffer BUFx4f_ASAP7_75t_L
 set lite_trunk_step 15
+set scan_bypass_buffer BUFx2_ASAP7_75t_L
+set scan_bypass_buffers 4
 set hold_margin 5
 
 # scan
