@@ -7,7 +7,9 @@ malformed input and mode changes, and the timing, area and clock budgets.
 A second review of the plan added six cases (rows 10 to 15), a review
 of the design after RTL freeze added row 16, and a review of the power plan
 (specification, section Power), given only the statement of work and the
-specification, added rows 17 to 23. Each row below
+specification, added rows 17 to 23. A review of the clocking and
+floorplan change for hold repair, given the same two documents, added rows
+24 to 30. Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
 are named by their plusargs, as the verification plan lists them.
@@ -234,4 +236,61 @@ are named by their plusargs, as the verification plan lists them.
      - minor
      - The freeze section records the power change and its synthesis
        figures, and the latency table lists the receiver's capture.
+     - specification
+   * - 24
+     - The input registers' 40 ps lead was said to be absorbed by the paths
+       that they launch, but those paths lose the same time for hold, and
+       some of them are short.
+     - minor
+     - The specification says that the launched paths lose the lead, that
+       the antenna samples pass through the ingress logic, and that hold
+       repair pads the short ones (the ``s_ant_tuser`` copy).
+     - hold table of the release run (hold cells by endpoint and start
+       point)
+   * - 25
+     - The shift paths are stitched again after the tree, and the modes
+       differ by up to 4 ps between the clocks, yet layout times only the
+       functional mode.
+     - serious
+     - The layout's constraints leave ``scan_en`` free, so every shift path
+       is timed and repaired after the tree, and they add 5 ps of hold
+       uncertainty in each direction between ``lite_clk`` and ``core_clk``.
+     - sign-off of the release run, scan mode hold at SS, TT and FF
+   * - 26
+     - The bypass buffers were said to follow the divider between corners,
+       while the tree's own delay scales differently from a flip-flop's.
+     - minor
+     - The specification gives the measured difference between the modes
+       for three and four buffers at both corners instead of the claim.
+     - arrival of the ``lite_clk`` registers in both modes after the tree
+       (run record "Hold-repair recovery")
+   * - 27
+     - The 80 ps skew limit was not set against the leads that the plan
+       takes on purpose.
+     - minor
+     - The specification says that the skew is measured over the register
+       clock pins, so the input lead takes about 40 ps of it, and that the
+       SRAM pins are reported apart.
+     - project clock report of the release run (routed and extracted)
+   * - 28
+     - The east column's report buffers could be read as stacked, which
+       leaves "the west report buffer" undefined, and their orientation was
+       not stated.
+     - minor
+     - The report buffers stand side by side with a 4 um channel, and all
+       three east macros are named MX.
+     - ``make check-floorplan`` and the layout picture of the release run
+   * - 29
+     - The test mode section still said that the chains are stitched by
+       location after placement, and the shift paths were counted as
+       11,189 where eight chains have 11,181.
+     - minor
+     - Both sections say the chains are stitched again by clock leaf, and
+       the count reads 11,181.
+     - specification; ``make scan-shift`` flushes every chain
+   * - 30
+     - The RTL freeze section gave the frozen core as 34,867.4 um2, where
+       204.984 by 170.100 um is 34,867.8 um2.
+     - minor
+     - Corrected.
      - specification

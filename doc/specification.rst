@@ -456,7 +456,8 @@ Test mode and scan
 ``test_mode`` is static. It bypasses the divider, and with ``scan_en`` high
 the clock gates pass the clock and the scan flip-flops shift. There are
 eight chains between ``scan_in[i]`` and ``scan_out[i]``, of about equal
-length, stitched by location after placement. Before stitching the RTL ties
+length, stitched by location after placement and again by clock leaf once
+the clock tree is built (section Floorplan). Before stitching the RTL ties
 ``scan_out`` low. ASAP7's scan flip-flop has only an inverted output, so
 each chain may invert. In functional mode ``test_mode`` and ``scan_en`` are
 low.
@@ -576,11 +577,19 @@ by 170 um. The measured figures of each run are in runs/.
 
 The data enters on the west and flows east. The channel-store pairs stand
 along the north edge from the west, the low half of each port (beams 0 to
-7) mirrored (MY) and the high half in R0, so that the pin edges of a pair
-face one channel that the update unit reaches from the south. The
-beam-power store stands in the northeast corner with its pins to the west,
-and the two report buffers stand below it on the east edge, also with their
-pins to the west, next to the estimate stream's pins. The width left over by
+7) turned by 180 degrees (R180) and the high half mirrored about the x axis
+(MX), so that the pin edges of a pair face one channel that the update unit
+reaches from the south. The beam-power store stands in the northeast corner
+with its pins to the west, and the two report buffers stand below it on the
+east edge, also with their pins to the west, next to the estimate stream's
+pins. The report buffers stand side by side, with a 4 um channel between
+the east buffer's pin edge and the back of the west one. These three are
+mirrored about the x axis (MX) too. Both SRAM types have their clock pin at
+the top end of the pin edge in their own view, so with these orientations
+every clock pin lies at the south end of its pin edge, at the mouth of its
+channel, next to rows. Below each macro of the east column a strip of four
+rows (1.08 um) is left between the halos, so the beam-power store's clock
+pin, which lies above the west report buffer, also has a row beside it. The width left over by
 the north row is shared out as pin channels, two shares for each pair
 channel and one for the beam-power store. Where a share would fall under 4
 um, the easternmost pair moves to the east edge between the beam-power
@@ -633,19 +642,55 @@ to east, and each chain runs north through the west half of its slice and
 back south through the east half. ``scan_en`` drives one buffer per chain,
 and each of these one buffer for every 32 flip-flops.
 
+Once the clock tree is built, each chain keeps its flip-flops and its
+enable buffers but is stitched again one clock leaf at a time. The
+flip-flops of a chain are grouped by the buffer or gate that drives their
+clock pin, the groups follow the serpentine above by their centres, and the
+flip-flops of a group follow it in turn. A shift path then joins two leaves
+only where one group ends and the next begins, so its hold time no longer
+rests on the skew between leaves and the derates of their separate
+branches. Order by placement alone put about 5,450 of the 11,181 shift
+paths between flip-flops on two leaves, and the new order about 700. The
+layout's constraints leave ``scan_en`` free, so the new shift paths are
+timed and repaired for hold in every layout stage after the tree.
+
 Clock tree. ``core_clk`` enters at the southwest corner, far from the
 stores and accumulators to the north and east. The divider and its bypass
 sit at the clock entry, clocked from the root and left out of leaf
 balancing, and ``lite_clk`` has a trunk of its own to the northwest, where
 the AXI4-Lite slave and the register file stand. Each clock gate is placed
 at the middle of the clock pins that it drives, so a bank's gate stands
-among its registers. An SRAM's gate goes to the macro's clock pin, but the
-pin channels hold no rows, so six of the seven gates stand on the nearest
-row outside the channel, 23 to 49 um from the pin, with a tree buffer
-after them. The SRAM clocks join the register tree through their gates and
-are built 45 ps ahead of the register leaves at the macro pin, which comes
-to 32 to 47 ps at SS and 16 to 25 ps at FF and gives the SRAM inputs part
-of their hold time without delay cells.
+among its registers. An SRAM's gate goes to the row beside the macro's
+clock pin, at the mouth of the pin channel, and drives the pin without a
+tree buffer. The SRAM clocks join the register tree through their gates and
+are built 45 ps ahead of the register leaves at the macro pin, which gives
+the SRAM inputs part of their hold time without delay cells. With the gate
+at the pin the lead holds at both corners, and at FF it is about 60% of its
+SS figure, as the tree's own delay is.
+
+The registers that take a port of the antenna stream straight from its
+buffer are built 40 ps ahead of the register mean. Their port budgets count
+from the mean arrival with a minimum input delay of 0, so every picosecond
+of their own clock arrival would otherwise be delay cells in the data path.
+Their inputs have 534 ps of the period for the port's path and lose 40 of
+them. The paths that these registers launch lose the same time for hold.
+Those from the antenna samples pass through the ingress logic, and the few
+that do not, such as the copy of ``s_ant_tuser`` into the slot register,
+are padded by hold repair. The lead counts in the tree's skew, which is
+measured over the register clock pins, so it takes about 40 ps (SS) of the
+80 ps limit. The SRAM clock pins are reported apart from the skew.
+
+In test mode the bypass takes ``core_clk`` from the root, without the
+divider, so the ``lite_clk`` registers would clock 38 ps (FF) to 73 ps (SS)
+ahead of their functional arrival. Four buffers (BUFx2, LVT) on the
+bypass's ``core_clk`` input stand in for the divider's clock-to-output
+delay. Measured after the tree, four buffers put the ``lite_clk``
+registers 1 ps (SS) and 3 ps (FF) later in test mode than in the
+functional mode, and three buffers 17 ps and 7 ps earlier. Layout times the
+functional mode alone, with 5 ps of hold uncertainty added between the two
+clocks for that difference, and sign-off times the scan mode from its own
+constraints.
+
 The limits are 350 ps of insertion on ``core_clk``, 420 ps on
 ``lite_clk``, and 80 ps of skew.
 
@@ -676,7 +721,7 @@ beats that are read. Ports, latency and function are unchanged.
 
 The frozen outline stays through both changes. Synthesis of the changed RTL
 gives the figures below, and the starting utilization counts the macros at
-their 10,589.5 um2 footprint in the frozen core of 34,867.4 um2.
+their 10,589.5 um2 footprint in the frozen core of 34,867.8 um2.
 
 ============================= ============ ============ ============
 Figure                        At freeze    First change Power change
