@@ -15,6 +15,7 @@ set frozen_rows 630
 set frozen_sites 3796
 set core_margin 2.16
 set macro_halo 2.16
+set gate_strip 1.08
 set channel_min 4.0
 set channel_max 10.0
 set channel_density 50
@@ -40,8 +41,12 @@ set clock_skew_aim 50
 set clock_insertion_limits {core_clk 350 lite_clk 420}
 set clock_skew_limit 80
 set sram_clock_lead 45
+set input_clock_lead 40
+set input_lead_ports {s_ant_*}
 set lite_trunk_buffer BUFx4f_ASAP7_75t_L
 set lite_trunk_step 15
+set scan_bypass_buffer BUFx2_ASAP7_75t_L
+set scan_bypass_buffers 4
 set hold_margin 5
 
 # scan
