@@ -663,7 +663,7 @@ at the middle of the clock pins that it drives, so a bank's gate stands
 among its registers. An SRAM's gate goes to the row beside the macro's
 clock pin, at the mouth of the pin channel, and drives the pin without a
 tree buffer. The SRAM clocks join the register tree through their gates and
-are built 45 ps ahead of the register leaves at the macro pin, which gives
+are built 50 ps ahead of the register leaves at the macro pin, which gives
 the SRAM inputs part of their hold time without delay cells. With the gate
 at the pin the lead holds at both corners, and at FF it is about 60% of its
 SS figure, as the tree's own delay is.

@@ -40,7 +40,7 @@ set clock_buffers [lmap size {4f 6f 8 10 12f 16f 24} {string cat BUFx$size _ASAP
 set clock_skew_aim 50
 set clock_insertion_limits {core_clk 350 lite_clk 420}
 set clock_skew_limit 80
-set sram_clock_lead 45
+set sram_clock_lead 50
 set input_clock_lead 40
 set input_lead_ports {s_ant_*}
 set lite_trunk_buffer BUFx4f_ASAP7_75t_L
