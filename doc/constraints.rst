@@ -102,8 +102,11 @@ it changes only in the scan mode, whose own file times it at 10 ns with a
 5 ns input budget. The multicycle gives layout the same time (six cycles
 less the 355 ps input delay), so it removes no check that sign-off makes.
 
-The hold uncertainty from ``lite_clk`` to ``core_clk`` is raised to 65 ps.
-In the scan mode the bypass clocks the ``lite_clk`` registers straight from
-``core_clk``, about 45 ps earlier at the fast corner than through the
-divider, and layout repairs the functional mode alone. The first routed run
-without this margin missed scan-mode hold at the fast corner by 9 ps.
+The hold uncertainty between ``lite_clk`` and ``core_clk`` is raised to 15
+ps in both directions. In the scan mode the bypass clocks the ``lite_clk``
+registers from ``core_clk`` through four buffers that stand in for the
+divider (specification, section Floorplan), which puts them within 4 ps of
+their functional arrival at SS and FF, and layout repairs the functional
+mode alone. Before those buffers the bypass clocked them 39 ps (FF) to 75
+ps (SS) early, and the layout kept 65 ps here; the first routed run without
+any margin had missed scan-mode hold at the fast corner by 9 ps.

@@ -269,8 +269,9 @@ are named by their plusargs, as the verification plan lists them.
        takes on purpose.
      - minor
      - The specification says that the skew is measured over the register
-       clock pins, so the input lead takes about 40 ps of it, and that the
-       SRAM pins are reported apart.
+       clock pins, so the input lead takes about 40 ps of it, that the
+       SRAM pins are reported apart, and that sign-off's port skew limit of
+       44.45 ps bounds the lead.
      - project clock report of the release run (routed and extracted)
    * - 28
      - The east column's report buffers could be read as stacked, which

@@ -678,7 +678,10 @@ Those from the antenna samples pass through the ingress logic, and the few
 that do not, such as the copy of ``s_ant_tuser`` into the slot register,
 are padded by hold repair. The lead counts in the tree's skew, which is
 measured over the register clock pins, so it takes about 40 ps (SS) of the
-80 ps limit. The SRAM clock pins are reported apart from the skew.
+80 ps limit. The SRAM clock pins are reported apart from the skew. It also
+sets the port skew that sign-off allows the port registers, 5% of the
+period (44.45 ps) from the mean arrival, which is why the lead is not
+larger.
 
 In test mode the bypass takes ``core_clk`` from the root, without the
 divider, so the ``lite_clk`` registers would clock 38 ps (FF) to 73 ps (SS)
