@@ -8,39 +8,41 @@ SoC needs to place, feed, clock and test them. The ports and registers are
 specified in the Meerane-BSE interface specification, and the function in the
 Meerane-BSE specification.
 
-Every figure names its run. Run R3 is the whole sign-off from a clean checkout
-at commit 681d897, before closure. Run R9 is the layout of release 1.1
-(commit 9702c43, whose release run R10 rebuilt it byte for byte) and its
-whole sign-off from a clean checkout, with the signal pins on M4 and M5,
-M8 and M9 straps 2 um wide and each bump fed over its 16 um pad. Run R11 is
-the layout of release 1.2 (commit 5739078, with the SRAM clocks gated, new
-clock gates and a new clock tree) and its whole sign-off from a clean
-checkout, and the release run R12 (commit 9d0c264) rebuilt it byte for
-byte. Run R8 rebuilt the layout of release 1.0 from a clean checkout at commit 47cabb6 and
-is named only where a result of that layout is kept for comparison.
+Every figure names its run. Run R13 is the layout of release 1.3 (commit
+e0b2ca4) and its whole sign-off from a clean checkout, with the signal pins
+on M4 and M5, M8 and M9 straps 2 um wide, each bump fed over its 16 um pad,
+each SRAM clock gate beside its macro's clock pin with the pin built 50 ps
+ahead of the registers, and the scan chains stitched by clock leaf. The
+release run R15 (commit 84dbe8a, which adds R13's record) rebuilt the same
+layout from a clean checkout byte for byte and gave SIGNOFF PASS. The final
+DEFs of both have the SHA-256
+``d94bcd75437a4903fba46ce2672c7fa9d35d8b535d377eac92eee0d7c99d3be5``.
+Run R8 rebuilt the layout of release 1.0 from a clean checkout at
+commit 47cabb6 and is named only where a result of that layout is kept for
+comparison.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 209.304 by 174.420 um with its origin at the
-southwest corner (run R11, final DEF). The 782 signal pins stand on the edges
+southwest corner (run R13, final DEF). The 782 signal pins stand on the edges
 as below, in the block's own coordinates.
 
 ======= ======================== ===== ====== ===================================
 Edge    Ports                    Pins  Layer  Position (um)
 ======= ======================== ===== ====== ===================================
-west    ``s_ant_*``              402   M4     y from 14.32 to 94.48
-east    ``m_beam_*``             121   M4     y from 38.51 to 79.69
-east    ``m_est_*``              131   M4     y from 87.28 to 100.43
+west    ``s_ant_*``              402   M4     y from 14.51 to 97.36
+east    ``m_beam_*``             121   M4     y from 41.29 to 81.90
+east    ``m_est_*``              131   M4     y from 87.28 to 122.99
 north   ``s_axil_*``             108   M5     x from 60.11 to 69.71, the
                                               forwarded ``s_axil_aclk`` at
-                                              62.03, and the unread
+                                              62.89, and the unread
                                               ``s_axil_wdata[31:25]`` at 5.10
                                               to 5.68
 south   ``core_clk``             1     M5     x = 5.00
 south   ``core_rst_n``           1     M5     x = 10.00
-south   ``test_mode``            1     M5     x = 66.54
-south   ``scan_en``              1     M5     x = 95.15
+south   ``test_mode``            1     M5     x = 68.84
+south   ``scan_en``              1     M5     x = 93.52
 south   ``scan_in``,             16    M5     x from 13.98 to 195.32, each pair
         ``scan_out``                          below the eighth of the die that
                                               its chain serves
@@ -78,7 +80,7 @@ Every signal pin lands on a routing track of the SoC in all four orientations
 when the point at which DEF places the instance has an x that is a multiple of
 48 nm, and a y that is a multiple of 48 nm in R0 and MY or 36 nm above one in
 MX and R180. scripts/check_pin_tracks.py, which ``make checks`` runs, solves
-for these positions from the final DEF (run R11). It assumes that the SoC uses
+for these positions from the final DEF (run R13). It assumes that the SoC uses
 the platform's own tracks, counted from its own origin. Release 1.0 had its
 pins on two layers a direction (M4 and M6 on the west and east, M5 and M7 on
 the north and south). The tracks of each pair start at offsets that no one
@@ -117,7 +119,7 @@ divides it by two for its AXI4-Lite slave and forwards that clock on
 
 The insertion delay below runs from the ``core_clk`` pin to the register
 clock pins of the routed design with its extracted parasitics, with the pin
-driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R11, the
+driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R13, the
 project's clock report). Each register counts with the middle of its early and
 late arrival. ``lite_clk`` reaches its registers through the divider at the
 clock entry, which is part of its figures.
@@ -125,27 +127,30 @@ clock entry, which is part of its figures.
 ========== ====== ========= ========= ========= ========= =========
 Clock      Corner Registers Min (ps)  Mean (ps) Max (ps)  Skew (ps)
 ========== ====== ========= ========= ========= ========= =========
-core_clk   SS     11,114    256.0     264.9     272.4     16.4
-core_clk   FF     11,114    157.0     164.1     171.9     14.9
-lite_clk   SS     74        273.2     273.7     274.1     0.9
-lite_clk   FF     74        161.8     162.3     162.8     1.0
+core_clk   SS     11,114    229.5     268.2     278.2     48.7
+core_clk   FF     11,114    132.3     160.3     168.0     35.8
+lite_clk   SS     74        283.2     283.5     283.9     0.7
+lite_clk   FF     74        167.2     167.6     168.0     0.7
 ========== ====== ========= ========= ========= ========= =========
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean, which moves by 101 ps from SS to FF. The SRAM clock pins are built ahead
-of the registers, by 32 to 47 ps at SS and 16 to 25 ps at FF, and take part in
-no port path.
+mean, which moves by 108 ps from SS to FF. The minimum and most of the skew
+belong to the input registers of the antenna stream, which take their ports
+straight from the port buffers and are built about 40 ps ahead of the mean.
+Their budgets still count from the mean. The SRAM clock pins are built ahead
+of the registers, by 45 to 52 ps at SS and 25 to 31 ps at FF, and take part
+in no port path.
 
 ``s_axil_aclk`` rises on every second rising edge of ``core_clk``. Its arrival
 at the pin, after the rising edge at ``core_clk`` and with 5 fF on the pin and
 the 5% derates of the constraints, was measured with scripts/port_timing.tcl
-on the final netlist and SPEF of run R11:
+on the final netlist and SPEF of run R13:
 
 ========= ======== ========
 Arrival   SS (ps)  FF (ps)
 ========= ======== ========
-early     244.8    148.6
-late      285.0    172.1
+early     258.2    155.4
+late      300.1    179.8
 ========= ======== ========
 
 Clock the SoC's AXI4-Lite master for this macro from ``s_axil_aclk``, not from
@@ -260,26 +265,31 @@ SRAM as the specification assumes, is:
 =============================================== ================ ================ =================
 Feed                                            VDD              VSS              Source
 =============================================== ================ ================ =================
-assumed map, 16 um pads                         5.04 mV (0.72%)  4.58 mV (0.65%)  R11, sign-off
-assumed map, each bump one square of strap      8.08 mV (1.15%)  not computed     R9, project's
+assumed map, 16 um pads                         4.84 mV (0.69%)  5.24 mV (0.75%)  R13, sign-off
+assumed map, each bump one square of strap      7.02 mV (1.00%)  6.37 mV (0.91%)  R13, project's
 width                                                                             analysis
-one bump in four (every other column and row,   10.09 mV (1.44%) not computed     R9, project's
-6 VDD bumps 86.4 by 87.2 um apart), 16 um pads                                    analysis
+one bump in four (every other column and row,   6.49 mV (0.93%)  6.68 mV (0.95%)  R13, project's
+6 bumps of each rail 86.4 by 87.2 um apart),                                      analysis
+16 um pads
 =============================================== ================ ================ =================
 
-The sign-off drop peaks at a clock buffer at the west edge (4.1, 38.6
-um) on VDD and at an output buffer near the east edge (206.9, 34.0 um) on
-VSS. The two rows of the project's analysis (scripts/ir_breakdown.tcl)
-were computed on release 1.1's layout and power (run R9, 71.6 mW) and were
-not repeated for release 1.2, whose power is 44.4 mW. The specification allows 3% of
-the supply per rail, 21 mV at 0.70 V, shared between the levels of the
-hierarchy because their drops add.
+The sign-off drop peaks at a clock buffer at the west edge (5.1, 48.3 um) on
+VDD and at an output buffer at the east edge (206.9, 32.9 um) on VSS. The
+project's analysis (scripts/ir_breakdown.tcl) solves the same grid of the
+same layout with sign-off's instance power and 3 mW added to each SRAM, and
+feeds each rail only through the boxes that scripts/bump_feeds.py writes for
+a map with ``--boxes``. With the assumed map it gives sign-off's figures at
+the same pins on both rails. For the single squares each bump is moved to the
+centre of the nearest strap of its rail and given ``--pad 2``. The first
+column of VSS bumps stands midway between two VSS straps, and either choice
+gives 6.37 mV. The specification allows 3% of the supply per rail, 21 mV at
+0.70 V, shared between the levels of the hierarchy because their drops add.
 With the assumed map the SoC's own grid, package and bumps may therefore drop
-at most 15.96 mV (2.28%) on VDD and 16.42 mV (2.35%) on VSS. With one bump in
-four, 10.9 mV (1.56%) was left on VDD at release 1.1's power.
+at most 16.16 mV (2.31%) on VDD and 15.76 mV (2.25%) on VSS. With one bump in
+four, 14.51 mV (2.07%) is left on VDD and 14.32 mV (2.05%) on VSS.
 
 The power and current of one instance on the testbench's sustained workload
-are below (run R11, equal in R12). The SRAM column holds 1.18 mW from the kit's
+are below (run R13). The SRAM column holds 1.18 mW from the kit's
 SRAM Liberty and 21.00 mW from the 3 mW added for each of the seven SRAMs.
 Each SRAM is clocked only in the cycles that access it, 1% to 2% of the
 cycles of this workload, so its Liberty power follows its access rate. The SRAM
@@ -289,22 +299,21 @@ corner, and every SRAM figure is an estimate.
 ====== ============== =============== ========== ========== ==========
 Corner Supply         Standard cells  SRAMs      Total      Current
 ====== ============== =============== ========== ========== ==========
-TT     0.70 V, 25 C   22.48 mW        22.18 mW   44.66 mW   63.8 mA
-SS     0.63 V, 100 C  18.53 mW        22.18 mW   40.71 mW   64.6 mA
-FF     0.77 V, 0 C    29.38 mW        22.18 mW   51.56 mW   67.0 mA
+TT     0.70 V, 25 C   21.36 mW        22.18 mW   43.54 mW   62.2 mA
+SS     0.63 V, 100 C  17.56 mW        22.18 mW   39.74 mW   63.1 mA
+FF     0.77 V, 0 C    27.92 mW        22.18 mW   50.10 mW   65.1 mA
 ====== ============== =============== ========== ========== ==========
 
 The supplies are the ``nom_voltage`` of the kit's Liberty at each corner. The
 figures come from scripts/power_corner.tcl, which reads the corner's Liberty
 as the layout flow does, the final netlist with its extracted SPEF and the
 functional constraints, and sets on every pin the activity that sign-off's
-power check recorded from the workload. On release 1.1 it gave 71.62 mW at
-TT on sign-off's own extraction, against 71.63 mW from sign-off. For release
-1.2 it was run on the layout's extraction only, which gives 44.66 mW at TT
-against sign-off's 44.41 mW. At SS the 20 VDD bumps of the assumed map carry
-3.2 mA each on average. The command for
-one corner, after ``signoff run signoff/meerane_bse.toml --only power,ir --out
-build/signoff-ir``, is::
+power check recorded from the workload. On sign-off's own extraction and
+netlist it gives 43.29 mW at TT, against 43.30 mW from sign-off, and the
+layout's extraction in the table adds 0.25 mW, nearly all of it switching
+power. At SS the 20 VDD bumps of the assumed map carry 3.2 mA each on
+average. The command for one corner, after ``signoff run
+signoff/meerane_bse.toml --only power,ir --out build/signoff-ir``, is::
 
     CORNER=ss SRAM_MW=3 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
       NETLIST=build/meerane_bse/final.v SPEF_FILE=build/meerane_bse/final.spef \
@@ -321,7 +330,7 @@ high shifts the chains and also opens every clock gate. The eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and polarity follow the
 layout, and scripts/scan_shift.tcl reads them from the final netlist. Each
 scan flip-flop passes on its inverted output, so a chain of odd length
-inverts. In run R11:
+inverts. In run R13:
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
@@ -343,8 +352,7 @@ Hand-off views
 
 ``make views`` writes the hand-off views into ``build/meerane_bse/views``
 from the final database of the layout, each view in a session of its own.
-The figures in this section come from the final database of run R11, except
-where R3 (commit 681d897) is named.
+The figures in this section come from the final database of run R13.
 
 ========================= ===================================================
 File                      Content
@@ -400,16 +408,16 @@ the top derates the block's delays as it derates any cell's. The clock
 insertion is given without derates.
 
 The model writer leaves out the arc from ``core_clk`` to ``s_axil_aclk``,
-and its clock insertion takes the ``lite_clk`` registers without the divider
-ahead of them. In run R3 it gave 271.5 ps at SS where the ``core_clk``
-registers had 262.3 ps. In run R9, the layout of release 1.1, the two lay
-0.3 ps apart (275.7 and 275.4 ps with no input slew). This comparison was not
-repeated for release 1.2. The views step therefore measures both on the
-same timer and writes them into the model: the insertion of ``core_clk`` over
-the input slew, and the early and late arrival of the forwarded clock over
-the input slew and the load on ``s_axil_aclk``.
+and its clock insertion is that of the ``lite_clk`` registers, not of the
+``core_clk`` registers that the SoC balances against. On the final database
+of run R13, with no input slew, it gives 281.95 ps at SS, the latest
+``lite_clk`` register through the divider, where the ``core_clk`` registers
+have 276.85 ps, and 167.79 ps at FF against 167.53 ps. The views step
+therefore measures both on the same timer and writes them into the model: the
+insertion of ``core_clk`` over the input slew, and the early and late arrival
+of the forwarded clock over the input slew and the load on ``s_axil_aclk``.
 
-The early insertion of ``core_clk`` in the models (0.19 ps at SS in run R11)
+The early insertion of ``core_clk`` in the models (0.07 ps at SS in run R13)
 is that of the divider's register, which stands beside the pin at the root
 of the tree and takes part in no port path. The SoC should balance its tree
 on the register figures under Clocks, not on that value.
@@ -432,19 +440,30 @@ it is given the second one that ``lite_clk`` has::
     set_multicycle_path -setup 2 -start -through $outputs -to [get_clocks s_axil_aclk]
     set_multicycle_path -hold 1 -start -through $outputs -to [get_clocks s_axil_aclk]
 
-Timed so on the SS model with 890 ps budgets and no derates, three AXI4-Lite
-ports came out 14 to 53 ps more pessimistic than the flat design
-(``s_axil_awvalid``, ``s_axil_araddr[4]``, ``s_axil_rdata[3]``, run R3). The
-forwarded clock and the AXI4-Lite registers share the ``lite_clk`` tree up to
-the trunk, and a model gives the top no reconvergence credit for that shared
-part.
+Timed so with 890 ps budgets, no derates and no uncertainty, every setup
+and hold figure of the 100 AXI4-Lite ports that have a path came out more
+pessimistic on the model than on the flat design, which needs no multicycle
+paths since its registers run on ``lite_clk`` (run R13):
 
-No port path passes through an SRAM: in run R3 the timer found no path from
+========== ==================== ====================
+Ports      SS                   FF
+========== ==================== ====================
+outputs    12.8 to 13.3 ps      6.9 to 7.1 ps
+inputs     31.3 to 49.9 ps      17.5 to 27.1 ps
+========== ==================== ====================
+
+The forwarded clock and the AXI4-Lite registers share the ``lite_clk`` tree
+up to its last branch, and the flat design takes 13.0 ps of reconvergence
+credit for that shared part at SS, which a model cannot give the top. The
+inputs lose more, since the model's setup and hold checks carry the derates
+of the functional constraints.
+
+No port path passes through an SRAM: in run R13 the timer found no path from
 an input to an SRAM pin, nor from an SRAM to an output. The arcs of the
 models therefore carry no delay of the typical-only SRAM view. The minimum
-period that the models state for ``core_clk`` (865.2 ps at SS, 478.6 ps at
+period that the models state for ``core_clk`` (872.3 ps at SS, 483.3 ps at
 FF) comes from the internal paths, the SRAM paths among them, and is an
-estimate. The models have no power data, the area they state (19,440 um2) is
+estimate. The models have no power data, the area they state (19,033 um2) is
 that of the cells and not of the outline (36,507 um2), and no crosstalk is
 modelled.
 
@@ -495,35 +514,34 @@ The tolerances are these:
   database, so any difference is a fault.
 - A model figure may be at most 2 ps more optimistic than the flat design.
   Interpolation between the characterized slews and loads moved the stream,
-  reset and scan figures by up to 0.9 ps in R11, the most optimistic figure
-  was 0.28 ps off, and 2 ps is a fifth of the hold uncertainty.
+  reset and scan figures by up to 0.7 ps in R13, the most optimistic figure
+  was 0.30 ps off, and 2 ps is a fifth of the hold uncertainty.
 - A model figure may be at most 25 ps more pessimistic. The layout tool's
   timer, which writes the models, takes other delays than sign-off's timer
   through some AND-OR cells, so a few AXI4-Lite inputs read later setup and
-  hold requirements (18.9 ps at most in R3, 16.2 ps in R11). Pessimism costs
-  the top margin and hides no failure, and 25 ps stays below the setup
-  uncertainty of 27 ps.
+  hold requirements (13.6 ps at most in R13). Pessimism costs the top margin
+  and hides no failure, and 25 ps stays below the setup uncertainty of 27 ps.
 - The insertion and the forwarded clock, 2 ps either way, since an error in
   either direction misleads the top's clock tree and its hold checks.
 
 Later setup and hold requirements, later latest outputs and earlier earliest
-outputs count as pessimistic. Results on the final database of run R11:
+outputs count as pessimistic. Results on the final database of run R13:
 
 ========================================= ======================== ========================
 Figure                                    SS                       FF
 ========================================= ======================== ========================
 outline and 782 signal pins               equal                    equal
-insertion of ``core_clk``, max rise       265.53 ps flat,          169.87 ps flat,
-                                          265.49 ps model          169.86 ps model
-``s_axil_aclk`` rise, late                285.04 ps flat,          172.12 ps flat,
-                                          285.12 ps model          172.14 ps model
-most optimistic port figure               0.28 ps                  0.12 ps
-most pessimistic port figure              16.23 ps, hold of        7.26 ps, hold of
-                                          ``s_axil_arvalid``       ``s_axil_arvalid``
-streams, reset and scan ports             within 0.9 ps            within 0.4 ps
+insertion of ``core_clk``, max rise       276.93 ps flat,          167.53 ps flat,
+                                          276.85 ps model          167.53 ps model
+``s_axil_aclk`` rise, late                300.09 ps flat,          179.76 ps flat,
+                                          300.16 ps model          179.79 ps model
+most optimistic port figure               0.30 ps                  0.08 ps
+most pessimistic port figure              13.55 ps, hold of        2.85 ps, setup of
+                                          ``s_axil_arvalid``       ``s_axil_araddr[0]``
+streams, reset and scan ports             within 0.7 ps            within 0.5 ps
 ========================================= ======================== ========================
 
-The SPEF of R11 annotates every net that has a load. Of the 65,201 nets,
+The SPEF of R13 annotates every net that has a load. Of the 60,875 nets,
 195 are open cell outputs, with a driver and no load, which have no wire to
 extract. Both SDC files read without a warning.
 
@@ -550,7 +568,7 @@ What was not checked
 --------------------
 
 - The SoC's bump map was not available. The drop figures rest on the assumed
-  map under Power, and the map with one bump in four was computed on VDD only.
+  map under Power and on the two variants of it given there.
 - The drop is static. No dynamic drop was computed.
 - The kit's Liberty of both SRAMs is typical only, so their timing at SS and
   FF and their power at every corner are estimates. The kit has no layout of
@@ -564,7 +582,7 @@ What was not checked
 - The kit has no antenna rules, so antennas were not checked and the abstract
   has no antenna figures.
 - Sign-off runs DRC on a sample of windows at this die size (76 of 378 in run
-  R3). LVS traces the metal to the pins and extracts no devices.
+  R13). LVS traces the metal to the pins and extracts no devices.
 - The timing models cover the functional mode only.
 - The block is timed with ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on
   every output. The SoC's own drivers and loads are timed only at the top.

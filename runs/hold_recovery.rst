@@ -209,6 +209,7 @@ placed cells                        57,878                   53,552
 cell area                           9,101.3 um2              8,694.1 um2
 power at TT, workload               44.41 mW                 43.30 mW
 clock tree power                    4.52 mW                  4.04 mW
+hold buffers, clock buffers (table) 1.13 mW, 3.59 mW         0.42 mW, 3.09 mW
 SRAM lead at SS, FF                 32 to 47 ps, 16 to 25 ps 45 to 52 ps, 25 to 31 ps
 core_clk mean insertion, SS         264.9 ps                 268.2 ps
 core_clk skew, SS                   16.4 ps                  48.6 ps (input lead in it)
@@ -221,4 +222,7 @@ IR drop, VDD and VSS                0.72%, 0.65%             0.69%, 0.75%
 
 The wire length rose by 8%, and the cause was not traced. The SRAM
 orientations reverse the pin order along each pin edge, and the chains take
-a new order, so both are candidates. The SRAM lead and insertion are the layout's own extracted clock report.
+a new order, so both are candidates. The SRAM lead and insertion are the layout's own extracted clock report,
+and the hold and clock buffer power comes from ``make power-table`` (R12 and
+R15). In R15 the seven SRAM clock gates stand 2.7 to 5.6 um from their
+macro pins, each driving its pin directly.

@@ -223,3 +223,56 @@ that decided something. P1 ran with four threads.
      - 57,878
      - 36,507 (die)
      - Power recovery
+   * - H1 to H7
+     - 99f618a to e0b2ca4
+     - layouts to fill and extraction from release 1.2's netlist, four
+       threads (H7 eight from the tree on), no sign-off; power group alone
+       on H1, H2, H3, H5 and H6
+     - +15.0 to +24.5 (own report)
+     - 0
+     - +6.9 to +8.8 (FF, own report)
+     - not recorded
+     - 0
+     - 53,803 to 55,532 instances
+     - 36,507 (die)
+     - Hold-repair recovery
+   * - R13
+     - e0b2ca4
+     - hold-repair change (SRAM clock pins at rows, scan order by leaf,
+       input registers ahead, test-mode bypass delay); clean checkout to
+       GDS and views, whole sign-off with ``--record``, every project
+       script; SIGNOFF PASS, 43.30 mW at TT, 1,317 hold cells
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Hold-repair recovery
+   * - R14
+     - e0b2ca4
+     - the same with ``--release``, run beside R13 and so against release
+       1.2's record; SIGNOFF FAIL on the record check alone (cell area,
+       power, wire length moved), final DEF equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Hold-repair recovery
+   * - R15
+     - 84dbe8a (release 1.3)
+     - clean checkout to GDS and views, whole sign-off with ``--release``,
+       every project script; SIGNOFF PASS, record 16 of 16 within
+       R13's figures, final DEF equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Hold-repair recovery

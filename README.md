@@ -11,49 +11,57 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed design of run R11 (`make picture`): the
+The picture shows the routed design of run R13 (`make picture`): the
 channel and beam-power stores along the north edge with their shared pin
 channels, the report buffers on the east edge, and the logic flowing from
 the antenna pins on the west.
 
 ## Status
 
-The design is **signed off** and released as 1.2, commit 9d0c264 (tag
-1.2). Release 1.2 cuts the power on the sustained workload from 71.6 mW to
-44.4 mW at TT, under the goal of 48 mW, at the same clock, outline and bars.
-Its release run R12 cloned that commit into an empty folder, ran `make
-signoff` with eight threads and `--release`, and gave `SIGNOFF PASS
+The design is **signed off** and released as 1.3, commit 84dbe8a (tag
+1.3). Release 1.3 recovers the hold repair that release 1.2's gated SRAM
+clocks had cost: 1,317 hold-repair cells in the final layout against 6,237,
+53,552 placed cells against 57,878, and 43.30 mW at TT on the sustained
+workload against 44.41 mW, at the same clock, outline, RTL function and
+bars. Its release run R15 cloned that commit into an empty folder, ran
+`make signoff` with seven threads and `--release`, and gave `SIGNOFF PASS
 meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults`.
 The project's proof of the final netlist against the RTL and every project
-script passed. R12's final DEF is the same file as that of run R11, the
-clean-checkout run at commit 5739078 from which runs/signoff.csv was
-recorded, and its figures equal R11's. tb/pending, the list of open items,
-holds no open row.
+script passed. R15's final DEF is the same file as that of run R13, the
+clean-checkout run at commit e0b2ca4 from which runs/signoff.csv was
+recorded. tb/pending, the locked list of open items, holds its one general
+row and no open item.
 
-The SRAM clocks are now gated on access, the FFT does not compute the beats
-that nothing reads, and the beam register loads only the beams that are
-read (specification, section Power; runs/power_recovery.rst). This was an
-RTL change after freeze, the second (specification, section RTL freeze).
-Ports, function, latency and the outline (209.304 by 174.420 um) are
-unchanged. Release 1.1 (commit 9702c43, tag 1.1) stays buildable from its
-tag.
+Each SRAM's clock pin now faces rows, so its clock gate drives it directly;
+the scan chains are stitched by clock leaf once the tree is built; the
+registers that take the antenna stream are clocked ahead of the others; and
+in test mode four buffers stand in for the divider ahead of the `lite_clk`
+registers (specification, sections Floorplan and Test mode and scan;
+runs/hold_recovery.rst). The RTL assertions are held off until the first
+core reset, a simulation-only change after freeze, the third (specification,
+section RTL freeze), which leaves the synthesized netlist unchanged. Ports,
+function, latency and the outline (209.304 by 174.420 um) are unchanged.
+Releases 1.1 (commit 9702c43) and 1.2 (commit 9d0c264) stay buildable from
+their tags.
 
-| Target | Limit | Measured in R12 (equal to R11) |
+| Target | Limit | Measured in R13 (equal in R15) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +29.7 ps |
-| Hold at SS and FF | no violation | +24.9 ps at SS, +7.6 ps at FF |
-| Scan shift at 100 MHz | no violation | setup +3,536 ps at SS, hold +7.6 ps at FF |
-| Insertion delay, core_clk | 350 ps | 264.9 ps mean, 272.4 ps max at SS, 171.9 ps max at FF, routed and extracted |
-| Insertion delay, lite_clk | 420 ps | 273.7 ps mean, 274.1 ps max at SS |
-| Clock skew | 80 ps | 16.4 ps core_clk and 0.9 ps lite_clk at SS |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.6 ps |
+| Hold at SS and FF | no violation | +23.2 ps at SS, +7.0 ps at FF |
+| Scan shift at 100 MHz | no violation | setup +3,595 ps at SS, hold +7.0 ps at FF |
+| Insertion delay, core_clk | 350 ps | 268.2 ps mean, 278.1 ps max at SS, 168.0 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 283.6 ps mean, 284.1 ps max at SS |
+| Clock skew | 80 ps | 48.6 ps core_clk (about 39 ps of it the input registers' lead) and 0.7 ps lite_clk at SS |
+| Port register skew (sign-off) | 44.45 ps from the mean | 38.4 ps at SS, the antenna stream's input registers |
 | Throughput | 3,168 cycles per symbol | 3,168 (bench `test=workload`) |
 | Latency, antenna sample to its beams | 10 cycles | 8 (bench `test=workload`) |
-| Size | about 50,000 cells | 48,332 synthesized, 57,878 placed with tree, hold and port buffers |
-| SLVT share | at most 28% of cells | 6.61% |
+| Size | about 50,000 cells | 48,332 synthesized, 53,552 placed with tree, hold and port buffers |
+| Hold-repair cells | at most 3,632 (release 1.0) | 1,317 (6,237 in release 1.2), `make hold-table` |
+| SLVT share | at most 28% of cells | 6.06% |
 | Starting utilization | 52% | 50.8% in the frozen outline |
 | Aspect ratio | 1.2:1 | 1.200 (209.304 x 174.420 um die) |
-| Power, sustained workload, 3 mW per SRAM added | at most 48 mW at TT | 44.41 mW at TT (71.63 mW in release 1.1) |
-| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.72% (5.04 mV), VSS 0.65% (4.58 mV), with an assumed bump map |
+| Power, sustained workload, 3 mW per SRAM added | at most 48 mW at TT | 43.30 mW at TT (44.41 mW in release 1.2) |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.69% (4.84 mV), VSS 0.75% (5.24 mV), with an assumed bump map |
 | DRC, LVS, antennas | clean | 0 violations, 0 opens, 0 shorts; the kit has no antenna rules |
 | Coverage | 90% lines and branches | 100% and 100% |
 | Mutants | 85% and 70% caught | 100% and 85% |
@@ -79,7 +87,7 @@ tools/README.rst, which says which tool runs each step.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run, and the project's own checks |
-| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks and the power table by unit and class (build/meerane_bse/power_table.txt) |
+| `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt) and the hold cells by class and stage (build/meerane_bse/hold_table.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
 | `make sim` | every testbench run in both simulators |
