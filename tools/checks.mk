@@ -4,4 +4,4 @@ SIM_THREADS ?= 4
 # $(call four_state_sim,TOP,FILES,PLUSARGS,LOG) compiles and runs a bench with
 # every register starting unknown. Kit cell models run without their specify
 # blocks, at zero delay.
-four_state_sim = poppy sim --top $(1) --threads $(SIM_THREADS) -nospecify $(2) $(3) > $(4) 2>&1
+four_state_sim = poppy sim --top $(1) --threads $(SIM_THREADS) -nospecify -D BSE_TOP=$(DESIGN) $(2) $(3) > $(4) 2>&1

@@ -1,6 +1,5 @@
-lassign $argv netlist reports ports threads
+lassign $argv netlist reports design threads
 set root [file normalize [file join [file dirname [info script]] ..]]
-set design meerane_bse
 file mkdir [file dirname $netlist] $reports
 
 set_thread_count $threads
@@ -25,7 +24,8 @@ read_liberty $cells/fakeram_256x128.lib
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF*}
 
 # sources
-read_rtl -top $design -parameter PORTS=$ports [lsort [glob $root/rtl/*.sv]]
+# The port count is a parameter of the top of each design, so none is set here.
+read_rtl -top $design [lsort [glob $root/rtl/*.sv]]
 
 # registers
 # Registers keep the names and the polarity of the RTL, so that the netlist is

@@ -13,7 +13,7 @@ MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeram_256x128.lib
 # synthesis
 $(NETLIST): $(RTL) constraints/$(DESIGN).func.sdc tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR) $(PORTS) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	gatesyn tools/synth.tcl $(NETLIST) $(SYNTH_DIR) $(DESIGN) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -n 30 $(SYNTH_DIR)/synth.log; exit 1)
 	@! grep -h "SDC-002" $(SYNTH_DIR)/synth.log
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
