@@ -1,5 +1,7 @@
-DESIGN := meerane_bse
-PORTS ?= 2
+# the two-port block, or its three-port derivative with DESIGN=meerane_bse_p3
+DESIGN ?= meerane_bse
+PORTS := $(if $(filter meerane_bse_p3,$(DESIGN)),3,2)
+DESIGN_JSON := $(if $(filter meerane_bse,$(DESIGN)),design.json,designs/$(DESIGN).json)
 CONFIG := signoff/$(DESIGN).toml
 
 BUILD_DIR ?= build/$(DESIGN)
@@ -12,9 +14,9 @@ SDC_FILE ?= constraints/$(DESIGN).func.sdc
 RTL := $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := $(wildcard rtl/models/*.sv)
 CELL_MODELS := $(wildcard tb/cells/*.sv)
-BENCH := tb/bse_model_pkg.sv tb/$(DESIGN)_tb.sv
-BENCH_TOP := $(DESIGN)_tb
-TESTS ?= $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH := tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
+BENCH_TOP := meerane_bse_tb
+TESTS ?= $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 PERIOD_ARG := +period_ns=0.889
 
 .PHONY: all synth lint lint-rtl sim sim-verilator sim-four-state signoff-front early equiv equiv-final equiv-test \
@@ -61,14 +63,17 @@ $(RESULTS)/placed.v: $(RESULTS)/placed.def
 	  || (tail -n 30 $(BUILD_DIR)/write_verilog.log; exit 1)
 
 # accumulator structure
+# The three-port top holds the two-port one as u_bse.
+ACCUMULATOR_ARGS := --ports $(PORTS) --top $(DESIGN) $(if $(filter meerane_bse,$(DESIGN)),,--scope u_bse.)
+
 check-accumulators: $(NETLIST)
-	python3 scripts/check_accumulators.py --ports $(PORTS) $(NETLIST)
+	python3 scripts/check_accumulators.py $(ACCUMULATOR_ARGS) $(NETLIST)
 
 check-accumulators-placed: $(RESULTS)/placed.v
-	python3 scripts/check_accumulators.py --ports $(PORTS) $(RESULTS)/placed.v
+	python3 scripts/check_accumulators.py $(ACCUMULATOR_ARGS) $(RESULTS)/placed.v
 
 check-accumulators-final: $(RESULTS)/final.v
-	python3 scripts/check_accumulators.py --ports $(PORTS) $(RESULTS)/final.v
+	python3 scripts/check_accumulators.py $(ACCUMULATOR_ARGS) $(RESULTS)/final.v
 
 # the same check on netlists with planted faults, each of which must fail
 check-accumulators-faults: $(NETLIST)

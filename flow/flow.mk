@@ -1,4 +1,4 @@
-DESIGN := meerane_bse
+DESIGN ?= meerane_bse
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/$(DESIGN)
 NETLIST ?= $(BUILD_DIR)/synth.v
@@ -17,7 +17,7 @@ RESULTS := $(BUILD_DIR)
 REPORTS := $(BUILD_DIR)/reports
 LOGS := $(BUILD_DIR)/logs
 VIEWS := $(BUILD_DIR)/views
-export PLATFORM_DIR RESULTS REPORTS NETLIST SDC_FILE SYNTH_AREA_REPORT THREADS
+export DESIGN PLATFORM_DIR RESULTS REPORTS NETLIST SDC_FILE SYNTH_AREA_REPORT THREADS
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/scan.tcl $(LAYOUT_SDC)
 
@@ -266,8 +266,10 @@ BUMP_PAD_UM := 16
 
 bumps: $(RESULTS)/bumps.toml
 
-$(RESULTS)/bumps.toml: $(RESULTS)/final.def signoff/bump_map.csv scripts/bump_feeds.py
-	$(PYTHON_EXE) scripts/bump_feeds.py --def $< --bumps signoff/bump_map.csv --pad $(BUMP_PAD_UM) > $@.tmp
+BUMP_MAP := $(if $(filter meerane_bse,$(DESIGN)),signoff/bump_map.csv,signoff/$(DESIGN).bump_map.csv)
+
+$(RESULTS)/bumps.toml: $(RESULTS)/final.def $(BUMP_MAP) scripts/bump_feeds.py
+	$(PYTHON_EXE) scripts/bump_feeds.py --def $< --bumps $(BUMP_MAP) --pad $(BUMP_PAD_UM) > $@.tmp
 	mv $@.tmp $@
 
 # sign-off of the routed design, with the project's own checks

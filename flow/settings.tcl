@@ -1,4 +1,4 @@
-set design meerane_bse
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "meerane_bse"}]
 set platform $::env(PLATFORM_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -11,8 +11,11 @@ set macro_masters {fakeram7_64x256 fakeram_256x128}
 set site_name asap7sc7p5t
 set start_utilization 0.52
 set aspect_ratio 1.2
-set frozen_rows 630
-set frozen_sites 3796
+# outline frozen with the RTL
+if {$design eq "meerane_bse"} {
+  set frozen_rows 630
+  set frozen_sites 3796
+}
 set core_margin 2.16
 set macro_halo 2.16
 set gate_strip 1.08

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-ACCUMULATOR = re.compile(r"^u_accum\.gen_beam\[(\d+)\]\.gen_port\[(\d+)\]\.gen_part\[(\d+)\]\.acc_q\[(\d+)\]")
+ACCUMULATOR = r"u_accum\.gen_beam\[(\d+)\]\.gen_port\[(\d+)\]\.gen_part\[(\d+)\]\.acc_q\[(\d+)\]"
 BEAMS, PARTS, WIDTH = 16, 2, 20
 TEST_PINS = {"SI", "SE"}
 
@@ -169,6 +169,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--ports", type=int, default=2)
     parser.add_argument("--top", default="meerane_bse")
+    parser.add_argument("--scope", default="", help="instance prefix of the block under the top, such as u_bse.")
     parser.add_argument("--liberty", nargs="*", help="Liberty files; default: the kit's slow corner and the SRAM macros")
     options = parser.parse_args()
 
@@ -179,13 +180,14 @@ def main():
         raise SystemExit("check_accumulators: no Liberty files found (is FLOW_HOME set?)")
     cells = read_liberty(libraries)
     instances, assigns = read_netlist(options.netlist, options.top)
+    accumulator = re.compile("^" + re.escape(options.scope) + ACCUMULATOR)
     kinds, edges = build_graph(instances, assigns, cells)
 
     # one register per bit
     faults = []
     bits = collections.defaultdict(list)
     for instance, (cell, sequential) in kinds.items():
-        match = ACCUMULATOR.match(instance)
+        match = accumulator.match(instance)
         if match:
             beam, port, part, bit = map(int, match.groups())
             if not sequential:

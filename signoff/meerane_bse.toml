@@ -28,7 +28,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the eight chains stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, and the eight chains are stitched by location after the first global placement and stitched again by clock leaf after the clock tree"
 
 [[allow]]
 what = "unread_input"

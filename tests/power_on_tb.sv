@@ -1,3 +1,7 @@
+`ifndef BSE_TOP
+`define BSE_TOP meerane_bse
+`endif
+
 `timescale 1ns / 1ps
 
 module power_on_tb;
@@ -31,7 +35,7 @@ module power_on_tb;
 
   // Payload inputs stay unknown throughout, because a stream or bus that is
   // idle may carry anything. Valid and ready inputs are held low.
-  meerane_bse dut (
+  `BSE_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .s_ant_tvalid   (1'b0),

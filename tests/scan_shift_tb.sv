@@ -1,3 +1,7 @@
+`ifndef BSE_TOP
+`define BSE_TOP meerane_bse
+`endif
+
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -29,7 +33,7 @@ module scan_shift_tb;
   logic [31:0]  s_axil_rdata;
   logic [1:0]   s_axil_rresp;
 
-  meerane_bse dut (
+  `BSE_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .s_ant_tvalid   (1'b0),
