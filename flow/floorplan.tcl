@@ -199,10 +199,15 @@ foreach pair $column_pairs {
   place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {$x + $store_width + $pair_channel}] $y] -orientation MX
 }
 
+# The banks' clock pins go to the south end of their pin edge, over rows
+# below the column. Where the column leaves no rows below it, the banks stay
+# unmirrored, so that the pins come to the north end, at the strip of rows
+# above the banks.
 set bank_y [snap_down [expr {$y - $column_gap - $bank_height}] $core_y0 $row_height]
+set bank_orientation [expr {$bank_y - $core_y0 >= $column_gap ? "MX" : "R0"}]
 set x [expr {$core_x1 - $bank_width}]
 foreach bank [lreverse $output_banks] {
-  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation MX
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $bank_orientation
   set x [expr {$x - $bank_channel - $bank_width}]
 }
 

@@ -211,6 +211,30 @@ foreach blockage [$block getBlockages] {
 result [expr {$channel_blockages >= [dict size $pairs]}] \
   "$channel_blockages partial blockages over [dict size $pairs] pair channels"
 
+# SRAM clock pins
+# Each SRAM is clocked through a gate of its own that stands at the clock
+# pin, so a row must lie within the halos and the gate strip of that pin.
+set gate_reach [expr {2 * $macro_halo + $gate_strip}]
+set rows [lmap row [$block getRows] {box_of $row}]
+foreach inst $macros {
+  set clock [$inst findITerm clk]
+  if {$clock eq "NULL"} {
+    result 0 "[$inst getName] has no clock pin"
+    continue
+  }
+  lassign [box_of $clock] px0 py0 px1 py1
+  set x [expr {($px0 + $px1) / 2}]
+  set y [expr {($py0 + $py1) / 2}]
+  set nearest inf
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set distance [expr {max($rx0 - $x, 0, $x - $rx1) + max($ry0 - $y, 0, $y - $ry1)}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  result [expr {$nearest <= $gate_reach}] \
+    "[$inst getName] clock pin [format %.2f $nearest] um from a row (at most [format %.2f $gate_reach])"
+}
+
 # pin sides
 proc pin_side {bterm} {
   lassign [box_of $bterm] x0 y0 x1 y1
