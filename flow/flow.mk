@@ -28,7 +28,7 @@ define run_stage
 	$(1) $(PNR) $(2) > $(LOGS)/$(3).log 2>&1 || (tail -n 30 $(LOGS)/$(3).log; exit 1)
 endef
 
-.PHONY: power-table hold-table floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
+.PHONY: power-table hold-table path-excerpts floorplan place cts route eco gds views picture bumps check-floorplan check-floorplan-test \
   check-clocks check-clocks-test check-views check-views-test signoff
 
 floorplan: $(RESULTS)/pdn.odb
@@ -277,7 +277,7 @@ $(RESULTS)/bumps.toml: $(RESULTS)/final.def $(BUMP_MAP) scripts/bump_feeds.py
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLIST) views
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) equiv-final check-clocks check-views checks check-accumulators check-accumulators-final check-floorplan \
-	  power-table hold-table
+	  power-table hold-table path-excerpts
 
 # power by unit and cell class, with gate and SRAM duties, from sign-off's power run
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
@@ -311,3 +311,9 @@ hold-table: scripts/hold_cells.tcl scripts/hold_table.py
 	python3 scripts/hold_table.py --classes $(REPORTS)/final.hold_classes $(HOLD_LISTS) > $(BUILD_DIR)/hold_table.txt \
 	  || { tail -n 3 $(BUILD_DIR)/hold_table.txt; exit 1; }
 	sed -n '/^Hold-repair cells by class/,/^$$/p' $(BUILD_DIR)/hold_table.txt
+
+# short excerpts of the worst setup, hold and port paths of sign-off's run
+path-excerpts:
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) --run $(DESIGN) > $(BUILD_DIR)/paths.txt \
+	  || { cat $(BUILD_DIR)/paths.txt; exit 1; }
+	cat $(BUILD_DIR)/paths.txt

@@ -6,11 +6,12 @@ export PLATFORM_DIR
 CHECKS_DIR = $(BUILD_DIR)/checks
 
 .PHONY: checks checks-test scan-shift scan-shift-test power-on power-on-test \
-  check-slvt check-slvt-test check-outline check-outline-test check-pins check-pins-test power-table-test hold-table-test
+  check-slvt check-slvt-test check-outline check-outline-test check-pins check-pins-test power-table-test hold-table-test \
+  path-excerpts-test
 
 checks: scan-shift power-on check-slvt check-outline check-pins
 checks-test: scan-shift-test power-on-test check-slvt-test check-outline-test check-pins-test power-table-test \
-  hold-table-test
+  hold-table-test path-excerpts-test
 
 # cell models
 # The kit has models of the RVT cells only. The LVT and SLVT cells have the
@@ -147,3 +148,7 @@ power-table-test: scripts/power_table.py tests/cases/power_table_faults.py
 # hold table on small stage lists and on damaged copies of them
 hold-table-test: scripts/hold_table.py tests/cases/hold_table_faults.py
 	python3 tests/cases/hold_table_faults.py $(CHECKS_DIR)/hold_table
+
+# path excerpts on a small sign-off folder and on damaged copies of it
+path-excerpts-test: scripts/path_excerpts.py tests/cases/path_excerpts_faults.py
+	python3 tests/cases/path_excerpts_faults.py $(CHECKS_DIR)/path_excerpts
