@@ -15,6 +15,9 @@ set aspect_ratio 1.2
 if {$design eq "meerane_bse"} {
   set frozen_rows 630
   set frozen_sites 3796
+} elseif {$design eq "meerane_bse_p3"} {
+  set frozen_rows 704
+  set frozen_sites 4240
 }
 set core_margin 2.16
 set macro_halo 2.16

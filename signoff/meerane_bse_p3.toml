@@ -46,3 +46,14 @@ reason = "no register field lies above CONTROL bit 24, and the interface specifi
 [[rebuilt]]
 committed = "signoff/meerane_bse_p3.bumps.toml"
 built = "build/meerane_bse_p3/bumps.toml"
+
+# outline, frozen with the RTL
+[[goal]]
+figure = "die_width_um"
+min = 233.27
+max = 233.29
+
+[[goal]]
+figure = "die_height_um"
+min = 194.39
+max = 194.41
