@@ -9,7 +9,10 @@ of the design after RTL freeze added row 16, and a review of the power plan
 (specification, section Power), given only the statement of work and the
 specification, added rows 17 to 23. A review of the clocking and
 floorplan change for hold repair, given the same two documents, added rows
-24 to 30. Each row below
+24 to 30. A review of the three-port derivative, given the statement of
+work and the specification with the derivative's sections, added rows 31
+to 34, and row 35 was found while the derivative's floorplan was written
+into the specification. Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
 are named by their plusargs, as the verification plan lists them.
@@ -295,3 +298,59 @@ are named by their plusargs, as the verification plan lists them.
      - minor
      - Corrected.
      - specification
+   * - 31
+     - Port 2 was said to share the pilot element of comb 0 because the
+       carrier starts at point A. With the higher-layer option
+       ``dmrs-Uplink-r16`` configured, CDM group 1 takes the complement of
+       ``n_SCID`` in ``c_init``; at ``N_ID`` = 0, ``n_SCID`` = 0, slot 0,
+       symbol 2 the two values are 393,216 and 393,217, and 32 comb 1
+       pilots despread with comb 0's sequence sum to 10 - 2j against 64.
+     - moderate
+     - The specification gives both reasons (the same group of four
+       subcarriers from point A, one ``c_init`` for both CDM groups) and
+       states that the block does not support ``dmrs-Uplink-r16``; the
+       integration notes repeat the restriction. A second ``c_init`` for
+       comb 1 would be an RTL change and is not made.
+     - bench runs at ``PORTS`` = 3, where port 2 is checked against the
+       model on every subband; the unsupported configuration has no run
+   * - 32
+     - The derivative's east column was given as 188.4 um with two gaps of
+       5.4 um, while the macros on the track grid leave gaps of 5.38 and
+       5.54 um (188.52 um), each strip holds three rows and not the four
+       of section Floorplan, and the report buffers were listed as R0
+       where section Floorplan named all three east macros MX.
+     - minor
+     - The derivative's section gives the gaps, the column height and the
+       three rows as placed, and section Floorplan states the R0 rule for
+       the report buffers in one place.
+     - ``make check-floorplan`` on the derivative (orientation and the
+       distance of each SRAM clock pin to a row); floorplan of run D2
+   * - 33
+     - The derivative's pair channels were said to be filled to half as in
+       the two-port block, whose 15.49 um channels leave 11.17 um between
+       the halos and so hold no rows at all.
+     - minor
+     - The channel rows are stated as the derivative's own, under the
+       partial blockage that the script sets over every pair channel, with
+       the measured fill.
+     - placed design of run D2: each channel's 974 um2 of rows holds 348
+       taps and no other cell
+   * - 34
+     - The derivative's drop figure could not be reproduced, since neither
+       the bump pitch nor the pattern over the larger die was given.
+     - minor
+     - The derivative's power grid section gives the assumed map: the
+       two-port pitch and phase, 20 VDD and 24 VSS bumps.
+     - sign-off drop of run D2 with that map
+   * - 35
+     - With port 2's pair in the east column, the report buffers stood 1.37
+       um above the core's south edge, mirrored as in the two-port block,
+       so report buffer 1's clock pin lay 22.9 um from the nearest row and
+       its gate could not stand at the pin.
+     - minor
+     - Where no rows lie below the east column the report buffers stay
+       unmirrored, and both clock pins reach the strip of rows above them
+       (2.2 and 2.8 um). The floorplan check measures every SRAM clock pin
+       against the nearest row and fails at more than 5.4 um.
+     - ``make check-floorplan`` on runs D1 (fails) and D2 (passes); the
+       two-port floorplan is unchanged

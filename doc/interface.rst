@@ -2,9 +2,10 @@ Meerane-BSE interface
 =====================
 
 This document specifies what is seen at the ports and registers of
-``meerane_bse``. The function behind them is in the Meerane-BSE
-specification. Every output is driven from a register, and every
-input is sampled by a register before any logic.
+``meerane_bse`` and of its three-port derivative ``meerane_bse_p3``, which
+differs only as given in section Three-port derivative. The function behind
+them is in the Meerane-BSE specification. Every output is driven from a
+register, and every input is sampled by a register before any logic.
 
 Ports
 -----
@@ -164,3 +165,44 @@ A sticky flag that is set and cleared in the same core cycle stays set.
 so ``TABLE_VALID`` is then 0. A
 read returns the flags as they were in the ``core_clk`` cycle before the
 read was taken.
+
+Three-port derivative
+---------------------
+
+``meerane_bse_p3`` estimates three ports per pass (``PORTS`` = 3). Its
+ports have the names, widths, directions, clocks and edges of the table
+above, and its AXI4-Lite slave, register map and outcomes are those of this
+document. It differs at its ports as follows.
+
+============================================= ================== ==================
+Item                                          ``meerane_bse``    ``meerane_bse_p3``
+============================================= ================== ==================
+top module                                    ``meerane_bse``    ``meerane_bse_p3``
+``ID``                                        ``0x4253_0102``    ``0x4253_0103``
+antenna beats read on a DMRS symbol           even beats         every beat
+words for each accepted subband on ``m_est``  3                  4
+longest report                                150 words          200 words
+first word of a report, edges after last beat 40                 41
+============================================= ================== ==================
+
+Port 2 takes its pilots from the odd beats of a DMRS symbol (comb 1), so
+these beats change the derivative's estimates and powers, where the
+two-port block ignores them. The first word of a report is sampled high on
+the rising edge given above, counted from the edge that sampled the
+symbol's last beat, when the other bank is not being read. The words of an
+accepted subband come in this order, each laid out as in section Estimate
+report of the specification:
+
+====== ====================
+Word   Content
+====== ====================
+0      header
+1      port 0 estimates
+2      port 1 estimates
+3      port 2 estimates
+====== ====================
+
+The beam stream, its latency of 8 cycles, and the ``CONTROL``,
+``SCRAMBLING``, ``COMMAND`` and ``STATUS`` registers are unchanged. The
+pins keep their edges, and their positions follow the derivative's own die
+(specification, section Three-port derivative).

@@ -13,18 +13,21 @@ report after each DMRS symbol.
 
 The block is a hard macro on ASAP7, implemented flat as one level named
 ``meerane_bse``, and closed at 1.125 GHz at the slow corner. The SoC
-carries four instances, one for each 16-element subarray. Ports, registers
-and the outcome of colliding requests are given in the Meerane-BSE
-interface specification. This document gives the function, the
+carries four instances, one for each 16-element subarray. A derivative
+that estimates three ports per pass, ``meerane_bse_p3``, is a separate hard
+macro built from the same RTL (section Three-port derivative). Ports,
+registers and the outcome of colliding requests are given in the
+Meerane-BSE interface specification. This document gives the function, the
 number formats, the timing and the physical plan.
 
 Sizing parameter
 ----------------
 
-``PORTS`` is the number of DMRS ports estimated per pass. It is 1 to 3 and
-is set to 2. Ports 0 and 1 are the two ports of CDM group 0, and port 2 (at
-``PORTS`` = 3) is the first port of CDM group 1. Every rule below is written
-for any value of ``PORTS``.
+``PORTS`` is the number of DMRS ports estimated per pass. It is 1 to 3.
+``meerane_bse`` is built at 2 and ``meerane_bse_p3`` at 3. Ports 0 and 1
+are the two ports of CDM group 0, and port 2 (at ``PORTS`` = 3) is the
+first port of CDM group 1. Every rule below is written for any value of
+``PORTS``.
 
 Normal operation
 ----------------
@@ -129,7 +132,14 @@ The DMRS follows configuration type 1 of 3GPP TS 38.211 "Physical channels
 and modulation", clause 6.4.1.1 (PUSCH). CDM group 0 occupies the even
 subcarriers (comb 0) and CDM group 1 the odd subcarriers (comb 1). Beat
 ``k`` is pilot ``m = floor(k/2)`` of comb ``k mod 2``. Both combs use the
-same sequence element ``r(m)``, because the carrier starts at point A.
+same sequence element ``r(m)``: pilot ``m`` of either comb lies in the same
+group of four subcarriers counted from point A, and both CDM groups take
+one ``c_init``. The second holds only while the higher-layer option
+``dmrs-Uplink-r16`` is not configured. With it, TS 38.211 clause
+6.4.1.1.1.1 gives CDM group 1 the complement of ``n_SCID`` in ``c_init``,
+and the block does not support that configuration. The two-port block reads
+CDM group 0 alone, so only port 2 of the three-port derivative depends on
+this (section Three-port derivative).
 
 Gold sequence, as in TS 38.211 clause 5.2.1, with ``Nc`` = 1,600:
 
@@ -356,6 +366,13 @@ mixed report. After a dropped subband the whole report of that symbol is
 discarded. In both cases the next report starts again at word 0 of the
 same bank. A report with no words is not sent.
 
+The update unit writes a subband's words within the 32 cycles that it
+spends on the subband. When the symbol's last accepted subband is written
+and the other bank is not being read, the report goes straight to the
+stream, and ``m_est_tvalid`` is sampled high on rising edge 38 +
+``PORTS`` after the edge that sampled the symbol's last beat. The words then
+leave one a cycle while ``m_est_tready`` is high.
+
 Clocks
 ------
 
@@ -551,9 +568,9 @@ accumulators (16 for each comb)  80 each        comb valid copy of the beam, a r
 reload and sign copies (1/comb)  96             DMRS beat of that comb
 ================================ ============== ==================================
 
-At ``PORTS`` = 3 each beam has a second accumulator gate and a second copy
-gate for comb 1, which port 2 uses, and at ``PORTS`` = 1 a beam has 40
-accumulators.
+At ``PORTS`` = 3 each beam has a second accumulator gate, for the 40
+accumulator bits of port 2 on comb 1, and one more copy gate holds port 2's
+32 reload copies. At ``PORTS`` = 1 a beam has 40 accumulator bits.
 
 The other gates (input register, control stages, snapshot, update unit,
 selector, index table, crossbar, report buffers) are unchanged.
@@ -584,16 +601,19 @@ with its pins to the west, and the two report buffers stand below it on the
 east edge, also with their pins to the west, next to the estimate stream's
 pins. The report buffers stand side by side, with a 4 um channel between
 the east buffer's pin edge and the back of the west one. These three are
-mirrored about the x axis (MX) too. Both SRAM types have their clock pin at
-the top end of the pin edge in their own view, so with these orientations
-every clock pin lies at the south end of its pin edge, at the mouth of its
-channel, next to rows. Below each macro of the east column a strip of four
+mirrored about the x axis (MX) too, except that the report buffers stay
+unmirrored (R0) where the east column leaves no rows below them, as at
+``PORTS`` = 3. Both SRAM types have their clock pin at the top end of the
+pin edge in their own view, so with these orientations every clock pin lies
+at the end of its pin edge that has rows beside it, at the mouth of its
+channel. Below each macro of the east column a strip of four
 rows (1.08 um) is left between the halos, so the beam-power store's clock
 pin, which lies above the west report buffer, also has a row beside it. The width left over by
 the north row is shared out as pin channels, two shares for each pair
 channel and one for the beam-power store. Where a share would fall under 4
 um, the easternmost pair moves to the east edge between the beam-power
-store and the report buffers, which is the arrangement at ``PORTS`` = 3.
+store and the report buffers, which is the arrangement at ``PORTS`` = 3
+(section Three-port derivative).
 Every SRAM has a halo of 2.16 um, and rows narrower than 14 um beside a
 macro are removed, because they would get no tap.
 
@@ -732,9 +752,24 @@ and the assertions stand under ```ifndef SYNTHESIS``, a macro that synthesis
 defines, so they are simulation only and no synthesizable logic changes.
 The synthesized netlist is the same file as that of the power change.
 
+The three-port derivative's RTL is this RTL with its own top module
+(rtl/meerane_bse_p3.sv), and was frozen as of commit d4b2170 with its
+outline: a die of 233.28 by 194.40 um (45,349.6 um2) and a core of 704 rows
+of 4,240 sites (228.96 by 190.08 um), from its trial synthesis at
+``PORTS`` = 3 (run record "Trial synthesis at PORTS = 3"). Its layout flow
+and sign-off configuration hold it to these sizes as they do the two-port
+block.
+
 The frozen outline stays through all three changes. Synthesis of the changed
 RTL gives the figures below, and the starting utilization counts the macros
-at their 10,589.5 um2 footprint in the frozen core of 34,867.8 um2.
+at their 10,589.5 um2 footprint in the frozen core of 34,867.8 um2. The
+power change column took the synthesis area less the SRAM footprints,
+where the floorplan script takes off the SRAMs' Liberty area (10,338.9 um2
+for the seven), so its standard-cell area reads 250.6 um2 and its
+utilization 0.7 points low. The first-change column was not rechecked. The
+last column is a synthesis of the head of the repository at the
+derivative's freeze, whose netlist is the same file as that of the power
+and assertion changes, read as the floorplan script reads it.
 
 ============================= ============ ============ ============ ============
 Figure                        At freeze    First change Power change Assertions
@@ -742,6 +777,257 @@ Figure                        At freeze    First change Power change Assertions
 cells (macros included)       49,590       48,549       48,339       48,339
 registers                     11,429       11,189       11,189       11,189
 clock gates                   184          170          190          190
-standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2  7,115.9 um2
-starting utilization          51.9%        51.5%        50.8%        50.8%
+standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2  7,366.5 um2
+starting utilization          51.9%        51.5%        50.8%        51.5%
 ============================= ============ ============ ============ ============
+
+Three-port derivative
+---------------------
+
+``meerane_bse_p3`` is a second hard macro, for an SoC that estimates three
+DMRS ports per pass. Its top module holds one instance of ``meerane_bse``
+with ``PORTS`` = 3, named ``u_bse``, so every instance path in its netlist
+begins with ``u_bse.``. Its clocks, modes, ports, pin edges, rate and
+latency limit are those of the two-port block, and the sections above apply
+to it wherever they are written for any ``PORTS``. This section gives what
+differs. The derivative adds its top module and changes no RTL file of the
+two-port block.
+
+============================== ===================== =====================
+Figure                         ``meerane_bse``       ``meerane_bse_p3``
+============================== ===================== =====================
+``PORTS``                      2                     3
+SRAMs                          7                     9
+accumulator bits               1,280                 1,920
+report words per subband       3                     4
+longest report                 150 words             200 words
+``ID``                         ``0x4253_0102``       ``0x4253_0103``
+die                            209.304 by 174.420 um 233.28 by 194.40 um
+power limit, TT, workload      48 mW                 60 mW
+============================== ===================== =====================
+
+The two-port die is frozen. The derivative's die comes from its trial
+synthesis and is frozen with its RTL (section RTL freeze).
+
+Port 2
+~~~~~~
+
+Port 2 takes the pilots of comb 1, the odd beats, with an OCC sign of +1.
+Beat ``2m + 1`` carries pilot ``m`` of comb 1, which has the same element
+``r(m)`` as beat ``2m`` of comb 0 while both CDM groups take one ``c_init``
+(section DMRS pilots), so the despreader applies one pilot to both beats of
+a pair. With three ports every beat of a DMRS symbol is read.
+The FFT, the beam register and the despreader load on both combs, where the
+two-port block loads comb 0 alone.
+
+Port 2 has 32 accumulators of 20 bits (16 beams, I and Q), which brings the
+block to 1,920 accumulator bits, each one register. They add on the comb 1
+beats and reload on the first comb 1 pilot of a subband, which is its
+second beat. A subband of a well-formed symbol ends on a comb 1 beat, so
+port 2's last pilot is the subband's last beat, and its sums enter the
+snapshot with those of ports 0 and 1 as section Despreading and
+accumulation gives.
+
+The update unit has six lanes, one for each port and part. The
+instantaneous power ``p`` sums six squares and is at most 6 * 2^30, below
+2^33, so it fits the 33 bits of section Subband update, and its code needs
+an exponent of at most 22. The selector ranks the beams by this sum over
+the three ports.
+
+Report
+~~~~~~
+
+Each accepted subband gives four words: the header, then the port words of
+ports 0, 1 and 2. The shortest subbands give the longest report. With
+``SUBBAND_PAIRS`` = 16 a symbol has 50 subbands, the last of 16 pilots of
+each comb, so a report holds at most 50 * 4 = 200 words, and a bank holds
+256. The write pointer and the report length have 8 bits. The last two
+subbands close 32 beats apart, and each writes its four words within its
+own 32 cycles.
+
+The first word is sampled on the 41st rising edge after the edge that
+sampled the symbol's last beat (section Estimate report), and a report of
+200 words leaves in 200 cycles while ``m_est_tready`` is high. With DMRS
+symbols back to back, reports complete 3,168 cycles apart, and the next
+report is dropped unless the last word of this one is taken at least two
+cycles before the next completes (interface specification, Estimate
+stream). At the shortest subbands the reader therefore has about 3,160
+cycles for 200 words, one word in 16 cycles on average.
+
+Latency and registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The FFT, the beam register, the crossbar and their controls do not depend
+on ``PORTS``, so the beam stream keeps its latency of 8 cycles (limit 10)
+and its rate of 3,168 cycles a symbol. The update unit writes one more
+report word for each subband and ends one step later, still within its 32
+cycles, so a report starts one cycle later than in the two-port block.
+``ID`` reads ``0x4253_0103``, and the other registers are unchanged.
+
+Memories
+~~~~~~~~
+
+================================================= =============== ===== ==========================================
+Wrapper, under ``u_bse.``                         Macro           Count Content of a word
+================================================= =============== ===== ==========================================
+``u_update.gen_channel_store[p].u_chan_store_lo`` fakeram7_64x256 3     beams 0 to 7 of port ``p`` in one subband
+``u_update.gen_channel_store[p].u_chan_store_hi`` fakeram7_64x256 3     beams 8 to 15 of port ``p`` in one subband
+``u_update.u_power_store``                        fakeram7_64x256 1     16 smoothed power codes of one subband
+``u_est_out.gen_bank[k].u_out_bank``              fakeram_256x128 2     one report word
+================================================= =============== ===== ==========================================
+
+Estimates are stored as I and Q at 16 bits each. Each wrapper holds its
+macro as ``u_macro``. The 64x256 footprint is 33.25 by 46.80 um and the
+256x128 footprint 16.72 by 84.00 um, so the nine SRAMs take 13,701.7 um2
+(10,589.5 um2 for the seven of the two-port block).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan, computed from the
+derivative's own synthesis. The trial synthesis at ``PORTS`` = 3 (run
+record "Trial synthesis at PORTS = 3") gives 8,918.8 um2 of standard cells.
+With the SRAM footprints ``A`` is 22,620.5 um2, so the core needs 43,500.9
+um2 at 52%. The die height that solves the equation is 194.36 um, which
+rounds to 704 rows.
+
+=========================== ==========================================
+Figure                      Value
+=========================== ==========================================
+core                        704 rows of 4,240 sites, 228.96 by 190.08 um (43,520.7 um2)
+die                         233.28 by 194.40 um (45,349.6 um2), 1.200:1
+starting utilization        52.0%
+=========================== ==========================================
+
+The outline was computed on every run until the derivative's RTL freeze
+and is fixed since (section RTL freeze). The sign-off configuration holds
+the die to it, and a goal on its die area is to join the derivative's
+locked limits.
+
+The limits planned about 60,000 cells as placed, with a ceiling of
+120,000. The derivative's first full layouts measure more: 64,127 cells
+after placement and 65,573 in the final layout of run D2 (taps, fill and
+SRAMs not counted, as for the two-port block's 53,552), against 59,154
+from synthesis. The growth of 10.9% from synthesis to the final layout is
+that of the two-port block (48,332 to 53,552, 10.8%), so the planned size
+of the derivative is corrected to about 66,000 placed cells. Nothing was
+added or taken out to meet the earlier figure.
+
+Floorplan
+~~~~~~~~~
+
+Seven 64x256 stores side by side take 232.75 um, more than the core's
+228.96 um, so the floorplan script moves the easternmost channel-store pair
+(port 2) to the east edge, between the beam-power store and the report
+buffers. The north row then holds two pairs and the beam-power store, and
+62.71 um of its width is left for channels. Shares at the usual limit of
+10 um would leave 12.71 um at the west end, too narrow for rows with taps,
+so the whole width is shared out instead: 25.08 um for each pair channel
+and 12.54 um for the beam-power store's channel. The
+orientations are those of section Floorplan. Positions are the lower left
+corners in die coordinates, and a clock pin is given by its centre.
+
+======================= ======== ======== ====== ========= ===================
+Macro                   x (um)   y (um)   Orient Pins face Clock pin (um)
+======================= ======== ======== ====== ========= ===================
+channel store 0 low     2.160    145.272  R180   east      35.39, 145.45
+channel store 0 high    60.494   145.272  MX     west      60.51, 145.45
+channel store 1 low     93.744   145.272  R180   east      126.98, 145.45
+channel store 1 high    152.078  145.272  MX     west      152.10, 145.45
+beam-power store        197.870  145.272  MX     west      197.89, 145.45
+channel store 2 low     139.536  93.096   R180   east      172.77, 93.28
+channel store 2 high    197.870  93.096   MX     west      197.89, 93.28
+report buffer 0         193.680  3.552    R0     west      193.69, 87.13
+report buffer 1         214.400  3.552    R0     west      214.41, 87.13
+======================= ======== ======== ====== ========= ===================
+
+The east column (beam-power store, port 2's pair, report buffers and the
+two gaps between them) is 188.5 um tall, 1.56 um less than the core. Each
+gap is asked at 5.4 um, two halos and a 1.08 um gate strip, and comes to
+5.38 um below the beam-power store and 5.54 um above the report buffers,
+because the macros are placed on the track grid. Neither strip lies in
+phase with the 0.27 um rows, so each holds three whole rows, where the
+two-port block's strip below the beam-power store holds four. The report
+buffers stand 1.39 um above the core's south edge, with no rows below
+them, and the rows west of them end at their halo. Where no rows lie below
+the column the script leaves the report buffers unmirrored (R0), so their
+clock pins come to the north end of the pin edge, at the strip above them
+(section Floorplan).
+
+The pair channels are 25.08 um wide and hold rows 20.74 um wide between
+the halos, under the same partial blockage of at most 50% that the script
+sets over every pair channel. The two-port pair channels, 15.49 um wide,
+leave 11.17 um between the halos and hold no rows, so these channel rows
+are new to the derivative. In its layouts D1 and D2 the placer left them
+empty: each channel's 974 um2 of rows holds its 348 taps and no other
+cell. The beam-power store's channel, 8.22 um between the halos, holds
+none.
+
+Every clock pin of a store lies at the south end of its pin edge, and
+those of the report buffers at the north end. Each has rows beside it,
+across the 2.16 um halo. The channel stores have the rows of their own
+channels, and the beam-power store has three rows in the gap below it,
+which end 2.2 um west of its pin. Report buffer 0's pin has the rows west
+of the buffers and the strip above them. Report buffer 1's pin faces the
+4 um channel between the buffers, which holds no row, and reaches the
+strip above at 2.8 um. The floorplan check measures each clock pin against
+the nearest row and allows 5.4 um (two halos and the gate strip). The first
+three-port floorplan, with the buffers mirrored as in the two-port block,
+left report buffer 1's pin 22.9 um from a row and failed it.
+
+Both output streams keep their halves of the east edge. The ``m_beam_*``
+pins (y from 36.0 to 84.4 um) lie beside the report buffers, and the
+``m_est_*`` pins (y from 97.3 to 109.7 um) lie beside port 2's pair, about
+10 um above the top of the report buffers.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the script and rules of section Floorplan. The
+divider, the bypass and its inverter stand in the first row from 4.97 um,
+beside the ``core_clk`` pin 5.0 um from the southwest corner. The trunk to
+the north and east is longer, because the die is 23.98 um wider and 19.98
+um taller than the two-port die. The farthest SRAM clock pin, the
+beam-power store's, lies 338 um from the ``core_clk`` pin along x and y,
+against about 294 um for the same pin at ``PORTS`` = 2, and the pins of
+port 2's pair lie 261 and 286 um away. Each SRAM gate is moved to its
+macro's clock pin and placed on the nearest row, and the SRAM clocks are
+built 50 ps ahead of the register leaves at the macro pin. The limits are the same, 350 ps of insertion on
+``core_clk``, 420 ps on ``lite_clk`` and 80 ps of skew. The derivative's
+figures come from its own layout runs.
+
+Power grid
+~~~~~~~~~~
+
+The grid of section Floorplan is built by the same script over the larger
+die, with the same layers, widths and pitches, and a macro grid joins the
+M4 supply pins of each of the nine SRAMs to the M5 straps over it. The M9
+straps keep their 6.0 um pitch, so a 16 um bump still lands on two or three
+straps of its rail. The static drop limit is 3% per rail with 3 mW for each
+SRAM, 27 mW for the nine. The drop is computed on the derivative's own
+layout, with the assumed bump map of the two-port block (integration notes,
+section Power) at the same pitch and phase over the larger die: a 16 um pad
+in every cell of 43.2 by 43.6 um, VDD bumps at x = 30.96 + 43.2 i um (five
+columns), VSS bumps at x = 6.16 + 43.2 i um (six columns, the last at
+222.16 um), and both in four rows at y = 21.8 + 43.6 j um, which makes 20
+VDD and 24 VSS bumps (signoff/meerane_bse_p3.bump_map.csv).
+
+Power
+~~~~~
+
+The derivative's limit is 60 mW at TT on the testbench's sustained
+workload, with 3 mW added for each SRAM as in section Power: 27 mW for the
+nine SRAMs and 33 mW for the rest, which includes the SRAMs' own Liberty
+power. The base is the two-port block's own part in release 1.3, 22.30 mW
+(43.30 mW less the 21 mW added for its seven SRAMs), and 33 mW is 1.48
+times that. Port 2 adds its accumulators, two update lanes, two channel
+stores and the despreader's work on comb 1. The FFT and the beam register
+also load on comb 1. On the workload, whose data symbols are all sent, the
+FFT then loads on every beat, against five beats in six in the two-port
+block, which is a fifth more work.
+
+Scan
+~~~~
+
+The eight chains are stitched as in section Test mode and scan, and hold
+the 13,457 flip-flops of the trial synthesis, about 1,680 a chain.
