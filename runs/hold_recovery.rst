@@ -220,9 +220,49 @@ wire length                         397,263 um               430,000 um
 IR drop, VDD and VSS                0.72%, 0.65%             0.69%, 0.75%
 =================================== ======================== ========================
 
-The wire length rose by 8%, and the cause was not traced. The SRAM
-orientations reverse the pin order along each pin edge, and the chains take
-a new order, so both are candidates. The SRAM lead and insertion are the layout's own extracted clock report,
+The SRAM lead and insertion are the layout's own extracted clock report,
 and the hold and clock buffer power comes from ``make power-table`` (R12 and
 R15). In R15 the seven SRAM clock gates stand 2.7 to 5.6 um from their
 macro pins, each driving its pin directly.
+
+Wire length
+-----------
+
+Sign-off's ``wire_length_um`` is the sum of the routed segments of every
+signal net in the final DEF (routing group of report.json). For R13 it is
+430,000.137 um, read from ``signoff run signoff/meerane_bse.toml --only
+routing`` on the same DEF, so the 430000 of runs/signoff.csv is that figure
+at six significant digits, not an estimate or a rounded reading. Release
+1.2's layout was rebuilt from a clean checkout of commit 9d0c264 at eight
+threads, and its final DEF is R12's (SHA-256 beginning 17e2315f81cd919a);
+the same group on it gives 397,263.031 um. ``scripts/wire_classes.py``
+splits both DEFs by net class and SRAM pin group, with totals equal to
+sign-off's:
+
+=========================== ============ ============ ==========
+Nets                        R12 (um)     R13 (um)     Change
+=========================== ============ ============ ==========
+SRAM pins                   86,880       137,556      +50,676
+hold-repair cells           36,189       6,663        -29,526
+other logic                 141,589      155,508      +13,919
+scan inputs                 96,637       96,032       -605
+ports                       15,164       13,024       -2,140
+clock                       20,804       21,217       +413
+total                       397,263      430,000      +32,737
+=========================== ============ ============ ==========
+
+Most of the rise is on the SRAM read data. The channel stores' ``rd_out``
+nets grew from 20,905 to 56,942 um and the beam-power store's from 7,563 to
+16,510 um, while their ``wd_in`` nets grew by 8,353 um. In the macro's own
+frame the 64 ``rd_out`` pins lie in the lowest 3.1 um of the pin edge and
+the clock pin at its top. Release 1.2 placed the north-row stores unmirrored
+in y, so the read data left at the channel's mouth. Release 1.3 mirrors
+them in y to bring the clock pin to the mouth, and the read data now leaves
+43 um up the channel, whose rows are half blocked. The wires to the SRAM
+inputs no longer pass through hold-repair cells, so length that was counted
+under the hold cells (29,526 um less) is now counted under the SRAM pins.
+The read data, which never had hold cells, account for 45,000 um of the
+rise, against
+the 2,219 SRAM-input hold cells that the change removed; at 43.30 mW the
+release still draws 1.11 mW less than release 1.2. Rotating the stores so
+that both the clock pin and the read data meet rows was not tried.
