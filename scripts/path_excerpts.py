@@ -76,9 +76,12 @@ def summary(lines, source):
                     fail(f"no figure in the line '{line.strip()}' of {source}")
                 margins.append(f"{label} {1000 * float(numbers[0]):+.1f}")
 
+    pins = [re.search(r"\S+/(\w+) \(", line) for line in launch]
+    pins = [found.group(1) for found in pins if found]
+    data_pin = f" (pin {pins[-1]})" if pins and "port" not in end.group(1) else ""
     out = [
         f"  startpoint   {start.group(1)}",
-        f"  endpoint     {end.group(1)}",
+        f"  endpoint     {end.group(1)}{data_pin}",
         f"  group        {group.group(1)} ({'setup' if kind.group(1) == 'max' else 'hold'})",
     ]
     if clock_pins:
