@@ -27,11 +27,11 @@ lint-rtl:
 	gatesyn lint --top $(DESIGN) --rules chip --portable $(addprefix --ours ,$(CELL_MODELS) $(MACRO_MODELS)) $(RTL)
 
 # four-state simulation
-sim-four-state: $(RTL) $(MACRO_MODELS) $(BENCH)
+sim-four-state: $(RTL) $(MACRO_MODELS) $(BENCH) $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)/four_state
 	@for test in $(TESTS); do \
 	  log=$(abspath $(SIM_DIR))/four_state/$$test.log; \
-	  (cd $(SIM_DIR)/four_state && poppy sim --top $(BENCH_TOP) --threads $(THREADS) \
+	  (cd $(SIM_DIR)/four_state && poppy sim --top $(BENCH_TOP) --threads $(THREADS) $(addprefix -D ,$(BENCH_DEFINES)) \
 	    $(abspath $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH)) +test=$$test $(PERIOD_ARG)) > $$log 2>&1; \
 	  status=$$?; \
 	  [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS' && echo "$$test: BENCH PASS" \
