@@ -39,10 +39,13 @@ lint: lint-rtl
 # testbench in both simulators
 sim: sim-verilator sim-four-state
 
-sim-verilator: $(RTL) $(MACRO_MODELS) $(BENCH)
+# top and port count of the design, as NAME=VALUE
+BENCH_DEFINES := $(shell python3 -c 'import json; print(*(f"{name}={value}" for name, value in json.load(open("$(DESIGN_JSON)"))["bench"]["defines"].items()))')
+
+sim-verilator: $(RTL) $(MACRO_MODELS) $(BENCH) $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/verilator \
-	  -o bench $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  $(addprefix -D,$(BENCH_DEFINES)) -o bench $(RTL) $(MACRO_MODELS) $(CELL_MODELS) $(BENCH) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || (tail -n 30 $(SIM_DIR)/verilator/build.log; exit 1)
 	@for test in $(TESTS); do \
 	  log=$(SIM_DIR)/verilator/$$test.log; \
@@ -53,7 +56,7 @@ sim-verilator: $(RTL) $(MACRO_MODELS) $(BENCH)
 
 # sign-off
 signoff-front:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-front
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-front/$(DESIGN)
 
 early: $(RESULTS)/placed.def
 	signoff run $(CONFIG) --early $(RESULTS)/placed.def
@@ -81,10 +84,12 @@ check-accumulators-faults: $(NETLIST)
 
 CI_STEPS := signoff-front synth place equiv equiv-test early check-floorplan check-accumulators check-accumulators-placed \
   check-accumulators-faults checks checks-test
+DERIVATIVE_CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed
 
 # make stops at the first step that fails, so reaching the end means all passed
 ci: $(CI_STEPS)
-	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+	$(MAKE) --no-print-directory DESIGN=meerane_bse_p3 $(DERIVATIVE_CI_STEPS)
+	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS)) passed, 0 failed"
 
 clean:
-	rm -rf build/$(DESIGN) build/signoff-front build/signoff
+	rm -rf build/$(DESIGN) build/signoff-front/$(DESIGN) build/signoff/$(DESIGN)

@@ -9,6 +9,7 @@
     "top": "meerane_bse_tb",
     "files": ["tb/bse_model_pkg.sv", "tb/meerane_bse_tb.sv"],
     "inc": [],
+    "defines": {"BSE_TOP": "meerane_bse", "BSE_PORTS": 2},
     "data": [],
     "seconds": null,
     "plusargs": ["+test=workload", "+test=gaps", "+test=subbands", "+test=early_tlast", "+test=config", "+test=tracking", "+test=saturation", "+test=overflow", "+test=resets", "+test=reset_phases"]

@@ -3,7 +3,8 @@
 module meerane_bse_tb;
   import bse_model_pkg::*;
 
-  localparam int PORTS = 2;
+  // both come from the bench defines of the design description
+  localparam int PORTS = `BSE_PORTS;
   localparam logic [31:0] STATUS_FLAGS = 32'h0000_010F;
 
   logic         core_clk = 1'b0;
@@ -44,7 +45,7 @@ module meerane_bse_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  meerane_bse dut (
+  `BSE_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .s_ant_tvalid   (s_ant_tvalid),
@@ -151,6 +152,7 @@ module meerane_bse_tb;
         im[a] = noise * uniform();
       end
       foreach (port[i]) begin
+        if (port[i] >= PORTS) continue;
         beam = beam_first[i] + (beam_last[i] - beam_first[i]) * beat / real'(SYMBOL_BEATS - 1);
         for (int a = 0; a < 16; a++) begin
           angle = 6.283185307 * a * beam / 16.0 + phase[i];
@@ -168,11 +170,11 @@ module meerane_bse_tb;
   // rounding in the FFT is exact and a pilot rotation passes straight through
   // to the beams. Each pilot then despreads to the same value.
   class exact_channel extends channel;
-    int h_re [2][4];
-    int h_im [2][4];
+    int h_re [MAX_PORTS][4];
+    int h_im [MAX_PORTS][4];
 
     function new();
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
         for (int g = 0; g < 4; g++) begin
           h_re[p][g] = 0;
           h_im[p][g] = 0;
@@ -204,7 +206,11 @@ module meerane_bse_tb;
       for (int g = 0; g < 4; g++) begin
         re = 0;
         im = 0;
-        for (int p = 0; p < 2; p++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          // With both combs in use a port is sent on its own comb alone. With
+          // comb 0 alone, comb 1 carries ports 0 and 1 too, so that a comb 0
+          // accumulator that also loads on comb 1 is seen.
+          if (dmrs && PORTS > 2 && port_comb(p) != (beat & 1)) continue;
           sign = dmrs ? occ_sign(p, beat >> 1) : 1;
           re += sign * (unit_re * h_re[p][g] - unit_im * h_im[p][g]);
           im += sign * (unit_re * h_im[p][g] + unit_im * h_re[p][g]);
@@ -224,11 +230,15 @@ module meerane_bse_tb;
       super.new();
       lead_beats = (lead_beam < 0.0) ? 0 : 4 * pairs;
       lead = new(0.0);
-      lead.add(0, 600.0, lead_beam, lead_beam, 0.0);
-      set(0, 0, 2 * amplitude, 0);
-      set(0, 1, amplitude, -amplitude);
-      set(0, 2, 0, 0);
-      set(0, 3, amplitude, amplitude);
+
+      // port 2 repeats port 0 on the other comb, so the powers still tie
+      for (int p = 0; p < MAX_PORTS; p += 2) begin
+        lead.add(p, 600.0, lead_beam, lead_beam, 0.0);
+        set(p, 0, 2 * amplitude, 0);
+        set(p, 1, amplitude, -amplitude);
+        set(p, 2, 0, 0);
+        set(p, 3, amplitude, amplitude);
+      end
     endfunction
 
     virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
@@ -281,6 +291,92 @@ module meerane_bse_tb;
         end
         data[24*a +: 24] = {(im > 0) ? 12'sd2047 : -12'sd2048, (re > 0) ? 12'sd2047 : -12'sd2048};
       end
+    endfunction
+  endclass
+
+  // Every antenna carries the same value, so beam 0 alone has signal and every
+  // FFT rounding is exact: a pilot adds 4*h*(1-j) to the beam 0 sums of its
+  // port. In each subband one part of one port of each comb sums to exactly a
+  // target, which lies just below the rounding limit of the estimate with one
+  // bit of that limit cleared, or on a limit. The other parts stay near zero.
+  class limit_channel extends channel;
+    int pairs;
+    int first_case;
+
+    function new(int subband_pairs, int first);
+      pairs = subband_pairs;
+      first_case = first;
+    endfunction
+
+    function void active(int subband, int comb, output int port, output int part, output int target);
+      int special [8] = '{524280, 524272, -524288, -524280, -8, 8, 0, 262136};
+      int t;
+      t = first_case + subband;
+      if (comb == 0 && t < 64) begin
+        port = t / 32;
+        part = (t / 16) % 2;
+        target = 524280 - 8 * (1 << (t % 16));
+      end else if (comb == 0) begin
+        port = ((t - 64) % 4) / 2;
+        part = (t - 64) % 2;
+        target = special[(t - 64) % 8];
+      end else if (t < 32) begin
+        port = 2;
+        part = t / 16;
+        target = 524280 - 8 * (1 << (t % 16));
+      end else begin
+        port = 2;
+        part = (t - 32) % 2;
+        target = special[((t - 32) / 2) % 8];
+      end
+    endfunction
+
+    // the same step on both pilots of a pair, so ports 0 and 1 stay apart
+    function int pilot_step(int target, int count, int pair);
+      int base;
+      int rest;
+      int unit;
+      base = 4 * ((target / 2) / (4 * count));
+      rest = target / 2 - base * count;
+      unit = (rest < 0) ? -4 : 4;
+      return base + ((pair < rest / unit) ? unit : 0);
+    endfunction
+
+    virtual function void sample(int beat, bit dmrs, int pilot_a, int pilot_b, output logic [383:0] data);
+      int comb;
+      int subband;
+      int count;
+      int port;
+      int part;
+      int target;
+      int steps [2];
+      int h_re;
+      int h_im;
+      int sign;
+      int unit_re;
+      int unit_im;
+      int x_re;
+      int x_im;
+      data = '0;
+      if (!dmrs) return;
+
+      // below three ports comb 1 repeats comb 0
+      comb = (PORTS > 2) ? (beat & 1) : 0;
+      subband = beat / (4 * pairs);
+      count = (SYMBOL_BEATS - 4 * pairs * subband) / 4;
+      if (count > pairs) count = pairs;
+      active(subband, comb, port, part, target);
+      steps[part] = pilot_step(target, count, (beat % (4 * pairs)) / 4);
+      steps[1 - part] = (steps[part] % 8 != 0) ? 4 : 0;
+      h_re = (steps[0] - steps[1]) / 8;
+      h_im = (steps[0] + steps[1]) / 8;
+
+      sign = occ_sign(port, beat >> 1);
+      unit_re = (pilot_a + pilot_b) / 2;
+      unit_im = (pilot_b - pilot_a) / 2;
+      x_re = sign * (unit_re * h_re - unit_im * h_im);
+      x_im = sign * (unit_re * h_im + unit_im * h_re);
+      for (int a = 0; a < 16; a++) data[24*a +: 24] = {12'(x_im), 12'(x_re)};
     endfunction
   endclass
 
@@ -475,9 +571,12 @@ module meerane_bse_tb;
   int reports_received = 0;
   int est_saturated_high = 0;
   int est_saturated_low = 0;
-  int silent_port [16];
+  bit [MAX_PORTS-1:0] silent_ports [16];
+  int port_words [MAX_PORTS];
   int expect_first [16];
   int expect_pick [16][SUBBAND_SLOTS];
+  limit_channel limit_source [16];
+  int limits_checked = 0;
   int picks_checked = 0;
   int silent_checked = 0;
   int strongest_checked = 0;
@@ -654,6 +753,7 @@ module meerane_bse_tb;
     end
 
     // explicit properties of chosen runs
+    if (limit_source[word.symbol] != null) limit_check(word, data);
     if (word.index == 0) begin
       if (expect_first[word.symbol] >= 0) strongest_checked++;
       if (expect_first[word.symbol] >= 0 && data[3:0] != 4'(expect_first[word.symbol]))
@@ -668,7 +768,8 @@ module meerane_bse_tb;
                          data[15:0], 16'(expect_pick[word.symbol][word.subband])));
       end
     end else begin
-      if (silent_port[word.symbol] == word.index - 1) begin
+      port_words[word.index - 1]++;
+      if (silent_ports[word.symbol][word.index - 1]) begin
         silent_checked++;
         if (data != '0)
           fail($sformatf("symbol %0d subband %0d: silent port %0d estimate %h is not zero",
@@ -680,6 +781,26 @@ module meerane_bse_tb;
         if (lane == 16'h8000) est_saturated_low++;
       end
     end
+  endfunction
+
+  // beam 0 first, and the estimate of the part that the subband aims at
+  function void limit_check(report_word_t word, logic [127:0] data);
+    int port;
+    int part;
+    int target;
+    longint expected;
+    if (word.index == 0) begin
+      if (data[3:0] != 4'd0)
+        fail($sformatf("symbol %0d subband %0d: strongest beam %0d, expected 0", word.symbol, word.subband, data[3:0]));
+      return;
+    end
+    limit_source[word.symbol].active(word.subband, port_comb(word.index - 1), port, part, target);
+    if (port != word.index - 1) return;
+    limits_checked++;
+    expected = sat(rnd(target, 4), 16);
+    if (longint'($signed(data[16*part +: 16])) != expected)
+      fail($sformatf("symbol %0d subband %0d: port %0d part %0d estimate %0d from a sum of %0d, expected %0d",
+                     word.symbol, word.subband, port, part, $signed(data[16*part +: 16]), target, expected));
   endfunction
 
   // AXI4-Lite master, stepped on each rising edge of s_axil_aclk (edge L).
@@ -1098,6 +1219,8 @@ module meerane_bse_tb;
     if (beam_words < min_beam_words) fail($sformatf("only %0d beam words checked, at least %0d planned", beam_words, min_beam_words));
     if (report_words < min_report_words)
       fail($sformatf("only %0d report words checked, at least %0d planned", report_words, min_report_words));
+    for (int p = 0; p < PORTS; p++)
+      if (min_report_words > 0 && port_words[p] == 0) fail($sformatf("no estimate of port %0d was checked", p));
     conclude();
   endtask
 
@@ -1111,6 +1234,7 @@ module meerane_bse_tb;
              test_name, beam_words, report_words, reports_received, axi_accesses, picks_checked, now_edge);
     $display("  %0d subbands accepted, %0d dropped, %0d reports dropped", model.subbands_accepted,
              model.subbands_dropped, model.reports_dropped);
+    for (int p = 0; p < PORTS; p++) $display("  port %0d: %0d estimate words", p, port_words[p]);
     if (require_saturation && (beam_saturated_high == 0 || beam_saturated_low == 0 ||
                                est_saturated_high == 0 || est_saturated_low == 0)) begin
       errors++;
@@ -1136,25 +1260,39 @@ module meerane_bse_tb;
     chan.add(0, 110.0, 10.0, 10.4, 1.9);
     chan.add(1, 220.0, 12.5, 14.8, -0.7);
     chan.add(1, 70.0, 7.0, 7.3, 2.6);
+    chan.add(2, 240.0, 7.8, 9.9, 1.1);
+    chan.add(2, 90.0, 0.6, 0.9, -2.2);
     return chan;
   endfunction
 
-  function automatic exact_channel single_port_channel(int port_number);
+  // the ports set in `driven`, each with a channel of its own comb
+  function automatic exact_channel driven_ports_channel(bit [MAX_PORTS-1:0] driven);
     exact_channel chan;
     chan = new();
-    chan.set(port_number, 0, 804, -400);
-    chan.set(port_number, 1, -512, 696);
-    chan.set(port_number, 2, 300, 1000);
-    chan.set(port_number, 3, -900, -128);
+    for (int p = 0; p < 2; p++) begin
+      if (!driven[p]) continue;
+      chan.set(p, 0, 804, -400);
+      chan.set(p, 1, -512, 696);
+      chan.set(p, 2, 300, 1000);
+      chan.set(p, 3, -900, -128);
+    end
+    if (driven[2]) begin
+      chan.set(2, 0, -640, 212);
+      chan.set(2, 1, 1020, 96);
+      chan.set(2, 2, -328, -760);
+      chan.set(2, 3, 540, 880);
+    end
     return chan;
   endfunction
 
   // only antenna 0, so every beam is exactly a quarter of it
-  function automatic exact_channel antenna_zero_channel(int port0_re, int port0_im, int port1_re, int port1_im);
+  function automatic exact_channel antenna_zero_channel(int port0_re, int port0_im, int port1_re, int port1_im,
+                                                        int port2_re, int port2_im);
     exact_channel chan;
     chan = new();
     chan.set(0, 0, port0_re, port0_im);
     chan.set(1, 0, port1_re, port1_im);
+    chan.set(2, 0, port2_re, port2_im);
     return chan;
   endfunction
 
@@ -1219,24 +1357,26 @@ module meerane_bse_tb;
     path_channel chan;
     power_on();
     est_ready_percent = 70;
-    silent_port[2] = 1;
-    silent_port[11] = 0;
+
+    // port 0 alone, then every other port with port 0 silent
+    silent_ports[2] = 3'b110;
+    silent_ports[11] = 3'b001;
     foreach (sizes[i]) begin
       configure(sizes[i], 64, 16'h0F0F + i, i & 1);
-      send(dmrs_symbol(60 + i, 2, single_port_channel(0)));
+      send(dmrs_symbol(60 + i, 2, driven_ports_channel(3'b001)));
       wait_stream();
       cycles(60);
       command(1, 0);
-      send(dmrs_symbol(60 + i, 11, single_port_channel(1)));
+      send(dmrs_symbol(60 + i, 11, driven_ports_channel(3'b110)));
       if (sizes[i] == 16) send(data_symbol(60 + i, 12, field_channel(4.0)));
       wait_stream();
       cycles(60);
     end
     while (!model.reports_idle()) @(posedge core_clk);
-    if (silent_checked != 2 * (50 + 33 + 25))
-      fail($sformatf("%0d silent-port words checked, %0d planned", silent_checked, 2 * (50 + 33 + 25)));
-    silent_port[2] = -1;
-    silent_port[11] = -1;
+    if (silent_checked != PORTS * (50 + 33 + 25))
+      fail($sformatf("%0d silent-port words checked, %0d planned", silent_checked, PORTS * (50 + 33 + 25)));
+    silent_ports[2] = '0;
+    silent_ports[11] = '0;
 
     // 56 pilots: 28 full subbands and a 16-pilot last one
     chan = field_channel(8.0);
@@ -1345,6 +1485,7 @@ module meerane_bse_tb;
     moved = new(6.0);
     moved.add(0, 420.0, 8.0, 8.0, 0.5);
     moved.add(1, 300.0, 1.0, 1.0, -0.4);
+    moved.add(2, 350.0, 12.0, 12.0, 2.3);
     item = dmrs_symbol(8, 2, chan);
     item.end_at(64 * 2 + 40 - 1);
     send(item);
@@ -1507,6 +1648,7 @@ module meerane_bse_tb;
     squint.add(0, 330.0, 2.0, 9.5, 0.4);
     squint.add(0, 260.0, 13.0, 13.0, 1.1);
     squint.add(1, 150.0, 2.5, 10.0, -1.2);
+    squint.add(2, 190.0, 1.5, 9.0, 0.8);
     send(dmrs_symbol(31, 7, squint));
     send(data_symbol(31, 8, squint));
     wait_stream();
@@ -1517,6 +1659,7 @@ module meerane_bse_tb;
     weak_beam = new(0.0);
     weak_beam.add(0, 16.0, 9.0, 9.0, 0.2);
     weak_beam.add(1, 16.0, 9.0, 9.0, 1.4);
+    weak_beam.add(2, 16.0, 9.0, 9.0, -2.5);
     expect_first[4] = 9;
     expect_first[5] = 9;
     send(dmrs_symbol(32, 4, weak_beam));
@@ -1534,9 +1677,9 @@ module meerane_bse_tb;
                      picks_checked, strongest_checked));
     command(1, 0);
     configure(16, 255, 16'h0077, 0);
-    send(dmrs_symbol(33, 9, antenna_zero_channel(0, 0, 0, 0)));
-    send(dmrs_symbol(33, 10, antenna_zero_channel(0, 256, 0, 256)));
-    send(dmrs_symbol(33, 13, antenna_zero_channel(16, 0, 0, 0)));
+    send(dmrs_symbol(33, 9, antenna_zero_channel(0, 0, 0, 0, 0, 0)));
+    send(dmrs_symbol(33, 10, antenna_zero_channel(0, 256, 0, 256, 0, 256)));
+    send(dmrs_symbol(33, 13, antenna_zero_channel(16, 0, 0, 0, 0, 16)));
     finish_run(3 * SYMBOL_BEATS, 8 * 50 * (PORTS + 1));
   endtask
 
@@ -1563,7 +1706,20 @@ module meerane_bse_tb;
     send(data_symbol(50, 5, high));
     send(dmrs_symbol(50, 11, returning));
     send(data_symbol(50, 12, other));
-    finish_run(4 * SYMBOL_BEATS, 2 * 25 * (PORTS + 1));
+
+    // sums one step below the rounding limit, each symbol without history
+    for (int i = 0; i < 3; i++) begin
+      wait_stream();
+      cycles(60);
+      command(1, 0);
+      limit_source[6 + i] = new(32, 25 * i);
+      send(dmrs_symbol(51, 6 + i, limit_source[6 + i]));
+    end
+    wait_stream();
+    while (!model.reports_idle()) @(posedge core_clk);
+    if (limits_checked != 3 * 25 * ((PORTS > 2) ? 2 : 1))
+      fail($sformatf("%0d estimates near the limit checked, %0d planned", limits_checked, 3 * 25 * ((PORTS > 2) ? 2 : 1)));
+    finish_run(4 * SYMBOL_BEATS, 5 * 25 * (PORTS + 1));
   endtask
 
   task automatic run_overflow();
@@ -1791,7 +1947,8 @@ module meerane_bse_tb;
   initial begin
     int seed;
     model = new(PORTS);
-    foreach (silent_port[i]) silent_port[i] = -1;
+    foreach (silent_ports[i]) silent_ports[i] = '0;
+    foreach (port_words[p]) port_words[p] = 0;
     foreach (expect_first[i]) expect_first[i] = -1;
     foreach (expect_pick[i, j]) expect_pick[i][j] = -1;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
