@@ -13,6 +13,15 @@ func    constraints/meerane_bse.func.sdc 0         0        889 ps
 scan    constraints/meerane_bse.scan.sdc 1         free     10,000 ps (scan shift at 100 MHz)
 ======= ================================ ========= ======== ===========================
 
+The three-port derivative ``meerane_bse_p3`` has the same ports, clocks,
+budgets and modes. Its files (constraints/meerane_bse_p3.func.sdc,
+constraints/meerane_bse_p3.scan.sdc and constraints/meerane_bse_p3.flow.sdc)
+differ from the two-port ones only where an instance is named: its
+netlist holds the two-port block under ``u_bse``, so the divided clock is
+defined on ``u_bse.u_clkdiv.u_bypass/Y``. The scan mode names ports alone,
+and its file sources the two-port one. Everything below holds for both
+blocks.
+
 Clocks
 ------
 

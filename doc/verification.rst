@@ -5,8 +5,25 @@ Meerane-BSE is verified at its ports by one self-checking testbench,
 ``meerane_bse_tb`` (tb/meerane_bse_tb.sv), against a transaction-level
 reference model, the package ``bse_model_pkg`` (tb/bse_model_pkg.sv). Both
 are written from the Meerane-BSE specification and the Meerane-BSE interface
-specification alone. The design stands once in the bench, as ``dut``, with
-its default parameters (``PORTS`` = 2), and the bench never looks inside it.
+specification alone, and serve both sizes of the block: ``meerane_bse`` with
+two ports and its derivative ``meerane_bse_p3`` with three. The design stands
+once in the bench, as ``dut``, with no parameter overridden, and the bench
+never looks inside it.
+
+The top and its port count reach the bench as two macros, which the bench's
+``defines`` in the design description of each size set:
+
+============================= ================== ===============
+Design description            ``BSE_TOP``        ``BSE_PORTS``
+============================= ================== ===============
+design.json                   ``meerane_bse``    2
+designs/meerane_bse_p3.json   ``meerane_bse_p3`` 3
+============================= ================== ===============
+
+``BSE_PORTS`` sets the model's port count, and with it the words per
+subband on the estimate stream (``PORTS + 1``) and the value of ``ID``. A
+build without either macro stops at compilation, and a port count that does
+not match the top fails every run.
 
 Reference model
 ---------------
@@ -29,7 +46,9 @@ saturating accumulators, subband framing and the drop rule, the shadow
 copies, smoothing, beam powers and their floating-point code, the history
 flags, tracking selection, the index table and its validity, report
 overflow and discard, and the sticky flags, each from the formulas of the
-specification. Its FFT, Gold sequence, ``c_init``, power code
+specification. At three ports it despreads port 2 on the comb 1 pilots with
+OCC sign +1, adds its squares to the beam powers, and reports it as the last
+word of each subband. Its FFT, Gold sequence, ``c_init``, power code
 and rounding were compared once with an independent calculation of the same
 formulas: 200 random and full-scale vectors agree bit for bit, and the FFT
 stays within 2.02 LSB of a floating-point DFT.
@@ -77,7 +96,16 @@ channels:
   every FFT rounding is exact, so every pilot despreads to the same value,
   a silent port sums to exactly zero, and beam powers tie exactly,
 - full-scale antennas (2047 or -2048) steered at one beam, or all at one
-  value.
+  value,
+- every antenna at one value, so that only beam 0 carries signal and each
+  pilot adds exactly ``4h(1 - j)`` to the beam 0 sums of its port, for a
+  channel ``h`` that the bench chooses pilot pair by pilot pair.
+
+Only the ports that the design estimates carry signal, so a channel with a
+path or a value for port 2 gives the same stimulus to the two-port block as
+one without. At three ports the exact channel sends each port on its own
+comb alone. At two ports it sends ports 0 and 1 on comb 1 as well, so that
+an accumulator that also loads on comb 1 is seen.
 
 The checks are:
 
@@ -112,10 +140,11 @@ The checks are:
    * - explicit properties
      - A silent port's estimates are zero, pinned selections, the
        strongest beam and a non-zero power code for a weak beam,
-       saturation reached at both ends.
+       saturation reached at both ends, and the estimate of every sum set
+       near the rounding limit.
    * - completeness
-     - Every expected word arrived, and at least the planned number of
-       words were compared.
+     - Every expected word arrived, at least the planned number of words
+       were compared, and among them estimates of every port.
    * - watchdog
      - 400,000 cycles per run.
 
@@ -126,19 +155,21 @@ mismatches and ``BENCH FAIL``.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The rows are those of the table in
-the design review. Times are for the present RTL in Verilator, with a
-period of 0.889 ns, on one core.
+Each run is selected by ``+test=NAME``, and the same ten runs serve both
+sizes. The rows are those of the table in the design review. Times are for
+the present RTL in Verilator, with a period of 0.889 ns, on one core, at two
+and at three ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 22 8 8
+   :widths: 12 44 20 8 8 8
 
    * - Run
      - Stimulus
      - Specification sections
      - Rows
-     - Time
+     - Time, 2 ports
+     - Time, 3 ports
    * - ``workload``
      - Two DMRS and four data symbols back to back (slot 19, symbols 2,
        3, 4, 11, 12 and 13), two paths per port with squint and noise,
@@ -146,21 +177,24 @@ period of 0.889 ns, on one core.
        cycles_per_symbol`` and ``FIGURE latency_cycles``.
      - Normal operation, Latency and throughput
      - 7
-     - 0.3 s
+     - 0.2 s
+     - 0.4 s
    * - ``gaps``
      - A data symbol before any DMRS symbol, then symbols with 3% to 20%
        idle cycles inside and 1, 2, 11 or 37 between, and a stream that
        stops after its last beat.
      - Symbol framing, Latency and throughput
      - 6, 14
-     - 0.3 s
+     - 0.2 s
+     - 0.2 s
    * - ``subbands``
-     - 32, 48 and 64 pilots with port 0 driven and port 1 silent, then
-       the reverse after ``RESTART``. 56 pilots with a 16-pilot last
-       subband.
+     - 32, 48 and 64 pilots with port 0 driven and every other port
+       silent, then port 0 silent and every other port driven after
+       ``RESTART``. 56 pilots with a 16-pilot last subband.
      - Subbands, DMRS pilots
      - 1, 2
-     - 0.4 s
+     - 0.3 s
+     - 0.6 s
    * - ``early_tlast``
      - Last subbands of 16 to 31 beats (dropped, report discarded), a
        20-beat one stretched by idle cycles, a 40-beat last subband
@@ -171,7 +205,8 @@ period of 0.889 ns, on one core.
        update unit, and a full symbol after it.
      - Symbol framing, Subbands, Subband update, Estimate report
      - 2, 15
-     - 0.4 s
+     - 0.3 s
+     - 0.3 s
    * - ``config``
      - The register map. ``WEIGHT`` written 60 beats before a DMRS symbol
        ends, and a new size written between a DMRS symbol and its data
@@ -181,9 +216,11 @@ period of 0.889 ns, on one core.
      - Configuration shadow copies, Clocks; interface sections AXI4-Lite
        slave and Registers
      - 3, 11, 12
-     - 0.6 s
+     - 0.9 s
+     - 0.8 s
    * - ``tracking``
-     - Exact ties, with the window across beams 15 and 0. A beam that
+     - Exact ties, with the window across beams 15 and 0 (port 2 repeats
+       port 0 on comb 1). A beam that
        drifts from 2 to 9.5 with a second one outside the window. A weak
        clean beam (16 LSB per antenna) with and without history.
        Smoothing at a weight of 255 that lands exactly on the rounding
@@ -191,19 +228,24 @@ period of 0.889 ns, on one core.
      - Beam selection, Subband update
      - 10
      - 0.3 s
+     - 0.6 s
    * - ``saturation``
      - Full-scale antennas: the beam stream at 8191 and -8192, the
        accumulators at both limits, and sums that reach a limit and come
-       back within a subband.
-     - Spatial FFT, Despreading and accumulation
+       back within a subband. Three DMRS symbols, each after
+       ``RESTART``, with sums set near the rounding limit of the
+       estimates (below).
+     - Spatial FFT, Despreading and accumulation, Subband update
      - none
-     - 0.1 s
+     - 0.2 s
+     - 0.3 s
    * - ``overflow``
      - ``m_est_tready`` held low across two reports, then a report read
        halfway and held.
      - Estimate report
      - none
      - 0.2 s
+     - 0.4 s
    * - ``resets``
      - Power-on with no reset for a random time, then both resets at
        their minimum lengths, each port used on the first cycle after its
@@ -212,6 +254,7 @@ period of 0.889 ns, on one core.
        reset alone, and both together inside a data symbol.
      - Resets; interface section Antenna stream
      - 4, 14
+     - 0.5 s
      - 0.4 s
    * - ``reset_phases``
      - ``s_axil_aresetn``, then ``core_rst_n``, asserted at each of eight
@@ -219,12 +262,26 @@ period of 0.889 ns, on one core.
        of commands, each reset alone.
      - Clocks, Resets
      - 4, 13
-     - 0.4 s
+     - 0.3 s
+     - 0.5 s
 
-Together the ten runs take 2.5 s of simulation in the sign-off command's
-Verilator build (its figure ``rtl_simulation_s``), and about 11 s in the
-four-state simulator, where each run includes its own compilation. Every
-run passes on the present RTL in both simulators.
+Together the ten runs take 3.7 s of simulation at two ports and 4.7 s at
+three in the sign-off command's Verilator build (its figure
+``rtl_simulation_s`` in build/bench_p3/so_two_port_seed1 and
+build/bench_p3/so_seed1), and about 6 s and 7 s in the four-state simulator
+with four threads, where each run includes its own compilation. Every run
+passes on the present RTL at both sizes in both simulators.
+
+The last three symbols of ``saturation`` start without history, so each
+estimate is ``X`` itself. Every antenna carries the same value, and in each
+subband the bench chooses ``h`` pair by pair so that one part (I or Q) of one
+port on each comb sums to exactly a target. The targets are ``524280 -
+2^(i+3)`` for ``i`` = 0 to 15, each the smallest sum that rounds to 32,768
+with one bit cleared, and the limits 524,280, 524,272, -524,288, -524,280,
+-8, 8, 0 and 262,136. Over the three symbols every part of every port meets
+every ``i``. At two ports comb 1 repeats comb 0. The bench checks that beam 0
+is the strongest and that the aimed estimate is ``sat16(rnd(sum, 4))``, as
+well as comparing every word with the model.
 
 In ``reset_phases`` the outcome of a command cut by ``s_axil_aresetn``
 depends on the edge that the reset reaches. The command must have acted
@@ -244,8 +301,11 @@ the RTL instantiates, which are in tb/cells/ for local runs only:
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --top-module meerane_bse_tb \
+     -DBSE_TOP=meerane_bse_p3 -DBSE_PORTS=3 \
      tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
    obj_dir/Vmeerane_bse_tb +test=workload +period_ns=0.889
+
+The macros are those of the table above, here for three ports.
 
 The bench also runs unchanged in the team's four-state simulator (see
 tools/). ``make sim`` runs every run in both simulators.
@@ -254,69 +314,101 @@ Coverage
 --------
 
 The sign-off command measures line and branch coverage of the RTL over all
-runs together in Verilator, and requires 90% of each. Code that ``PORTS`` =
-2 switches off, such as the comb 1 accumulators, is not counted. The figures
-below come from ``signoff run signoff/meerane_bse.toml --only coverage``
-with the ten runs listed above, on the RTL with the assertions held off
-until reset. The flags that hold them off (section Limitations) are counted
-too, and add 12 lines and 6 branches.
+runs together in Verilator, and requires 90% of each. Constant functions and
+code that the port count switches off are not counted (36 points at either
+size). The figures below come from the first draw of each size in section
+Mutants, with the ten runs listed above, on the RTL with the assertions held
+off until reset. The flags that hold them off (section Limitations) are
+counted too, and add 12 lines and 6 branches.
 
-====================================== ==================== ====================
-Measurement                            Lines                Branches
-====================================== ==================== ====================
-ten runs                               617 of 617 (100%)    245 of 245 (100%)
-====================================== ==================== ====================
+======== ===================================== ==================== ====================
+Ports    Run (``--out``)                       Lines                Branches
+======== ===================================== ==================== ====================
+2        build/bench_p3/so_two_port_seed1      617 of 617 (100%)    245 of 245 (100%)
+3        build/bench_p3/so_seed1               617 of 617 (100%)    245 of 245 (100%)
+======== ===================================== ==================== ====================
 
-Every line and branch is reached, and nothing is excluded from the count.
+Every line and branch is reached at both sizes, and nothing is excluded from
+the count. The second draws give the same figures.
 
 Mutants
 -------
 
-The sign-off command draws mutants from the RTL and runs the bench on each
-(``signoff run signoff/meerane_bse.toml --only mutants``, with ``--seed``
-for another draw). It requires 26 of 30 caught over all modules and 14 of
-20 in the control logic. Mutants that the command proves equivalent, or
-sets aside by its rule for RAM pins, are replaced and not counted. Both
-draws were run again on the RTL with the assertions held off until reset,
-with four threads (``-j 4``):
+The sign-off command draws mutants from the RTL and runs the bench on each,
+with ``--seed`` for another draw. It requires 26 of 30 caught over all
+modules and 14 of 20 in the control logic. Mutants that the command proves
+equivalent, or sets aside by its rule for RAM pins, are replaced and not
+counted. Both sizes were drawn with both seeds on the present RTL and
+bench, with four threads:
 
-====== =========== ========== ===============================
-Seed   Set         Caught     Survivors
-====== =========== ========== ===============================
-1      all         30 of 30
-1      control     17 of 20   93, 94, 102
-2      all         28 of 30   1, 22
-2      control     18 of 20   96, 101
-====== =========== ========== ===============================
+.. code-block:: sh
 
-In draw 1 the command proved control mutant 97 equivalent and drew another.
-In draw 2 it proved mutant 4 of all modules and 102 of the control logic
-equivalent, and set mutants 8 and 12 of all modules and 103 of the control
-logic aside by its rule, without proof, as changing only a RAM's idle pins,
-unused reads or order of words, or scan mode. Mutant 102 sets bit 3 of the
-update unit's step counter on every idle cycle. It was a survivor on the
-RTL of the power change (commit 243d532), where the command's proof did
-not finish, and that draw gave 17 of 20 in the control logic. Its place is
-now taken by mutant 104, which the bench catches. Draw 1, and
-draw 2 over all modules, gave the same numbers and survivors as on the
-power change's RTL. On the RTL of release 1.1 the same draws gave 29 of 30
-and 16 of 20 (seed 1) and 28 of 30 and 18 of 20 (seed 2). The numbers
-below are those of the new draws. The survivors and their status:
+   signoff run signoff/meerane_bse.toml --only bench,coverage,mutants -j 4 \
+     --out build/bench_p3/so_two_port_seed1
+   signoff run signoff/meerane_bse.toml --only bench,coverage,mutants -j 4 --seed 2 \
+     --out build/bench_p3/so_two_port_seed2
+   signoff run signoff/meerane_bse_p3.toml --only bench,coverage,mutants -j 4 \
+     --out build/bench_p3/so_seed1
+   signoff run signoff/meerane_bse_p3.toml --only bench,coverage,mutants -j 4 --seed 2 \
+     --out build/bench_p3/so_seed2
+
+Each ended in ``SIGNOFF PARTIAL`` with bench, coverage and mutants passed.
+
+====== ====== ======== ========== ============= ============ ============
+Ports  Seed   Set      Caught     Survivors     Proved       Set aside
+                                                equivalent
+====== ====== ======== ========== ============= ============ ============
+2      1      all      30 of 30
+2      1      control  17 of 20   93, 94, 102   97
+2      2      all      28 of 30   1, 22         4            8, 12
+2      2      control  19 of 20   101           102          96, 103
+3      1      all      30 of 30                 28
+3      1      control  18 of 20   97, 98                     107
+3      2      all      30 of 30                              4, 21
+3      2      control  19 of 20   98            109          104
+====== ====== ======== ========== ============= ============ ============
+
+A number belongs to its own draw and size, so control mutant 98 of draw 1 at
+three ports is another mutant than 98 of draw 2. A mutant is set aside
+without proof, by the command's rule, as changing only a RAM's idle pins,
+unused reads or order of words, or scan mode.
+
+At two ports draw 1 and draw 2 over all modules give the numbers and
+survivors of release 1.3. In draw 2 the command now sets control mutant 96
+aside by its rule, where release 1.3 counted it a survivor and gave 18 of 20.
+Its status in the table below still holds. Mutant 102 of draw 2 sets bit 3
+of the update unit's step counter on every idle cycle. It was a survivor on
+the RTL of the power change (commit 243d532), where the command's proof did
+not finish, and that draw gave 17 of 20 in the control logic. On the RTL of
+release 1.1 the same draws gave 29 of 30 and 16 of 20 (seed 1) and 28 of 30
+and 18 of 20 (seed 2).
+
+At three ports draw 1 first left mutant 5 of all modules alive: bit 2 of the
+test for a rounding overflow of port 2's I part stuck at 1, so that a sum
+of 524,248 gave 32,767 instead of 32,766. The runs had no sum that close to
+the limit. The limit symbols of ``saturation`` were added for it, and catch
+it. They meet every bit of that test for every part of every port at both
+sizes.
+
+The survivors and their status:
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 42 42
+   :widths: 7 7 8 39 39
 
-   * - Seed
+   * - Ports
+     - Seed
      - Number
      - Mutant
      - Status
-   * - 1
+   * - 2
+     - 1
      - 93
      - The snapshot capture ignores ``running``.
      - Equivalent. ``step`` is 0 whenever the update unit is idle, so
        ``step == STEP_CAPTURE`` only holds while it runs.
-   * - 1
+   * - 2
+     - 1
      - 94
      - A pending report discard waits for the update unit to go idle
        instead of issuing after ``STEP_END``.
@@ -325,13 +417,15 @@ below are those of the new draws. The survivors and their status:
        time. A discard is pending only after a drop, so the next accepted
        subband closes at least 33 cycles after the one in the update
        unit, and writes its words 24 cycles after that.
-   * - 1
+   * - 2
+     - 1
      - 102
      - The comb enable register of beam 4 in bse_accum resets to 1, so
        those accumulators load during core reset.
      - Cannot be observed. Every subband reloads its accumulators on its
        first pilot of each comb, so a value loaded before is never summed.
    * - 2
+     - 2
      - 1
      - The status view in bse_regs is loaded on every core edge instead of
        on the edges where ``lite_clk`` falls.
@@ -340,6 +434,7 @@ below are those of the new draws. The survivors and their status:
        each read returns the same value. What it would change is the hold
        timing between the two clock trees, which timing analysis checks.
    * - 2
+     - 2
      - 22
      - The write enable of one channel-store macro is stuck high, so the
        read at the start of a subband also writes.
@@ -349,7 +444,8 @@ below are those of the new draws. The survivors and their status:
        between the history flags are clear, so it is never read with
        history. A macro that returned no data on a write would show it.
    * - 2
-     - 96
+     - 2
+     - 96 (set aside)
      - The send decision that ``fft_in_valid`` takes on a symbol's first
        beat is stuck at 1, so the FFT loads the first beat of a data
        symbol that is not sent.
@@ -359,21 +455,54 @@ below are those of the new draws. The survivors and their status:
        load is read by nothing. The workload sends every data symbol, so
        the mutant does not change the power figure either.
    * - 2
+     - 2
      - 101
      - The update unit accepts on ``snap_accept`` alone, without
        ``snap_close``.
      - Equivalent. ``snap_accept`` is only ever high together with
        ``snap_close``, since both come from the same stage registers.
+   * - 3
+     - 1
+     - 97
+     - The edge detector of ``RESTART`` in bse_regs takes the inverse of
+       the command level as its previous value outside core reset, so the
+       command acts one core cycle later.
+     - Cannot be observed. A command may act 0 to 8 cycles after its
+       handshake (section Reference model), and the runs keep every
+       command clear of the points where that matters. A level still high
+       when core reset ends can at most give a ``RESTART`` just after the
+       reset, when the index table is invalid and the history flags are
+       clear anyway.
+   * - 3
+     - 1
+     - 98
+     - ``lite_phase`` in bse_regs resets to 1, so the status view is loaded
+       on the core edges where ``lite_clk`` rises instead of those where
+       it falls.
+     - Cannot be observed in simulation without delays, as mutant 1 of
+       draw 2 at two ports. A read sees the flags one core cycle later than
+       without the mutant, which the flag windows of the model absorb.
+       What it changes is the hold timing between the two clock trees,
+       which timing analysis checks.
+   * - 3
+     - 2
+     - 98
+     - ``valid_stage2`` in bse_fft16 resets to 1, so the twiddle results,
+       and after the reset the stage 2 and beam registers, may load values
+       that no beat brought.
+     - Cannot be observed, because it changes power only. The despreader
+       and the crossbar read the beam register only under the control
+       stages, which core reset clears, and every beat that they read
+       loads the beams it needs itself.
 
 Equivalent here means that the RTL behaves the same from every state
 after reset, for the reason given. The command's own proof did not finish
 for these mutants, so it counts them as survivors. On the RTL of release
-1.1 each of these mutants but 96 of draw 2, under its number of then, was
+1.1 each two-port survivor but 96 of draw 2, under its number of then, was
 also run in every run with three seeds and three start states (zeros, ones
 and random) in Verilator, and none failed where the unmutated design
-passed. That was not repeated on the power change's RTL,
-and mutant 96 of draw 2 is new with it: its status rests on the reasoning
-in the table.
+passed. That was not repeated on later RTL, and the status of 96 of draw 2
+and of the three-port survivors rests on the reasoning in the table.
 
 The step counter mutant (102 of draw 2 above, then 101) was also run by
 hand from random starts on commit 47cabb6. The RTL with the mutant written
@@ -384,6 +513,23 @@ and 3 and ``+verilator+rand+reset`` at 0, 1 and 2, 90 runs each. Both gave
 assertion before any reset had acted, so those 20 runs showed nothing of
 the mutant. On the RTL with the assertions held off until reset, both were
 run the same way again (section Limitations), and all 90 runs of each pass.
+
+Gate-level runs
+---------------
+
+The sign-off command also runs every run on the synthesized and the final
+netlist, from three random starts and from all ones. At three ports this was
+run on the synthesized netlist and on the final netlist of the layout then in
+build/meerane_bse_p3:
+
+.. code-block:: sh
+
+   signoff run signoff/meerane_bse_p3.toml --only gatesim -j 4 --out build/bench_p3/so_p3_gatesim
+
+Every run passes on both netlists from all four starts (20 of 20 items). At
+two ports the netlists were not run again with the present bench. Their
+last gate-level run is that of release run R15, with the bench of release
+1.3.
 
 Readings of the specification
 -----------------------------
@@ -431,24 +577,29 @@ under ```ifndef SYNTHESIS``, so synthesis reads neither, and the netlist is
 unchanged (Meerane-BSE specification, section RTL freeze). Held off only in
 reset, the assertions stopped 20 of 30 runs from a random start at time 0,
 before any reset had acted. These runs were repeated in Verilator on the
-RTL with the assertions held off until reset, from the project root:
+RTL with the assertions held off until reset, and again on the present RTL
+and bench at both sizes, from the project root:
 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal --x-initial unique --top-module meerane_bse_tb \
+     -DBSE_TOP=TOP -DBSE_PORTS=N \
      tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
    obj_dir/Vmeerane_bse_tb +test=RUN +period_ns=0.889 +seed=S +verilator+seed+S +verilator+rand+reset+R
 
-RUN is each of the ten runs of design.json, S is 1, 2 and 3, and R is 0
-(zeros), 1 (ones) and 2 (random), 90 runs in all.
+TOP and N are those of the size, RUN is each of the ten runs, S is 1, 2 and
+3, and R is 0 (zeros), 1 (ones) and 2 (random), 90 runs at each size. The
+present runs are in build/bench_p3/random2 and build/bench_p3/random3.
 
-=============== ====== ================================= =====================
-Start state     Runs   Held off only in reset            Held off until reset
-=============== ====== ================================= =====================
-zeros (R = 0)   30     30 passed                         30 passed
-ones (R = 1)    30     30 passed                         30 passed
-random (R = 2)  30     10 passed, 20 stopped at time 0   30 passed
-=============== ====== ================================= =====================
+=============== ====== ===================== ===================== ============ ============
+Start state     Runs   Two ports, held off   Two ports, held off   Two ports    Three ports
+                       only in reset         until reset           present      present
+=============== ====== ===================== ===================== ============ ============
+zeros (R = 0)   30     30 passed             30 passed             30 passed    30 passed
+ones (R = 1)    30     30 passed             30 passed             30 passed    30 passed
+random (R = 2)  30     10 passed, 20         30 passed             30 passed    30 passed
+                       stopped at time 0
+=============== ====== ===================== ===================== ============ ============
 
 The 20 stopped runs were the random starts at seeds 1 and 2 of each of
 the ten runs, ten on
@@ -470,9 +621,10 @@ simulators (``make sim``).
 The mutants in the table above that cannot be observed are the weaknesses
 of the bench. It cannot see which clock edge a macro uses, a write enable
 raised during a read of the same word, the status view's timing between the
-clock trees, a load of an accumulator before its reload, or an index
-table entry loaded while its own subband is still being selected.
+clock trees, a load of an accumulator before its reload, an index table
+entry loaded while its own subband is still being selected, a command that
+acts a cycle later within its window, or an FFT stage that loads while
+nothing reads it.
 
-Only ``PORTS`` = 2 is simulated. The model also covers 1 and 3 (port 2 on
-comb 1), but no run uses them. Scan and ``test_mode`` are held low
-throughout.
+Both sizes are simulated. ``PORTS`` = 1, which the model also covers, has
+no top and no run. Scan and ``test_mode`` are held low throughout.
