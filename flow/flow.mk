@@ -313,7 +313,9 @@ hold-table: scripts/hold_cells.tcl scripts/hold_table.py
 	sed -n '/^Hold-repair cells by class/,/^$$/p' $(BUILD_DIR)/hold_table.txt
 
 # short excerpts of the worst setup, hold and port paths of sign-off's run
+RUN_NAME ?= $(DESIGN)
+
 path-excerpts:
-	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) --run $(DESIGN) > $(BUILD_DIR)/paths.txt \
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) --run $(RUN_NAME) > $(BUILD_DIR)/paths.txt \
 	  || { cat $(BUILD_DIR)/paths.txt; exit 1; }
 	cat $(BUILD_DIR)/paths.txt

@@ -141,6 +141,7 @@ def main():
         fail(f"no verdict in {report}")
 
     print(f"Worst paths of run {options.run} (sign-off verdict {verdict.group(1)}), times in ps")
+    print(f"Written by scripts/path_excerpts.py from {options.folder}")
     cases = [
         ("Worst setup path, func, SS", timing / "func" / "SS" / "setup.rpt"),
         ("Worst hold path, func, FF", timing / "func" / "FF" / "hold.rpt"),
