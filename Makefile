@@ -5,10 +5,10 @@ DESIGN_JSON := $(if $(filter meerane_bse,$(DESIGN)),design.json,designs/$(DESIGN
 CONFIG := signoff/$(DESIGN).toml
 
 BUILD_DIR ?= build/$(DESIGN)
-RESULTS ?= $(BUILD_DIR)
+RESULTS = $(BUILD_DIR)
 SYNTH_DIR := $(BUILD_DIR)/synth
 SIM_DIR := $(BUILD_DIR)/sim
-NETLIST ?= $(BUILD_DIR)/synth.v
+NETLIST = $(BUILD_DIR)/synth.v
 SDC_FILE ?= constraints/$(DESIGN).func.sdc
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -87,6 +87,8 @@ CI_STEPS := signoff-front synth place equiv equiv-test early check-floorplan che
 DERIVATIVE_CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed
 
 # make stops at the first step that fails, so reaching the end means all passed
+# The layout variables are exported, so the derivative's steps get their own
+# folder names from its design on the command line, not from the environment.
 ci: $(CI_STEPS)
 	$(MAKE) --no-print-directory DESIGN=meerane_bse_p3 $(DERIVATIVE_CI_STEPS)
 	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS)) passed, 0 failed"

@@ -1,8 +1,8 @@
 DESIGN ?= meerane_bse
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/$(DESIGN)
-NETLIST ?= $(BUILD_DIR)/synth.v
-SYNTH_AREA_REPORT ?= $(BUILD_DIR)/synth/area.txt
+NETLIST = $(BUILD_DIR)/synth.v
+SYNTH_AREA_REPORT = $(BUILD_DIR)/synth/area.txt
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 CONFIG ?= signoff/$(DESIGN).toml
