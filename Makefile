@@ -2,6 +2,8 @@
 DESIGN ?= meerane_bse
 PORTS := $(if $(filter meerane_bse_p3,$(DESIGN)),3,2)
 DESIGN_JSON := $(if $(filter meerane_bse,$(DESIGN)),design.json,designs/$(DESIGN).json)
+# the three-port top holds the two-port one as u_bse
+BLOCK_SCOPE := $(if $(filter meerane_bse,$(DESIGN)),,u_bse.)
 CONFIG := signoff/$(DESIGN).toml
 
 BUILD_DIR ?= build/$(DESIGN)
@@ -66,8 +68,7 @@ $(RESULTS)/placed.v: $(RESULTS)/placed.def
 	  || (tail -n 30 $(BUILD_DIR)/write_verilog.log; exit 1)
 
 # accumulator structure
-# The three-port top holds the two-port one as u_bse.
-ACCUMULATOR_ARGS := --ports $(PORTS) --top $(DESIGN) $(if $(filter meerane_bse,$(DESIGN)),,--scope u_bse.)
+ACCUMULATOR_ARGS := --ports $(PORTS) --top $(DESIGN) $(if $(BLOCK_SCOPE),--scope $(BLOCK_SCOPE))
 
 check-accumulators: $(NETLIST)
 	python3 scripts/check_accumulators.py $(ACCUMULATOR_ARGS) $(NETLIST)

@@ -283,7 +283,7 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.def $(RESULTS)/bumps.toml $(NETLI
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 power-table:
-	python3 scripts/power_table.py $(SIGNOFF_OUT) --activity > $(BUILD_DIR)/power_table.txt \
+	python3 scripts/power_table.py $(SIGNOFF_OUT) --activity $(if $(BLOCK_SCOPE),--scope $(BLOCK_SCOPE)) > $(BUILD_DIR)/power_table.txt \
 	  || { tail -n 3 $(BUILD_DIR)/power_table.txt; exit 1; }
 	sed -n '/^Power by unit/,/^$$/p' $(BUILD_DIR)/power_table.txt
 

@@ -81,7 +81,9 @@ def cell_class(name, cell):
     return "combinational"
 
 
-def unit_of(name):
+def unit_of(name, scope=""):
+    if scope and name.startswith(scope):
+        name = name[len(scope):]
     if name.startswith("u_"):
         return name.split(".")[0]
     return None
@@ -91,6 +93,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder", help="a sign-off output folder holding power/ and layout/")
     parser.add_argument("--activity", action="store_true", help="also list clock gate and SRAM duties")
+    parser.add_argument("--scope", default="", help="instance prefix of the block under the top, such as u_bse.")
     args = parser.parse_args()
 
     rows = {}
@@ -118,7 +121,7 @@ def main():
                     drivers[net] = name
 
     # backwards walk from every named cell
-    unit = {name: unit_of(name) for name in instances if unit_of(name)}
+    unit = {name: unit_of(name, args.scope) for name in instances if unit_of(name, args.scope)}
     queue = collections.deque(unit)
     while queue:
         name = queue.popleft()
