@@ -564,6 +564,43 @@ first net with a load left out of the SPEF          net without parasitics
 SDC
 =================================================== ===========================
 
+Three-port derivative
+---------------------
+
+``meerane_bse_p3`` is a separate macro for an SoC that estimates three DMRS
+ports per pass. Its pins have the names, widths, edges and budgets of the
+two-port block, and the notes above hold for it except as given here. The
+figures come from its run D2 (commit 0428147), signed off but not released
+(run record "First full pass of the three-port derivative").
+
+==================================== ==================================================
+Item                                 ``meerane_bse_p3``
+==================================== ==================================================
+die                                  233.28 by 194.40 um, frozen with its RTL
+SRAMs                                nine (six channel stores, the beam-power store,
+                                     two report buffers)
+``ID`` register                      ``0x4253_0103``
+estimate words per accepted subband  4 (header, ports 0, 1 and 2), at most 200 a report
+power, TT, sustained workload        54.91 mW with 3 mW for each SRAM
+static drop, assumed bump map        VDD 0.65%, VSS 0.52%
+hand-off views                       ``make views DESIGN=meerane_bse_p3``, named
+                                     ``meerane_bse_p3.*`` in
+                                     ``build/meerane_bse_p3/views``
+==================================== ==================================================
+
+Port 2 is the first port of CDM group 1, read on the odd subcarriers with
+the pilot sequence of CDM group 0. Both CDM groups must then take one
+``c_init``, so the SoC must not configure the higher-layer option
+``dmrs-Uplink-r16``, under which TS 38.211 gives CDM group 1 the complement
+of ``n_SCID`` (specification, section DMRS pilots). The assumed bump map
+keeps the two-port pitch and phase over the larger die: VDD bumps in five
+columns and VSS bumps in six, each in four rows
+(signoff/meerane_bse_p3.bump_map.csv). The derivative's pins are placed by
+the same rules on its own die, so their positions differ from the two-port
+block's; the views give them. Its views were read back as the two-port
+block's are (``make check-views DESIGN=meerane_bse_p3``, run D2), and the
+remaining sections of these notes were not measured again for it.
+
 What was not checked
 --------------------
 

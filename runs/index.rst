@@ -6,7 +6,9 @@ stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
 setup uncertainty. Before the clock tree the clocks are ideal, so hold
 figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
-that decided something. P1 ran with four threads.
+that decided something. P1 ran with four threads. Runs S2, D1 and D2 are
+of the three-port derivative ``meerane_bse_p3``, and every other run is of
+the two-port block.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +278,80 @@ that decided something. P1 ran with four threads.
      - 53,552
      - 36,507 (die)
      - Hold-repair recovery
+   * - R16
+     - 9d0c264 (release 1.2)
+     - clean checkout to the final layout at eight threads, sign-off's
+       routing group alone; final DEF equal to R12's, wire length 397,263
+       um (the trace of release 1.3's wire length)
+     - not timed
+     - --
+     - not timed
+     - not recorded
+     - not run
+     - 57,878
+     - 36,507 (die)
+     - Hold-repair recovery
+   * - R17
+     - 39946e8, with the testbench being changed
+     - the two-port block from the working tree, seven threads, whole
+       ``make signoff``; SIGNOFF PASS, record 16 of 16, every project
+       script, final DEF equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - First full pass of the three-port derivative
+   * - R18
+     - 0428147
+     - the two-port block from a clean checkout, seven threads, whole
+       ``make signoff``; SIGNOFF PASS, record 16 of 16, every project
+       script, synthesized netlist equal to release 1.3's, final DEF equal
+       to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - First full pass of the three-port derivative
+   * - S2
+     - d4b2170
+     - synthesis of ``meerane_bse_p3`` (``PORTS`` = 3), floorplan
+     - +0 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 59,154
+     - 22,292.6 (cells and SRAMs)
+     - Trial synthesis at PORTS = 3
+   * - D1
+     - d4b2170
+     - ``meerane_bse_p3`` routed, GDS, views, whole sign-off; SIGNOFF FAIL,
+       the testbench did not build (bench, mutants, gatesim, power, ir,
+       goals) and no record yet
+     - +31.7
+     - 0
+     - +7.0 (FF)
+     - not recorded
+     - 0
+     - 65,505
+     - 45,350 (die)
+     - First full pass of the three-port derivative
+   * - D2
+     - 0428147
+     - ``meerane_bse_p3`` with the report buffers unmirrored, routed, GDS,
+       views, whole sign-off with ``--record``, every project script;
+       SIGNOFF PASS, 54.91 mW at TT
+     - +31.3
+     - 0
+     - +7.0 (FF)
+     - 187 tracks on 179 edges over the adjusted capacity
+     - 0
+     - 65,573
+     - 45,350 (die)
+     - First full pass of the three-port derivative
