@@ -7,9 +7,11 @@ hand-off views with the flow scripts of the two-port block, and signed off
 with its own configuration (``signoff run signoff/meerane_bse_p3.toml``),
 which times both modes. The trial synthesis has a record of its own (run
 record "Trial synthesis at PORTS = 3", run S2). Two layouts were made, both
-at eight threads in the working tree: D1 from commit d4b2170 and D2 from
-commit 0428147, whose flow differs from D1's in the floorplan rule for the
-report buffers (commit 39946e8). D2's sign-off run ran with ``--record`` and
+at eight threads in the working tree: D1 with the flow of commit d4b2170,
+and D2 with that of commit 39946e8, which differs from D1's in the floorplan
+rule for the report buffers. D2's sign-off ran at commit 0428147, whose
+changes since 39946e8 are the testbench, documents and the frozen outline
+setting, which builds the same floorplan file. It ran with ``--record`` and
 wrote the derivative's rows of runs/signoff.csv.
 
 Result

@@ -343,7 +343,7 @@ the two-port block.
      - 45,350 (die)
      - First full pass of the three-port derivative
    * - D2
-     - 0428147
+     - 39946e8 (layout), 0428147 (sign-off)
      - ``meerane_bse_p3`` with the report buffers unmirrored, routed, GDS,
        views, whole sign-off with ``--record``, every project script;
        SIGNOFF PASS, 54.91 mW at TT
