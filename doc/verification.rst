@@ -526,10 +526,10 @@ build/meerane_bse_p3:
 
    signoff run signoff/meerane_bse_p3.toml --only gatesim -j 4 --out build/bench_p3/so_p3_gatesim
 
-Every run passes on both netlists from all four starts (20 of 20 items). At
-two ports the netlists were not run again with the present bench. Their
-last gate-level run is that of release run R15, with the bench of release
-1.3.
+Every run passes on both netlists from all four starts (20 of 20 items), on
+the final netlist of run D2 as well (D2's whole sign-off, 20 of 20). At two
+ports the present bench ran on both netlists in run R18, the whole sign-off
+of a clean checkout of commit 0428147, and every run passed there too.
 
 Readings of the specification
 -----------------------------

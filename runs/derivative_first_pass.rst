@@ -31,7 +31,17 @@ D2's sign-off run ended::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS meerane_bse_p3: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-No item failed, so there are no failing items to class. Every project
+No item failed, so there are no failing items to class. Run D3 then cloned
+commit e1e1d9f into an empty folder and ran ``make signoff
+DESIGN=meerane_bse_p3`` with seven threads. It rebuilt the same synthesized
+netlist and the same final DEF as D2 (SHA-256 beginning 58e73a52b197ee89)
+and ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse_p3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and every project script passed in D3 as in D2.
+ Every project
 script that ``make signoff`` runs after the command passed on D2's layout:
 the equivalence proof of the final netlist (EQUIVALENT, nine SRAMs compared
 at their pins), the clock report and its estimate correlation, the views

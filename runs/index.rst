@@ -6,7 +6,7 @@ stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
 setup uncertainty. Before the clock tree the clocks are ideal, so hold
 figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
-that decided something. P1 ran with four threads. Runs S2, D1 and D2 are
+that decided something. P1 ran with four threads. Runs S2, D1 to D3 are
 of the three-port derivative ``meerane_bse_p3``, and every other run is of
 the two-port block.
 
@@ -347,6 +347,19 @@ the two-port block.
      - ``meerane_bse_p3`` with the report buffers unmirrored, routed, GDS,
        views, whole sign-off with ``--record``, every project script;
        SIGNOFF PASS, 54.91 mW at TT
+     - +31.3
+     - 0
+     - +7.0 (FF)
+     - 187 tracks on 179 edges over the adjusted capacity
+     - 0
+     - 65,573
+     - 45,350 (die)
+     - First full pass of the three-port derivative
+   * - D3
+     - e1e1d9f
+     - ``meerane_bse_p3`` from a clean checkout, seven threads, whole
+       ``make signoff``; SIGNOFF PASS, record 16 of 16 within D2's figures,
+       every project script, synthesized netlist and final DEF equal to D2's
      - +31.3
      - 0
      - +7.0 (FF)

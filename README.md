@@ -45,7 +45,9 @@ The three-port derivative `meerane_bse_p3` (three DMRS ports per pass, nine
 SRAMs, the same clock, rate, latency limit, modes and pins) is built from
 the same RTL with `make DESIGN=meerane_bse_p3`. Its first full pass, run D2,
 gave `SIGNOFF PASS meerane_bse_p3: 29 passed` with `--record`, and its
-RTL and outline (233.28 by 194.40 um) are frozen. It has not been released
+RTL and outline (233.28 by 194.40 um) are frozen. Run D3 rebuilt it from a
+clean checkout of commit e1e1d9f to the same final DEF and gave `SIGNOFF
+PASS meerane_bse_p3: 30 passed` with the record check at 16 of 16. It has not been released
 (runs/derivative_first_pass.rst). Nothing stands open in tb/pending or
 signoff/pending for either block.
 
