@@ -36,10 +36,11 @@ The head of the repository still builds that block: run R18 cloned commit
 synthesized netlist is the same file as release 1.3's, its final DEF is
 R13's (SHA-256 beginning d94bcd75437a4903), and it gave `SIGNOFF PASS
 meerane_bse: 30 passed` with the record check at 16 of 16 and every project
-script passing. The commits after 0428147 change documents, the record's
-new rows for the derivative, the derivative's layout picture and the
-heading of the path excerpts, none of which the layout or the sign-off
-command reads.
+script passing. The commits after 0428147 change documents and records,
+the derivative's layout picture, the Makefile's handling of the
+derivative's folders in CI, and the output of the power-table and
+path-excerpt scripts; none of them changes what the two-port layout or the
+sign-off command reads.
 
 The three-port derivative `meerane_bse_p3` (three DMRS ports per pass, nine
 SRAMs, the same clock, rate, latency limit, modes and pins) is built from
@@ -47,8 +48,8 @@ the same RTL with `make DESIGN=meerane_bse_p3`. Its first full pass, run D2,
 gave `SIGNOFF PASS meerane_bse_p3: 29 passed` with `--record`, and its
 RTL and outline (233.28 by 194.40 um) are frozen. Run D3 rebuilt it from a
 clean checkout of commit e1e1d9f to the same final DEF and gave `SIGNOFF
-PASS meerane_bse_p3: 30 passed` with the record check at 16 of 16. It has not been released
-(runs/derivative_first_pass.rst). Nothing stands open in tb/pending or
+PASS meerane_bse_p3: 30 passed` with the record check at 16 of 16. It has
+not been released (runs/derivative_first_pass.rst). Nothing stands open in tb/pending or
 signoff/pending for either block.
 
 Each SRAM's clock pin faces rows, so its clock gate drives it directly;
@@ -67,7 +68,7 @@ threads for 1.0 to 1.2, as their release runs used). The sign-off command
 compares the project with the locked limits of the day, which now include
 the derivative's limits file; a checkout of release 1.3 lacks that file, so
 its lock check fails on it alone (`signoff lock` there reports 1 of 2 locked
-files missing). The other items are judged as at release.
+files missing). No release was rebuilt against today's lock in full.
 
 | Release | Commit | Release run | Block |
 |---|---|---|---|
