@@ -4,9 +4,11 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 60,000 cells as placed (the two-port block's 53,552
-# placed cells and one more port's accumulators, despreader comb, update
-# datapath and channel stores); the setting is a ceiling at twice that
+# planned size about 60,000 cells as placed when the derivative was filed
+# (the two-port block's 53,552 placed cells and one more port's
+# accumulators, despreader comb, update datapath and channel stores); the
+# specification corrects it to about 66,000 from the trial synthesis at three
+# ports; the ceiling stays at 120,000, 1.8 times the corrected plan
 cells = 120000
 
 [limits]
@@ -85,5 +87,9 @@ max = 10
 figure = "power_mw"
 max = 60.0
 
-# the outline goal on die_area_um2 is added when the derivative's RTL and
-# outline are frozen
+# outline, fixed at the derivative's RTL freeze: 233.28 by 194.40 um
+# (52% starting utilization of its own synthesis, 1.2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 45349.1
+max = 45350.1
