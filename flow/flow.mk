@@ -205,6 +205,61 @@ check-views-test: $(VIEW_FILES) $(VIEWS)/$(DESIGN).views.sdc $(RESULTS)/final.de
 	$(call rejected,misnamed object,$(call check_sdc,$(VIEW_DAMAGE)/misnamed.func.sdc,$(VIEW_DAMAGE)/misnamed.log),$(VIEW_DAMAGE)/misnamed.log,^FAIL Warning .*u_clkdiv.u_bypas/Y.*not found); \
 	echo "view faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
 
+# both blocks' views and the kit's in one library, as the SoC loads them
+# The views are read as they stand, whatever DESIGN is, and have no rule here,
+# so that this check never starts a layout run. A missing view fails it.
+.PHONY: check-library check-library-test
+
+LIBRARY_BLOCKS := meerane_bse meerane_bse_p3
+LIBRARY_CHECKS := build/checks/library
+LIBRARY_DAMAGE := $(LIBRARY_CHECKS)/damaged
+KIT_LIBERTY := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(corner)_nldm_211120.lib.gz INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz OA_$(vt)_$(corner)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(corner)_nldm_220123.lib SIMPLE_$(vt)_$(corner)_nldm_211120.lib.gz))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# $(call check_library,NAME=FOLDER ...,LOG)
+check_library = $(PYTHON_EXE) scripts/check_library.py $(addprefix --block ,$(1)) $(addprefix --corner ,$(CORNERS_OF_VIEWS)) \
+  $(addprefix --kit-lef ,$(GDS_LEFS)) $(addprefix --kit-liberty ,$(KIT_LIBERTY)) $(addprefix --kit-gds ,$(GDS_CELLS)) > $(2) 2>&1
+
+check-library: scripts/check_library.py
+	@mkdir -p $(LIBRARY_CHECKS)
+	@$(call check_library,$(foreach block,$(LIBRARY_BLOCKS),$(block)=build/$(block)/views),$(LIBRARY_CHECKS)/library.log); \
+	  status=$$?; cat $(LIBRARY_CHECKS)/library.log; [ $$status -eq 0 ]
+
+# Each fault is a folder of the derivative's views, linked, with one view
+# damaged or taken out.
+DAMAGED_BLOCK := meerane_bse_p3
+OTHER_BLOCK := meerane_bse
+LIBRARY_FAULTS := renamed_macro renamed_library added_module altered_cell truncated_lef missing_gds
+LIBRARY_DAMAGE_TOOL := $(PYTHON_EXE) tests/cases/damage_library.py
+damaged_library = $(call check_library,$(OTHER_BLOCK)=build/$(OTHER_BLOCK)/views \
+  $(DAMAGED_BLOCK)=$(LIBRARY_DAMAGE)/$(1),$(LIBRARY_DAMAGE)/$(1).log)
+
+check-library-test: scripts/check_library.py tests/cases/damage_library.py
+	@rm -rf $(LIBRARY_DAMAGE)
+	@$(foreach fault,$(LIBRARY_FAULTS),mkdir -p $(LIBRARY_DAMAGE)/$(fault) && \
+	  ln -s $(abspath build/$(DAMAGED_BLOCK)/views)/* $(LIBRARY_DAMAGE)/$(fault)/ &&) true
+	$(LIBRARY_DAMAGE_TOOL) rename_macro build/$(DAMAGED_BLOCK)/views/$(DAMAGED_BLOCK).lef \
+	  $(LIBRARY_DAMAGE)/renamed_macro/$(DAMAGED_BLOCK).lef $(OTHER_BLOCK)
+	$(LIBRARY_DAMAGE_TOOL) rename_library build/$(DAMAGED_BLOCK)/views/$(DAMAGED_BLOCK)_ss.lib \
+	  $(LIBRARY_DAMAGE)/renamed_library/$(DAMAGED_BLOCK)_ss.lib $(OTHER_BLOCK)_ss
+	$(LIBRARY_DAMAGE_TOOL) add_module build/$(DAMAGED_BLOCK)/views/$(DAMAGED_BLOCK).v \
+	  $(LIBRARY_DAMAGE)/added_module/$(DAMAGED_BLOCK).v $(OTHER_BLOCK)
+	$(LIBRARY_DAMAGE_TOOL) alter_cell build/$(DAMAGED_BLOCK)/views/$(DAMAGED_BLOCK).gds \
+	  $(LIBRARY_DAMAGE)/altered_cell/$(DAMAGED_BLOCK).gds INVx1_ASAP7_75t_R
+	$(LIBRARY_DAMAGE_TOOL) truncate build/$(DAMAGED_BLOCK)/views/$(DAMAGED_BLOCK).lef \
+	  $(LIBRARY_DAMAGE)/truncated_lef/$(DAMAGED_BLOCK).lef
+	rm $(LIBRARY_DAMAGE)/missing_gds/$(DAMAGED_BLOCK).gds
+	@caught=0; missed=0; \
+	$(call rejected,macro renamed,$(call damaged_library,renamed_macro),$(LIBRARY_DAMAGE)/renamed_macro.log,^FAIL LEF macro $(OTHER_BLOCK) is defined in); \
+	$(call rejected,library renamed,$(call damaged_library,renamed_library),$(LIBRARY_DAMAGE)/renamed_library.log,^FAIL Liberty library $(OTHER_BLOCK)_ss is named in); \
+	$(call rejected,module added,$(call damaged_library,added_module),$(LIBRARY_DAMAGE)/added_module.log,^FAIL netlist module $(OTHER_BLOCK) is defined in both); \
+	$(call rejected,cell altered,$(call damaged_library,altered_cell),$(LIBRARY_DAMAGE)/altered_cell.log,^FAIL GDS cell INVx1_ASAP7_75t_R differs between); \
+	$(call rejected,LEF truncated,$(call damaged_library,truncated_lef),$(LIBRARY_DAMAGE)/truncated_lef.log,^FAIL cannot parse .*$(DAMAGED_BLOCK).lef); \
+	$(call rejected,GDS missing,$(call damaged_library,missing_gds),$(LIBRARY_DAMAGE)/missing_gds.log,^FAIL .*$(DAMAGED_BLOCK).gds is missing); \
+	echo "library faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
+
 # pictures of the placed and the routed design; doc/layout.png is a copy of
 # the routed one
 picture: $(RESULTS)/placed.png $(RESULTS)/final.png
