@@ -128,6 +128,7 @@ foreach pin $input_clock_pins {
 }
 
 set cts_options {}
+set hold_options {}
 hook cts
 clock_tree_synthesis -buf_list $clock_buffers {*}$cts_options
 foreach pin [concat $sram_clock_pins $input_clock_pins] {
@@ -275,7 +276,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 estimate_parasitics -placement
 

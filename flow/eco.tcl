@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set hold_options {}
 hook route
 
 # timing of the routed layout
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
 # locked while the new and resized ones are legalized, so that only those move.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_options
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -129,39 +129,29 @@ set store_height [microns [[$store getMaster] getHeight]]
 set bank_width [microns [[[lindex $output_banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $output_banks 0] getMaster] getHeight]]
 
-# The east column holds the beam-power store above the output banks, and
-# takes pairs from the east end of the north row while the row is too
-# narrow for their pin channels. Space beyond the widest channels is left at
+# The north row holds the pairs and, at its east end, the beam-power store.
+# Pairs leave the east end of the row while it is too narrow for their pin
+# channels, and go to a south row. Space beyond the widest channels is left at
 # the west end of the row for the register file, if it is wide enough for
 # rows with taps.
 proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
 }
 
-# Each macro of the east column has a strip of rows between the halos below
-# it, where the clock gate of its macro stands at the clock pin.
-set column_gap [expr {2 * $macro_halo + $gate_strip}]
-
 set row_pairs $pair_list
-set column_pairs {}
-set bank_channel $channel_min
+set south_pairs {}
 while {1} {
   set shares [expr {2 * [llength $row_pairs] + 1}]
   set spare [expr {$core_width - (2 * [llength $row_pairs] + 1) * $store_width}]
   set share [expr {min($channel_max, $spare / $shares)}]
-  set column_height [expr {$store_height + [llength $column_pairs] * ($store_height + $column_gap)
-    + $column_gap + $bank_height}]
   if {$share >= $channel_min} {
     break
   }
   if {[llength $row_pairs] == 0} {
     error "floorplan: the stores do not fit the core"
   }
-  set column_pairs [linsert $column_pairs 0 [lindex $row_pairs end]]
+  set south_pairs [linsert $south_pairs 0 [lindex $row_pairs end]]
   set row_pairs [lrange $row_pairs 0 end-1]
-}
-if {$column_height > $core_height} {
-  error "floorplan: the east column needs $column_height um of $core_height"
 }
 set west_space [expr {$spare - $shares * $share}]
 if {$west_space < $row_min_width + $macro_halo} {
@@ -189,25 +179,33 @@ foreach pair $row_pairs {
 set store_x [expr {$core_x1 - $store_width}]
 place_macro -macro_name [$store getName] -location [list $store_x $top_y] -orientation MX
 
-set y $top_y
+# The south row stands on the core's south edge, centred, so that each
+# channel opens into the middle of the logic. Its stores are not mirrored in
+# y, which brings the clock pins to the mouths as well.
 set pair_width [expr {2 * $store_width + $pair_channel}]
-foreach pair $column_pairs {
-  set y [expr {$y - $column_gap - $store_height}]
-  set x [expr {$core_x1 - $pair_width}]
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $y] -orientation R180
-  lappend channels [list [expr {$x + $store_width}] $y [expr {$x + $store_width + $pair_channel}] [expr {$y + $store_height}]]
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {$x + $store_width + $pair_channel}] $y] -orientation MX
+set south_width [expr {[llength $south_pairs] * $pair_width + ([llength $south_pairs] - 1) * $pair_channel}]
+set x [snap_down [expr {$core_x0 + ($core_width - $south_width) / 2}] $core_x0 $site_width]
+foreach pair $south_pairs {
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $core_y0] -orientation MY
+  set channel_x [expr {$x + $store_width}]
+  lappend channels [list $channel_x $core_y0 [expr {$channel_x + $pair_channel}] [expr {$core_y0 + $store_height}]]
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {$channel_x + $pair_channel}] $core_y0] -orientation R0
+  set x [expr {$x + $pair_width + $pair_channel}]
 }
 
-# The banks' clock pins go to the south end of their pin edge, over rows
-# below the column. Where the column leaves no rows below it, the banks stay
-# unmirrored, so that the pins come to the north end, at the strip of rows
-# above the banks.
-set bank_y [snap_down [expr {$y - $column_gap - $bank_height}] $core_y0 $row_height]
-set bank_orientation [expr {$bank_y - $core_y0 >= $column_gap ? "MX" : "R0"}]
+# The output banks stand in the east column below the beam-power store, with
+# a strip of rows between, where the clock gate of the store stands at its
+# clock pin. The banks are mirrored in y, so that their clock pins come to the
+# south end of their pin edge, over the rows below the column.
+set column_gap [expr {2 * $macro_halo + $gate_strip}]
+set bank_channel $channel_min
+set bank_y [snap_down [expr {$top_y - $column_gap - $bank_height}] $core_y0 $row_height]
+if {$bank_y - $core_y0 < $column_gap} {
+  error "floorplan: the output banks leave no rows below the east column"
+}
 set x [expr {$core_x1 - $bank_width}]
 foreach bank [lreverse $output_banks] {
-  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation $bank_orientation
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation MX
   set x [expr {$x - $bank_channel - $bank_width}]
 }
 
@@ -218,7 +216,7 @@ puts $report [format "west space              %10.2f um" $west_space]
 puts $report [format "pair channel            %10.2f um" $pair_channel]
 puts $report [format "power-store channel     %10.2f um" $store_channel]
 puts $report "pairs in the north row   [llength $row_pairs]"
-puts $report "pairs in the east column [llength $column_pairs]"
+puts $report "pairs in the south row   [llength $south_pairs]"
 
 # taps and rows
 tapcell -distance $tap_distance \
@@ -228,10 +226,10 @@ tapcell -distance $tap_distance \
   -row_min_width $row_min_width
 
 # keep-outs
-# A pin channel wide enough for rows holds the registers next to the SRAM
-# pins. It is only half filled, to leave the wires from about a thousand pins
-# room to escape. The blockages stop short of the tap columns, since fixed
-# cells under a blockage fail the placement check.
+# Any rows in a pin channel are only half filled, to leave the wires from
+# about a thousand pins room to escape. With the channel width capped, no
+# channel of either block holds rows today. The blockages stop short of the
+# tap columns, since fixed cells under a blockage fail the placement check.
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   set x0 [expr {$x0 + $macro_halo}]

@@ -3,18 +3,20 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set hold_options {}
 hook route
 
 # global route
-# global_route stops with an error on overflow, so detailed routing never
-# starts on a congested design.
+# Edges over their adjusted capacity are listed in the congestion report and
+# do not stop the run, so the overflow is read there before detailed routing
+# is trusted.
 global_route -congestion_report_file $::env(REPORTS)/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin
+repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/route.congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -23,7 +23,9 @@ set core_margin 2.16
 set macro_halo 2.16
 set gate_strip 1.08
 set channel_min 4.0
-set channel_max 10.0
+# A pair channel narrower than two halos and a row holds no rows, which the
+# placer would leave empty next to the SRAM pins.
+set channel_max 9.0
 set channel_density 50
 set tap_distance 25
 set row_min_width 14.0
@@ -53,7 +55,19 @@ set lite_trunk_buffer BUFx4f_ASAP7_75t_L
 set lite_trunk_step 15
 set scan_bypass_buffer BUFx2_ASAP7_75t_L
 set scan_bypass_buffers 4
-set hold_margin 5
+
+# hold repair
+# The derivative's repair mends only the ends under its margin, and the
+# margin is wider to make up for the padding that the repair would otherwise
+# add at ends that meet hold narrowly. The two-port block keeps the repair of
+# its release.
+if {$design eq "meerane_bse_p3"} {
+  set hold_margin 8
+  set hold_padding 0
+} else {
+  set hold_margin 5
+  set hold_padding 1
+}
 
 # scan
 set scan_chains 8

@@ -134,13 +134,13 @@ result [expr {[dict size $pairs] >= 1 && [llength $power_stores] == 1 && [llengt
 proc on_edge {box side} {
   lassign $box x0 y0 x1 y1
   set slack [expr {$::macro_halo + 0.3}]
-  if {$side eq "north"} {
-    return [expr {$y1 >= $::core_y1 - $slack}]
+  switch $side {
+    north {return [expr {$y1 >= $::core_y1 - $slack}]}
+    south {return [expr {$y0 <= $::core_margin + $slack}]}
+    east {return [expr {$x1 >= $::core_x1 - $slack}]}
   }
-  return [expr {$x1 >= $::core_x1 - $slack}]
 }
 
-set column_pairs 0
 dict for {key pair} $pairs {
   if {[llength $pair] != 2} {
     result 0 "$key has [llength $pair] macros, not two"
@@ -156,12 +156,13 @@ dict for {key pair} $pairs {
   lassign [box_of $second] sx0 sy0 sx1 sy1
   set facing [expr {$west_edge eq "east" && $east_edge eq "west" && abs($fy0 - $sy0) < 0.01 && $sx0 > $fx1}]
   result $facing "$key pins face a shared channel ([$first getOrient] $west_edge, [$second getOrient] $east_edge, channel [format %.2f [expr {$sx0 - $fx1}]] um)"
-  set north [expr {[on_edge [box_of $first] north] && [on_edge [box_of $second] north]}]
-  set east [on_edge [box_of $second] east]
-  if {!$north && $east} {
-    incr column_pairs
+  set rows {}
+  foreach side {north south} {
+    if {[on_edge [box_of $first] $side] && [on_edge [box_of $second] $side]} {
+      lappend rows $side
+    }
   }
-  result [expr {$north || $east}] "$key stands in the north row or at the east edge"
+  result [expr {[llength $rows] == 1}] "$key stands in the north row or the south row"
 }
 foreach inst $power_stores {
   set box [box_of $inst]
@@ -169,11 +170,10 @@ foreach inst $power_stores {
     "[$inst getName] in the northeast corner with pins to the west ([$inst getOrient])"
 }
 
-# The output banks stand in the northeast below the beam-power store, and
-# lower where channel-store pairs have moved to the east edge.
+# The output banks stand in the northeast below the beam-power store.
 foreach inst $output_banks {
   lassign [box_of $inst] x0 y0 x1 y1
-  set placed [expr {$x0 > $die_width / 2 && ($y1 > $die_height / 2 || $column_pairs > 0)}]
+  set placed [expr {$x0 > $die_width / 2 && $y1 > $die_height / 2}]
   result [expr {[pin_edge $inst] eq "west" && $placed}] \
     "[$inst getName] at the east edge below the stores with pins to the west ([$inst getOrient])"
 }
