@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # locked while the new and resized ones are legalized, so that only those move.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -skip_pin_swap -hold_margin $hold_margin {*}$hold_options
+repair_timing -setup -hold -skip_pin_swap -hold_margin $eco_hold_margin {*}$hold_options
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

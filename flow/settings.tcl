@@ -59,13 +59,17 @@ set scan_bypass_buffers 4
 # hold repair
 # The derivative's repair mends only the ends under its margin, and the
 # margin is wider to make up for the padding that the repair would otherwise
-# add at ends that meet hold narrowly. The two-port block keeps the repair of
+# add at ends that meet hold narrowly. Sign-off read its worst shift path
+# 1.2 ps tighter than the layout's own timing, so the last repair on the
+# routed design aims 2 ps further. The two-port block keeps the repair of
 # its release.
 if {$design eq "meerane_bse_p3"} {
   set hold_margin 8
+  set eco_hold_margin 10
   set hold_padding 0
 } else {
   set hold_margin 5
+  set eco_hold_margin 5
   set hold_padding 1
 }
 
