@@ -15,15 +15,15 @@ meerane_bse,timed_endpoints,60153
 meerane_bse,wire_length_um,430000
 meerane_bse_p3,bench_cycles_per_symbol,3168
 meerane_bse_p3,bench_latency_cycles,8
-meerane_bse_p3,cell_area_um2,10547.9
+meerane_bse_p3,cell_area_um2,10543.9
 meerane_bse_p3,core_area_um2,43520.7
 meerane_bse_p3,die_area_um2,45349.6
 meerane_bse_p3,excepted_endpoints,0
 meerane_bse_p3,exceptions,3
-meerane_bse_p3,hold_slack_ns,0.006983
+meerane_bse_p3,hold_slack_ns,0.008858
 meerane_bse_p3,period_ns,0.889
-meerane_bse_p3,power_mw,54.913
-meerane_bse_p3,setup_slack_ns,0.031276
+meerane_bse_p3,power_mw,55.1765
+meerane_bse_p3,setup_slack_ns,0.027399
 meerane_bse_p3,synth_cells,59145
 meerane_bse_p3,timed_endpoints,72584
-meerane_bse_p3,wire_length_um,610480
+meerane_bse_p3,wire_length_um,581215
