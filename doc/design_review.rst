@@ -12,7 +12,8 @@ floorplan change for hold repair, given the same two documents, added rows
 24 to 30. A review of the three-port derivative, given the statement of
 work and the specification with the derivative's sections, added rows 31
 to 34, and row 35 was found while the derivative's floorplan was written
-into the specification. Each row below
+into the specification. Rows 36 to 38 were found in the results of the
+derivative's first full pass (run D2). Each row below
 was shown by a failing case, and the fix is part of the specification. The
 last column names the bench run or layout run that covers it. Bench runs
 are named by their plusargs, as the verification plan lists them.
@@ -322,7 +323,8 @@ are named by their plusargs, as the verification plan lists them.
      - minor
      - The derivative's section gives the gaps, the column height and the
        three rows as placed, and section Floorplan states the R0 rule for
-       the report buffers in one place.
+       the report buffers in one place. Since row 36 the column holds no
+       pair and the report buffers are mirrored again.
      - ``make check-floorplan`` on the derivative (orientation and the
        distance of each SRAM clock pin to a row); floorplan of run D2
    * - 33
@@ -332,7 +334,7 @@ are named by their plusargs, as the verification plan lists them.
      - minor
      - The channel rows are stated as the derivative's own, under the
        partial blockage that the script sets over every pair channel, with
-       the measured fill.
+       the measured fill. Row 37 removes them.
      - placed design of run D2: each channel's 974 um2 of rows holds 348
        taps and no other cell
    * - 34
@@ -351,6 +353,43 @@ are named by their plusargs, as the verification plan lists them.
      - Where no rows lie below the east column the report buffers stay
        unmirrored, and both clock pins reach the strip of rows above them
        (2.2 and 2.8 um). The floorplan check measures every SRAM clock pin
-       against the nearest row and fails at more than 5.4 um.
+       against the nearest row and fails at more than 5.4 um. Since row 36
+       the report buffers always have rows below them, and the floorplan
+       script stops where they would not.
      - ``make check-floorplan`` on runs D1 (fails) and D2 (passes); the
        two-port floorplan is unchanged
+   * - 36
+     - Global routing of the derivative left 187 tracks of overflow on 179
+       edges at two channel mouths: port 1's, half covered by port 2's low
+       store in the east column, and port 2's, which opened onto 5.4 um
+       gaps above the report buffers, with its wires crossing the low store
+       on M5 to M7 only.
+     - moderate
+     - Port 2's pair stands in a south row, centred, with its channel
+       opening north into the logic, and the report buffers stand below the
+       beam-power store as in the two-port block. Seven edges of one track
+       each remain, at the south row's high store and above its low store's
+       northwest corner, and stay open.
+     - global route of run D5 (7 tracks on 7 edges) and the trials of the
+       run record "Derivative closure"; ``make check-floorplan`` on D5
+   * - 37
+     - The derivative's 25.08 um pair channels held 974 um2 of rows each,
+       which the placer left empty, while their rails crossed the channel
+       mouths where the wires turn.
+     - minor
+     - A channel share is capped at 9 um, so no pair channel of either
+       block holds rows, and the width left over goes to rows at the west
+       end of the north row.
+     - floorplan of run D5 (18.00 um channels, no rows); trial T2 of the
+       run record, with rows, left 22 tracks at port 1's mouth
+   * - 38
+     - 581 of the derivative's 1,518 hold cells stood between ordinary
+       ``core_clk`` registers, and 570 of the 587 ends that they served met
+       the 5 ps margin at FF without them: the repair padded ends whose
+       clocks share little of the tree.
+     - minor
+     - The derivative's repair mends only the ends under its margin, 8 ps
+       in the layout stages and 10 ps in the last repair. The two-port
+       block keeps the repair of its release.
+     - hold table of run D5 (1,083 cells, 97 inside ``core_clk``) and
+       sign-off hold of +8.9 ps at FF

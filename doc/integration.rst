@@ -564,42 +564,233 @@ first net with a load left out of the SPEF          net without parasitics
 SDC
 =================================================== ===========================
 
+Both blocks in one library
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SoC that uses both macros loads their views into one library together
+with the kit's. ``make check-library`` reads the views of both blocks from
+``build/meerane_bse/views`` and ``build/meerane_bse_p3/views``, whatever
+``DESIGN`` is, with the kit's files that the GDS step names (the technology
+LEF, the standard-cell LEFs and GDS of the three threshold flavours and the
+two SRAM LEFs) and the kit's Liberty files of those flavours and SRAMs at
+SS and FF. It fails when a LEF macro is defined twice, a Liberty library
+name or cell name is used by both blocks or by a block and the kit, a
+netlist module is defined in both netlists or named as a kit cell, a
+netlist instantiates a cell that neither it nor the kit defines, a GDS cell
+name is present in both blocks or in a block and the kit with different
+content, or a block's LEF macro, Liberty cells, netlist top module and GDS
+top cell do not all carry the block's name. Two GDS cells are identical
+when their shapes, flattened and merged on every layer and datatype, leave
+nothing in an XOR, and their texts agree in string and position. The
+hierarchy below a cell is not compared, since the SoC's merge keeps one
+cell of each name. A missing or unreadable view fails the check before
+anything is compared.
+
+On the two-port views of run R17 (final DEF equal to R13's) and the
+derivative's of run D5, the check ends with ``PASS one library of
+meerane_bse and meerane_bse_p3 with the kit, no name collides``:
+
+================== =========================================================
+View               Result
+================== =========================================================
+LEF                640 macro names in 8 files, 2 of them the blocks', none
+                   defined twice
+Liberty            libraries ``meerane_bse_ss``, ``meerane_bse_ff``,
+                   ``meerane_bse_p3_ss`` and ``meerane_bse_p3_ff`` with one
+                   cell each, against 32 kit files and 638 kit cell names
+netlists           both flat, 53,559 and 65,881 instances, every cell type a
+                   kit cell
+GDS                222 and 249 cells, 211 names in both (196 standard cells,
+                   13 vias and the 2 empty SRAM cells), all identical, and
+                   all 429 standard cells identical to the kit's layouts
+================== =========================================================
+
+The via cells (``VIA_*``) are written from the DEF's via definitions, so an
+SoC layout streamed the same way can hold cells of the same names, which
+its own merge must compare.
+``make check-library-test`` links the derivative's views into six folders,
+damages one view in each (``tests/cases/damage_library.py``) and passes
+only when the check rejects each with the finding expected: the LEF macro
+renamed ``meerane_bse``, the SS library renamed ``meerane_bse_ss``, an
+empty module ``meerane_bse`` added to the netlist, one M1 shape of
+``INVx1_ASAP7_75t_R`` moved by 18 nm in the GDS, the LEF cut in half, and
+the GDS taken out.
+
 Three-port derivative
 ---------------------
 
 ``meerane_bse_p3`` is a separate macro for an SoC that estimates three DMRS
-ports per pass. Its pins have the names, widths, edges and budgets of the
-two-port block, and the notes above hold for it except as given here. The
-figures come from its run D2 (commit 0428147), signed off but not released
-(run record "First full pass of the three-port derivative").
+ports per pass. Its top module holds the two-port RTL at ``PORTS`` = 3 as
+``u_bse``, and its netlist is flat. It has nine SRAMs (seven
+``fakeram7_64x256`` and two ``fakeram_256x128``), reads ``0x4253_0103``
+from ``ID`` and sends four estimate words for each accepted subband, at
+most 200 in a report (interface specification, section Three-port
+derivative). The notes above hold for it except as given here.
 
-==================================== ==================================================
-Item                                 ``meerane_bse_p3``
-==================================== ==================================================
-die                                  233.28 by 194.40 um, frozen with its RTL
-SRAMs                                nine (six channel stores, the beam-power store,
-                                     two report buffers)
-``ID`` register                      ``0x4253_0103``
-estimate words per accepted subband  4 (header, ports 0, 1 and 2), at most 200 a report
-power, TT, sustained workload        54.91 mW with 3 mW for each SRAM
-static drop, assumed bump map        VDD 0.65%, VSS 0.52%
-hand-off views                       ``make views DESIGN=meerane_bse_p3``, named
-                                     ``meerane_bse_p3.*`` in
-                                     ``build/meerane_bse_p3/views``
-==================================== ==================================================
+Its figures come from run D5 (commit ea828ec), the layout that stands port
+2's channel-store pair in a south row, whose sign-off was recorded (run
+record "Derivative closure"). The derivative is released in 1.4 at commit
+f1d696e, with release run D6 from a clean checkout of that commit.
+D6 rebuilt the same synthesized netlist and final DEF as D5 (SHA-256
+beginning ``6f5c814ca44e27f1``) and signed off with ``--release``. Every measured figure of the derivative
+stands in the table below, with the run and the report that gave it.
+
+======================================== ==================================== ===========================
+Figure                                   Value                                Run and source
+======================================== ==================================== ===========================
+die                                      233.28 by 194.40 um                  D5, final DEF and LEF
+power, TT, sustained workload            55.18 mW                             D5, sign-off
+SRAMs, of the power                      28.55 mW (27.00 mW assumed, 1.55 mW  D5, sign-off
+                                         from the kit's SRAM Liberty)
+standard cells, of the power             26.63 mW                             D5, sign-off
+own part of the block, limit 33 mW       28.18 mW                             D5, power table
+supply current, TT, 0.70 V               78.8 mA                              D5, sign-off power
+static drop, VDD                         4.79 mV (0.68%)                      D5, sign-off
+static drop, VSS                         4.88 mV (0.70%)                      D5, sign-off
+drop left to the SoC, VDD                16.21 mV (2.32%)                     D5, sign-off drop
+drop left to the SoC, VSS                16.12 mV (2.30%)                     D5, sign-off drop
+``core_clk`` insertion, SS               min 239.6, mean 279.9, max 289.4 ps  D5, clock report
+``core_clk`` skew, SS                    49.9 ps over 13,382 registers        D5, clock report
+``core_clk`` insertion, FF               min 148.8, mean 175.9, max 183.8 ps  D5, clock report
+``core_clk`` skew, FF                    35.0 ps                              D5, clock report
+``lite_clk`` insertion, SS               min 282.8, mean 284.4, max 286.0     D5, clock report
+                                         ps, skew 3.2 ps over 74 registers
+``lite_clk`` insertion, FF               min 166.0, mean 167.8, max 170.6     D5, clock report
+                                         ps, skew 4.6 ps
+SRAM clock pins, SS                      43.2 to 55.3 ps ahead of the         D5, clock report
+                                         register mean
+SRAM clock pins, FF                      23.5 to 34.9 ps ahead                D5, clock report
+``s_axil_aclk`` rise at the pin, SS      255.4 ps early, 297.0 ps late        D5, port timing of the
+                                                                              final netlist and SPEF
+``s_axil_aclk`` rise at the pin, FF      156.2 ps early, 180.8 ps late        D5, port timing
+``core_clk`` insertion in the models     max rise 280.55 ps at SS, 180.80 ps  D5, Liberty views
+                                         at FF
+``core_rst_n`` in the SS model           setup -87.17 ps, hold 179.84 ps      D5, Liberty views
+``core_rst_n`` in the FF model           setup -73.35 ps, hold 126.45 ps      D5, Liberty views
+``core_clk`` minimum period, models      870.0 ps at SS, 482.4 ps at FF       D5, Liberty views
+                                         (estimates)
+cell area, models                        23,917.7 um2                         D5, Liberty views
+models, most optimistic port figure      0.25 ps at SS, 0.14 ps at FF, of     D5, views read-back
+                                         1,550 port figures a corner
+models, most pessimistic port figure     7.88 ps at SS, 3.87 ps at FF (setup  D5, views read-back
+                                         of ``s_axil_arvalid``)
+scan chains 0 to 6                       1,682 flip-flops each, not inverting D5, scan shift
+scan chain 7                             1,683 flip-flops, inverting          D5, scan shift
+scan load                                1,683 shift cycles, 16.8 us at 100   D5, scan shift
+                                         MHz
+======================================== ==================================== ===========================
+
+The SRAM figures rest on the kit's typical-only SRAM Liberty and on the
+3 mW assumed for each SRAM, and are estimates. The clock report's figures
+come from the routed design with its extracted parasitics, and the arrival
+of ``s_axil_aclk`` is measured as under Clocks, with 5 fF on the pin. The
+setup and hold figures of ``core_rst_n`` count from the ``core_clk`` edge at
+its pin, so a negative setup figure allows the reset to change after that
+edge.
+
+Pins
+~~~~
+
+The abstracts of both blocks have the same 784 pins: 782 signal pins (481
+inputs and 301 outputs) with the same names, directions, layers, edges and
+shapes, and the supply pins ``VDD`` and ``VSS`` on M9. The Liberty files of
+both blocks at each corner have the same 782 pins with the same directions,
+grouped in the same 14 buses, and the same two supply pins. The pins differ
+only in their positions along the edges, and the supply pins in their
+number of straps.
+
+======= ======================== ===== ====== ===================================
+Edge    Ports                    Pins  Layer  Position (um)
+======= ======================== ===== ====== ===================================
+west    ``s_ant_*``              402   M4     y from 42.64 to 127.98
+east    ``m_beam_*``             121   M4     y from 79.02 to 97.16
+east    ``m_est_*``              131   M4     y from 97.26 to 132.49
+north   ``s_axil_*``             108   M5     x from 14.89 to 77.68, the
+                                              forwarded ``s_axil_aclk`` at
+                                              57.52, and the unread
+                                              ``s_axil_wdata[31:25]`` at 5.10
+                                              to 5.68
+south   ``core_clk``             1     M5     x = 5.00
+south   ``core_rst_n``           1     M5     x = 10.00
+south   ``test_mode``            1     M5     x = 66.16
+south   ``scan_en``              1     M5     x = 106.67
+south   ``scan_in``,             16    M5     x from 15.47 to 217.79, each pair
+        ``scan_out``                          below the eighth of the die that
+                                              its chain serves
+======= ======================== ===== ====== ===================================
+
+The positions are pin centres in the block's own coordinates (run D5,
+abstract). The supply pins are 38 straps of each rail, 2 um wide, from
+y = 2.15 to 192.25 um, with VSS centred at x = 3.16 + 6k um and VDD at
+x = 6.16 + 6k um (k from 0 to 37).
+
+``core_clk`` stands 5.0 um from the southwest corner, as in the two-port
+block, so section Orientation holds. The grid on which every signal pin
+lands on the SoC's tracks differs, because the derivative's pins stand at
+other offsets. The point at which DEF places the instance must have an x
+that is a multiple of 48 nm in R0 and MX or 24 nm above one in MY and
+R180, and a y that is a multiple of 48 nm in R0 and MY or 24 nm above one
+in MX and R180 (scripts/check_pin_tracks.py on the final DEF of run D5).
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The clocks, the resets with their minimum lengths and the power-on
+sequence are those of sections Clocks and Resets and power-on, and the
+specification's limits on insertion and skew apply unchanged. The SoC
+balances its registers on the ``core_clk`` interfaces against the mean
+insertion of the table, and the port budgets count from it. As in the
+two-port block, the minimum and most of the skew belong to the input
+registers of the antenna stream, and the early insertion in the models is
+that of the divider register at the clock entry, which takes part in no
+port path. The forwarded clock is defined at the top as
+shown under Timing models.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The SoC's bump map was not available, so the derivative was signed off with
+an assumed map (signoff/meerane_bse_p3.bump_map.csv), which the SoC's map
+must match or exceed. It keeps the pitch, phase and pads of the two-port
+map (signoff/bump_map.csv, 20 bumps of each rail) over the larger die: one
+VDD and one VSS bump in every cell of 43.2 by 43.6 um, each a 16 um pad on
+the M9 straps and joined to every strap of its rail that it covers. The
+wider die takes a sixth column of VSS bumps, and a fifth row would stand
+beyond the north edge.
+
+====== ================================================ ========================== ======
+Rail   Bump columns, x (um)                             Bump rows, y (um)          Bumps
+====== ================================================ ========================== ======
+VDD    30.96, 74.16, 117.36, 160.56, 203.76             21.8, 65.4, 109.0, 152.6   20
+VSS    6.16, 49.36, 92.56, 135.76, 178.96, 222.16       21.8, 65.4, 109.0, 152.6   24
+====== ================================================ ========================== ======
+
+The positions are bump centres in the block's own coordinates, and the
+drop figures of the table hold for them. The specification's limit of 3%
+per rail is shared between the levels of the hierarchy, so the SoC's own
+grid, package and bumps may drop no more than the table leaves to it.
+
+Pilot sequence of port 2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port 2 is the first port of CDM group 1, read on the odd subcarriers with
-the pilot sequence of CDM group 0. Both CDM groups must then take one
+the pilot sequence of comb 0. Both CDM groups must then take one
 ``c_init``, so the SoC must not configure the higher-layer option
 ``dmrs-Uplink-r16``, under which TS 38.211 gives CDM group 1 the complement
-of ``n_SCID`` (specification, section DMRS pilots). The assumed bump map
-keeps the two-port pitch and phase over the larger die: VDD bumps in five
-columns and VSS bumps in six, each in four rows
-(signoff/meerane_bse_p3.bump_map.csv). The derivative's pins are placed by
-the same rules on its own die, so their positions differ from the two-port
-block's; the views give them. Its views were read back as the two-port
-block's are (``make check-views DESIGN=meerane_bse_p3``, run D2), and the
-remaining sections of these notes were not measured again for it.
+of ``n_SCID`` (specification, section DMRS pilots). This is a stated
+restriction of the derivative (design review, row 31). A second ``c_init``
+for comb 1 would be an RTL change, and no run covers that configuration.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views DESIGN=meerane_bse_p3`` writes the views of section Hand-off
+views as ``meerane_bse_p3.*`` into ``build/meerane_bse_p3/views``. The GDS
+holds seven ``fakeram7_64x256`` and two ``fakeram_256x128`` instances as
+empty cells. The views were read back as the two-port block's are (``make
+check-views DESIGN=meerane_bse_p3``, run D5), and the SPEF annotates every
+net that has a load. The remaining sections of these notes were not
+measured again for the derivative.
 
 What was not checked
 --------------------
@@ -618,9 +809,15 @@ What was not checked
   grid nor the signal wires were checked for electromigration.
 - The kit has no antenna rules, so antennas were not checked and the abstract
   has no antenna figures.
-- Sign-off runs DRC on a sample of windows at this die size (76 of 378 in run
-  R13). LVS traces the metal to the pins and extracts no devices.
+- Sign-off runs DRC on a sample of windows (76 of the two-port die's 378 in
+  run R13, 96 of the derivative's 480 in run D5). LVS traces the metal to
+  the pins and extracts no devices.
 - The timing models cover the functional mode only.
+- The derivative's figures come from its record run D5 and were not
+  measured again on the release run D6. No run covers the
+  ``dmrs-Uplink-r16`` configuration.
+- The one-library check compares the two blocks with the kit, not with the
+  SoC's own layout and libraries.
 - The block is timed with ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on
   every output. The SoC's own drivers and loads are timed only at the top.
 - No instance was placed in MX, MY or R180. The abstract states

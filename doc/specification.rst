@@ -600,22 +600,27 @@ reaches from the south. The beam-power store stands in the northeast corner
 with its pins to the west, and the two report buffers stand below it on the
 east edge, also with their pins to the west, next to the estimate stream's
 pins. The report buffers stand side by side, with a 4 um channel between
-the east buffer's pin edge and the back of the west one. These three are
-mirrored about the x axis (MX) too, except that the report buffers stay
-unmirrored (R0) where the east column leaves no rows below them, as at
-``PORTS`` = 3. Both SRAM types have their clock pin at the top end of the
-pin edge in their own view, so with these orientations every clock pin lies
-at the end of its pin edge that has rows beside it, at the mouth of its
-channel. Below each macro of the east column a strip of four
-rows (1.08 um) is left between the halos, so the beam-power store's clock
-pin, which lies above the west report buffer, also has a row beside it. The width left over by
-the north row is shared out as pin channels, two shares for each pair
-channel and one for the beam-power store. Where a share would fall under 4
-um, the easternmost pair moves to the east edge between the beam-power
-store and the report buffers, which is the arrangement at ``PORTS`` = 3
-(section Three-port derivative).
-Every SRAM has a halo of 2.16 um, and rows narrower than 14 um beside a
+the east buffer's pin edge and the back of the west one, and rows below
+them. These three are mirrored about the x axis (MX) too. Both SRAM types
+have their clock pin at the top end of the pin edge in their own view, so
+with these orientations every clock pin lies at the end of its pin edge
+that has rows beside it, at the mouth of its channel. Below the beam-power
+store a strip of four rows (1.08 um) is left between the halos, so its
+clock pin, which lies above the west report buffer, also has a row beside
+it. Every SRAM has a halo of 2.16 um, and rows narrower than 14 um beside a
 macro are removed, because they would get no tap.
+
+The width left over by the north row is shared out as pin channels, two
+shares for each pair channel and one for the beam-power store. A share is
+at most 9 um, so a pair channel of at most 18 um leaves less than one 14 um
+row between its halos and holds no rows. The placer keeps the registers of
+a channel at its mouth, next to the logic that they serve, so rows in a
+channel would stay empty while their rails took routing tracks where the
+channel's wires turn. Width beyond these shares is left at the west end of
+the row, and holds rows where it is wide enough for them and their taps.
+Where a share would fall under 4 um, the easternmost pair moves to a south
+row, which is the arrangement at ``PORTS`` = 3 (section Three-port
+derivative).
 
 =============================== ==============================================
 Ports                           Place
@@ -918,67 +923,52 @@ Floorplan
 
 Seven 64x256 stores side by side take 232.75 um, more than the core's
 228.96 um, so the floorplan script moves the easternmost channel-store pair
-(port 2) to the east edge, between the beam-power store and the report
-buffers. The north row then holds two pairs and the beam-power store, and
-62.71 um of its width is left for channels. Shares at the usual limit of
-10 um would leave 12.71 um at the west end, too narrow for rows with taps,
-so the whole width is shared out instead: 25.08 um for each pair channel
-and 12.54 um for the beam-power store's channel. The
-orientations are those of section Floorplan. Positions are the lower left
+(port 2) to a south row. The north row then holds two pairs and the
+beam-power store, and 62.71 um of its width is left. Shares of 9 um give
+pair channels of 18.00 um and a channel of 9.00 um for the beam-power store,
+and the 17.71 um that remain at the west end hold rows 15.55 um wide beside
+the halo of channel store 0. The south row stands on the core's south edge,
+centred, so that port 2's channel opens north into the middle of the logic.
+Its low half is mirrored about the y axis (MY) and its high half keeps its
+own orientation (R0), so the pin edges face the channel and both clock pins
+lie at the top, at the channel's mouth. The report buffers stand below the
+beam-power store as in the two-port block. Positions are the lower left
 corners in die coordinates, and a clock pin is given by its centre.
 
 ======================= ======== ======== ====== ========= ===================
 Macro                   x (um)   y (um)   Orient Pins face Clock pin (um)
 ======================= ======== ======== ====== ========= ===================
-channel store 0 low     2.160    145.272  R180   east      35.39, 145.45
-channel store 0 high    60.494   145.272  MX     west      60.51, 145.45
-channel store 1 low     93.744   145.272  R180   east      126.98, 145.45
-channel store 1 high    152.078  145.272  MX     west      152.10, 145.45
+channel store 0 low     19.818   145.272  R180   east      53.05, 145.45
+channel store 0 high    71.068   145.272  MX     west      71.09, 145.45
+channel store 1 low     104.318  145.272  R180   east      137.55, 145.45
+channel store 1 high    155.568  145.272  MX     west      155.59, 145.45
 beam-power store        197.870  145.272  MX     west      197.89, 145.45
-channel store 2 low     139.536  93.096   R180   east      172.77, 93.28
-channel store 2 high    197.870  93.096   MX     west      197.89, 93.28
-report buffer 0         193.680  3.552    R0     west      193.69, 87.13
-report buffer 1         214.400  3.552    R0     west      214.41, 87.13
+channel store 2 low     74.358   2.160    MY     east      107.59, 48.78
+channel store 2 high    125.608  2.160    R0     west      125.63, 48.78
+report buffer 0         193.680  55.656   MX     west      193.69, 56.08
+report buffer 1         214.400  55.656   MX     west      214.41, 56.08
 ======================= ======== ======== ====== ========= ===================
 
-The east column (beam-power store, port 2's pair, report buffers and the
-two gaps between them) is 188.5 um tall, 1.56 um less than the core. Each
-gap is asked at 5.4 um, two halos and a 1.08 um gate strip, and comes to
-5.38 um below the beam-power store and 5.54 um above the report buffers,
-because the macros are placed on the track grid. Neither strip lies in
-phase with the 0.27 um rows, so each holds three whole rows, where the
-two-port block's strip below the beam-power store holds four. The report
-buffers stand 1.39 um above the core's south edge, with no rows below
-them, and the rows west of them end at their halo. Where no rows lie below
-the column the script leaves the report buffers unmirrored (R0), so their
-clock pins come to the north end of the pin edge, at the strip above them
-(section Floorplan).
+No pair channel holds rows (section Floorplan). The gap between the
+beam-power store and the report buffers is 5.62 um, and the report buffers
+have 53.5 um of rows below them. Every clock pin has rows across its halo,
+which the floorplan check measures against a limit of 5.4 um (two halos and
+the gate strip).
 
-The pair channels are 25.08 um wide and hold rows 20.74 um wide between
-the halos, under the same partial blockage of at most 50% that the script
-sets over every pair channel. The two-port pair channels, 15.49 um wide,
-leave 11.17 um between the halos and hold no rows, so these channel rows
-are new to the derivative. In its layouts D1 and D2 the placer left them
-empty: each channel's 974 um2 of rows holds its 348 taps and no other
-cell. The beam-power store's channel, 8.22 um between the halos, holds
-none.
-
-Every clock pin of a store lies at the south end of its pin edge, and
-those of the report buffers at the north end. Each has rows beside it,
-across the 2.16 um halo. The channel stores have the rows of their own
-channels, and the beam-power store has three rows in the gap below it,
-which end 2.2 um west of its pin. Report buffer 0's pin has the rows west
-of the buffers and the strip above them. Report buffer 1's pin faces the
-4 um channel between the buffers, which holds no row, and reaches the
-strip above at 2.8 um. The floorplan check measures each clock pin against
-the nearest row and allows 5.4 um (two halos and the gate strip). The first
-three-port floorplan, with the buffers mirrored as in the two-port block,
-left report buffer 1's pin 22.9 um from a row and failed it.
+The first layouts of the derivative (runs D1 and D2) stood port 2's pair
+at the east edge, between the beam-power store and the report buffers,
+with shares of 12.54 um. That column filled the core's height but for two
+gaps of about 5.4 um, so port 2's channel opened onto a gap at each end.
+Its wires reached the logic in the southwest over the low store, and the
+low store also covered half of the mouth of port 1's channel. The 25.08 um
+pair channels held rows that the placer left empty, with their rails across
+the channel mouths. Global routing of run D2 left 187 tracks of overflow on
+179 edges at the two mouths. The run record "Derivative closure" gives the
+trials that led to the south row.
 
 Both output streams keep their halves of the east edge. The ``m_beam_*``
-pins (y from 36.0 to 84.4 um) lie beside the report buffers, and the
-``m_est_*`` pins (y from 97.3 to 109.7 um) lie beside port 2's pair, about
-10 um above the top of the report buffers.
+pins (y from 79.0 to 97.2 um) and the ``m_est_*`` pins (y from 97.3 to
+132.5 um) lie beside the report buffers.
 
 Clock tree
 ~~~~~~~~~~
@@ -990,11 +980,27 @@ the north and east is longer, because the die is 23.98 um wider and 19.98
 um taller than the two-port die. The farthest SRAM clock pin, the
 beam-power store's, lies 338 um from the ``core_clk`` pin along x and y,
 against about 294 um for the same pin at ``PORTS`` = 2, and the pins of
-port 2's pair lie 261 and 286 um away. Each SRAM gate is moved to its
+port 2's pair lie 151 and 169 um away. Each SRAM gate is moved to its
 macro's clock pin and placed on the nearest row, and the SRAM clocks are
 built 50 ps ahead of the register leaves at the macro pin. The limits are the same, 350 ps of insertion on
 ``core_clk``, 420 ps on ``lite_clk`` and 80 ps of skew. The derivative's
 figures come from its own layout runs.
+
+Hold repair
+~~~~~~~~~~~
+
+The layout tool's hold repair mends the ends that miss the hold margin and
+also pads ends that meet it narrowly, against coupling and variation. It
+picks those by how little of the clock tree the launch and capture registers
+share, where the 5% derate on the unshared branches is largest, and not by
+skew. In run D2, 570 of the 581 hold cells between ordinary ``core_clk``
+registers served ends that met the 5 ps margin at FF without them. The
+derivative's repair mends only the ends under its margin, which is 8 ps in
+the layout stages and 10 ps in the last repair on the routed design, where
+sign-off had read the worst shift path 1.2 ps tighter than the layout did.
+The two-port block keeps the repair of its release (a 5 ps margin with the
+tool's padding). The run record "Derivative closure" gives the study and the
+trials.
 
 Power grid
 ~~~~~~~~~~

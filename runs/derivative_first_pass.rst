@@ -110,15 +110,18 @@ From the project's clock report on D2's routed and extracted layout:
 ================== ======================== ========================
 Clock              SS                       FF
 ================== ======================== ========================
-core_clk insertion 266.5 ps mean, 276.4 max 160.3 ps mean, 169.8 max
-core_clk skew      44.4 ps                  29.9 ps
-lite_clk insertion 279.4 ps mean            164.4 ps mean
+core_clk insertion 271.4 ps mean, 285.5 max 165.8 ps mean, 179.5 max
+core_clk skew      51.4 ps                  37.0 ps
+lite_clk insertion 280.2 ps mean            166.4 ps mean
 SRAM lead          45.4 to 54.4 ps          23.8 to 31.3 ps
 ================== ======================== ========================
 
 The limits are 350 ps of insertion on ``core_clk``, 420 ps on ``lite_clk``
 and 80 ps of skew; about 40 ps of the skew is the input registers' lead, as
-in the two-port block. Sign-off's port skew reads 37.5 ps against its limit
+in the two-port block. An earlier version of this table gave the estimate on
+the final layout without its parasitics (266.5 ps mean, 276.4 max, 44.4 ps
+of skew at SS) and the FF figures after the tree, and called them
+extracted. Sign-off's port skew reads 37.5 ps against its limit
 of 44.45 ps at SS. The estimate of the final layout agrees with extraction
 within the 10 ps allowed (clock estimate correlation).
 

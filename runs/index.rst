@@ -6,9 +6,11 @@ stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
 setup uncertainty. Before the clock tree the clocks are ideal, so hold
 figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
-that decided something. P1 ran with four threads. Runs S2, D1 to D3 are
+that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
 of the three-port derivative ``meerane_bse_p3``, and every other run is of
-the two-port block.
+the two-port block. The trial layouts T1 to T11 of the derivative, made in
+the working tree, are listed in the run record "Derivative closure" and not
+here.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +370,30 @@ the two-port block.
      - 65,573
      - 45,350 (die)
      - First full pass of the three-port derivative
+   * - D4
+     - d207491
+     - ``meerane_bse_p3`` with port 2's pair in the south row and the hold
+       repair at 8 ps without padding, routed, GDS, views, whole sign-off
+       with ``--record``; SIGNOFF PASS, 55.19 mW at TT; stopped in the
+       project scripts, its record replaced by D5's
+     - +27.4
+     - 0
+     - +6.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,804
+     - 45,350 (die)
+     - Derivative closure
+   * - D5
+     - ea828ec
+     - as D4 with the last repair at a 10 ps hold margin, whole sign-off
+       with ``--record``, every project script; SIGNOFF PASS, 55.18 mW at
+       TT
+     - +27.4
+     - 0
+     - +8.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,872
+     - 45,350 (die)
+     - Derivative closure
