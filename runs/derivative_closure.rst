@@ -226,8 +226,15 @@ budgets and the clock's insertion, which is 8 ps later at SS than in D2.
 The 96 cells ahead of SRAM inputs were added in the placement stage, where
 the layout tool's setup repair also mends hold at ideal clocks. The tree
 then builds the SRAM clocks 43 to 55 ps early, which gives those inputs
-hold time of their own; whether the 96 cells are still needed at the routed
-clocks was not checked, and no later stage removes hold cells.
+hold time of their own, and no later stage removes hold cells. The 96 cells
+serve 79 SRAM input pins (77 ``wd_in`` of the channel stores, one
+``addr_in`` and one ``we_in`` of the report buffers). Timed at FF on D5's
+final layout with its parasitics and the layout's constraints, with each
+cell's delay and the wire after it taken off, every one of those pins still
+meets hold: the worst at +7.5 ps (six ``wd_in`` pins of port 2's low store
+under +10 ps), the median at +14.7 ps. The cells are therefore not needed
+at the routed clocks. They stay in this release, since taking them out
+changes the layout.
 
 The worst setup path at SS runs inside the FFT, from a twiddle register
 through 14 cells to a stage-2 sum (``make path-excerpts``)::
@@ -243,3 +250,56 @@ through 14 cells to a stage-2 sum (``make path-excerpts``)::
 The launching register's clock-to-output is 129.6 ps, against 68.2 ps on
 D2's worst path, and its clock arrives 42.9 ps after the capturing
 register's. The excerpts of the release runs are in runs/paths/.
+
+Release runs
+------------
+
+Commit f1d696e, which holds D5's record, was cloned into an empty folder
+and both blocks were built and signed off there side by side, each with
+``make signoff SIGNOFF_ARGS=--release THREADS=7`` (``DESIGN=meerane_bse_p3``
+for the derivative).
+
+Run D6 rebuilt D5's synthesized netlist and final DEF (SHA-256 beginning
+6f5c814ca44e27f1) and ended::
+
+    PASS  drc          3 of 3 items passed, 1239 s
+            note: the deck ran on 96 of the die's 480 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1274 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse_p3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script passed on D6, among them::
+
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 9
+    PASS ss: 1550 figures, at most 2 ps optimistic and 25 ps pessimistic at the ports, 2 ps on the clocks
+    SCAN SHIFT PASS: 8 chains, 6988 shift cycles
+    closed loops     1920 of 1920 through logic alone
+    ACCUMULATORS PASS
+
+Sign-off's own equivalence item passed with the note that 29 of its 42,806
+compare points rest on 20,000 random cycles; the project's proof of the
+final netlist above is complete.
+
+Run R19 rebuilt the two-port block's synthesized netlist as release 1.3's
+(SHA-256 beginning d9007b43fd8cb972) and its final DEF as R13's
+(d94bcd75437a4903), and ended::
+
+    PASS  drc          3 of 3 items passed, 1056 s
+            note: the deck ran on 76 of the die's 378 windows; --seed draws others
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with every project script passing, among them the final netlist's proof
+(EQUIVALENT), the views read back (1,550 port figures a corner), the scan
+shift (8 chains, 5,852 cycles) and the accumulator check (1,280 of 1,280 in
+the synthesized and the final netlist).
+
+``make check-library`` then read both blocks' views from the clone into one
+library::
+
+    LEF: 8 files, 640 macro names, 2 of them from the blocks
+    netlists: meerane_bse flat, 53,559 instances of 199 cell types; meerane_bse_p3 flat, 65,881 instances of 220 cell types; 2 module names
+    GDS: cells 222 in meerane_bse, 249 in meerane_bse_p3; 211 names shared, 211 identical (2 of them empty in both); 429 block cells named as kit layouts, 429 identical to the kit's
+    PASS one library of meerane_bse and meerane_bse_p3 with the kit, no name collides

@@ -397,3 +397,31 @@ here.
      - 65,872
      - 45,350 (die)
      - Derivative closure
+   * - D6
+     - f1d696e
+     - ``meerane_bse_p3`` from a clean checkout, seven threads, whole
+       ``make signoff`` with ``--release``, beside R19 in the same clone;
+       SIGNOFF PASS, record 16 of 16 within D5's figures, every project
+       script, synthesized netlist and final DEF equal to D5's; release 1.4
+     - +27.4
+     - 0
+     - +8.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,872
+     - 45,350 (die)
+     - Derivative closure
+   * - R19
+     - f1d696e
+     - the two-port block from a clean checkout, seven threads, whole
+       ``make signoff`` with ``--release``, beside D6 in the same clone;
+       SIGNOFF PASS, record 16 of 16, every project script, synthesized
+       netlist equal to release 1.3's, final DEF equal to R13's; release 1.4
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Derivative closure

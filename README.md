@@ -19,56 +19,69 @@ the antenna pins on the west.
 
 ## Status
 
-The two-port block is **signed off** and released as 1.3, commit 84dbe8a.
-Release 1.3 recovers the hold repair that release 1.2's gated SRAM clocks
-had cost: 1,317 hold-repair cells in the final layout against 6,237, 53,552
-placed cells against 57,878, and 43.30 mW at TT on the sustained workload
-against 44.41 mW, at the same clock, outline, RTL function and bars. Its
-release run R15 cloned that commit into an empty folder, ran `make signoff`
-with seven threads and `--release`, and gave `SIGNOFF PASS meerane_bse: 30
-passed; not applicable: frozen, antenna, levels, faults`, with the proof of
-the final netlist against the RTL and every project script passing. R15's
-final DEF is the same file as that of run R13, from which runs/signoff.csv
-was recorded.
+Release 1.4, commit f1d696e, holds both blocks. Each was signed off with
+`--release` from a clean checkout of that commit, at seven threads, with
+every project script passing.
 
-The head of the repository still builds that block: run R18 cloned commit
-0428147 into an empty folder and ran `make signoff` with seven threads. Its
-synthesized netlist is the same file as release 1.3's, its final DEF is
-R13's (SHA-256 beginning d94bcd75437a4903), and it gave `SIGNOFF PASS
-meerane_bse: 30 passed` with the record check at 16 of 16 and every project
-script passing. The commits after 0428147 change documents and records,
-the derivative's layout picture, the Makefile's handling of the
-derivative's folders in CI, and the output of the power-table and
-path-excerpt scripts; none of them changes what the two-port layout or the
-sign-off command reads.
+- The two-port block `meerane_bse` stays as released in 1.3. Run R19
+  rebuilt its synthesized netlist byte for byte as release 1.3's and its
+  final DEF as R13's (SHA-256 beginning d94bcd75437a4903), and gave
+  `SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna,
+  levels, faults` with the record check at 16 of 16.
+- The three-port derivative `meerane_bse_p3` (three DMRS ports per pass,
+  nine SRAMs, the same clock, rate, latency limit, modes and pins) is
+  released for the first time. Run D6 rebuilt the final DEF of its record
+  run D5 (SHA-256 beginning 6f5c814ca44e27f1) and gave `SIGNOFF PASS
+  meerane_bse_p3: 30 passed; not applicable: frozen, antenna, levels,
+  faults` with the record check at 16 of 16. Since its first full pass
+  (run D2), port 2's pair stands in a south row, no pair channel holds
+  rows, and its hold repair mends only the ends under its margin:
+  global-route overflow fell from 187 tracks to 7 and hold-repair cells
+  from 1,518 to 1,083 (runs/derivative_closure.rst).
+- Both blocks' hand-off views were read back, and read together with the
+  kit into one library with no name that collides (`make check-library`).
 
-The three-port derivative `meerane_bse_p3` (three DMRS ports per pass, nine
-SRAMs, the same clock, rate, latency limit, modes and pins) is built from
-the same RTL with `make DESIGN=meerane_bse_p3`. Its first full pass, run D2,
-gave `SIGNOFF PASS meerane_bse_p3: 29 passed` with `--record`, and its
-RTL and outline (233.28 by 194.40 um) are frozen. Run D3 rebuilt it from a
-clean checkout of commit e1e1d9f to the same final DEF and gave `SIGNOFF
-PASS meerane_bse_p3: 30 passed` with the record check at 16 of 16. It has
-not been released (runs/derivative_first_pass.rst). Nothing stands open in tb/pending or
-signoff/pending for either block.
+Open items:
+
+- The derivative's global routing leaves 7 tracks of overflow on 7 edges,
+  one track each, against a target of none; detailed routing ends clean.
+  Three edges lie on the pin edge of the south row's high store, where
+  cells placed east of the macro reach its pins over it on M6, and four
+  above the northwest corner of its low store. Of the trial layouts, the
+  lowest was 4 tracks, with a smaller routing reserve on M5 to M7 that
+  crowded the tightest area further.
+- The derivative does not support the option `dmrs-Uplink-r16` (design
+  review, row 31), a stated restriction of this release.
+- 96 hold cells ahead of the derivative's SRAM inputs come from the
+  placement stage at ideal clocks, and timing of the final layout without
+  them gives every one of their 79 SRAM pins at least +7.5 ps at FF. They
+  are not needed, but stay in this release, since taking them out changes
+  the layout (runs/derivative_closure.rst).
+- Both blocks rest on the kit's typical-only SRAM views, activity from a
+  simulation without delays, an assumed bump map, sampled DRC (76 of 378
+  windows for the two-port block, 96 of 480 for the derivative) and LVS of
+  the metal only, with no crosstalk, dynamic drop or electromigration
+  analysis.
 
 Each SRAM's clock pin faces rows, so its clock gate drives it directly;
 the scan chains are stitched by clock leaf once the tree is built; the
 registers that take the antenna stream are clocked ahead of the others; and
 in test mode four buffers stand in for the divider ahead of the `lite_clk`
 registers (specification, sections Floorplan and Test mode and scan;
-runs/hold_recovery.rst).
+runs/hold_recovery.rst). Nothing stands open in tb/pending or
+signoff/pending for either block.
 
 ### Releases
 
 Tags are kept for convenience, but a clone may not carry them, so each
 release is named here by its commit. Each rebuilds from a clean checkout of
 that commit with `make signoff SIGNOFF_ARGS=--release THREADS=7` (eight
-threads for 1.0 to 1.2, as their release runs used). The sign-off command
-compares the project with the locked limits of the day, which now include
-the derivative's limits file; a checkout of release 1.3 lacks that file, so
-its lock check fails on it alone (`signoff lock` there reports 1 of 2 locked
-files missing). No release was rebuilt against today's lock in full.
+threads for 1.0 to 1.2, as their release runs used), and release 1.4's
+derivative with `make signoff DESIGN=meerane_bse_p3 SIGNOFF_ARGS=--release
+THREADS=7`. The sign-off command compares the project with the locked
+limits of the day. A checkout of release 1.3 or earlier lacks the
+derivative's limits file, so its lock check fails on that file alone. No
+release before 1.4 was rebuilt against today's lock in full.
 
 | Release | Commit | Release run | Block |
 |---|---|---|---|
@@ -76,10 +89,11 @@ files missing). No release was rebuilt against today's lock in full.
 | 1.1 | 9702c43 | R10 | `meerane_bse` |
 | 1.2 | 9d0c264 | R12 | `meerane_bse` |
 | 1.3 | 84dbe8a | R15 | `meerane_bse` |
+| 1.4 | f1d696e | R19 and D6 | `meerane_bse` and `meerane_bse_p3` |
 
 ### Two-port block
 
-| Target | Limit | Measured in R13 (equal in R15) |
+| Target | Limit | Measured in R13 (equal in R15 and R19) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps | setup slack +23.6 ps |
 | Hold at SS and FF | no violation | +23.2 ps at SS, +7.0 ps at FF |
@@ -116,31 +130,33 @@ so flat timing across a hierarchy does not apply.
 
 ![Routed layout of the derivative](doc/layout_p3.png)
 
-The picture shows the routed design of run D2 (`make picture
-DESIGN=meerane_bse_p3`): two channel-store pairs and the beam-power store
-along the north edge, port 2's pair on the east edge between the beam-power
-store and the report buffers, which stand unmirrored so that their clock
-pins meet rows.
+The picture shows the routed design of run D5 (`make picture
+DESIGN=meerane_bse_p3`), whose final DEF release run D6 rebuilt: two
+channel-store pairs and the beam-power store along the north edge, port 2's
+pair in the south row with its channel opening north into the logic, and
+the report buffers on the east edge below the beam-power store.
 
-| Target | Limit | Measured in D2 |
+| Target | Limit | Measured in D6 (equal in D5) |
 |---|---|---|
-| Core clock at SS, 5% OCV | 889 ps | setup slack +31.3 ps (+29.8 ps after placement, ideal clocks) |
-| Hold at SS and FF | no violation | +21.9 ps at SS, +7.0 ps at FF, func and scan |
-| Scan shift at 100 MHz | no violation | setup +3,564 ps at SS |
-| Insertion delay, core_clk | 350 ps | 266.5 ps mean, 276.4 ps max at SS, routed and extracted |
-| Insertion delay, lite_clk | 420 ps | 279.4 ps mean at SS |
-| Clock skew | 80 ps | 44.4 ps core_clk at SS |
-| Port register skew (sign-off) | 44.45 ps from the mean | 37.5 ps at SS |
+| Core clock at SS, 5% OCV | 889 ps | setup slack +27.4 ps (+37.6 ps after placement, ideal clocks) |
+| Hold at SS and FF | no violation | +27.8 ps at SS, +8.9 ps at FF, func and scan |
+| Scan shift at 100 MHz | no violation | setup +3,351 ps at SS |
+| Insertion delay, core_clk | 350 ps | 279.9 ps mean, 289.4 ps max at SS, 183.8 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 284.4 ps mean at SS |
+| Clock skew | 80 ps | 49.9 ps core_clk at SS |
+| Port register skew (sign-off) | 44.45 ps from the mean | 40.7 ps at SS |
 | Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (bench `test=workload`) |
-| Size | 120,000 cells (about 66,000 planned as placed) | 59,154 synthesized, 65,573 placed |
-| Outline | 52%, 1.2:1 from its own synthesis | 233.28 by 194.40 um, 52.0%, frozen |
-| Power, sustained workload, 3 mW per SRAM added | at most 60 mW at TT | 54.91 mW (own part 27.91 mW) |
-| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.65%, VSS 0.52%, with the assumed bump map |
+| Size | 120,000 cells (about 66,000 planned as placed) | 59,154 synthesized, 65,872 placed |
+| Outline | 52%, 1.2:1, die area 45,349.1 to 45,350.1 um2 | 233.28 by 194.40 um (45,349.6 um2), 52.0%, frozen |
+| Global-route overflow | none | 7 tracks on 7 edges (187 in D2), open |
+| Hold-repair cells | no more than D2's 1,518 | 1,083, of them 97 inside core_clk (`make hold-table`) |
+| SLVT share | at most 28% of cells | 9.44% |
+| Power, sustained workload, 3 mW per SRAM added | at most 60 mW at TT | 55.18 mW (own part 28.18 mW, budget 33 mW) |
+| Static IR drop, 3 mW per SRAM | 3% per rail | VDD 0.68%, VSS 0.70%, with the assumed bump map |
 | DRC, LVS | clean | 0 violations (96 of 480 windows), 0 opens, 0 shorts |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 30 and 18 (seed 1), 30 and 19 (seed 2) |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 30 of 30 and 18 of 20 (survivors 97 and 98, doc/verification.rst) |
 | One register per accumulator bit | 1,920 registers | 1,920, each closing on itself, synthesized and final netlist |
-| Hold-repair cells | -- | 1,518 (`make hold-table`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed), not released |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (D6) |
 
 ## Building and testing
 
@@ -155,6 +171,7 @@ tools/README.rst, which says which tool runs each step.
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt), the hold cells by class and stage (build/meerane_bse/hold_table.txt) and the worst path excerpts (build/meerane_bse/paths.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
+| `make check-library` | both blocks' views read into one library with the kit's, failing on any macro, cell, module or GDS cell name that collides; `make check-library-test` shows it rejecting six damaged libraries |
 | `make sim` | every testbench run in both simulators |
 | `make picture` | pictures of the placed and the routed layout (doc/layout.png and doc/layout_p3.png are copies of the routed ones, reduced to 640 pixels) |
 | `make ... DESIGN=meerane_bse_p3` | any of these for the three-port derivative, in build/meerane_bse_p3 |
@@ -170,5 +187,5 @@ uses and calls `make ci`.
 - doc/constraints.rst: the timing constraints by mode, clock and interface
 - doc/verification.rst: the reference model, the testbench and its runs
 - doc/design_review.rst: the review of the plan and where each case is tested
-- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst)
-- runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: R18 (release 1.3's layout, rebuilt at the head) and D2 (the derivative's first full pass)
+- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst) and its closure (runs/derivative_closure.rst)
+- runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: R19 and D6 (release 1.4), R18 (release 1.3's layout, rebuilt at the head before 1.4) and D2 (the derivative's first full pass)
