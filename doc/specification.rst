@@ -906,8 +906,8 @@ starting utilization        52.0%
 
 The outline was computed on every run until the derivative's RTL freeze
 and is fixed since (section RTL freeze). The sign-off configuration holds
-the die to it, and a goal on its die area is to join the derivative's
-locked limits.
+the die to it, and the derivative's locked limits hold its area to 45,349.1
+to 45,350.1 um2.
 
 The limits planned about 60,000 cells as placed, with a ceiling of
 120,000. The derivative's first full layouts measure more: 64,127 cells
@@ -915,8 +915,9 @@ after placement and 65,573 in the final layout of run D2 (taps, fill and
 SRAMs not counted, as for the two-port block's 53,552), against 59,154
 from synthesis. The growth of 10.9% from synthesis to the final layout is
 that of the two-port block (48,332 to 53,552, 10.8%), so the planned size
-of the derivative is corrected to about 66,000 placed cells. Nothing was
-added or taken out to meet the earlier figure.
+of the derivative is corrected to about 66,000 placed cells, which the
+locked limits now state. Nothing was added or taken out to meet the earlier
+figure. The released layout (runs D5 and D6) has 65,872 placed cells.
 
 Floorplan
 ~~~~~~~~~
