@@ -48,9 +48,9 @@ Trials
 ------
 
 Each trial is a layout of the derivative's synthesized netlist through the
-last repair, at four threads, in the working tree between commits 572407f
-and ea828ec, with the changes named against D2's flow. Their databases are
-not kept. The setup and hold columns are the layout's own final timing at
+last repair, at four threads (T12 at seven), in the working tree between
+commits 572407f and d96a3e2, with the changes named against D2's flow.
+Their databases are not kept. The setup and hold columns are the layout's own final timing at
 its two corners (flow constraints), not sign-off's, and the clock column is
 the layout's final clock report (mean insertion and skew of ``core_clk``
 at SS).
@@ -77,6 +77,8 @@ T9    T5 with the report buffers on the south edge,          15        +35.9    
       unmirrored
 T10   T5 with a hold margin of 9 ps                          18        +37.6     +22.8 / +9.2  1,109  280.2 / 49.4
 T11   T5 with the last repair at a 10 ps hold margin         7         +37.6     +19.0 / +10.1 1,083  279.9 / 49.9
+T12   T11 with a hold margin of -100 ps on placement's setup 7         +37.6     +19.0 / +10.1 1,083  279.9 / 49.9
+      repair
 ===== ====================================================== ========= ========= ============= ====== ===========
 
 Moving port 2's pair out of the column removed both hot spots, since its
@@ -234,7 +236,8 @@ cell's delay and the wire after it taken off, every one of those pins still
 meets hold: the worst at +7.5 ps (six ``wd_in`` pins of port 2's low store
 under +10 ps), the median at +14.7 ps. The cells are therefore not needed
 at the routed clocks. They stay in this release, since taking them out
-changes the layout.
+changes the layout. A hold margin of -100 ps on placement's setup repair
+did not keep them out (T12, the same layout as T11).
 
 The worst setup path at SS runs inside the FFT, from a twiddle register
 through 14 cells to a stage-2 sum (``make path-excerpts``)::

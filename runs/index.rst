@@ -8,7 +8,7 @@ figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
 that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
 of the three-port derivative ``meerane_bse_p3``, and every other run is of
-the two-port block. The trial layouts T1 to T11 of the derivative, made in
+the two-port block. The trial layouts T1 to T12 of the derivative, made in
 the working tree, are listed in the run record "Derivative closure" and not
 here.
 
