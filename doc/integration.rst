@@ -630,10 +630,11 @@ derivative). The notes above hold for it except as given here.
 Its figures come from run D5 (commit ea828ec), the layout that stands port
 2's channel-store pair in a south row, whose sign-off was recorded (run
 record "Derivative closure"). The derivative is released in 1.4 at commit
-f1d696e, with release run D6 from a clean checkout of that commit.
-D6 rebuilt the same synthesized netlist and final DEF as D5 (SHA-256
-beginning ``6f5c814ca44e27f1``) and signed off with ``--release``. Every measured figure of the derivative
-stands in the table below, with the run and the report that gave it.
+f1d696e, with release run D6 from a clean checkout of that commit. D6
+rebuilt the same synthesized netlist and final DEF as D5 (SHA-256 beginning
+``6f5c814ca44e27f1``) and signed off with ``--release``. Every measured
+figure of the derivative stands in the table below, with the run and the
+report that gave it.
 
 ======================================== ==================================== ===========================
 Figure                                   Value                                Run and source
