@@ -1,5 +1,10 @@
-# the two-port block, or its three-port derivative with DESIGN=meerane_bse_p3
+# the two-port block, its three-port derivative with DESIGN=meerane_bse_p3, or
+# its speed grade with DESIGN=meerane_bse_1g2
 DESIGN ?= meerane_bse
+# The speed grade sets its own sources, file list and flow copy here; for the
+# other configurations it sets nothing.
+include grade/grade.mk
+FLOW_MAKE ?= flow/flow.mk
 PORTS := $(if $(filter meerane_bse_p3,$(DESIGN)),3,2)
 DESIGN_JSON := $(if $(filter meerane_bse,$(DESIGN)),design.json,designs/$(DESIGN).json)
 # the three-port top holds the two-port one as u_bse
@@ -30,7 +35,7 @@ all: synth
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
--include flow/flow.mk
+-include $(FLOW_MAKE)
 -include tests/checks.mk
 include eco/eco.mk
 
