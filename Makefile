@@ -94,6 +94,9 @@ CI_STEPS := signoff-front synth place equiv equiv-test early check-floorplan che
 DERIVATIVE_CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed
 # the ECO's patch applied, with its lock, design and bench
 ECO_CI_STEPS := eco-front
+# the speed grade: its file list, lock, design and bench, and its synthesis and placement
+GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place equiv early check-floorplan check-accumulators \
+  check-accumulators-placed
 
 # make stops at the first step that fails, so reaching the end means all passed
 # The layout variables are exported, so the derivative's steps get their own
@@ -101,7 +104,8 @@ ECO_CI_STEPS := eco-front
 ci: $(CI_STEPS)
 	$(MAKE) --no-print-directory DESIGN=meerane_bse_p3 $(DERIVATIVE_CI_STEPS)
 	$(MAKE) --no-print-directory $(ECO_CI_STEPS)
-	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS) $(ECO_CI_STEPS)) passed, 0 failed"
+	$(MAKE) --no-print-directory DESIGN=meerane_bse_1g2 $(GRADE_CI_STEPS)
+	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS) $(ECO_CI_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff-front/$(DESIGN) build/signoff/$(DESIGN)

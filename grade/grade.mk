@@ -54,12 +54,16 @@ $(GRADE_SOURCE)/tools/synth.tcl: $(GRADE_FILES) $(wildcard constraints/$(GRADE).
 	cp constraints/$(GRADE).*.sdc constraints/meerane_bse.scan.sdc $(GRADE_SOURCE)/constraints/
 	cp tools/synth.tcl $@
 
-# the copy of the flow: the released scripts, the speed grade's settings read
-# after the released ones, and the stage rules pointed at the copy
+# the copy of the flow: the released scripts, the speed grade's settings and
+# scan tail read after the released ones, and the stage rules pointed at the
+# copy
 GRADE_FLOW := $(GRADE_SOURCE)/flow
-$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/grade.mk
+$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl grade/grade.mk
 	rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_FLOW)
 	cp flow/*.tcl $(GRADE_FLOW)/
+	printf '\n# the speed grade'"'"'s scan tail\nsource [file join [file dirname [info script]] grade_scan.tcl]\n' \
+	  >> $(GRADE_FLOW)/scan.tcl
+	cp grade/scan.tcl $(GRADE_FLOW)/grade_scan.tcl
 	printf '\n# the speed grade'"'"'s settings\nsource [file join [file dirname [info script]] grade_settings.tcl]\n' \
 	  >> $(GRADE_FLOW)/settings.tcl
 	cp grade/settings.tcl $(GRADE_FLOW)/grade_settings.tcl
@@ -69,6 +73,7 @@ $(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl gr
 	  -e 's|$$(filter meerane_bse,$$(DESIGN)),signoff/bump_map.csv|$$(filter meerane_bse $(GRADE),$$(DESIGN)),signoff/bump_map.csv|' \
 	  flow/flow.mk > $@.new
 	@test $$(grep -c '$(GRADE_FLOW)/' $@.new) -ge 12 || { echo "flow copy: stage scripts not redirected"; exit 1; }
+	@! grep -n -E '(^|[ ,:])flow/[a-z_]+\.tcl' $@.new || { echo "flow copy: released stage scripts left in"; exit 1; }
 	@grep -q '^LIBRARY_BLOCKS := meerane_bse $(GRADE)$$' $@.new || { echo "flow copy: library blocks not set"; exit 1; }
 	@grep -q 'filter meerane_bse $(GRADE),' $@.new || { echo "flow copy: bump map not set"; exit 1; }
 	mv $@.new $@
@@ -87,3 +92,14 @@ grade-study: $(GRADE_BUILD)/place.odb $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/fi
 	@mkdir -p $(GRADE_BUILD)/reports $(GRADE_BUILD)/logs
 	@$(call study_run,$(GRADE_BUILD)/place.odb,,$(GRADE_BUILD)/reports/study_place.tsv,$(GRADE_BUILD)/logs/study_place.log)
 	@$(call study_run,$(GRADE_BUILD)/final.odb,SPEF_FILE=$(GRADE_BUILD)/final.spef,$(GRADE_BUILD)/reports/study_final.tsv,$(GRADE_BUILD)/logs/study_final.log)
+
+# the abstract against the two-port block's
+include grade/lef.mk
+
+# port registers after each tree build, and SLVT by unit
+include grade/checks.mk
+
+# the speed grade's own checks beside sign-off's and the shared ones
+.PHONY: grade-checks
+grade-checks: grade-files grade-files-test grade-study grade-port-registers grade-port-registers-test grade-slvt-units \
+  grade-slvt-units-test grade-check-lef grade-check-lef-test check-library

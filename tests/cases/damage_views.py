@@ -20,6 +20,19 @@ def move_pin(source, target, pin, microns):
     open(target, "w").write(text.replace(block.group(0), moved))
 
 
+def change_direction(source, target, pin, direction):
+    """Gives one pin of the abstract LEF another direction."""
+    text = open(source).read()
+    block = re.search(rf"  PIN {re.escape(pin)}\n.*?  END {re.escape(pin)}\n", text, re.S)
+    if not block:
+        sys.exit(f"damage: no pin {pin} in {source}")
+    statement = re.search(r"DIRECTION (\w+) ;", block.group(0))
+    if not statement or statement.group(1) == direction:
+        sys.exit(f"damage: pin {pin} has no direction other than {direction}")
+    changed = block.group(0).replace(statement.group(0), f"DIRECTION {direction} ;", 1)
+    open(target, "w").write(text.replace(block.group(0), changed))
+
+
 def shrink_outline(source, target, microns):
     """Takes the die area shape of the GDS in by a margin on its right and top edges."""
     layout = db.Layout()
@@ -90,13 +103,15 @@ def drop_symmetry(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["move_pin", "drop_symmetry", "shrink_outline", "shift_arc", "drop_net",
-                                          "misname"])
+    parser.add_argument("fault", choices=["move_pin", "change_direction", "drop_symmetry", "shrink_outline", "shift_arc",
+                                          "drop_net", "misname"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
     if args.fault == "move_pin":
         move_pin(args.source, args.target, "s_ant_tdata[0]", 0.5)
+    elif args.fault == "change_direction":
+        change_direction(args.source, args.target, "m_beam_tvalid", "INPUT")
     elif args.fault == "drop_symmetry":
         drop_symmetry(args.source, args.target)
     elif args.fault == "shrink_outline":

@@ -1,0 +1,64 @@
+# Checks of the speed grade's layout: the clock arrival at the port registers
+# after the tree and on the routed design, and the SLVT share by unit
+
+.PHONY: grade-port-registers grade-port-registers-test grade-slvt-units grade-slvt-units-test
+
+PORT_CHECK_DIR := $(GRADE_BUILD)/checks/port_registers
+port_env = DESIGN=$(GRADE) SDC_FILE=constraints/$(GRADE).flow.sdc FLOW_DIR=$(GRADE_FLOW)
+
+# $(call port_check,DATABASE,MORE ENVIRONMENT,LOG) passes on the script's own verdict alone
+port_check = { echo "$(1):"; LOAD_DB=$(1) $(2) $(port_env) $(PNR) scripts/port_registers.tcl > $(3) 2>&1; \
+  status=$$?; grep -E '^(port registers|ss|ff|PASS|FAIL)' $(3); \
+  [ $$status -eq 0 ] && tail -n 1 $(3) | grep -qx 'PORT REGISTERS PASS'; }
+
+grade-port-registers: $(GRADE_BUILD)/cts.odb $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.spef \
+  scripts/port_registers.tcl scripts/clock_report.tcl
+	@mkdir -p $(PORT_CHECK_DIR)
+	@failed=0; \
+	$(call port_check,$(GRADE_BUILD)/cts.odb,,$(PORT_CHECK_DIR)/cts.log) || failed=1; \
+	$(call port_check,$(GRADE_BUILD)/final.odb,SPEF_FILE=$(GRADE_BUILD)/final.spef,$(PORT_CHECK_DIR)/final.log) || failed=1; \
+	[ $$failed -eq 0 ] && echo "grade-port-registers: PASS" || { echo "grade-port-registers: FAIL"; exit 1; }
+
+# A bar of 20 ps is under the antenna input registers' lead, so the check
+# must fail at both corners and name the earliest register. A missing SPEF
+# must fail before anything is measured.
+grade-port-registers-test: $(GRADE_BUILD)/cts.odb scripts/port_registers.tcl scripts/clock_report.tcl
+	@mkdir -p $(PORT_CHECK_DIR)
+	@PORT_BAR_PS=20 LOAD_DB=$(GRADE_BUILD)/cts.odb $(port_env) $(PNR) scripts/port_registers.tcl \
+	  > $(PORT_CHECK_DIR)/test_bar.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|PORT)' $(PORT_CHECK_DIR)/test_bar.log; \
+	[ $$status -ne 0 ] && tail -n 1 $(PORT_CHECK_DIR)/test_bar.log | grep -qx 'PORT REGISTERS FAIL' \
+	  && grep -qE '^FAIL ss: u_bse\.\S+ at -[0-9.]+ ps from the mean, over 20\.00 ps' $(PORT_CHECK_DIR)/test_bar.log \
+	  && grep -qE '^FAIL ff: u_bse\.\S+ at -[0-9.]+ ps from the mean, over 20\.00 ps' $(PORT_CHECK_DIR)/test_bar.log \
+	  || { echo "grade-port-registers-test: FAIL (a bar of 20 ps was not failed with the register named)"; exit 1; }
+	@rm -f $(PORT_CHECK_DIR)/missing.spef
+	@LOAD_DB=$(GRADE_BUILD)/cts.odb SPEF_FILE=$(PORT_CHECK_DIR)/missing.spef $(port_env) $(PNR) scripts/port_registers.tcl \
+	  > $(PORT_CHECK_DIR)/test_missing.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|PORT)' $(PORT_CHECK_DIR)/test_missing.log; \
+	[ $$status -ne 0 ] && grep -q "^FAIL can't read SPEF_FILE" $(PORT_CHECK_DIR)/test_missing.log \
+	  || { echo "grade-port-registers-test: FAIL (a missing SPEF was not failed)"; exit 1; }
+	@echo "grade-port-registers-test: PASS"
+
+SLVT_CHECK_DIR := $(GRADE_BUILD)/checks/slvt_units
+
+grade-slvt-units: $(GRADE_BUILD)/final.v scripts/slvt_by_unit.py scripts/power_table.py
+	@mkdir -p $(SLVT_CHECK_DIR)
+	@python3 scripts/slvt_by_unit.py $(GRADE_BUILD)/final.v --scope u_bse. > $(SLVT_CHECK_DIR)/slvt_units.log 2>&1; \
+	status=$$?; cat $(SLVT_CHECK_DIR)/slvt_units.log; exit $$status
+
+# Every RVT cell of the netlist renamed to its SLVT twin puts the share far
+# over 28%, and a netlist that isn't there can't be counted.
+grade-slvt-units-test: $(GRADE_BUILD)/final.v scripts/slvt_by_unit.py scripts/power_table.py
+	@mkdir -p $(SLVT_CHECK_DIR)
+	@sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(GRADE_BUILD)/final.v > $(SLVT_CHECK_DIR)/renamed.v
+	@python3 scripts/slvt_by_unit.py $(SLVT_CHECK_DIR)/renamed.v --scope u_bse. > $(SLVT_CHECK_DIR)/test_renamed.log 2>&1; \
+	status=$$?; tail -n 1 $(SLVT_CHECK_DIR)/test_renamed.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL SLVT share' $(SLVT_CHECK_DIR)/test_renamed.log \
+	  || { echo "grade-slvt-units-test: FAIL (a netlist mostly of SLVT passed)"; exit 1; }
+	@rm -f $(SLVT_CHECK_DIR)/missing.v
+	@python3 scripts/slvt_by_unit.py $(SLVT_CHECK_DIR)/missing.v --scope u_bse. > $(SLVT_CHECK_DIR)/test_missing.log 2>&1; \
+	status=$$?; cat $(SLVT_CHECK_DIR)/test_missing.log; \
+	[ $$status -ne 0 ] && grep -q "^SLVT BY UNIT FAIL: can't read" $(SLVT_CHECK_DIR)/test_missing.log \
+	  || { echo "grade-slvt-units-test: FAIL (a missing netlist was not failed)"; exit 1; }
+	@rm -f $(SLVT_CHECK_DIR)/renamed.v
+	@echo "grade-slvt-units-test: PASS"
