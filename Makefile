@@ -35,6 +35,7 @@ all: synth
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/grade_units.mk
 -include $(FLOW_MAKE)
 -include tests/checks.mk
 include eco/eco.mk

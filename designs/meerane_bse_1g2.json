@@ -14,9 +14,7 @@
     "rtl/bse_despread.sv",
     "rtl/bse_est_out.sv",
     "rtl/bse_fft16.sv",
-    "rtl/bse_fft_twiddle.sv",
     "rtl/bse_ingress.sv",
-    "rtl/bse_pilot_gen.sv",
     "rtl/bse_power_decode.sv",
     "rtl/bse_power_encode.sv",
     "rtl/bse_radix4_butterfly.sv",
@@ -26,6 +24,8 @@
     "rtl/bse_sram_64x256.sv",
     "rtl/bse_subband_update.sv",
     "rtl/meerane_bse.sv",
+    "grade/rtl/bse_fft_twiddle.sv",
+    "grade/rtl/bse_pilot_gen.sv",
     "grade/rtl/meerane_bse_1g2.sv"
   ],
   "inc": [],
