@@ -96,7 +96,8 @@ DERIVATIVE_CI_STEPS := signoff-front synth place equiv early check-floorplan che
 # the ECO's patch applied, with its lock, design and bench
 ECO_CI_STEPS := eco-front
 # the speed grade: its file list, lock, design and bench, and its synthesis and placement
-GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place equiv early check-floorplan check-accumulators \
+GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place grade-utilization grade-utilization-test equiv early \
+  check-floorplan check-accumulators \
   check-accumulators-placed
 
 # make stops at the first step that fails, so reaching the end means all passed

@@ -1,7 +1,8 @@
 # Checks of the speed grade's layout: the clock arrival at the port registers
 # after the tree and on the routed design, and the SLVT share by unit
 
-.PHONY: grade-port-registers grade-port-registers-test grade-slvt-units grade-slvt-units-test
+.PHONY: grade-port-registers grade-port-registers-test grade-slvt-units grade-slvt-units-test grade-utilization \
+  grade-utilization-test
 
 PORT_CHECK_DIR := $(GRADE_BUILD)/checks/port_registers
 port_env = DESIGN=$(GRADE) SDC_FILE=constraints/$(GRADE).flow.sdc FLOW_DIR=$(GRADE_FLOW)
@@ -62,3 +63,21 @@ grade-slvt-units-test: $(GRADE_BUILD)/final.v scripts/slvt_by_unit.py scripts/po
 	  || { echo "grade-slvt-units-test: FAIL (a missing netlist was not failed)"; exit 1; }
 	@rm -f $(SLVT_CHECK_DIR)/renamed.v
 	@echo "grade-slvt-units-test: PASS"
+
+# starting utilization of the synthesis in the drop-in outline
+UTILIZATION_BAR := 52.00
+UTILIZATION_DIR := $(GRADE_BUILD)/checks/utilization
+
+grade-utilization: $(GRADE_BUILD)/floorplan.odb scripts/check_utilization.py
+	python3 scripts/check_utilization.py $(GRADE_BUILD)/logs/floorplan.log $(UTILIZATION_BAR)
+
+# the same log with the instances 0.5 um2 over the bar must fail
+grade-utilization-test: $(GRADE_BUILD)/floorplan.odb scripts/check_utilization.py
+	@mkdir -p $(UTILIZATION_DIR)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  core = float(re.search(r"IFP-0102\] [^:]*:\s+([0-9.]+)", text).group(1)); \
+	  over = core * float(sys.argv[3]) / 100 + 0.5; \
+	  text = re.sub(r"(IFP-0103\] [^:]*:\s+)([0-9.]+)", lambda m: m.group(1) + "%.3f" % over, text); \
+	  open(sys.argv[2], "w").write(text)' $(GRADE_BUILD)/logs/floorplan.log $(UTILIZATION_DIR)/over.log $(UTILIZATION_BAR)
+	! python3 scripts/check_utilization.py $(UTILIZATION_DIR)/over.log $(UTILIZATION_BAR)
+	! python3 scripts/check_utilization.py $(UTILIZATION_DIR)/missing.log $(UTILIZATION_BAR)

@@ -102,4 +102,4 @@ include grade/checks.mk
 # the speed grade's own checks beside sign-off's and the shared ones
 .PHONY: grade-checks
 grade-checks: grade-files grade-files-test grade-study grade-port-registers grade-port-registers-test grade-slvt-units \
-  grade-slvt-units-test grade-check-lef grade-check-lef-test check-library
+  grade-slvt-units-test grade-check-lef grade-check-lef-test grade-utilization grade-utilization-test check-library
