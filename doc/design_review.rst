@@ -17,10 +17,14 @@ derivative's first full pass (run D2). A review of the plan for the
 derivative's functional ECO (``dmrs-Uplink-r16`` in release 1.5), given the
 statement of work, that plan and the released specification, added rows E1
 to E5. A review of the change itself, given the statement of work, the
-plan and the patch with its specification, added rows E6 to E8. Each row
-below was shown by a failing case, and the fix is part of
-the specification, or for rows E1 and E2 of the ECO's flow and sign-off
-configuration. The last column names the bench run or layout run that
+plan and the patch with its specification, added rows E6 to E8. A review of
+the plan for the speed grade ``meerane_bse_1g2`` (release 1.6), given the
+statement of work, that plan and the two-port block's worst paths and
+figures, added rows S1 to S7, and a review of the change as built, given
+the statement of work, the plan and a description of the change, added rows
+S8 to S15. Each row below was shown by a failing case, and the fix is part
+of the specification, or for rows E1 and E2 of the ECO's flow and sign-off
+configuration, and for the speed grade's rows of the files that they name. The last column names the bench run or layout run that
 covers it. Bench runs are named by their plusargs, as the verification plan
 lists them.
 
@@ -506,3 +510,235 @@ lists them.
        ``DMRS_R16`` written back before the next DMRS symbol.
      - bench run ``test=comb1_resets`` (every byte strobe of the new
        fields)
+   * - S1
+     - The speed grade's RTL was to sit behind a parameter in files that
+       the released blocks are built from. The derivative and its ECO are
+       built from the same rtl/ files as the two-port block, and synthesis
+       numbers cell names in order, so one more generate branch can rename
+       every later cell and break the ECO's start check against D5's final
+       DEF (SHA-256 beginning 6f5c814ca44e27f1) and the rebuild of R13's
+       (d94bcd75437a4903).
+     - serious
+     - No file that the released blocks are built from is edited. The speed
+       grade has its own top (grade/rtl/meerane_bse_1g2.sv), a file list
+       that takes each file of grade/rtl in place of the released file of
+       the same name, its own constraints, settings and scan tail, and is
+       synthesized and laid out from copies in build/meerane_bse_1g2/source.
+       Its units are files of their own and not a patch.
+     - ``make grade-files`` and ``grade-files-test``. Rebuilt beside the
+       speed grade's files, the final DEFs of ``meerane_bse``,
+       ``meerane_bse_p3`` and ``meerane_bse_p3_r16`` equal their releases
+       (d94bcd75437a4903, 6f5c814ca44e27f1, eb0116fee4b0d2b3). The release
+       runs at the speed grade's release commit rebuild all three and sign
+       them off with ``--release``.
+   * - S2
+     - The plan let the starting utilization rise above 52% in the fixed
+       outline. The two-port block stands at 51.5% in a core of about
+       35,000 um2, so half a point is about 175 um2, and carry-save sums at
+       FFT stage 2 alone would add about 480 scan flip-flops, about 150
+       um2.
+     - serious
+     - 52% stays a bar in the drop-in outline. Area added on critical
+       paths is paid back elsewhere, never by cutting function, and each
+       synthesis states the figure. The unchanged RTL at 833 ps stands at
+       51.97% (row S8).
+     - floorplan report of each synthesis of the speed grade, the layout
+       flow's stop at the frozen outline, and ``make check-floorplan`` in
+       CI
+   * - S3
+     - The port-register margin falls to 3.25 ps. The antenna input
+       registers are built 40 ps ahead for hold at FF with a minimum input
+       delay of 0 and measure 38.4 ps, the bar falls from 44.45 to 41.65 ps
+       (5% of 833 ps), and one requested lead has come out over a range of
+       6 ps, so a move of 1.7 ps in the mean fails sign-off.
+     - serious
+     - The lead is 33 ps (grade/settings.tcl), and the hold at FF on
+       ``s_ant_tdata`` is paid with hold cells. The lead is checked against
+       41.65 ps once the tree is built and on the routed design. In run G2
+       it is 28.2 ps at SS on average (24.4 to 34.6 ps), and sign-off puts the port
+       registers within 33.73 ps of their mean at SS and 20.39 ps at FF.
+     - ``make grade-port-registers`` and ``grade-port-registers-test``,
+       and sign-off's port-register item at SS and FF and hold at FF (+7.2
+       ps in run G2)
+   * - S4
+     - The clock tree was counted on for time that it cannot give. On
+       R19's worst path launch is at 290.1 ps and capture at 250.9 ps. Of
+       the 39.2 ps of skew, 24.8 ps of reconvergence pessimism is already
+       credited, and the two ends split at clock gates of different
+       pipeline stages, so at most about 14 ps is left. Every path of the
+       released layout with less than 56 ps of slack fails at 833 ps, the
+       worst by 32.4 ps.
+     - minor
+     - At most about 14 ps is taken from the clock, and only where the
+       capture register's next stage has the slack. The speed grade's
+       tree is built by the released scripts and settings, with only the
+       input lead changed, and run G2 closes setup at SS with +22.6 ps.
+     - ``make grade-study``, the timing study by group at placement and on
+       the final layout at 833 ps, before any RTL change and after each
+   * - S5
+     - The power limit was raised for a drop-in. The two-port block's
+       43.30 mW is 21 mW of SRAMs and 22.30 mW of logic, and scaled by 889/833 the logic
+       gives 44.80 mW, while a 49.8 mW limit adds 7.2 mW over four
+       instances on a grid and bumps sized for 48 mW each.
+     - minor
+     - Power stays at most 48 mW at TT on the workload, the two-port
+       block's budget, in the speed grade's locked limits. 3.2 mW are left
+       over the estimate for added registers, faster cells and SLVT
+       leakage.
+     - sign-off's power goal on the sustained workload (45.51 mW in run
+       G2), and the speed grade's record run and release run
+   * - S6
+     - The plan aimed its adder change at the twiddle multiplier. R19's
+       worst path starts at a twiddle product register and ends at a
+       stage-2 sum register, through FFT stage 2's compressors and its
+       ripple-carry final adder, so a faster adder inside the multiplier
+       gains nothing there.
+     - minor
+     - A faster final adder, where one is needed, goes into FFT stage 2 on
+       the upper bits that fail.
+     - ``make grade-study``, and the worst paths of the speed grade's runs
+       (FFT stage 1 at +22.6 ps and FFT stage 2 at +26.0 ps in run G2)
+   * - S7
+     - Power could be read at the released clock rate. The bench's default
+       period is 889 ps, at which the logic's switching reads about 1.5 mW
+       low against 833 ps.
+     - minor
+     - Sign-off runs the bench at the period of the first clock of the
+       design description, and designs/meerane_bse_1g2.json gives
+       ``core_clk`` 0.833 ns. The project's bench runs of the speed grade
+       take the same period.
+     - power item of the speed grade's sign-off, with the workload at 833
+       ps in run G2
+   * - S8
+     - The RTL changes had no failing path to call for them and no area to
+       spend. The unchanged RTL synthesized at 833 ps already closed setup
+       at placement and on the first routed layout, and the 52% bar was
+       counted to leave about 9 to 11 um2 over the synthesized 17,869.6
+       um2, where faster adders on FFT stage 2's 32 outputs cost 32 to 64
+       um2.
+     - serious
+     - Sign-off was run on the unchanged RTL's layout first (run G2). Every
+       check but the record passed, with setup at SS of +22.6 ps. The
+       reviewer's core of 34,380 um2 (17,705.4 / 0.515) is not the
+       floorplan's. The floorplan counts the instances after scan
+       replacement over a core of 34,867.8 um2, where 52% is 18,131.2 um2,
+       and the unchanged RTL takes 18,120.1 um2 (51.97%), so 11.1 um2 are
+       left, close to the reviewer's figure. The two changes that were
+       kept each answer a path of the study and together take 30.0 um2
+       away (51.88%); the faster stage-2 adder and the carry-save stage-2
+       registers, which would add area, were left out (specification,
+       section Speed grade).
+     - run G2, ``make grade-utilization`` at every synthesis with
+       ``make grade-utilization-test`` (0.5 um2 over the bar fails), in CI
+   * - S9
+     - The port-register check must give sign-off's figure, the distance
+       of each port register's clock from the mean, per clock and corner,
+       routed and extracted. The 33 ps lead moves the mean, and the lead
+       and the spread of the other port registers must be reported apart.
+       A script that differs from sign-off by more than 1 ps on a routed
+       layout, or passes over the bar, misleads.
+     - serious
+     - scripts/port_registers.tcl measures every ``core_clk`` register on
+       a port path against the mean arrival of all ``core_clk`` registers,
+       at SS and FF, once the tree is built and on the routed design with
+       its SPEF, fails over 41.65 ps, and reports the antenna input
+       registers' lead apart from the worst early and late registers. On
+       run G2 its largest lead at SS, 34.6 ps, and sign-off's 33.73 ps
+       differ by 0.9 ps. The two were compared on that run alone.
+     - ``make grade-port-registers``, ``grade-port-registers-test`` (a bar
+       of 20 ps fails at SS and FF with the register named, and a missing
+       SPEF fails), and sign-off's port-register item
+   * - S10
+     - Register boundaries moved inside a unit can fail where the locked
+       bench may not look. A stage bit left on the wrong clock gate gives a
+       wrong last beat when the pipeline drains after tlast, a tlast or
+       tuser moved into an unreset register is X after reset, and 16
+       full-scale pilots saturate 20 bits while a reload can fall in the
+       same cycle.
+     - serious
+     - The changed units are the twiddle unit, whose registers hold a
+       carry-save sum, and the pilot generator, which holds the Booth digit
+       selects of ``N_ID``. Neither moves a valid, last or user bit, and the
+       accumulator is not changed. Each is proved equal to the released unit
+       at its ports for every input sequence after its start (one cycle of
+       ``core_reset``, or two cycles with both loads asserted for the
+       twiddle, which has no reset), so gaps and resets at every offset are
+       covered by the proof rather than by chosen stimuli. The comparison in
+       simulation that the review asked for was not written, since the
+       checker decided both units.
+     - ``make grade-units-proof`` (8 proofs), ``make
+       grade-units-proof-test`` (an operator changed in the pilot generator
+       is proved different), and the locked bench on ``meerane_bse_1g2``
+       (``test=gaps``, ``test=resets``, ``test=reset_phases``,
+       ``test=saturation``) in the speed grade's record run
+   * - S11
+     - The locked bench's pending list holds one row ``*``, so the project's
+       tb/pending could list any bench item of the speed grade with a reason
+       and the run would still close.
+     - serious
+     - tb/pending lists nothing, for the speed grade or any other
+       configuration, and a bench failure is not listed as pending. The
+       sign-off command allows no open item with ``--release``, so a
+       pending row under which an item fails would fail the release run.
+     - tb/pending as committed, and the speed grade's record run and
+       release run
+   * - S12
+     - The released configurations were protected only by their final DEFs
+       at release, and some steps could fail silently: make's test of
+       ``DESIGN`` at parse time, a sed on the flow copy that matches
+       nothing, settings read after their use, hand-off views that change
+       while the DEF does not, and DEF digests checked outside CI only.
+     - serious
+     - ``DESIGN`` is set before grade/grade.mk is read. The flow copy fails
+       when fewer than 12 stage scripts are redirected, when a released
+       stage script is left in, or when the library blocks or the bump map
+       are not set. The settings and scan tail are sourced at the end of
+       the copied scripts, which each stage reads at its start, and the
+       tree stage prints the lead that it builds. ``make released-digests``
+       checks the three released final DEFs against their releases' digests
+       once they are rebuilt. Not done are a digest of the released
+       hand-off views and a comparison in CI, which builds the released
+       configurations to placement only, so the released DEFs are compared
+       in the working tree and in the release runs.
+     - making the flow copy (every build of the speed grade, CI included),
+       ``make released-digests`` after the DEF rebuilds of row S1, and the
+       release runs
+   * - S13
+     - The speed grade's netlist could hold a module ``meerane_bse`` and
+       units under released names, so an SoC simulation that loads both
+       releases would see two definitions.
+     - minor
+     - The hand-off netlist is flat, one module named ``meerane_bse_1g2``.
+       The one-library check reads the views of ``meerane_bse`` and
+       ``meerane_bse_1g2`` together and fails on a netlist module defined
+       in both. The netlists are compared by module name, and not compiled
+       together in a simulator.
+     - ``make check-library DESIGN=meerane_bse_1g2`` and
+       ``check-library-test``, on the views of the speed grade's record run
+   * - S14
+     - The power and drop margins are thinner than stated. If SRAM power
+       scaled with the clock, the estimate would be 46.21 mW with 1.79 mW
+       of margin, and at 48 mW the current is 1.109 times the two-port
+       block's, so its drop may be at most 2.71% per rail.
+     - minor
+     - The specification gives both estimates, marks them as estimates,
+       and states the 2.71% against the two-port block's 0.69% on VDD and
+       0.75% on VSS. Run G2 drew 45.51 mW with a drop of 0.69% (4.85 mV).
+       The drop of each rail is taken from the speed grade's record run.
+     - sign-off's power goal and IR item (3% per rail) on the workload in
+       run G2, and in the speed grade's record run and release run
+   * - S15
+     - The scan-tail fault stays in the released flow, and functional
+       equivalence does not check scan.
+     - minor
+     - The specification records the fault as a weakness of the released
+       flow, which stays as released (row S1). The speed grade cuts the
+       ``scan_out`` path after its last shared net and names in the layout
+       log each chain so taken (``scan_out[6]`` and ``scan_out[7]`` in run
+       G2). The check asked for, that each ``scan_out`` is driven only
+       through repeaters from its chain's last flip-flop, is not written.
+       The fault changes the function, which the equivalence of the final
+       netlist finds, as it did in run G1.
+     - sign-off's equiv and ``make equiv-final`` on the final netlist,
+       ``make scan-shift`` on the speed grade's final netlist (every chain,
+       6 and 7 among them), and runs G1 and G2

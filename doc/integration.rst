@@ -834,6 +834,104 @@ and 297.9 ps at most, since the 17 new ``lite_clk`` register bits hang on
 that tree's leaves. The one-library check passes with the two-port block's
 views and these (``make eco-check-library``).
 
+Speed grade at 1.2 GHz
+----------------------
+
+``meerane_bse_1g2`` is the two-port block closed at 833 ps (1.2 GHz) at SS,
+for an SoC whose core clock runs at 1.2 GHz. It is a drop-in for
+``meerane_bse``, with the same function cycle for cycle, the same ports, pin
+positions and outline, and the same power budget (specification, section
+Speed grade). The notes above hold for it except as given here.
+
+Its figures come from run G2, a whole sign-off run without ``--record`` in
+which every check but the record passed. The speed grade's record run and
+release run are still to come, and these notes will then take their
+figures.
+
+Macro and views
+~~~~~~~~~~~~~~~
+
+The SoC places ``meerane_bse_1g2`` where it would place ``meerane_bse``. The
+LEF macro, the GDS top cell, the Liberty libraries and the netlist module
+carry that name, and the netlist is flat, so both macros can stand in one
+library (section Both blocks in one library). ``make views
+DESIGN=meerane_bse_1g2`` writes the views of section Hand-off views as
+``meerane_bse_1g2.*`` into ``build/meerane_bse_1g2/views``, with the seven
+SRAMs as empty cells in the GDS, and ``make check-library
+DESIGN=meerane_bse_1g2`` reads them into one library with the two-port
+block's views and the kit's. The views of the speed grade's record run are
+the ones to hand over.
+
+What the SoC changes
+~~~~~~~~~~~~~~~~~~~~
+
+Drive ``core_clk`` at 1.2 GHz (833 ps). The forwarded ``s_axil_aclk`` then
+runs at 600 MHz (1,666 ps), and the SoC's AXI4-Lite master is still clocked
+from it. Every port budget keeps its share of the period, and counts from
+the same reference as under Port budgets. Every minimum delay stays 0, and
+the scan mode keeps its 10 ns period and its 5,000 ps budgets.
+
+================ ======================================== ===== ================ ===================
+Interface        Ports                                    Dir   ``meerane_bse``  ``meerane_bse_1g2``
+================ ======================================== ===== ================ ===================
+antenna stream   ``s_ant_tvalid``, ``s_ant_tdata``,       in    355 ps           333 ps
+                 ``s_ant_tlast``, ``s_ant_tuser``
+beam stream      ``m_beam_*``                             out   400 ps           375 ps
+estimate stream  ``m_est_tvalid``, ``m_est_tdata``,       out   400 ps           375 ps
+                 ``m_est_tlast``
+estimate stream  ``m_est_tready``                         in    355 ps           333 ps
+core reset       ``core_rst_n``                           in    355 ps           333 ps
+test and scan    ``test_mode``, ``scan_en``, ``scan_in``  in    355 ps           333 ps
+scan             ``scan_out``                             out   400 ps           375 ps
+AXI4-Lite        inputs as under Port budgets             in    890 ps           833 ps
+AXI4-Lite        outputs as under Port budgets            out   890 ps           833 ps
+================ ======================================== ===== ================ ===================
+
+Time the macro with the speed grade's own timing models,
+``meerane_bse_1g2_ss.lib`` and ``meerane_bse_1g2_ff.lib``, which are written
+from its own layout as section Timing models gives. The two-port block's
+models do not serve for it, because its clock insertion and port figures
+differ. The forwarded clock is defined at the top and the AXI4-Lite paths
+are given their second ``core_clk`` period as shown there.
+
+The SoC balances its registers on the ``core_clk`` interfaces against the
+mean insertion below, which comes from the layout's final clock report of
+run G2. It was not measured on the extracted design, as the figures under
+Clocks were. The antenna input registers are built 33 ps ahead of the mean,
+not about 40 ps, and measure 28.2 ps at SS and 17.4 ps at FF on average.
+
+========== ====== ========== ========== ==========
+Clock      Corner Mean (ps)  Max (ps)   Skew (ps)
+========== ====== ========== ========== ==========
+core_clk   SS     251.4      261.9      45.4
+core_clk   FF                           28.6
+lite_clk   SS     252.5                 0.9
+========== ====== ========== ========== ==========
+
+Power stays within the two-port block's budget of 48 mW at TT on the
+sustained workload. Run G2 drew 45.51 mW at TT with the workload at 833 ps,
+22.20 mW of it in the SRAMs. Sign-off's static drop in run G2 is 0.69%
+(4.85 mV) with the same assumed bump map (section Power), against 0.69% on
+VDD and 0.75% on VSS for the two-port block. The SRAM figures rest on the
+typical-only SRAM view and are estimates. The drop of each rail, and with
+it the share left to the SoC's own grid as under Power, comes from the
+speed grade's record run.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+The abstract is the two-port block's but for the macro name. ``make
+grade-check-lef`` compares the speed grade's LEF with the two-port block's
+and fails on any difference in size, in any pin's layer, rectangles or
+direction, or in the obstructed layers, at a tolerance of 0 nm. Sections
+Outline and pins and Orientation therefore hold as written, and so does
+the assumed bump map under Power. The resets, their minimum lengths in
+cycles and the power-on sequence, the streams and the register map are
+unchanged, and the beam stream keeps its latency of 8 cycles. Scan has the
+same eight chains at up to 100 MHz, and their lengths and polarity come
+from the speed grade's own layout, which scripts/scan_shift.tcl reads from
+the final netlist.
+
 What was not checked
 --------------------
 

@@ -1241,3 +1241,398 @@ sources and synthesizes the copy. The ECO stage then works in three steps.
    start, and a new path that misses on extracted parasitics is repaired
    once more. The start's fill cells come back under their own names
    wherever no new cell stands, and the gaps are filled.
+
+Speed grade
+-----------
+
+``meerane_bse_1g2`` is a speed grade of the two-port block, closed at 833 ps
+(1.2 GHz) at SS, 0.63 V, 100 C with OCV, for an SoC whose core clock runs at
+1.2 GHz. It is a drop-in for ``meerane_bse``. The function is the same cycle
+for cycle, so the latency stays 8 cycles and the rate 3,168 cycles a
+symbol, and the register map, ports, pin positions, outline and power
+budget are those of the two-port block. The SoC's floorplan and power grid
+for four instances therefore do not change. The three released
+configurations stay as released. This section gives what differs.
+
+Names and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The level, top module and sign-off configuration are named
+``meerane_bse_1g2`` (signoff/meerane_bse_1g2.toml, which includes the locked
+signoff/meerane_bse_1g2.limits.toml), and the build folder is
+build/meerane_bse_1g2. The top module (grade/rtl/meerane_bse_1g2.sv) holds
+``meerane_bse`` with ``PORTS`` = 2 as ``u_bse``, as the derivative's does.
+Every instance path then begins with ``u_bse.``, and the LEF macro, GDS
+cell, Liberty libraries and netlist module never collide with the two-port
+block's. The bench is the locked testbench with ``BSE_TOP`` =
+``meerane_bse_1g2`` and ``BSE_PORTS`` = 2.
+
+The RTL is named by the file list of the design description
+(designs/meerane_bse_1g2.json). It holds the released files of rtl/ with
+each file of grade/rtl in place of the released file of the same name, and
+leaves out the three-port top. A unit that the speed grade changes keeps
+its module name and ports and stands in a file of its own under grade/rtl.
+``make grade-files`` checks that the list names exactly these files, each
+once, and that no module is defined twice.
+
+Synthesis and layout run from copies in build/meerane_bse_1g2/source. The
+copy holds the RTL of the file list, the speed grade's constraints, the
+released synthesis script and the released flow scripts. The speed grade's
+settings (grade/settings.tcl) and its scan-chain tail (grade/scan.tcl,
+section Scan below) are sourced at the end of the copied settings and scan
+scripts, so they replace the released values before any stage reads them.
+The copy of the flow's make rules points every stage at the copied
+scripts, and making it fails if a released stage script is left in or the
+library blocks and bump map are not set. grade/grade.mk sets these
+variables only when ``DESIGN`` is ``meerane_bse_1g2``.
+
+The speed grade was first planned behind a parameter in the shared files
+(design review, row S1). The derivative and its ECO are built from the same
+rtl/ and flow/ files as the two-port block, and the ECO starts from release
+1.4's final DEF, which it checks byte for byte. Synthesis numbers cell
+names in order, so one more generate branch in a shared file can rename
+every later cell, which breaks that check and the rebuild of each released
+layout. No file that the released blocks are built from is therefore
+edited. The speed grade is a macro of its own and not a change to a
+released one, so its units are sources of their own rather than a patch
+applied to a copy, as the ECO's are.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's neighbours in the SoC run on the same faster clock, so every
+port budget keeps its share of the period, to the picosecond. The locked
+limits state the clocks and budgets, and constraints/meerane_bse_1g2.func.sdc
+gives them to synthesis, layout and sign-off. The scan mode runs at 10 ns
+and names ports alone, so the speed grade's scan constraints are the
+two-port block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 22
+
+   * - Clock or port group
+     - Released
+     - Speed grade
+     - Share of period
+   * - ``core_clk``
+     - 889 ps
+     - 833 ps
+     - one period
+   * - ``lite_clk``, ``s_axil_aclk``
+     - 1,778 ps
+     - 1,666 ps
+     - two ``core_clk`` periods
+   * - antenna stream, ``m_est_tready``, ``core_rst_n``, test and scan
+       inputs
+     - 355 ps
+     - 333 ps
+     - 40% of ``core_clk``
+   * - beam and estimate streams, ``scan_out``
+     - 400 ps
+     - 375 ps
+     - 45% of ``core_clk``
+   * - AXI4-Lite, each way
+     - 890 ps
+     - 833 ps
+     - 50% of ``lite_clk``
+   * - every port in the scan mode
+     - 5,000 ps
+     - 5,000 ps
+     - 50% of 10 ns
+   * - port registers from their mean (sign-off)
+     - 44.45 ps
+     - 41.65 ps
+     - 5% of ``core_clk``
+
+The budgets of the functional mode are maximum delays, and every minimum
+delay stays 0. Uncertainty stays 27 ps for setup and 10 ps for hold, and
+the derates 5% on cells and nets and 10% on the SRAMs. The limits on
+insertion delay (350 ps on ``core_clk``, 420 ps on ``lite_clk``) and skew
+(80 ps) are absolute and do not change. Nor do the limits on latency (10
+cycles), rate (3,168 cycles a symbol), static drop (3% per rail with 3 mW
+for each SRAM), cells (100,000), die area (36,506 to 36,507 um2) and power
+(48 mW, section Power estimate below). SLVT stays at most 28% of the cells,
+and ``make grade-slvt-units`` gives the share by unit.
+
+The sign-off bench runs at the period of the first clock of the design
+description, which gives ``core_clk`` 0.833 ns, so the workload for power
+runs at 833 ps (design review, row S7). The project's own bench runs of the
+speed grade take the same period.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is the two-port block's frozen one (section RTL freeze), a die
+of 209.304 by 174.420 um and a core of 630 rows of 3,796 sites (34,867.8
+um2), which grade/settings.tcl fixes. The starting utilization stays a bar
+of 52% in it (design review, row S2), which allows 18,131.2 um2 of
+instances after scan replacement. Synthesized at 833 ps, the unchanged RTL
+(run G2) takes 164.1 um2 more of them than at 889 ps. That is nearly all of
+the half point between the two-port block's 51.5% and the bar, and 11.1
+um2 are left under it.
+
+============================ ================= =================
+Figure                       ``meerane_bse``,  ``meerane_bse_1g2``,
+                             889 ps            833 ps, run G2
+============================ ================= =================
+cells, synthesized           48,332            49,920
+area, synthesized            17,705.4 um2      17,869.6 um2
+instance area after scan     17,956.0 um2      18,120.1 um2
+starting utilization         51.50%            51.97%
+============================ ================= =================
+
+Area added on critical paths is paid back elsewhere, with smaller cells off
+the critical paths or shared logic, and never by cutting function. Every
+synthesis states its figure in the floorplan report, and the layout flow
+stops where a synthesis would need a larger outline than the frozen one.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan, pins, macro placement, power grid and clock tree are built
+by the released scripts in the same outline, as section Floorplan gives
+them. Every pin stands where it stands in the two-port block, the SRAMs
+keep their places and orientations, and ``core_clk`` enters at the same
+pin, 5.0 um from the southwest corner, with the divider and its bypass at
+the clock entry. The speed grade changes one value, the lead of the
+antenna input registers.
+
+Sign-off holds the registers on port paths to 5% of the period from their
+mean, 41.65 ps at 833 ps against 44.45 ps at 889 ps. The antenna input
+registers are built ahead of the mean for hold at FF, since their minimum
+input delay is 0. At the 40 ps requested in the two-port block they
+measure 38.4 ps (run R13), which would leave 3.25 ps under the new bar,
+while one requested lead has come out over a range of 6 ps (design review,
+row S3). The speed grade therefore asks for 33 ps, and the hold at FF on
+``s_ant_*`` that the smaller lead no longer gives is paid with hold cells.
+Run G2 has 2,140 hold cells, against 1,317 in the two-port block.
+
+=============================================== ===================== ==========
+Figure, run G2                                  SS                    FF
+=============================================== ===================== ==========
+lead of the antenna input registers, mean       28.2 ps (24.4 to      17.4 ps
+                                                34.6 ps)
+port registers from their mean, sign-off        33.73 ps              20.39 ps
+worst hold slack                                +23.9 ps              +7.2 ps
+=============================================== ===================== ==========
+
+The lead is checked once the tree is built and again on the routed design.
+``make grade-port-registers`` measures, at SS and FF, the clock arrival of
+every ``core_clk`` register that takes an input port or drives an output
+port through combinational cells alone, against the mean arrival of all
+``core_clk`` registers. It reads the database after the clock tree and the
+routed database with its extracted parasitics, fails where a register lies
+more than 41.65 ps from the mean, and reports the lead of the antenna input
+registers apart. Scan, test and AXI4-Lite ports are left out. ``make
+grade-port-registers-test`` shows it failing at a bar of 20 ps at both
+corners with the earliest register named, and on a missing SPEF.
+
+Scan
+~~~~
+
+The chains are built as section Floorplan gives them, stitched by location
+after the first global placement and again by clock leaf once the tree is
+built. On the second stitch the tail of each chain, the repeater input that
+takes its last flip-flop to its ``scan_out`` port, moves to the chain's new
+last flip-flop. The released procedure takes the first repeater after the
+flip-flop as the tail. Timing repair can hang the ``scan_out`` path behind a
+repeater that also drives functional loads, and moving that repeater then
+takes those loads along to the scan flip-flop.
+
+This happened in run G1, the first routed layout of the speed grade.
+Timing repair had shared a repeater between a functional output and
+``scan_out[6]`` and ``scan_out[7]``, and the stitch moved the functional
+inverter. Sign-off found the final netlist not equal to the synthesized one
+at ``m_beam_tvalid`` and ``m_beam_tdata[64]``, and every gate-level run
+failed.
+
+The speed grade's procedure (grade/scan.tcl) follows the repeaters from the
+last flip-flop to the port and takes the tail after the last net that has
+another load, so only repeaters that serve the chain alone move with it.
+Where no net is shared, this is the first repeater, as in the released
+flow. The layout log names each chain that is taken from behind a shared
+repeater. In run G2 it reads as below for ``scan_out[6]``, and likewise for
+``scan_out[7]``, and the final netlist passed equivalence and every
+gate-level run. ::
+
+    scan: scan_out[6] taken from rebuffer3353, behind a repeater shared with functional loads
+
+The released flow keeps its procedure, since its files stay as released,
+and its released layouts were proved equal to their RTL. A new layout from
+the released scripts can still meet the fault. It then fails equivalence,
+as run G1 did, while the scan shift simulation, which looks at the chains
+alone, does not find it (design review, row S15).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Power is judged as in section Power, at TT on the testbench's sustained
+workload, which runs at 833 ps. The limit stays 48 mW, the two-port block's
+budget, because the SoC's grid and bumps are sized for it at each instance
+(design review, row S5). The two-port block drew 43.30 mW (run R13), of
+which 21 mW are the 3 mW added for each of the seven SRAMs and 22.30 mW the
+rest. Scaled by 889/833 the rest gives 23.80 mW and the block 44.80 mW,
+which leaves 3.2 mW for added registers, faster cells and SLVT leakage.
+
+The 3 mW for each SRAM is a fixed figure of the limits and does not follow
+the clock. The SRAMs' real power may follow it, as their accesses per
+second do, and scaled in the same way it would give 46.21 mW in all and
+leave 1.79 mW (design review, row S14). The SRAM figures rest on the kit's
+typical-only view, so the power figures of this section are estimates. The
+static drop scales with the supply current, which is 1.109 times the
+two-port block's at 48 mW, so the limit of 3% per rail holds while the
+two-port block's drop is at most 2.71%. That drop is 0.69% on VDD and 0.75%
+on VSS (run R13).
+
+Run G2 drew 45.51 mW at TT on the workload at 833 ps, 22.20 mW of it in the
+SRAMs, with a static drop of 0.69% (4.85 mV).
+
+Checks of the drop-in
+~~~~~~~~~~~~~~~~~~~~~
+
+The project holds the speed grade to the two-port block's interface, and
+the released configurations to their releases, with the checks below. Each
+target whose name ends in ``-test`` shows its check failing on a damaged
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - Check
+     - Fails when
+   * - ``make grade-check-lef``, ``make grade-check-lef-test``
+     - the speed grade's LEF differs from the two-port block's in size, in
+       any pin's layer, rectangles or direction, or in the obstructed
+       layers, with the macro names aside and a tolerance of 0 nm (the test
+       moves ``s_ant_tdata[0]`` and turns ``m_beam_tvalid`` into an input)
+   * - ``make grade-files``, ``make grade-files-test``
+     - the file list names a file that it should not, misses one or names
+       one twice, or two of its files define one module (the test lists a
+       released unit a second time)
+   * - ``make check-library DESIGN=meerane_bse_1g2``, ``make
+       check-library-test``
+     - a LEF macro, Liberty library or cell, netlist module or GDS cell
+       name collides between ``meerane_bse``, ``meerane_bse_1g2`` and the
+       kit, or a block's views do not all carry its name (the test damages
+       six libraries)
+   * - ``make released-digests``
+     - the final DEF of ``meerane_bse``, ``meerane_bse_p3`` or
+       ``meerane_bse_p3_r16`` differs from its release (the ECO's start
+       check, ``make eco-start-test``, shows the same digest check failing
+       on a DEF with one cell moved)
+   * - ``make grade-utilization``, ``make grade-utilization-test``
+     - the instance area after scan replacement exceeds 52.00% of the core
+       (the test puts it 0.5 um2 over the bar, and reads a missing log)
+
+Rebuilt in the working tree beside the speed grade's files, the released
+configurations give final DEFs whose SHA-256 begins with
+``d94bcd75437a4903`` (``meerane_bse``), ``6f5c814ca44e27f1``
+(``meerane_bse_p3``) and ``eb0116fee4b0d2b3`` (``meerane_bse_p3_r16``), each
+equal to its release.
+
+Timing study
+~~~~~~~~~~~~
+
+Before any RTL change, the unchanged RTL was synthesized at 833 ps and
+placed in the drop-in outline with scan flip-flops, clock gates, the 5%
+derates and the 27 ps of setup uncertainty, with ideal clocks (run G2).
+``make grade-study`` reports the worst setup slack at SS of each group of
+paths, named by the registers that the paths end at, and again on the
+routed design with propagated clocks and its own extraction. The table
+gives the groups that the plan names and the nearest others; the same
+study after the RTL changes is run G3.
+
+=============================== ========= ========= ========= =========
+Group                           G2 placed G3 placed G2 routed G3 routed
+=============================== ========= ========= ========= =========
+FFT stage 1                     +41.4     +37.0     +18.4     +53.3
+twiddles                        +64.7     +68.3     +33.3     +48.3
+FFT stage 2                     +30.4     +37.4     +21.5     +32.3
+despreader                      +55.3     +56.3     +25.4     +29.6
+accumulator loop, all ends      +52.7     +90.4     +53.5     +72.0
+accumulator, loop alone         +105.2    +115.1    +115.9    +114.8
+update unit                     +70.4     +79.4     +35.6     +40.6
+selector                        +115.2    +102.7    +74.9     +42.8
+crossbar                        +128.8    +140.9    +108.5    +100.1
+pilot generator                 +29.4     +29.4     +22.6     +31.8
+SRAM reads                      +341.7    +338.0    +373.9    +349.4
+SRAM writes                     +302.1    +378.9    +237.1    +319.6
+input ports                     +165.5    +176.8    +137.9    +126.1
+output ports                    +156.6    +128.3    +114.6    +88.7
+AXI4-Lite                       +411.8    +372.3    +392.1    +354.1
+=============================== ========= ========= ========= =========
+
+Slack is in ps, from the layout tool's own timing. The accumulator loop, the
+20-bit saturating add with its reload, sign and valid copies that the
+statement of work names as the path that sets the frequency, is not the
+limit at 833 ps: from one accumulator register back to one it has more than
+100 ps in hand, and its worst end is reached from the despreader's
+registers. The unchanged RTL synthesized at 833 ps meets the placed bar of
++10 ps with its worst group at +29.4 ps, because synthesis sizes every path
+to its own estimate of the layout and spends 164.1 um2 to do so. The same
+sizing moves groups that no change touches by 20 to 60 ps from one
+synthesis to the next (the selector and the accumulator's ends above), so
+each change below was judged by the groups it touches and by area.
+
+RTL changes
+~~~~~~~~~~~
+
+Two units are changed, each in a file of its own under grade/rtl with the
+released module name and ports. Each is proved equal at its ports to the
+released unit, cycle for cycle, by ``make grade-units-proof``: the unit is
+synthesized alone and proved against the released RTL for every parameter
+set that the design gives it, from a reset, because its registers differ
+from the released ones. The pilot generator is proved from one cycle of
+``core_reset``. The twiddle unit has no reset, so its proof starts after
+two cycles with both loads asserted, which fill its two register stages
+from its inputs, and states that cannot follow such a start are not
+compared. Before its first load the released unit's outputs are unknown
+too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Unit
+     - Path that called for it
+     - Change
+     - Result
+   * - ``bse_fft_twiddle``
+     - routed worst of run G1, +31.5 ps, from the stage-1 sum registers
+       through the constant multipliers and their 26-bit final adders into
+       the product registers (``real_cos_q``)
+     - Both products of each output part go into one carry-save tree of
+       radix-4 rows (the reference document "A Low-energy Hybrid
+       Radix-4/-8 Multiplier for Portable Multimedia Applications",
+       section II), with a constant row for the signs and the rounding
+       half. Only the carry out of bits 5:0 is added before the register,
+       and bits 26:6 are registered as sum and carry. The result stage
+       finishes the add and the shift by 13. A part holds 43 flip-flops
+       instead of 52.
+     - twiddles +48.3 ps routed (G2: +33.3); 18 fewer flip-flops in each
+       of the 8 rotating twiddles, 144 in all
+   * - ``bse_pilot_gen``
+     - placed worst of run G2, +29.4 ps, from ``n_id_q`` through the
+       Booth recoding and selection of ``N_ID`` into ``product_q``
+     - The digit selects of ``N_ID`` (one and two for each radix-4 digit)
+       are recoded when the configuration is taken at the start and held
+       in 14 flip-flops, and the sign is read from ``n_id_q``.
+     - pilot generator +31.8 ps routed (G2: +22.6)
+
+Three more changes of the plan were tried in trial syntheses and left out.
+A hand-written carry-save sum with a Sklansky prefix adder in FFT stage 2
+was mapped by synthesis into full adders and a mixed carry chain again, for
+35 to 110 um2 more, and the version in both FFT stages needed two rows more
+than the outline. Sharing the butterfly's partial sums (``a+c``, ``a-c``,
+``b+d``, ``b-d``) is exact, but left FFT stage 2 between +19.8 and +33.0 ps
+placed and saved area within the spread of synthesis. Keeping stage 2's
+sums in carry-save form up to the register would add about 480
+flip-flops, three times the area left under the bar, and was not tried.
+The accumulator is not changed, and ``make check-accumulators`` finds its
+1,280 bits in the synthesized and the final netlist.
+
+With the two changes the synthesized area is 17,839.6 um2, 30.0 um2 less
+than the unchanged RTL at 833 ps, and the starting utilization 51.88%
+(18,090.1 um2 of instances after scan replacement, 41.1 um2 under the bar).

@@ -103,3 +103,15 @@ include grade/checks.mk
 .PHONY: grade-checks
 grade-checks: grade-files grade-files-test grade-study grade-port-registers grade-port-registers-test grade-slvt-units \
   grade-slvt-units-test grade-check-lef grade-check-lef-test grade-utilization grade-utilization-test check-library
+
+# The released configurations' final DEFs, rebuilt beside the speed grade's
+# files, must equal their releases (R13, D5 and F2). Build them first with
+# make eco for each design and make eco-layout.
+RELEASED_DEFS := build/meerane_bse/final.def:d94bcd75437a4903 build/meerane_bse_p3/final.def:6f5c814ca44e27f1 \
+  build/meerane_bse_p3_r16/final.def:eb0116fee4b0d2b3
+
+.PHONY: released-digests
+released-digests:
+	@failed=0; for item in $(RELEASED_DEFS); do \
+	  python3 scripts/check_digest.py $${item%%:*} $${item##*:} || failed=1; \
+	done; [ $$failed -eq 0 ]
