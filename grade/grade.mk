@@ -55,15 +55,21 @@ $(GRADE_SOURCE)/tools/synth.tcl: $(GRADE_FILES) $(wildcard constraints/$(GRADE).
 	cp tools/synth.tcl $@
 
 # the copy of the flow: the released scripts, the speed grade's settings and
-# scan tail read after the released ones, and the stage rules pointed at the
-# copy
+# scan tail read after the released ones, the pins placed from the two-port
+# block's table, and the stage rules pointed at the copy
 GRADE_FLOW := $(GRADE_SOURCE)/flow
-$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl grade/grade.mk
+$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl grade/pins.tcl grade/pins.txt \
+  grade/grade.mk
 	rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_FLOW)
 	cp flow/*.tcl $(GRADE_FLOW)/
 	printf '\n# the speed grade'"'"'s scan tail\nsource [file join [file dirname [info script]] grade_scan.tcl]\n' \
 	  >> $(GRADE_FLOW)/scan.tcl
 	cp grade/scan.tcl $(GRADE_FLOW)/grade_scan.tcl
+	sed -i 's|^place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $$corner_keep$$|source [file join [file dirname [info script]] grade_pins.tcl]|' \
+	  $(GRADE_FLOW)/floorplan.tcl
+	@grep -q '^source .*grade_pins.tcl' $(GRADE_FLOW)/floorplan.tcl || { echo "flow copy: pins not taken from the table"; exit 1; }
+	cp grade/pins.tcl $(GRADE_FLOW)/grade_pins.tcl
+	cp grade/pins.txt $(GRADE_FLOW)/grade_pins.txt
 	printf '\n# the speed grade'"'"'s settings\nsource [file join [file dirname [info script]] grade_settings.tcl]\n' \
 	  >> $(GRADE_FLOW)/settings.tcl
 	cp grade/settings.tcl $(GRADE_FLOW)/grade_settings.tcl
@@ -115,3 +121,12 @@ released-digests:
 	@failed=0; for item in $(RELEASED_DEFS); do \
 	  python3 scripts/check_digest.py $${item%%:*} $${item##*:} || failed=1; \
 	done; [ $$failed -eq 0 ]
+
+# The pin table is the two-port block's, written from its final DEF, which
+# must be release 1.3's.
+.PHONY: grade-pins
+grade-pins: build/meerane_bse/final.def scripts/pin_positions.py
+	python3 scripts/check_digest.py $< d94bcd75437a4903
+	python3 scripts/pin_positions.py $< "the two-port block's final DEF of release 1.3 (SHA-256 d94bcd75437a4903)" \
+	  > $(GRADE_BUILD)/pins.txt
+	diff grade/pins.txt $(GRADE_BUILD)/pins.txt && echo "grade-pins: the committed table is the two-port block's"
