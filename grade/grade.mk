@@ -130,3 +130,14 @@ grade-pins: build/meerane_bse/final.def scripts/pin_positions.py
 	python3 scripts/pin_positions.py $< "the two-port block's final DEF of release 1.3 (SHA-256 d94bcd75437a4903)" \
 	  > $(GRADE_BUILD)/pins.txt
 	diff grade/pins.txt $(GRADE_BUILD)/pins.txt && echo "grade-pins: the committed table is the two-port block's"
+
+# global-route overflow of the speed grade's and the two-port block's final
+# layouts, each routed again from scratch in a session that saves nothing
+.PHONY: grade-overflow
+grade-overflow:
+	@for design in meerane_bse $(GRADE); do \
+	  folder=build/$$design; echo "$$folder:"; \
+	  LOAD_DB=$$folder/final.odb SPEF_FILE=$$folder/final.spef DESIGN=$$design \
+	    SDC_FILE=constraints/$$design.flow.sdc CONGESTION_REPORT=$$folder/reports/overflow.congestion.rpt \
+	    $(call overflow,$$folder); \
+	done
