@@ -586,7 +586,7 @@ lists them.
        over the estimate for added registers, faster cells and SLVT
        leakage.
      - sign-off's power goal on the sustained workload (45.51 mW in run
-       G2), and the speed grade's record run and release run
+       G2), and runs G5 and G6
    * - S6
      - The plan aimed its adder change at the twiddle multiplier. R19's
        worst path starts at a twiddle product register and ends at a
@@ -642,9 +642,11 @@ lists them.
        a port path against the mean arrival of all ``core_clk`` registers,
        at SS and FF, once the tree is built and on the routed design with
        its SPEF, fails over 41.65 ps, and reports the antenna input
-       registers' lead apart from the worst early and late registers. On
-       run G2 its largest lead at SS, 34.6 ps, and sign-off's 33.73 ps
-       differ by 0.9 ps. The two were compared on that run alone.
+       registers' lead apart from the worst early and late registers. Its
+       largest offset at SS and sign-off's differ by 0.9 ps on run G2
+       (34.6 and 33.73 ps) and by 1.0 ps on run G5 (32.7 and 31.7 ps),
+       always on the pessimistic side. It is compared with sign-off by
+       hand, not by a standing check.
      - ``make grade-port-registers``, ``grade-port-registers-test`` (a bar
        of 20 ps fails at SS and FF with the register named, and a missing
        SPEF fails), and sign-off's port-register item
@@ -680,8 +682,7 @@ lists them.
        configuration, and a bench failure is not listed as pending. The
        sign-off command allows no open item with ``--release``, so a
        pending row under which an item fails would fail the release run.
-     - tb/pending as committed, and the speed grade's record run and
-       release run
+     - tb/pending as committed, and runs G5 and G6
    * - S12
      - The released configurations were protected only by their final DEFs
        at release, and some steps could fail silently: make's test of
@@ -723,10 +724,10 @@ lists them.
      - minor
      - The specification gives both estimates, marks them as estimates,
        and states the 2.71% against the two-port block's 0.69% on VDD and
-       0.75% on VSS. Run G2 drew 45.51 mW with a drop of 0.69% (4.85 mV).
-       The drop of each rail is taken from the speed grade's record run.
+       0.75% on VSS. Run G5, the record run, drew 44.93 mW with drops of
+       0.78% on VDD and 0.81% on VSS.
      - sign-off's power goal and IR item (3% per rail) on the workload in
-       run G2, and in the speed grade's record run and release run
+       runs G2, G5 and G6
    * - S15
      - The scan-tail fault stays in the released flow, and functional
        equivalence does not check scan.

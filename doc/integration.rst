@@ -843,10 +843,8 @@ for an SoC whose core clock runs at 1.2 GHz. It is a drop-in for
 positions and outline, and the same power budget (specification, section
 Speed grade). The notes above hold for it except as given here.
 
-Its figures come from run G2, a whole sign-off run without ``--record`` in
-which every check but the record passed. The speed grade's record run and
-release run are still to come, and these notes will then take their
-figures.
+Its figures come from run G5, the speed grade's record run, whose final DEF
+the release run of release 1.6 rebuilt.
 
 Macro and views
 ~~~~~~~~~~~~~~~
@@ -895,27 +893,26 @@ differ. The forwarded clock is defined at the top and the AXI4-Lite paths
 are given their second ``core_clk`` period as shown there.
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean insertion below, which comes from the layout's final clock report of
-run G2. It was not measured on the extracted design, as the figures under
-Clocks were. The antenna input registers are built 33 ps ahead of the mean,
-not about 40 ps, and measure 28.2 ps at SS and 17.4 ps at FF on average.
+mean insertion below, measured on the routed design of run G5 with its
+extracted parasitics (``make check-clocks``). The antenna input registers
+are built 33 ps ahead of the mean, not about 40 ps, and measure 28.6 ps at
+SS and 16.7 ps at FF on average. Sign-off holds every port register within
+41.65 ps of the mean and reads 31.7 ps at SS and 20.2 ps at FF.
 
 ========== ====== ========== ========== ==========
 Clock      Corner Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========== ========== ==========
-core_clk   SS     251.4      261.9      45.4
-core_clk   FF                           28.6
-lite_clk   SS     252.5                 0.9
+core_clk   SS     260.6      269.1      41.2
+core_clk   FF     158.0      164.7      27.7
+lite_clk   SS     269.1      269.5      0.8
 ========== ====== ========== ========== ==========
 
 Power stays within the two-port block's budget of 48 mW at TT on the
-sustained workload. Run G2 drew 45.51 mW at TT with the workload at 833 ps,
-22.20 mW of it in the SRAMs. Sign-off's static drop in run G2 is 0.69%
-(4.85 mV) with the same assumed bump map (section Power), against 0.69% on
-VDD and 0.75% on VSS for the two-port block. The SRAM figures rest on the
-typical-only SRAM view and are estimates. The drop of each rail, and with
-it the share left to the SoC's own grid as under Power, comes from the
-speed grade's record run.
+sustained workload. Run G5 drew 44.93 mW at TT with the workload at 833 ps,
+22.20 mW of it in the SRAMs. Sign-off's static drop in run G5 is 0.78% on
+VDD (5.43 mV) and 0.81% on VSS (5.64 mV) with the same assumed bump map
+(section Power), against 0.69% and 0.75% for the two-port block. The SRAM
+figures rest on the typical-only SRAM view and are estimates.
 
 What does not change
 ~~~~~~~~~~~~~~~~~~~~

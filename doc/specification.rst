@@ -1406,15 +1406,17 @@ measure 38.4 ps (run R13), which would leave 3.25 ps under the new bar,
 while one requested lead has come out over a range of 6 ps (design review,
 row S3). The speed grade therefore asks for 33 ps, and the hold at FF on
 ``s_ant_*`` that the smaller lead no longer gives is paid with hold cells.
-Run G2 has 2,140 hold cells, against 1,317 in the two-port block.
+Run G5 has 1,373 hold cells, 731 of them at ports and 329 inside
+``core_clk``, against 1,317 in the two-port block (``make hold-table``).
 
 =============================================== ===================== ==========
-Figure, run G2                                  SS                    FF
+Figure, run G5                                  SS                    FF
 =============================================== ===================== ==========
-lead of the antenna input registers, mean       28.2 ps (24.4 to      17.4 ps
-                                                34.6 ps)
-port registers from their mean, sign-off        33.73 ps              20.39 ps
-worst hold slack                                +23.9 ps              +7.2 ps
+lead of the antenna input registers, mean       28.6 ps (23.6 to      16.7 ps
+                                                32.7 ps)
+port registers from their mean, sign-off        31.7 ps               20.2 ps
+port registers from their mean, own check       32.7 ps               21.0 ps
+worst hold slack                                +22.6 ps              +7.3 ps
 =============================================== ===================== ==========
 
 The lead is checked once the tree is built and again on the routed design.
@@ -1485,8 +1487,9 @@ two-port block's at 48 mW, so the limit of 3% per rail holds while the
 two-port block's drop is at most 2.71%. That drop is 0.69% on VDD and 0.75%
 on VSS (run R13).
 
-Run G2 drew 45.51 mW at TT on the workload at 833 ps, 22.20 mW of it in the
-SRAMs, with a static drop of 0.69% (4.85 mV).
+Run G5 drew 44.93 mW at TT on the workload at 833 ps, 22.20 mW of it in the
+SRAMs, with a static drop of 0.78% on VDD (5.43 mV) and 0.81% on VSS
+(5.64 mV). The unchanged RTL (run G2) drew 45.51 mW.
 
 Checks of the drop-in
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1540,41 +1543,45 @@ placed in the drop-in outline with scan flip-flops, clock gates, the 5%
 derates and the 27 ps of setup uncertainty, with ideal clocks (run G2).
 ``make grade-study`` reports the worst setup slack at SS of each group of
 paths, named by the registers that the paths end at, and again on the
-routed design with propagated clocks and its own extraction. The table
-gives the groups that the plan names and the nearest others; the same
-study after the RTL changes is run G3.
+routed design with propagated clocks and its own extraction. Runs G3 and G5
+carry the RTL changes below. G5, the release layout, places the pins from
+the two-port block's table (section Floorplan and clock), and G3 does not.
 
-=============================== ========= ========= ========= =========
-Group                           G2 placed G3 placed G2 routed G3 routed
-=============================== ========= ========= ========= =========
-FFT stage 1                     +41.4     +37.0     +18.4     +53.3
-twiddles                        +64.7     +68.3     +33.3     +48.3
-FFT stage 2                     +30.4     +37.4     +21.5     +32.3
-despreader                      +55.3     +56.3     +25.4     +29.6
-accumulator loop, all ends      +52.7     +90.4     +53.5     +72.0
-accumulator, loop alone         +105.2    +115.1    +115.9    +114.8
-update unit                     +70.4     +79.4     +35.6     +40.6
-selector                        +115.2    +102.7    +74.9     +42.8
-crossbar                        +128.8    +140.9    +108.5    +100.1
-pilot generator                 +29.4     +29.4     +22.6     +31.8
-SRAM reads                      +341.7    +338.0    +373.9    +349.4
-SRAM writes                     +302.1    +378.9    +237.1    +319.6
-input ports                     +165.5    +176.8    +137.9    +126.1
-output ports                    +156.6    +128.3    +114.6    +88.7
-AXI4-Lite                       +411.8    +372.3    +392.1    +354.1
-=============================== ========= ========= ========= =========
+=============================== ====== ====== ====== ====== ======
+Group                           Placed        Routed
+------------------------------- ------------- --------------------
+\                               G2     G5     G2     G3     G5
+=============================== ====== ====== ====== ====== ======
+FFT stage 1                     +41.4  +49.4  +18.4  +53.3  +49.1
+twiddles                        +64.7  +65.5  +33.3  +48.3  +30.5
+FFT stage 2                     +30.4  +26.9  +21.5  +32.3  +21.5
+despreader                      +55.3  +32.2  +25.4  +29.6  +17.3
+accumulator loop, all ends      +52.7  +77.1  +53.5  +72.0  +25.7
+accumulator, loop alone         +105.2 +109.2 +115.9 +114.8 +90.8
+update unit                     +70.4  +77.8  +35.6  +40.6  +24.1
+selector                        +115.2 +79.7  +74.9  +42.8  +54.1
+crossbar                        +128.8 +186.1 +108.5 +100.1 +108.4
+pilot generator                 +29.4  +46.7  +22.6  +31.8  +20.4
+SRAM reads                      +341.7 +340.0 +373.9 +349.4 +376.2
+SRAM writes                     +302.1 +319.1 +237.1 +319.6 +322.2
+input ports                     +165.5 +178.7 +137.9 +126.1 +130.8
+output ports                    +156.6 +157.1 +114.6 +88.7  +113.3
+AXI4-Lite                       +411.8 +320.9 +392.1 +354.1 +348.8
+sign-off, worst of all groups                 +22.6  +35.5  +22.5
+=============================== ====== ====== ====== ====== ======
 
-Slack is in ps, from the layout tool's own timing. The accumulator loop, the
-20-bit saturating add with its reload, sign and valid copies that the
-statement of work names as the path that sets the frequency, is not the
-limit at 833 ps: from one accumulator register back to one it has more than
-100 ps in hand, and its worst end is reached from the despreader's
-registers. The unchanged RTL synthesized at 833 ps meets the placed bar of
-+10 ps with its worst group at +29.4 ps, because synthesis sizes every path
-to its own estimate of the layout and spends 164.1 um2 to do so. The same
-sizing moves groups that no change touches by 20 to 60 ps from one
-synthesis to the next (the selector and the accumulator's ends above), so
-each change below was judged by the groups it touches and by area.
+Slack is in ps, from the layout tool's own timing, and in the last row from
+sign-off at SS. The accumulator loop, the 20-bit saturating add with its
+reload, sign and valid copies that the statement of work names as the path
+that sets the frequency, is not the limit at 833 ps: from one accumulator
+register back to one it keeps 90.8 ps or more, and its worst end is reached
+from the despreader's registers. The unchanged RTL synthesized at 833 ps
+meets the placed bar of +10 ps with its worst group at +29.4 ps, because
+synthesis sizes every path to its own estimate of the layout and spends
+164.1 um2 to do so. Routed layouts of one RTL differ by 20 to 50 ps in
+groups that no change touches (G3 and G5 differ only in their pin places,
+and their accumulator loops by 46 ps), so each change below was judged by
+the groups it touches at placement and by area.
 
 RTL changes
 ~~~~~~~~~~~
@@ -1611,15 +1618,17 @@ too.
        and bits 26:6 are registered as sum and carry. The result stage
        finishes the add and the shift by 13. A part holds 43 flip-flops
        instead of 52.
-     - twiddles +48.3 ps routed (G2: +33.3); 18 fewer flip-flops in each
-       of the 8 rotating twiddles, 144 in all
+     - twiddles +65.5 ps placed in G5 (G2: +64.7) and +48.3 and +30.5 ps
+       routed in G3 and G5 (G2: +33.3); 18 fewer flip-flops in each of the
+       8 rotating twiddles, 144 in all
    * - ``bse_pilot_gen``
      - placed worst of run G2, +29.4 ps, from ``n_id_q`` through the
        Booth recoding and selection of ``N_ID`` into ``product_q``
      - The digit selects of ``N_ID`` (one and two for each radix-4 digit)
        are recoded when the configuration is taken at the start and held
        in 14 flip-flops, and the sign is read from ``n_id_q``.
-     - pilot generator +31.8 ps routed (G2: +22.6)
+     - pilot generator +46.7 ps placed in G5 (G2: +29.4), +31.8 and
+       +20.4 ps routed in G3 and G5 (G2: +22.6)
 
 Three more changes of the plan were tried in trial syntheses and left out.
 A hand-written carry-save sum with a Sklansky prefix adder in FFT stage 2

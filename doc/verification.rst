@@ -367,6 +367,26 @@ set; the listed runs do not pass it. On the frozen RTL ``config`` fails on the r
 the same. Register reads and ``STATUS`` are not in the signatures, and the
 model checks them in each build.
 
+Speed grade: meerane_bse_1g2
+----------------------------
+
+The speed grade is verified with the locked testbench and model as they
+stand, with ``BSE_TOP`` = ``meerane_bse_1g2`` and ``BSE_PORTS`` = 2 from its
+design description. Its function is the two-port block's cycle for cycle,
+so the model's latency of 8 cycles and every run of the two-port block
+apply unchanged, and the ten runs above run at the speed grade's period of
+833 ps. Nothing stands in tb/pending. Sign-off's bench, coverage, mutant
+and gate-level items run on it as on the two-port block, and in record run
+G5 gave 100% of lines and branches and 100% and 85% of mutants caught,
+with the mutants drawn from every unit, the two changed ones among them.
+
+Each changed unit is proved equal to the released unit of the same name at
+its ports for every input sequence after its start (``make
+grade-units-proof``, specification, section Speed grade), and the
+equivalence of the final netlist with the speed grade's RTL is proved by
+sign-off's equiv and by ``make equiv-final``. No simulation compares the
+changed units with the released ones, since the checker decided both.
+
 Running the bench
 -----------------
 

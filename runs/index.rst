@@ -8,8 +8,8 @@ figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
 that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
 of the three-port derivative ``meerane_bse_p3``, runs F1 to F3 of its
-functional ECO ``meerane_bse_p3_r16``, and every other run is of the
-two-port block. The trial layouts T1 to T12 of the derivative, made in
+functional ECO ``meerane_bse_p3_r16``, runs G1 to G6 of the speed grade
+``meerane_bse_1g2``, and every other run is of the two-port block. The trial layouts T1 to T12 of the derivative, made in
 the working tree, are listed in the run record "Derivative closure" and not
 here.
 
@@ -494,3 +494,69 @@ here.
      - 66,703
      - 45,350 (die)
      - Functional ECO: dmrs-Uplink-r16
+   * - G1
+     - 7f28c32
+     - speed grade, unchanged RTL synthesized at 833 ps, routed, whole
+       sign-off; SIGNOFF FAIL on equiv, rtl, gatesim, power and ir (the
+       scan re-stitch moved two functional inverters)
+     - +36.8 (on a netlist that differs from the RTL)
+     - 0
+     - +7.4 (FF)
+     - 1 track on 1 edge over the adjusted capacity
+     - 0
+     - 55,279
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - G2
+     - 6229ae7
+     - speed grade, unchanged RTL, scan tail of its own, whole sign-off
+       without ``--record``; every check passed but the record
+     - +22.6
+     - 0
+     - +7.2 (FF)
+     - 1 track on 1 edge over the adjusted capacity
+     - 0
+     - 55,243
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - G3
+     - 5ca9935
+     - speed grade with its two changed units, working tree, eight threads,
+       whole sign-off with ``--record``; SIGNOFF PASS, row not kept (the
+       project scripts afterwards read a rebuilt layout)
+     - +35.5
+     - 0
+     - +8.4 (FF)
+     - 5 tracks on 5 edges over the adjusted capacity
+     - 0
+     - 53,880
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - G4
+     - 8fe4f1e
+     - the same from a clean checkout, seven threads, ``--record``; SIGNOFF
+       PASS with G3's figures; row not kept, since the abstract comparison
+       found the pins placed by the speed grade's own netlist
+     - +35.5
+     - 0
+     - +8.4 (FF)
+     - 5 tracks on 5 edges over the adjusted capacity
+     - 0
+     - 53,880
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - G5
+     - e81722d
+     - pins from the two-port block's table; clean checkout, seven threads,
+       whole sign-off with ``--record``; SIGNOFF PASS, the speed grade's
+       rows of runs/signoff.csv; project scripts on the same final DEF in
+       the working tree
+     - +22.5
+     - 0
+     - +7.3 (FF)
+     - 5 tracks on 5 edges over the adjusted capacity; none routed again
+       from scratch
+     - 0
+     - 54,895
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
