@@ -560,3 +560,56 @@ here.
      - 54,895
      - 36,507 (die)
      - Speed grade at 1.2 GHz
+   * - G6
+     - 7a09909 (release 1.6)
+     - the speed grade from a clean checkout, seven threads, whole ``make
+       signoff`` with ``--release``; SIGNOFF PASS, record 16 of 16, every
+       project script and ``make grade-checks``, final DEF equal to G5's
+     - +22.5
+     - 0
+     - +7.3 (FF)
+     - none routed again from scratch; 5 tracks on 5 edges over the
+       adjusted capacity at the routing stage
+     - 0
+     - 54,895
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - D8
+     - 7a09909 (release 1.6)
+     - ``meerane_bse_p3`` from the same checkout beside G6, ``--release``;
+       SIGNOFF PASS, record 16 of 16, synthesized netlist and final DEF
+       equal to D5's
+     - +27.4
+     - 0
+     - +8.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,872
+     - 45,350 (die)
+     - Speed grade at 1.2 GHz
+   * - R21
+     - 7a09909 (release 1.6)
+     - the two-port block from the same checkout, ``--release``; SIGNOFF
+       PASS, record 16 of 16, synthesized netlist equal to release 1.3's,
+       final DEF equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Speed grade at 1.2 GHz
+   * - F4
+     - 7a09909 (release 1.6)
+     - the ECO in the same checkout after D8, ``make eco-signoff`` with
+       ``--release``; SIGNOFF PASS, record 16 of 16, final DEF equal to
+       F2's
+     - +27.4
+     - 0
+     - +6.9 (FF, scan)
+     - 14 tracks on 14 edges, routed again from scratch (D5: 12)
+     - 0
+     - 66,703
+     - 45,350 (die)
+     - Speed grade at 1.2 GHz

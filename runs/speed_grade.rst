@@ -153,3 +153,25 @@ capacity, each edge with free tracks, at the mouths of the pin channels of
 the north SRAM row (near x = 37 and x = 132 um), where the two-port block's
 own route leaves 2. Detailed routing ends with no violation. A change of the
 channels or of the macro placement to clear them was not made.
+
+Release 1.6
+-----------
+
+A clean checkout of commit 7a09909 ran, at seven threads, ``make signoff
+SIGNOFF_ARGS=--release`` for ``meerane_bse_1g2`` (G6) and
+``meerane_bse_p3`` (D8) side by side, then for ``meerane_bse`` (R21) and
+``make eco-signoff SIGNOFF_ARGS=--release`` (F4) side by side::
+
+    SIGNOFF PASS meerane_bse_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS meerane_bse_p3: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS meerane_bse_p3_r16: 31 passed; not applicable: antenna, levels, faults
+
+Each record check passed 16 of 16. G6 rebuilt G5's final DEF (674f6877e403d2b8),
+R21 and D8 rebuilt the synthesized netlists of releases 1.3 and 1.4
+(d9007b43fd8cb972, 9aac62ba6d229883), and ``make released-digests`` passed
+on the final DEFs of R13, D5 and F2 (d94bcd75437a4903, 6f5c814ca44e27f1,
+eb0116fee4b0d2b3). Every project script that ``make signoff`` runs passed
+for each, and ``make grade-checks``, ``grade-pins``,
+``grade-units-proof``, ``grade-units-proof-test`` and ``grade-overflow``
+passed in the same checkout. G6, D8 and R21 took 37, 42 and 35 minutes.

@@ -9,7 +9,10 @@ beams of every subcarrier downstream. It is a hard macro on ASAP7 for
 1.125 GHz at the slow corner, flat, with one level named `meerane_bse`, about
 50,000 cells and seven SRAMs. A three-port derivative, `meerane_bse_p3`,
 is a second macro built from the same RTL, and its functional ECO
-`meerane_bse_p3_r16` adds the option `dmrs-Uplink-r16` to it.
+`meerane_bse_p3_r16` adds the option `dmrs-Uplink-r16` to it. The speed
+grade `meerane_bse_1g2` is the two-port block closed at 833 ps (1.2 GHz), a
+drop-in with the same function cycle for cycle, pins, outline and power
+budget.
 
 ![Routed layout](doc/layout.png)
 
@@ -20,38 +23,51 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.5, commit a69d1a9, holds both blocks and the derivative's
-functional ECO. Each was signed off with `--release` from one clean
-checkout of that commit, with every project script passing.
+Release 1.6, commit 7a09909, holds the two-port block, the three-port
+derivative, the derivative's functional ECO and the two-port block's speed
+grade. Each was signed off with `--release` from one clean checkout of that
+commit (runs G6, R21, D8 and F4).
 
-- The two-port block `meerane_bse` stays as released in 1.3 (run R20, final
-  DEF equal to R13's, SHA-256 beginning d94bcd75437a4903).
-- The three-port derivative `meerane_bse_p3` stays as released in 1.4 (run
-  D7, final DEF equal to D5's, SHA-256 beginning 6f5c814ca44e27f1).
-- The ECO `meerane_bse_p3_r16` gives the derivative the higher-layer option
-  `dmrs-Uplink-r16`, under which port 2 (comb 1) takes a `c_init` of its own
-  with comb 1's scrambling identity and the complement of `n_SCID` (run F3).
-  The frozen RTL, testbench and layout scripts are unchanged: the RTL and
-  bench change is a patch in eco/ that make applies to a copy, and the ECO
-  stage works on release 1.4's routed database, which `make eco-signoff`
-  rebuilds and checks against D5's final DEF first. The macro keeps its
-  name and its LEF, byte for byte. 850 cells were added and 19 removed, and
-  no start cell moved (runs/functional_eco.rst).
+- The speed grade `meerane_bse_1g2` closes the two-port block at 833 ps at
+  SS with OCV: setup +22.5 ps, hold +7.3 ps at FF, 44.93 mW at TT
+  (record run G5, runs/speed_grade.rst). It is built from the released RTL
+  with two units of its own in grade/rtl (the twiddle unit's products kept
+  in carry-save form in its registers, and the pilot generator's Booth
+  digits registered at the start), each proved equal to the released unit,
+  and from copies of the released flow with its own settings, scan-chain
+  tail and pin table. No file that the released configurations are built
+  from was edited.
+- The two-port block `meerane_bse` stays as released in 1.3 (final DEF
+  equal to R13's, SHA-256 beginning d94bcd75437a4903), the derivative
+  `meerane_bse_p3` as released in 1.4 (D5's, 6f5c814ca44e27f1), and the ECO
+  `meerane_bse_p3_r16` as released in 1.5 (F2's, eb0116fee4b0d2b3).
 
 Open items:
 
-- Global routing. Routed again from scratch, the ECO's final layout leaves
-  14 tracks of overflow on 14 edges and release 1.4's 12 on 12, all at the
-  two places of release 1.4's own overflow (the south row's high store and
-  the low store's northwest corner), none on a net of the ECO. The ECO's
-  incremental route stored no overflow of its own. Release 1.4's figure of
-  7 tracks was read at its routing stage and is not comparable, so the
-  target "no worse than 7 tracks" is not shown met. Detailed routing ends
-  clean.
-- The ECO's pilot broadcast keeps its logic levels but lost 19.7 ps of its
-  103.5 ps at SS, and its scan hold at FF is +6.9 ps against release 1.4's
-  +8.9 ps, on a shift path into a `lite_clk` register whose tree now clocks
-  17 more register bits (runs/functional_eco.rst).
+- Speed grade, global routing. Routed again from scratch, its final layout
+  has no overflow. The routing stage's own global route, after its repair,
+  leaves 5 tracks on 5 edges over the adjusted capacity, all with free
+  tracks, at the mouths of the north SRAM row's pin channels, where the
+  two-port block's leaves 2. The channels and macro places were not changed.
+- Speed grade, RTL changes. Routed slack of one RTL moves by 20 to 50 ps
+  between layouts, so the changed units were judged at placement and by
+  area (30 um2 less, 51.88% starting utilization). The faster stage-2 adder
+  and the carry-save stage-2 registers of the plan were tried or weighed and
+  left out (specification, section Speed grade).
+- Speed grade, checks asked for by its review and not written: a digest of
+  the released hand-off views, a structural check of the scan outputs, and
+  CI builds of the released layouts (design review, rows S12 and S15).
+- The released flow's scan-chain tail can move a functional inverter where
+  timing repair hangs a scan output behind it; only the speed grade's copy
+  avoids it. The released layouts are proved equal to their RTL and are not
+  affected.
+- Global routing of the ECO. Routed again from scratch, the ECO's final
+  layout leaves 14 tracks of overflow on 14 edges and release 1.4's 12 on
+  12, all at release 1.4's two hot spots, none on a net of the ECO
+  (runs/functional_eco.rst).
+- The ECO's pilot broadcast lost 19.7 ps of its 103.5 ps at SS, and its scan
+  hold at FF is +6.9 ps against release 1.4's +8.9 ps
+  (runs/functional_eco.rst).
 - 96 hold cells ahead of the derivative's SRAM inputs come from the
   placement stage at ideal clocks and are not needed at the routed clocks;
   they stay, since taking them out changes release 1.4's layout
@@ -60,9 +76,9 @@ Open items:
   (design review, row 31); only the ECO lifts it.
 - All blocks rest on the kit's typical-only SRAM views, activity from a
   simulation without delays, an assumed bump map, sampled DRC (76 of 378
-  windows for the two-port block, 96 of 480 for the derivative and the ECO)
-  and LVS of the metal only, with no crosstalk, dynamic drop or
-  electromigration analysis.
+  windows for the two-port block and the speed grade, 96 of 480 for the
+  derivative and the ECO) and LVS of the metal only, with no crosstalk,
+  dynamic drop or electromigration analysis.
 
 Each SRAM's clock pin faces rows, so its clock gate drives it directly;
 the scan chains are stitched by clock leaf once the tree is built; the
@@ -81,7 +97,10 @@ threads for 1.0 to 1.2, as their release runs used), the derivative of
 releases 1.4 and 1.5 with `make signoff DESIGN=meerane_bse_p3
 SIGNOFF_ARGS=--release THREADS=7`, and release 1.5's ECO, after the
 derivative's run in the same checkout, with `make eco-signoff
-SIGNOFF_ARGS=--release THREADS=7`. The sign-off command compares the project with the locked
+SIGNOFF_ARGS=--release THREADS=7`, and release 1.6's speed grade with `make
+signoff DESIGN=meerane_bse_1g2 SIGNOFF_ARGS=--release THREADS=7`, followed by
+`make grade-checks DESIGN=meerane_bse_1g2` once the two-port block's views
+are built. The sign-off command compares the project with the locked
 limits of the day. A checkout of release 1.3 or earlier lacks the
 derivative's limits file, so its lock check fails on that file alone. No
 release before 1.4 was rebuilt against today's lock in full.
@@ -94,6 +113,7 @@ release before 1.4 was rebuilt against today's lock in full.
 | 1.3 | 84dbe8a | R15 | `meerane_bse` |
 | 1.4 | f1d696e | R19 and D6 | `meerane_bse` and `meerane_bse_p3` |
 | 1.5 | a69d1a9 | R20, D7 and F3 | `meerane_bse`, `meerane_bse_p3` and its ECO `meerane_bse_p3_r16` |
+| 1.6 | 7a09909 | G6, R21, D8 and F4 | `meerane_bse`, `meerane_bse_p3`, its ECO `meerane_bse_p3_r16` and the speed grade `meerane_bse_1g2` |
 
 ### Two-port block
 
@@ -195,6 +215,40 @@ antenna inputs. Every other cell is release 1.4's, in its place.
 | Option clear | release 1.4's outputs | equal output digests on the ten runs of release 1.4 (`make eco-stream`) |
 | Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (F3, record 16 of 16) |
 
+### Speed grade at 1.2 GHz
+
+![Routed layout of the speed grade](doc/layout_1g2.png)
+
+The picture shows the routed design of run G5, whose final DEF release run
+G6 rebuilt. The SRAMs, pins and clock entry stand where the two-port
+block's do.
+
+| Target | Limit | Measured in G5 (record run) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | setup slack +22.5 ps; +235.9 ps at TT, +292.0 ps at FF |
+| Placed, ideal clocks, SS | +10 ps | +26.9 ps (FFT stage 2); study by group in the specification, section Speed grade |
+| Accumulator loop | no partial sums, 1,280 registers | +90.8 ps register to register (routed, layout timing); 1,280 of 1,280 bits in the synthesized and final netlist |
+| Hold at SS and FF | no violation | +22.6 ps at SS, +11.2 ps at TT, +7.3 ps at FF, func and scan |
+| Scan shift at 100 MHz | no violation | setup +3,973.5 ps at SS |
+| Insertion delay, core_clk | 350 ps | 260.6 ps mean, 269.1 ps max at SS, 164.7 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 269.1 ps mean, 269.5 ps max at SS |
+| Clock skew | 80 ps | 41.2 ps core_clk at SS, 27.7 ps at FF; 0.8 ps lite_clk |
+| Port register skew (sign-off) | 41.65 ps from the mean | 31.7 ps at SS, 20.2 ps at FF; antenna input registers 28.6 ps ahead on average (33 ps asked) |
+| Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (locked bench, `test=workload`) |
+| Size | about 50,000 cells | 49,828 synthesized, 54,895 placed |
+| Starting utilization | at most 52% in the two-port outline | 51.88% (18,090.1 of 34,867.8 um2; two-port block 51.50%) |
+| Outline and pins | the two-port block's | die 36,506.8 um2; LEF equal to the two-port block's, 784 pins and 850 rectangles (`make grade-check-lef`) |
+| Hold-repair cells | stated | 1,373, of them 329 inside core_clk and 731 at ports |
+| SLVT share | at most 28% of cells | 6.27%; by unit from 0.7% (estimate output) to 13.4% (despreader) (`make grade-slvt-units`) |
+| Power, sustained workload at 833 ps, 3 mW per SRAM added | at most 48 mW at TT | 44.93 mW (22.20 mW in the SRAMs) |
+| Static IR drop | 3% per rail | VDD 0.78% (5.43 mV), VSS 0.81% (5.64 mV), with the assumed bump map |
+| Global-route overflow | none | none when routed again from scratch (`make grade-overflow`); 5 edges over the adjusted capacity at the routing stage (open, see Status) |
+| DRC, LVS | clean | 0 violations (76 of 378 windows), 0 opens, 0 shorts |
+| Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 85% |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and `make equiv-final`; each changed unit proved equal to the released one (`make grade-units-proof`) |
+| Released configurations | final DEFs unchanged | `make released-digests`: d94bcd75437a4903, 6f5c814ca44e27f1, eb0116fee4b0d2b3 |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (G5 with `--record`; G6 with `--release`, record 16 of 16) |
+
 ## Building and testing
 
 The project needs the sign-off command `signoff`, whose SIGNOFF PASS is the
@@ -204,7 +258,7 @@ tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items |
+| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off and the floorplan and accumulator checks |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt), the hold cells by class and stage (build/meerane_bse/hold_table.txt) and the worst path excerpts (build/meerane_bse/paths.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
@@ -216,6 +270,9 @@ tools/README.rst, which says which tool runs each step.
 | `make eco-sim`, `make eco-stream`, `make eco-front` | the ECO's bench in both simulators; its output digests against the frozen RTL's; its lock, design and bench items (in CI) |
 | `make eco-start-test`, `make eco-stream-test` | the start check refusing a DEF with one cell moved; the digest comparison refusing an altered digest |
 | `make eco-check-library`, `make eco-overflow`, `make eco-power-option`, `make eco-picture` | the two-port block's and the ECO's views in one library; the overflow of both final layouts routed again; power with the option set; the picture of the cells added |
+| `make ... DESIGN=meerane_bse_1g2` | any of the shared targets for the speed grade, built from the copies that grade/grade.mk makes in build/meerane_bse_1g2/source |
+| `make grade-checks DESIGN=meerane_bse_1g2` | the speed grade's own checks, each with its failing case: file list, timing study by group, port registers after the tree and routed, SLVT by unit, the LEF against the two-port block's, starting utilization, one library with the two-port block |
+| `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs against their releases |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
 uses and calls `make ci`.
@@ -228,5 +285,5 @@ uses and calls `make ci`.
 - doc/constraints.rst: the timing constraints by mode, clock and interface
 - doc/verification.rst: the reference model, the testbench and its runs
 - doc/design_review.rst: the review of the plan and where each case is tested
-- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst) and its functional ECO (runs/functional_eco.rst)
+- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst), its functional ECO (runs/functional_eco.rst) and the speed grade (runs/speed_grade.rst)
 - runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: F3 (release 1.5's ECO), R19 and D6 (release 1.4, whose layouts R20 and D7 rebuilt), R18 (release 1.3's layout, rebuilt at the head before 1.4) and D2 (the derivative's first full pass)
