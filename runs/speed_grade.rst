@@ -174,4 +174,4 @@ on the final DEFs of R13, D5 and F2 (d94bcd75437a4903, 6f5c814ca44e27f1,
 eb0116fee4b0d2b3). Every project script that ``make signoff`` runs passed
 for each, and ``make grade-checks``, ``grade-pins``,
 ``grade-units-proof``, ``grade-units-proof-test`` and ``grade-overflow``
-passed in the same checkout. G6, D8 and R21 took 37, 42 and 35 minutes.
+passed in the same checkout. G6, D8, R21 and F4 took 37, 42, 35 and 43 minutes.
