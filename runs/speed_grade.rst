@@ -175,3 +175,9 @@ eb0116fee4b0d2b3). Every project script that ``make signoff`` runs passed
 for each, and ``make grade-checks``, ``grade-pins``,
 ``grade-units-proof``, ``grade-units-proof-test`` and ``grade-overflow``
 passed in the same checkout. G6, D8, R21 and F4 took 37, 42, 35 and 43 minutes.
+
+CI (``bash .ci/run`` with an empty HOME, six threads, clean clone of commit
+e419318) ran the speed grade's file list, lock, design and bench items,
+synthesis, placement, starting utilization, placed equivalence, early
+sign-off and floorplan and accumulator checks after those of the released
+configurations, and ended ``33 passed, 0 failed`` in 1,235 s.
