@@ -1520,11 +1520,24 @@ input.
        name collides between ``meerane_bse``, ``meerane_bse_1g2`` and the
        kit, or a block's views do not all carry its name (the test damages
        six libraries)
-   * - ``make released-digests``
+   * - ``make released-digests``, ``make released-digests-test``
      - the final DEF of ``meerane_bse``, ``meerane_bse_p3`` or
-       ``meerane_bse_p3_r16`` differs from its release (the ECO's start
-       check, ``make eco-start-test``, shows the same digest check failing
-       on a DEF with one cell moved)
+       ``meerane_bse_p3_r16`` differs from its release, one of their
+       hand-off views other than the GDS differs from the views written
+       from those layouts, or a view or GDS is missing (the test moves one
+       arc of the two-port block's SS model, and names a view and a GDS
+       that are not there)
+   * - ``make grade-scan-out``, ``make grade-scan-out-test``
+     - a chain does not run from ``scan_in[i]`` from flip-flop to
+       flip-flop (``QN`` to ``SI``) through buffers and inverters alone to
+       ``scan_out[i]``, ``scan_out[i]`` is driven through any other cell or
+       from a flip-flop other than its chain's last one, or a statement of
+       the netlist is not understood (the test reconnects the repeater of
+       ``scan_out[6]`` to the net ahead of the output buffer of
+       ``m_beam_tdata[64]`` and that of ``scan_out[0]`` to an AND gate, cuts
+       chain 3 in its middle, leaves ``scan_out[2]`` undriven, drops a comma
+       and reads a missing netlist, and passes a copy with 70 spare
+       flip-flops stitched into the chains)
    * - ``make grade-utilization``, ``make grade-utilization-test``
      - the instance area after scan replacement exceeds 52.00% of the core
        (the test puts it 0.5 um2 over the bar, and reads a missing log)
@@ -1534,6 +1547,18 @@ configurations give final DEFs whose SHA-256 begins with
 ``d94bcd75437a4903`` (``meerane_bse``), ``6f5c814ca44e27f1``
 (``meerane_bse_p3``) and ``eb0116fee4b0d2b3`` (``meerane_bse_p3_r16``), each
 equal to its release.
+
+Written again from these layouts at four threads, twice, their hand-off
+views were the same byte for byte as the ones written before at seven: the
+LEF, the Liberty models at SS and FF, the netlist, the SPEF and the SDC of
+each mode, whose digests ``make released-digests`` holds. The ECO's views
+are written with its own variables from its own final layout, so they carry
+the derivative's name, and its LEF is the derivative's file, since the ECO
+keeps the outline and pins. The GDS holds the time it was written in the
+header of its library and of every structure. A rewritten GDS differed from
+the earlier one in those 221 (``meerane_bse``) or 248 date records alone, so
+``make released-digests`` names it as not compared and only checks that it
+is there.
 
 Timing study
 ~~~~~~~~~~~~

@@ -1,8 +1,9 @@
 # Checks of the speed grade's layout: the clock arrival at the port registers
-# after the tree and on the routed design, and the SLVT share by unit
+# after the tree and on the routed design, the SLVT share by unit, and the
+# drivers of scan_out
 
 .PHONY: grade-port-registers grade-port-registers-test grade-slvt-units grade-slvt-units-test grade-utilization \
-  grade-utilization-test
+  grade-utilization-test grade-scan-out grade-scan-out-test
 
 PORT_CHECK_DIR := $(GRADE_BUILD)/checks/port_registers
 port_env = DESIGN=$(GRADE) SDC_FILE=constraints/$(GRADE).flow.sdc FLOW_DIR=$(GRADE_FLOW)
@@ -81,3 +82,35 @@ grade-utilization-test: $(GRADE_BUILD)/floorplan.odb scripts/check_utilization.p
 	  open(sys.argv[2], "w").write(text)' $(GRADE_BUILD)/logs/floorplan.log $(UTILIZATION_DIR)/over.log $(UTILIZATION_BAR)
 	! python3 scripts/check_utilization.py $(UTILIZATION_DIR)/over.log $(UTILIZATION_BAR)
 	! python3 scripts/check_utilization.py $(UTILIZATION_DIR)/missing.log $(UTILIZATION_BAR)
+
+# scan_out driven only through repeaters from the last flop of its chain
+# The netlist is read as it stands and has no rule here, so that the check
+# never starts a layout run; another one can be named, for example a released
+# configuration's final netlist. A missing netlist fails the check.
+
+SCAN_OUT_NETLIST ?= $(GRADE_BUILD)/final.v
+SCAN_OUT_DIR := $(GRADE_BUILD)/checks/scan_out
+SCAN_OUT_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SCAN_OUT_CHECK = python3 scripts/check_scan_out.py $(addprefix --lef ,$(SCAN_OUT_LEFS))
+
+grade-scan-out: scripts/check_scan_out.py
+	@$(SCAN_OUT_CHECK) $(SCAN_OUT_NETLIST)
+
+# Each damaged copy must fail with its finding, and a copy with 70 spare
+# flops stitched into the chains must pass with them counted.
+grade-scan-out-test: scripts/check_scan_out.py tests/cases/scan_out_faults.py
+	@rm -rf $(SCAN_OUT_DIR) && mkdir -p $(SCAN_OUT_DIR)
+	python3 tests/cases/scan_out_faults.py $(SCAN_OUT_NETLIST) $(SCAN_OUT_DIR) $(addprefix --lef ,$(SCAN_OUT_LEFS))
+	@caught=0; missed=0; \
+	$(call rejected,functional net,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/functional.v > $(SCAN_OUT_DIR)/functional.log 2>&1,$(SCAN_OUT_DIR)/functional.log,^chain 6: .*FAIL .*scan_out\[6\] is driven from .* not from the chain.s last flop); \
+	$(call rejected,chain cut,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/cut.v > $(SCAN_OUT_DIR)/cut.log 2>&1,$(SCAN_OUT_DIR)/cut.log,^chain 3: .*FAIL the chain stops after [0-9]+ flops); \
+	$(call rejected,gate on the path,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/gate.v > $(SCAN_OUT_DIR)/gate.log 2>&1,$(SCAN_OUT_DIR)/gate.log,^chain 0: .*FAIL .*scan_out\[0\] is driven through \S+ \(AND2x2_\S+\). not a repeater); \
+	$(call rejected,undriven port,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/undriven.v > $(SCAN_OUT_DIR)/undriven.log 2>&1,$(SCAN_OUT_DIR)/undriven.log,^chain 2: .*FAIL .*net scan_out\[2\] is driven by nothing); \
+	$(call rejected,unparsed statement,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/unparsed.v > $(SCAN_OUT_DIR)/unparsed.log 2>&1,$(SCAN_OUT_DIR)/unparsed.log,^FAIL statements not understood: 1\b); \
+	$(call rejected,missing netlist,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/missing.v > $(SCAN_OUT_DIR)/missing.log 2>&1,$(SCAN_OUT_DIR)/missing.log,^FAIL can.t read); \
+	if $(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/spares.v > $(SCAN_OUT_DIR)/spares.log 2>&1 \
+	  && grep -q ', 70 of them spares$$' $(SCAN_OUT_DIR)/spares.log; then \
+	  echo "spares: passed, $$(grep -E 'scan flops on the chains' $(SCAN_OUT_DIR)/spares.log)"; \
+	else echo "spares: not passed"; grep -E 'FAIL' $(SCAN_OUT_DIR)/spares.log | head -n 5; missed=$$((missed + 1)); fi; \
+	echo "scan_out faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]

@@ -102,25 +102,72 @@ grade-study: $(GRADE_BUILD)/place.odb $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/fi
 # the abstract against the two-port block's
 include grade/lef.mk
 
-# port registers after each tree build, and SLVT by unit
+# port registers after each tree build, SLVT by unit and the scan_out drivers
 include grade/checks.mk
 
 # the speed grade's own checks beside sign-off's and the shared ones
 .PHONY: grade-checks
 grade-checks: grade-files grade-files-test grade-study grade-port-registers grade-port-registers-test grade-slvt-units \
-  grade-slvt-units-test grade-check-lef grade-check-lef-test grade-utilization grade-utilization-test check-library
+  grade-slvt-units-test grade-check-lef grade-check-lef-test grade-utilization grade-utilization-test check-library \
+  grade-scan-out grade-scan-out-test
 
 # The released configurations' final DEFs, rebuilt beside the speed grade's
-# files, must equal their releases (R13, D5 and F2). Build them first with
-# make eco for each design and make eco-layout.
+# files, must equal their releases (R13, D5 and F2), and their hand-off views
+# must equal the views written from those layouts. Build them first with make
+# eco and make views for each design and make eco-layout; the ECO's views are
+# written with its own variables, as make eco-signoff does.
 RELEASED_DEFS := build/meerane_bse/final.def:d94bcd75437a4903 build/meerane_bse_p3/final.def:6f5c814ca44e27f1 \
   build/meerane_bse_p3_r16/final.def:eb0116fee4b0d2b3
+RELEASED_VIEWS := build/meerane_bse/views/meerane_bse.lef:229056f2d3677aa4 \
+  build/meerane_bse/views/meerane_bse_ss.lib:4e925407e6b3fdab build/meerane_bse/views/meerane_bse_ff.lib:f14cb21ad96d431f \
+  build/meerane_bse/views/meerane_bse.v:ebba98ee6e0ecfdc build/meerane_bse/views/meerane_bse.spef:479b851b9fccc43e \
+  build/meerane_bse/views/meerane_bse.func.sdc:df4c301e7a87027c build/meerane_bse/views/meerane_bse.scan.sdc:c165ca6779c996ef \
+  build/meerane_bse_p3/views/meerane_bse_p3.lef:00674009c474951f \
+  build/meerane_bse_p3/views/meerane_bse_p3_ss.lib:2b84c4659aadcfd9 \
+  build/meerane_bse_p3/views/meerane_bse_p3_ff.lib:27f301375ca8bfcf \
+  build/meerane_bse_p3/views/meerane_bse_p3.v:d8555f3a5e8eb033 \
+  build/meerane_bse_p3/views/meerane_bse_p3.spef:d6155219331e2662 \
+  build/meerane_bse_p3/views/meerane_bse_p3.func.sdc:daaebc11eda8ff10 \
+  build/meerane_bse_p3/views/meerane_bse_p3.scan.sdc:f57320a50b8b6892 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.lef:00674009c474951f \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3_ss.lib:cc1a54d52b90850d \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3_ff.lib:656db42e3c772048 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.v:5165f6609cbf72cd \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.spef:3c02c4ddcee4bca9 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.func.sdc:4380a892d465666b \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.scan.sdc:a705e6e633e2dc51
 
-.PHONY: released-digests
+# The GDS holds the time it was written in the header of its library and of
+# every structure, so a rebuild differs from the release in those bytes and
+# its digest is not compared. It must be there all the same.
+RELEASED_TIMED := build/meerane_bse/views/meerane_bse.gds build/meerane_bse_p3/views/meerane_bse_p3.gds \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.gds
+
+# $(call released_check,FILE:DIGITS ...,GDS ...)
+released_check = ( failed=0; \
+  for item in $(1); do python3 scripts/check_digest.py $${item%%:*} $${item\#\#*:} || failed=1; done; \
+  for file in $(2); do \
+    if [ -f $$file ]; then echo "not compared: $$file carries the time it was written"; \
+    else echo "FAIL $$file is missing"; failed=1; fi; \
+  done; [ $$failed -eq 0 ] )
+
+.PHONY: released-digests released-digests-test
 released-digests:
-	@failed=0; for item in $(RELEASED_DEFS); do \
-	  python3 scripts/check_digest.py $${item%%:*} $${item##*:} || failed=1; \
-	done; [ $$failed -eq 0 ]
+	@$(call released_check,$(RELEASED_DEFS) $(RELEASED_VIEWS),$(RELEASED_TIMED))
+
+# A Liberty view with one arc moved, a view and a GDS that are not there must
+# each fail the check with their finding.
+RELEASED_DAMAGE := build/checks/released
+ALTERED_VIEW := build/meerane_bse/views/meerane_bse_ss.lib
+
+released-digests-test: scripts/check_digest.py tests/cases/damage_views.py
+	@rm -rf $(RELEASED_DAMAGE) && mkdir -p $(RELEASED_DAMAGE)
+	$(DAMAGE) shift_arc $(ALTERED_VIEW) $(RELEASED_DAMAGE)/$(notdir $(ALTERED_VIEW))
+	@caught=0; missed=0; \
+	$(call rejected,altered view,$(call released_check,$(patsubst $(ALTERED_VIEW):%,$(RELEASED_DAMAGE)/$(notdir $(ALTERED_VIEW)):%,$(RELEASED_VIEWS)),$(RELEASED_TIMED)) > $(RELEASED_DAMAGE)/altered.log 2>&1,$(RELEASED_DAMAGE)/altered.log,^FAIL $(RELEASED_DAMAGE)/$(notdir $(ALTERED_VIEW)) has SHA-256); \
+	$(call rejected,missing view,$(call released_check,$(patsubst $(ALTERED_VIEW):%,$(RELEASED_DAMAGE)/missing.lib:%,$(RELEASED_VIEWS)),$(RELEASED_TIMED)) > $(RELEASED_DAMAGE)/missing_view.log 2>&1,$(RELEASED_DAMAGE)/missing_view.log,^FAIL cannot read $(RELEASED_DAMAGE)/missing.lib); \
+	$(call rejected,missing GDS,$(call released_check,$(RELEASED_VIEWS),$(RELEASED_TIMED) $(RELEASED_DAMAGE)/missing.gds) > $(RELEASED_DAMAGE)/missing_gds.log 2>&1,$(RELEASED_DAMAGE)/missing_gds.log,^FAIL $(RELEASED_DAMAGE)/missing.gds is missing); \
+	echo "released faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
 
 # The pin table is the two-port block's, written from its final DEF, which
 # must be release 1.3's.
