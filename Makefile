@@ -95,10 +95,12 @@ CI_STEPS := signoff-front synth place equiv equiv-test early check-floorplan che
 DERIVATIVE_CI_STEPS := signoff-front synth place equiv early check-floorplan check-accumulators check-accumulators-placed
 # the ECO's patch applied, with its lock, design and bench
 ECO_CI_STEPS := eco-front
-# the speed grade: its file list, lock, design and bench, and its synthesis and placement
+# the speed grade: its file list, lock, design and bench, its synthesis and
+# placement, and the spares and scan_out drivers of the placed layout
 GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place grade-utilization grade-utilization-test equiv early \
-  check-floorplan check-accumulators \
-  check-accumulators-placed
+  check-floorplan check-accumulators check-accumulators-placed grade-spares grade-spares-test grade-scan-out \
+  grade-scan-out-test
+GRADE_CI_VARIABLES := SPARE_STAGES=placed SPARE_TEST_STAGE=placed SCAN_OUT_NETLIST=build/meerane_bse_1g2/placed.v
 
 # make stops at the first step that fails, so reaching the end means all passed
 # The layout variables are exported, so the derivative's steps get their own
@@ -106,7 +108,7 @@ GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place grade-uti
 ci: $(CI_STEPS)
 	$(MAKE) --no-print-directory DESIGN=meerane_bse_p3 $(DERIVATIVE_CI_STEPS)
 	$(MAKE) --no-print-directory $(ECO_CI_STEPS)
-	$(MAKE) --no-print-directory DESIGN=meerane_bse_1g2 $(GRADE_CI_STEPS)
+	$(MAKE) --no-print-directory DESIGN=meerane_bse_1g2 $(GRADE_CI_VARIABLES) $(GRADE_CI_STEPS)
 	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS) $(ECO_CI_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
 
 clean:

@@ -18,14 +18,15 @@
     "rtl/bse_power_decode.sv",
     "rtl/bse_power_encode.sv",
     "rtl/bse_radix4_butterfly.sv",
-    "rtl/bse_regs.sv",
     "rtl/bse_selector.sv",
     "rtl/bse_sram_256x128.sv",
     "rtl/bse_sram_64x256.sv",
     "rtl/bse_subband_update.sv",
     "rtl/meerane_bse.sv",
     "grade/rtl/bse_fft_twiddle.sv",
+    "grade/rtl/bse_metal_rev.sv",
     "grade/rtl/bse_pilot_gen.sv",
+    "grade/rtl/bse_regs.sv",
     "grade/rtl/meerane_bse_1g2.sv"
   ],
   "inc": [],

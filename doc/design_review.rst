@@ -22,8 +22,11 @@ the plan for the speed grade ``meerane_bse_1g2`` (release 1.6), given the
 statement of work, that plan and the two-port block's worst paths and
 figures, added rows S1 to S7, and a review of the change as built, given
 the statement of work, the plan and a description of the change, added rows
-S8 to S15. Each row below was shown by a failing case, and the fix is part
-of the specification, or for rows E1 and E2 of the ECO's flow and sign-off
+S8 to S15. A review of the plan for spare cells and a metal-programmable
+revision in the speed grade (release 1.7), given the statement of work,
+that plan and the released speed grade's figures, added rows SP1 to SP6.
+Each row below was shown by a failing case, and the fix is part of the
+specification, or for rows E1 and E2 of the ECO's flow and sign-off
 configuration, and for the speed grade's rows of the files that they name. The last column names the bench run or layout run that
 covers it. Bench runs are named by their plusargs, as the verification plan
 lists them.
@@ -743,3 +746,99 @@ lists them.
      - sign-off's equiv and ``make equiv-final`` on the final netlist,
        ``make scan-shift`` on the speed grade's final netlist (every chain,
        6 and 7 among them), and runs G1 and G2
+   * - SP1
+     - A new layout puts G5's closed timing at stake. G5 closes setup at
+       SS with +22.5 ps, hold at FF with +7.3 ps and the port registers at
+       31.7 of 41.65 ps. Slack of one RTL moves by 20 to 50 ps from one
+       layout to the next, so a layout with fixed spare groups can land
+       below zero, while the synthesis bar leaves about 41 um2 and the
+       clock at most about 14 ps.
+     - serious
+     - The speed grade is laid out again, with the groups placed before
+       the tree and balanced in it. Its levers are the layout's own: SLVT,
+       at 6.27% of the 28% share in G5, sizing, the last repair on the
+       routed database, and placement settings that the paths justify. If
+       three well-founded layouts miss, the groups go into G5's routed
+       database instead, by a scripted stage that moves no cell of the
+       start.
+     - setup at SS, hold at FF and the port-register item of sign-off in
+       the record run G7 and the release run G8, and ``make
+       grade-port-registers``
+   * - SP2
+     - No spare register could serve the ``lite_clk`` domain. A fix in the
+       AXI4-Lite slave or the register file needs a ``lite_clk`` register.
+       A spare on ungated ``core_clk`` captures twice in each ``lite_clk``
+       cycle, so a toggle written once flips back to its old value, and
+       ``lite_clk`` reaches the register block only through its own tree
+       from the southwest corner.
+     - serious
+     - The two tiles with the most ``lite_clk`` registers, which are the
+       register block's, hold two more spare flip-flops each on the
+       ``lite_clk`` net at the output of its clock multiplexer. They join
+       that net before the tree is built and are stitched like the other
+       spares (specification, section ECO readiness).
+     - ``make grade-spares`` (spares by clock, each spare flip-flop on its
+       clock's tree) and ``grade-spares-test``, and sign-off's clock and
+       hold items on ``lite_clk`` in runs G7 and G8
+   * - SP3
+     - The spare check as planned contradicted scan stitching and hold
+       repair. Spares stitched by location are stitched again by clock leaf
+       after the tree, so their scan nets change and a check that they are
+       unchanged from insertion fails. Kept out of the second stitch, they
+       would leave about 120 shift paths split above the units' clock
+       gates, where the worst hold is +7.3 ps at FF on a shift path, and
+       the repair of those paths needs buffers on the spares' nets.
+     - serious
+     - Spare gates, tie-lows and tie nets are untouchable from insertion.
+       The spare flip-flops are untouchable except while the chains are
+       stitched and while the tree is built and the chains are stitched
+       again by clock leaf, since no pin of an untouchable cell can be
+       connected. The check holds each spare's cell, place, tied inputs and
+       clock tree, and leaves scan and clock nets to stitching and repair.
+     - ``make grade-spares`` on the placed and the final layout and
+       ``grade-spares-test``, ``make grade-scan-out`` and
+       ``grade-scan-out-test``, and sign-off's hold at FF in the scan mode
+       in runs G7 and G8
+   * - SP4
+     - A revision in ``ID`` breaks software of the two-port block. With bit
+       4 moved to its tie-high, ``ID`` reads ``0x4253_0112``. The locked
+       testbench expects ``0x4253_0102``, and drop-in software that takes
+       ``PORTS`` as ``ID`` minus ``0x4253_0100`` reads 18 and expects 19
+       report words per subband instead of 3.
+     - serious
+     - ``ID`` keeps its value. ``METAL_REV`` takes ``STATUS`` bits 31:28,
+       which are reserved and read 0, so the base reads as release 1.6 at
+       every address. A new register at a free address was not chosen,
+       since it would change the answer at an address that now returns
+       ``SLVERR``.
+     - the locked testbench on ``meerane_bse_1g2`` in runs G7 and G8, and
+       ``make grade-units-proof`` for the register unit against the
+       released unit
+   * - SP5
+     - The revision's tie cells could be replaced before they were fixed.
+       Tie-cell insertion in the floorplan replaces every tie cell that it
+       may touch with one beside each load and deletes the original. Each
+       revision bit would then be driven beside its read-multiplexer gate,
+       away from its tie-high, and the spare stage would find no pair.
+     - minor
+     - The pairs and their tie-low nets are made untouchable as soon as the
+       layout reads the netlist, before tie-cell insertion, and the
+       floorplan and spare stages stop unless they find exactly four pairs.
+       The spare stage places each pair beside the gates that it drives,
+       the tie-high against its tie-low in the same row.
+     - ``make grade-spares`` (four pairs fixed, each tie-high beside its
+       tie-low) and ``grade-spares-test`` (a tie-high moved away fails), in
+       runs G7 and G8
+   * - SP6
+     - A reach of about 15 um fails beside the macros. A 20 um tile whose
+       north 11 um lie under the SRAM row gets no group, so a cell at the
+       macro's edge is 21.5 um from the group below in a straight line and
+       29 um routed. Inside full tiles the 14.1 um is a straight-line
+       figure, and up to 20 um routed.
+     - minor
+     - A tile covered in part gets its group on its open side, at the
+       legal place nearest the centroid of its free row spans. The reach is
+       stated as routed (Manhattan) distance for each kind and measured on
+       the final layout.
+     - ``make grade-spares`` (reach by kind) and ``grade-spares-test`` (a
+       bar of 1 um fails), in runs G7 and G8

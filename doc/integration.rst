@@ -929,6 +929,53 @@ same eight chains at up to 100 MHz, and their lengths and polarity come
 from the speed grade's own layout, which scripts/scan_shift.tcl reads from
 the final netlist.
 
+Release 1.7: spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 of ``meerane_bse_1g2`` is laid out again with spare cells and a
+revision field that a metal change can set (specification, section ECO
+readiness). It keeps release 1.6's LEF, pins, outline, clocks, port budgets
+and power budget, so the notes above hold for it, and ``make
+grade-check-lef`` holds its abstract to the two-port block's as before. Its
+views are written from its record run G7. The SoC sees the spares in the
+netlist and the scan chains, and the revision in one register field.
+
+The hand-off netlist holds the spares as instances named
+``spare_<column>_<row>_<kind><n>``. A spare gate's output is left
+unconnected, and its inputs are on its group's net
+``spare_<column>_<row>_tie``, which the group's tie-low cell drives. A lint
+of the SoC's netlist may report these outputs and constant inputs, which
+are intended. A spare flip-flop has its ``D`` on the tie net, its clock on
+the block's tree and its scan input and output in a chain. No spare
+reaches a functional output. The revision bits are four pairs of tie cells,
+``u_tie_low`` and ``u_tie_high`` in the register block (``u_bse.u_regs``),
+and each tie-high drives nothing.
+
+The spare flip-flops lengthen the chains. A chain of odd length inverts,
+as under Scan, and the chains load in as many shift cycles as the longest
+holds flip-flops, at up to 100 MHz. The lengths below come from the trial
+layout of the specification's section ECO readiness.
+
+====== ============= ========
+Chain  Flip-flops    Inverts
+====== ============= ========
+0      1,389         yes
+1      1,390         no
+2      1,389         yes
+3      1,390         no
+4      1,390         no
+5      1,389         yes
+6      1,390         no
+7      1,390         no
+all    11,117
+====== ============= ========
+
+``STATUS`` bits 31:28 are ``METAL_REV``, read-only. They read 0 in release
+1.7, as they did in release 1.6, and a metal revision sets them.
+``ID`` keeps ``0x4253_0102``, so software that derives ``PORTS`` from it
+is unchanged. Software that compares the whole of ``STATUS`` with a value
+must mask bits 31:28, or it will fail on a metal revision.
+
 What was not checked
 --------------------
 

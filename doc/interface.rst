@@ -3,7 +3,8 @@ Meerane-BSE interface
 
 This document specifies what is seen at the ports and registers of
 ``meerane_bse`` and of its three-port derivative ``meerane_bse_p3``, which
-differs only as given in section Three-port derivative. The function behind
+differs only as given in section Three-port derivative. The speed grade
+``meerane_bse_1g2`` adds one read-only field (section Speed grade). The function behind
 them is in the Meerane-BSE specification. Every output is driven from a
 register, and every input is sampled by a register before any logic.
 
@@ -247,3 +248,22 @@ symbols after it keep the copies of their DMRS symbol.
 write must carry the present ``N_SCID`` in bit 24, because both share byte
 3, and ``DMRS_R16`` is written back to its intended value before the next
 DMRS symbol.
+
+Speed grade
+-----------
+
+``meerane_bse_1g2`` is the two-port block closed at 833 ps (specification,
+section Speed grade). Its ports, register map and outcomes are those of
+``meerane_bse``, with one field in bits of ``STATUS`` that are reserved in
+the other configurations.
+
+======== ============ ====== ============ ====== ===================================================
+Address  Register     Bits   Field        Access Meaning
+======== ============ ====== ============ ====== ===================================================
+0x010    STATUS       31:28  METAL_REV    RO     revision of the metal layers, 0 in this release
+======== ============ ====== ============ ====== ===================================================
+
+No write or reset changes ``METAL_REV``. Only a metal revision of the speed
+grade changes it. ``ID`` keeps ``0x4253_0102``, so software that derives
+``PORTS`` from ``ID`` is unaffected. In ``meerane_bse`` and
+``meerane_bse_p3`` bits 31:28 of ``STATUS`` read 0.

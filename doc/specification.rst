@@ -1670,3 +1670,217 @@ The accumulator is not changed, and ``make check-accumulators`` finds its
 With the two changes the synthesized area is 17,839.6 um2, 30.0 um2 less
 than the unchanged RTL at 833 ps, and the starting utilization 51.88%
 (18,090.1 um2 of instances after scan replacement, 41.1 um2 under the bar).
+
+ECO readiness
+~~~~~~~~~~~~~
+
+Release 1.7 of the speed grade holds spare cells and a revision field, so
+that a fault found after the base layers are made can be repaired by new
+metal and via masks alone, and software can tell the repaired revision from
+the base. Its function, ports, pin positions, outline, clocks, budgets and
+locked limits are those of release 1.6, whose layout it supersedes. The
+figures of this section come from a trial layout of release 1.6's netlist
+with the spares, placed and routed through the final stage.
+
+Spare groups. One group of 13 RVT cells (1.56 um2) stands in each tile of a
+grid of 10 columns by 8 rows over the core, and the core of 204.984 by
+170.1 um gives tiles of 20.5 by 21.3 um. Columns count from the west and
+rows from the south. A group is one run of abutted cells in one row, placed
+at the legal position nearest the centroid of the tile's free row spans. A
+span is free where it is clear of the SRAMs with their 2.16 um halos, of
+the placement blockages of the north row's pin channels and of the cells
+already fixed (taps and the clock entry), so a tile that these cover in
+part gets its group on its open side. A tile with no free span as wide as
+the group gets none. On the trial layout 26 tiles have no room. The channel
+stores cover columns 00 to 07 of tile rows 06 and 07, the beam-power store
+columns 08 and 09 of the same rows, and the report buffers columns 08 and
+09 of rows 02 to 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 10 10 48
+
+   * - Kind
+     - Cell
+     - In a group
+     - Trial layout
+     - Reach (um)
+     - Use
+   * - ``inv``
+     - INVx1
+     - 2
+     - 108
+     - 23.09
+     - inversion, and the enable below
+   * - ``buf``
+     - BUFx2
+     - 1
+     - 54
+     - 22.87
+     - repeater on a long reconnection
+   * - ``nand``
+     - NAND2x1
+     - 2
+     - 108
+     - 22.25
+     - gating, and the enable below
+   * - ``nor``
+     - NOR2x1
+     - 2
+     - 108
+     - 21.60
+     - gating, and the enable below
+   * - ``aoi``
+     - AOI22x1
+     - 1
+     - 54
+     - 21.22
+     - multiplexer or and-or term
+   * - ``oai``
+     - OAI22x1
+     - 1
+     - 54
+     - 21.76
+     - multiplexer or or-and term
+   * - ``xor``
+     - XOR2x1
+     - 1
+     - 54
+     - 22.36
+     - parity, compare
+   * - ``xnor``
+     - XNOR2x1
+     - 1
+     - 54
+     - 23.00
+     - parity, compare
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - 54
+     - 24.00
+     - new ``core_clk`` register
+   * - ``lite``
+     - SDFHx1
+     - 2 (two tiles)
+     - 4
+     -
+     - new ``lite_clk`` register in the register block's tiles
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - 54
+     - 24.76
+     - holds the group's inputs low
+   * - all
+     -
+     -
+     - 706 in 54 groups, 85.7 um2
+     -
+     -
+
+The reach of a kind is the largest routed (Manhattan) distance from the
+centre of a standard cell to the centre of the nearest spare of that kind,
+over every standard cell of the final layout. A register with an enable and
+feedback fits in one group. With the spare flip-flop's inverted output
+``QN``, its input is ``D = NAND(NAND(en, d), INV(NOR(en, QN)))``, which
+takes ``d`` while ``en`` is high and holds the register otherwise.
+
+Spare flip-flops. Each group's flip-flop is the design's own scan
+flip-flop, with its ``CLK`` on the ``core_clk`` root net ahead of every
+clock gate, so it is clocked in every core cycle and a fix that adds a
+register needs no clock route. The two tiles that hold
+the most ``lite_clk`` registers, those of the register block (02_05 and
+03_05 on the trial layout), hold two more flip-flops each on the
+``lite_clk`` net at the output of its clock multiplexer. A ``core_clk``
+flip-flop there would capture twice in each ``lite_clk`` cycle, so a
+toggle written once would flip back (design review, row SP2). Every spare
+flip-flop joins its clock before the tree is built and is balanced in it
+like any other sink. It is stitched into the chain of its slice like any
+other flip-flop, and again by clock leaf, and its ``D`` is tied low, so the
+shift test passes through it and a capture loads a known value.
+
+Revision field. ``ID`` keeps ``0x4253_0102``, because software of the
+two-port block derives ``PORTS`` from it. The revision takes four bits of
+``STATUS`` that read 0 in release 1.6, so the base reads as release 1.6 at
+every address.
+
+====== ============ ====== ================================================
+Bits   Field        Access Meaning
+====== ============ ====== ================================================
+31:28  METAL_REV    RO     metal revision, 0 in the base layers
+====== ============ ====== ================================================
+
+Each bit is driven by its own tie-low cell (TIELOx1) in a wrapper of its
+own (``bse_metal_rev``), with a tie-high cell (TIEHIx1) beside it that
+drives nothing. A metal revision sets a bit by moving the input of the read
+multiplexer from the tie-low's output to the tie-high's, one connection in
+the lowest metal layers. The pairs are kept through synthesis and made
+untouchable as soon as the layout reads the netlist, because tie-cell
+insertion in the floorplan would otherwise replace each tie-low with one
+beside each load (design review, row SP5). They are placed and fixed beside
+the read-multiplexer gates that they drive, each tie-high in the same row
+against its tie-low. The register unit (``bse_regs``) with the field is a
+file of its own under grade/rtl, and ``make grade-units-proof`` proves it
+equal to the released unit at its ports.
+
+Flow. The spare stage (grade/spares.tcl) runs right after the first global
+placement and before the chains are stitched. It places the revision pairs
+and then the groups, and writes reports/spares.tsv, the insertion record of
+every spare's name, kind, cell, clock, tile, place and orientation. A spare
+is named ``spare_<column>_<row>_<kind><n>`` after its tile and kind, and its
+group's tie net ``spare_<column>_<row>_tie``. Spare gates, tie-lows and tie
+nets are untouchable and fixed from insertion, so timing and hold repair
+neither resize, move, remove nor use them. The spare flip-flops are fixed
+too. They are untouchable except while the chains are stitched in the
+placement stage and while the tree is built and the chains are stitched
+again by clock leaf in the clock-tree stage, because no pin of an
+untouchable cell can be connected. Their scan and clock nets are stitched,
+buffered and repaired like any other, and fillers go around every spare.
+
+Area and power. The spares take 0.25 point of the core, which shows in the
+placed utilization (55.5% after placement on the trial layout). The
+starting utilization stays a synthesis figure of at most 52% (section
+Starting utilization), and the four revision pairs count in it. Estimated
+from the kit's Liberty at TT, the spares add about 0.09 mW on the workload,
+nearly all of it at the clock pins of the spare flip-flops, since no spare
+gate switches. The tree buffers that the spare flip-flops add are not in
+that estimate. The limit stays 48 mW (section Power estimate).
+
+Sign-off. The spares are not in the synthesized netlist, so sign-off's
+logic items meet extra cells in the final one. On the trial layout the
+structure, equivalence, RTL and gate-level items passed with nothing
+listed. The structural check does not count a spare gate's output, which
+has no net, and finds each input tied by a tie cell. Both equivalence
+items compare with ``scan_en`` low, where a spare flip-flop's output loads
+only a scan input, so every spare lies outside the compared cones. The
+gate-level runs passed on the final netlist from random starts and from
+all ones.
+
+Metal-only fix. A fix is drawn in the lower metal layers and vias with the
+nearest spares of the kinds that it needs. Where it takes a spare's input,
+the input is cut from the group's tie net and joined to the functional net,
+and every input that it leaves stays tied. A spare gate's output has no
+load and is routed to the load of the fix. A spare flip-flop's ``QN``
+already drives the next scan input of its chain, and a fix adds its load
+to that net, so the chain stays as it is. ASAP7's scan flip-flop has only
+an inverted output, so a fix that needs the true value takes a spare
+inverter, and a long reconnection is repeated with a spare buffer.
+
+Checks. ``make grade-spares`` reads the placed and the final layout against
+the insertion record and reports the spares by kind, clock and tile and the
+reach of each kind. It fails where a spare is missing, moved, resized, of
+another cell than its kind or not fixed, or an instance named ``spare_*``
+is not in the record. It fails where a spare input is off its group's tie
+net, the tie net has another driver than its tie-low, a spare gate's output
+has a load, or a spare flip-flop's clock pin is not reached from its
+clock's root through buffers and inverters alone. It also fails unless it
+finds four revision pairs, fixed, each tie-low loaded and each tie-high
+unloaded within 4 sites and a row of its tie-low. ``make
+grade-spares-test`` shows it failing on copies of the final layout with one
+fault each (a spare moved, removed, resized or added, an input untied, a
+flip-flop clocked through a clock gate or from logic, a tie-high moved away,
+a wrong cell in the record, an unknown cell and an unparsed line), on a
+missing record, and on a reach bar of 1 um. ``make grade-scan-out`` (section
+Checks of the drop-in) checks each chain's tail with the spare flip-flops
+in the chains.

@@ -1,9 +1,9 @@
 # Checks of the speed grade's layout: the clock arrival at the port registers
-# after the tree and on the routed design, the SLVT share by unit, and the
-# drivers of scan_out
+# after the tree and on the routed design, the SLVT share by unit, the
+# drivers of scan_out, and the spare cells and revision pairs
 
 .PHONY: grade-port-registers grade-port-registers-test grade-slvt-units grade-slvt-units-test grade-utilization \
-  grade-utilization-test grade-scan-out grade-scan-out-test
+  grade-utilization-test grade-scan-out grade-scan-out-test grade-spares grade-spares-test
 
 PORT_CHECK_DIR := $(GRADE_BUILD)/checks/port_registers
 port_env = DESIGN=$(GRADE) SDC_FILE=constraints/$(GRADE).flow.sdc FLOW_DIR=$(GRADE_FLOW)
@@ -97,20 +97,80 @@ SCAN_OUT_CHECK = python3 scripts/check_scan_out.py $(addprefix --lef ,$(SCAN_OUT
 grade-scan-out: scripts/check_scan_out.py
 	@$(SCAN_OUT_CHECK) $(SCAN_OUT_NETLIST)
 
-# Each damaged copy must fail with its finding, and a copy with 70 spare
+# Each damaged copy must fail with its finding, and a copy with 70 more spare
 # flops stitched into the chains must pass with them counted.
 grade-scan-out-test: scripts/check_scan_out.py tests/cases/scan_out_faults.py
 	@rm -rf $(SCAN_OUT_DIR) && mkdir -p $(SCAN_OUT_DIR)
 	python3 tests/cases/scan_out_faults.py $(SCAN_OUT_NETLIST) $(SCAN_OUT_DIR) $(addprefix --lef ,$(SCAN_OUT_LEFS))
 	@caught=0; missed=0; \
-	$(call rejected,functional net,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/functional.v > $(SCAN_OUT_DIR)/functional.log 2>&1,$(SCAN_OUT_DIR)/functional.log,^chain 6: .*FAIL .*scan_out\[6\] is driven from .* not from the chain.s last flop); \
+	$(call rejected,functional net,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/functional.v > $(SCAN_OUT_DIR)/functional.log 2>&1,$(SCAN_OUT_DIR)/functional.log,^chain 6: .*FAIL .*(scan_out\[6\] is driven from .* not from the chain.s last flop|the chain forks after)); \
 	$(call rejected,chain cut,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/cut.v > $(SCAN_OUT_DIR)/cut.log 2>&1,$(SCAN_OUT_DIR)/cut.log,^chain 3: .*FAIL the chain stops after [0-9]+ flops); \
 	$(call rejected,gate on the path,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/gate.v > $(SCAN_OUT_DIR)/gate.log 2>&1,$(SCAN_OUT_DIR)/gate.log,^chain 0: .*FAIL .*scan_out\[0\] is driven through \S+ \(AND2x2_\S+\). not a repeater); \
 	$(call rejected,undriven port,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/undriven.v > $(SCAN_OUT_DIR)/undriven.log 2>&1,$(SCAN_OUT_DIR)/undriven.log,^chain 2: .*FAIL .*net scan_out\[2\] is driven by nothing); \
 	$(call rejected,unparsed statement,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/unparsed.v > $(SCAN_OUT_DIR)/unparsed.log 2>&1,$(SCAN_OUT_DIR)/unparsed.log,^FAIL statements not understood: 1\b); \
 	$(call rejected,missing netlist,$(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/missing.v > $(SCAN_OUT_DIR)/missing.log 2>&1,$(SCAN_OUT_DIR)/missing.log,^FAIL can.t read); \
+	$(SCAN_OUT_CHECK) $(SCAN_OUT_NETLIST) > $(SCAN_OUT_DIR)/base.log 2>&1; \
+	spares=$$(( $$(sed -n 's/.*, \([0-9]*\) of them spares$$/\1/p' $(SCAN_OUT_DIR)/base.log) + 70 )); \
 	if $(SCAN_OUT_CHECK) $(SCAN_OUT_DIR)/spares.v > $(SCAN_OUT_DIR)/spares.log 2>&1 \
-	  && grep -q ', 70 of them spares$$' $(SCAN_OUT_DIR)/spares.log; then \
+	  && grep -q ", $$spares of them spares$$" $(SCAN_OUT_DIR)/spares.log; then \
 	  echo "spares: passed, $$(grep -E 'scan flops on the chains' $(SCAN_OUT_DIR)/spares.log)"; \
 	else echo "spares: not passed"; grep -E 'FAIL' $(SCAN_OUT_DIR)/spares.log | head -n 5; missed=$$((missed + 1)); fi; \
 	echo "scan_out faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
+
+# spare cells against the insertion record, at placement and on the final layout
+SPARE_DIR := $(GRADE_BUILD)/checks/spares
+SPARE_RECORD := $(GRADE_BUILD)/reports/spares.tsv
+SPARE_REACH_UM := 22
+# the tile grid of the spare stage's settings, as COLUMNSxROWS
+SPARE_GRID := $(shell awk '$$1 == "set" && $$2 == "spare_columns" {columns = $$3} \
+  $$1 == "set" && $$2 == "spare_rows" {rows = $$3} END {print columns "x" rows}' grade/settings.tcl)
+SPARE_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+SPARE_FAULTS := moved removed resized untied clock_gate off_tree tie_high_far extra record_kind unknown_master unparsed
+
+# $(call spare_report,DEF,RECORD)
+spare_report = python3 scripts/spare_report.py $(1) $(2) $(addprefix --lef ,$(SPARE_LEFS)) --clock-port core_clk \
+  --clock-source 'lite_clk=*u_clkdiv*u_bypass' --revision-low '*metal_rev*u_tie_low' \
+  --revision-high '*metal_rev*u_tie_high' --revision-bits 4 --pair-sites 4 --grid $(SPARE_GRID)
+
+# CI has the placed layout alone, and names SPARE_STAGES=placed
+SPARE_STAGES ?= placed final
+
+grade-spares: $(SPARE_STAGES:%=$(GRADE_BUILD)/%.def) scripts/spare_report.py
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; for stage in $(SPARE_STAGES); do \
+	  echo "$$stage:"; \
+	  $(call spare_report,$(GRADE_BUILD)/$$stage.def,$(SPARE_RECORD)) --reach-um $(SPARE_REACH_UM) \
+	    > $(SPARE_DIR)/$$stage.log 2>&1 || failed=1; \
+	  cat $(SPARE_DIR)/$$stage.log; \
+	done; [ $$failed -eq 0 ] && echo "grade-spares: PASS" || { echo "grade-spares: FAIL"; exit 1; }
+
+# Each fault of tests/cases/spare_faults.py, made in a copy of the final
+# layout and its record, must fail with the finding that names it, and that
+# finding must be absent from the undamaged layout's report. A bar of 1 um
+# must fail the reach, and a missing record must fail before anything is
+# counted. The damaged DEFs are removed as they are read.
+# CI damages the placed layout (SPARE_TEST_STAGE=placed)
+SPARE_TEST_STAGE ?= final
+SPARE_TEST_DEF = $(GRADE_BUILD)/$(SPARE_TEST_STAGE).def
+
+grade-spares-test: $(SPARE_TEST_DEF) scripts/spare_report.py tests/cases/spare_faults.py
+	@mkdir -p $(SPARE_DIR)/faults
+	@$(call spare_report,$(SPARE_TEST_DEF),$(SPARE_RECORD)) > $(SPARE_DIR)/faults/base.log 2>&1; \
+	failed=0; for fault in $(SPARE_FAULTS); do \
+	  copy=$(SPARE_DIR)/faults/$$fault; \
+	  python3 tests/cases/spare_faults.py $$fault $(SPARE_TEST_DEF) $(SPARE_RECORD) $$copy > $$copy.make.log 2>&1 \
+	    || { echo "$$fault: FAIL (no damaged copy)"; cat $$copy.make.log; failed=1; continue; }; \
+	  $(call spare_report,$$copy.def,$$copy.tsv) > $$copy.log 2>&1; status=$$?; rm -f $$copy.def; \
+	  if [ $$status -ne 0 ] && grep -E -f $$copy.expect $$copy.log \
+	    && ! grep -q -E -f $$copy.expect $(SPARE_DIR)/faults/base.log; then :; \
+	  else echo "$$fault: FAIL (not failed with its finding: $$(cat $$copy.expect))"; failed=1; fi; \
+	done; \
+	$(call spare_report,$(SPARE_TEST_DEF),$(SPARE_RECORD)) --reach-um 1 > $(SPARE_DIR)/faults/reach.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -E '^FAIL reach of inverter' $(SPARE_DIR)/faults/reach.log; then :; \
+	else echo "reach: FAIL (a bar of 1 um was not failed)"; failed=1; fi; \
+	rm -f $(SPARE_DIR)/faults/missing.tsv; \
+	$(call spare_report,$(SPARE_TEST_DEF),$(SPARE_DIR)/faults/missing.tsv) > $(SPARE_DIR)/faults/missing.log 2>&1; \
+	if [ $$? -eq 2 ] && grep "^FAIL can't read record" $(SPARE_DIR)/faults/missing.log; then :; \
+	else echo "missing record: FAIL (not failed)"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "grade-spares-test: PASS" || { echo "grade-spares-test: FAIL"; exit 1; }

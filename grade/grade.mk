@@ -25,6 +25,9 @@ override RTL := $(GRADE_FILES)
 override PERIOD_ARG := +period_ns=0.833
 SYNTH_SCRIPT := $(GRADE_SOURCE)/tools/synth.tcl
 FLOW_MAKE := $(GRADE_SOURCE)/flow/flow.mk
+# the revision's tie cells have no model in tb/cells
+override CELL_MODELS := $(wildcard tb/cells/*.sv) $(GRADE_BUILD)/cells/tie_cells.v
+lint-rtl lint sim-verilator sim-four-state: $(GRADE_BUILD)/cells/tie_cells.v
 endif
 
 .PHONY: grade-files grade-files-test grade-front
@@ -46,22 +49,52 @@ grade-files-test:
 
 # the copy that synthesis reads: the file list's RTL, the constraints and the
 # synthesis script, which reads the RTL and constraints beside its folder
+# The copy also reads the speed grade's own commands after linking, which keep
+# the revision pairs (tools/grade_synth.tcl).
 $(GRADE_SOURCE)/tools/synth.tcl: $(GRADE_FILES) $(wildcard constraints/$(GRADE).*.sdc) constraints/meerane_bse.scan.sdc \
-  tools/synth.tcl $(GRADE_JSON)
+  tools/synth.tcl tools/grade_synth.tcl $(GRADE_JSON)
 	rm -rf $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tools $(GRADE_SOURCE)/constraints
 	mkdir -p $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tools $(GRADE_SOURCE)/constraints
 	cp $(GRADE_FILES) $(GRADE_SOURCE)/rtl/
 	cp constraints/$(GRADE).*.sdc constraints/meerane_bse.scan.sdc $(GRADE_SOURCE)/constraints/
-	cp tools/synth.tcl $@
+	cp tools/grade_synth.tcl $(GRADE_SOURCE)/tools/
+	sed 's|^link_design $$design$$|&\nsource [file join [file dirname [info script]] grade_synth.tcl]|' tools/synth.tcl > $@.new
+	@grep -q '^source .*grade_synth.tcl' $@.new || { echo "synthesis copy: the speed grade's commands not read"; exit 1; }
+	mv $@.new $@
+
+# The tie cells' models are the kit's, taken from its model file by name. The
+# file's timescale is left behind, since the RTL sets none.
+KIT_SIMPLE_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+$(GRADE_BUILD)/cells/tie_cells.v: $(KIT_SIMPLE_MODELS)
+	@mkdir -p $(@D)
+	awk '/^module TIE(HI|LO)x1_ASAP7_75t_R /,/^endmodule/' $< > $@.new
+	@test $$(grep -c '^endmodule' $@.new) -eq 2 || { echo "tie cell models: not found in $<"; exit 1; }
+	mv $@.new $@
 
 # the copy of the flow: the released scripts, the speed grade's settings and
 # scan tail read after the released ones, the pins placed from the two-port
 # block's table, and the stage rules pointed at the copy
 GRADE_FLOW := $(GRADE_SOURCE)/flow
 $(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl grade/pins.tcl grade/pins.txt \
-  grade/grade.mk
+  grade/revision.tcl grade/spares.tcl grade/spare_flops.tcl grade/grade.mk
 	rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_FLOW)
 	cp flow/*.tcl $(GRADE_FLOW)/
+	sed -i '0,/^source .*scan\.tcl\]$$/s||&\nsource [file join [file dirname [info script]] grade_revision.tcl]|' \
+	  $(GRADE_FLOW)/floorplan.tcl
+	@grep -q '^source .*grade_revision.tcl' $(GRADE_FLOW)/floorplan.tcl || { echo "flow copy: revision pairs not held"; exit 1; }
+	cp grade/revision.tcl $(GRADE_FLOW)/grade_revision.tcl
+	sed -i 's|^save_stage global_place$$|&\nsource [file join [file dirname [info script]] grade_spares.tcl]|' \
+	  $(GRADE_FLOW)/place.tcl
+	@grep -q '^source .*grade_spares.tcl' $(GRADE_FLOW)/place.tcl || { echo "flow copy: spares not placed"; exit 1; }
+	sed -i 's|^stitch_scan_chains .*|&\nsource [file join [file dirname [info script]] grade_spare_flops.tcl]\nspare_flops_hold|' \
+	  $(GRADE_FLOW)/place.tcl
+	@test $$(grep -c '^spare_flops_hold$$' $(GRADE_FLOW)/place.tcl) -eq 1 || { echo "flow copy: spare flops not held"; exit 1; }
+	sed -i -e 's|^clock_tree_synthesis .*|source [file join [file dirname [info script]] grade_spare_flops.tcl]\nspare_flops_release\n&|' \
+	  -e 's|^order_chains_by_leaf .*|&\nspare_flops_hold|' $(GRADE_FLOW)/cts.tcl
+	@test $$(grep -c -E '^spare_flops_(hold|release)$$' $(GRADE_FLOW)/cts.tcl) -eq 2 || { echo "flow copy: spare flops not released"; exit 1; }
+	cp grade/spares.tcl $(GRADE_FLOW)/grade_spares.tcl
+	cp grade/spare_flops.tcl $(GRADE_FLOW)/grade_spare_flops.tcl
 	printf '\n# the speed grade'"'"'s scan tail\nsource [file join [file dirname [info script]] grade_scan.tcl]\n' \
 	  >> $(GRADE_FLOW)/scan.tcl
 	cp grade/scan.tcl $(GRADE_FLOW)/grade_scan.tcl
@@ -109,7 +142,7 @@ include grade/checks.mk
 .PHONY: grade-checks
 grade-checks: grade-files grade-files-test grade-study grade-port-registers grade-port-registers-test grade-slvt-units \
   grade-slvt-units-test grade-check-lef grade-check-lef-test grade-utilization grade-utilization-test check-library \
-  grade-scan-out grade-scan-out-test
+  grade-scan-out grade-scan-out-test grade-spares grade-spares-test
 
 # The released configurations' final DEFs, rebuilt beside the speed grade's
 # files, must equal their releases (R13, D5 and F2), and their hand-off views

@@ -72,13 +72,22 @@ def main():
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
 
-    # scan_out[6]'s repeater taken from the functional net ahead of m_beam_tdata[64]'s output buffer
+    # scan_out[6]'s repeater taken from the functional net ahead of an output
+    # buffer of m_beam_tdata, bit 64 first, whose flop is not chain 6's last
     copy = Copy(netlist, args.netlist)
-    functional = netlist.connections[driver(netlist, "m_beam_tdata[64]")]["A"]
+    last = check_scan_out.trace_chain(netlist, 6)[0][-1]
+    for bit in [64] + list(range(128)):
+        port = f"m_beam_tdata[{bit}]"
+        functional = netlist.connections[driver(netlist, port)]["A"]
+        source = driver(netlist, functional)
+        while netlist.masters[source].startswith(("BUF", "INV")):
+            source = driver(netlist, netlist.connections[source]["A"])
+        if source != last:
+            break
     repeater = driver(netlist, "scan_out[6]")
     copy.reconnect(repeater, "A", functional)
     copy.write(folder / "functional.v")
-    print(f"functional: {repeater} of scan_out[6] now takes {functional}, the input of m_beam_tdata[64]'s buffer")
+    print(f"functional: {repeater} of scan_out[6] now takes {functional}, the input of {port}'s buffer")
 
     # chain 3 cut at its middle flop
     copy = Copy(netlist, args.netlist)
