@@ -15,18 +15,18 @@ meerane_bse,timed_endpoints,60153
 meerane_bse,wire_length_um,430000
 meerane_bse_1g2,bench_cycles_per_symbol,3168
 meerane_bse_1g2,bench_latency_cycles,8
-meerane_bse_1g2,cell_area_um2,8806.36
+meerane_bse_1g2,cell_area_um2,8935.02
 meerane_bse_1g2,core_area_um2,24794.9
 meerane_bse_1g2,die_area_um2,36506.8
 meerane_bse_1g2,excepted_endpoints,0
 meerane_bse_1g2,exceptions,3
-meerane_bse_1g2,hold_slack_ns,0.007269
+meerane_bse_1g2,hold_slack_ns,0.007275
 meerane_bse_1g2,period_ns,0.833
-meerane_bse_1g2,power_mw,44.9256
-meerane_bse_1g2,setup_slack_ns,0.022519
-meerane_bse_1g2,synth_cells,49828
-meerane_bse_1g2,timed_endpoints,59541
-meerane_bse_1g2,wire_length_um,435543
+meerane_bse_1g2,power_mw,45.4989
+meerane_bse_1g2,setup_slack_ns,0.023117
+meerane_bse_1g2,synth_cells,49485
+meerane_bse_1g2,timed_endpoints,59760
+meerane_bse_1g2,wire_length_um,438911
 meerane_bse_p3,bench_cycles_per_symbol,3168
 meerane_bse_p3,bench_latency_cycles,8
 meerane_bse_p3,cell_area_um2,10543.9
