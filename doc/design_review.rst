@@ -700,13 +700,15 @@ lists them.
        the copied scripts, which each stage reads at its start, and the
        tree stage prints the lead that it builds. ``make released-digests``
        checks the three released final DEFs against their releases' digests
-       once they are rebuilt. Not done are a digest of the released
-       hand-off views and a comparison in CI, which builds the released
-       configurations to placement only, so the released DEFs are compared
-       in the working tree and in the release runs.
+       once they are rebuilt, and since release 1.7 also their LEF,
+       Liberty, netlist, SPEF and SDC views, which rebuild byte for byte;
+       it names each GDS as not compared, since its headers hold the time
+       it was written. Not done is a comparison in CI, which builds the
+       released configurations to placement only, so the released files are
+       compared in the working tree and in the release runs.
      - making the flow copy (every build of the speed grade, CI included),
-       ``make released-digests`` after the DEF rebuilds of row S1, and the
-       release runs
+       ``make released-digests`` and ``released-digests-test`` after the
+       DEF rebuilds of row S1, and the release runs
    * - S13
      - The speed grade's netlist could hold a module ``meerane_bse`` and
        units under released names, so an SoC simulation that loads both
@@ -739,13 +741,15 @@ lists them.
        flow, which stays as released (row S1). The speed grade cuts the
        ``scan_out`` path after its last shared net and names in the layout
        log each chain so taken (``scan_out[6]`` and ``scan_out[7]`` in run
-       G2). The check asked for, that each ``scan_out`` is driven only
-       through repeaters from its chain's last flip-flop, is not written.
-       The fault changes the function, which the equivalence of the final
-       netlist finds, as it did in run G1.
+       G2). Since release 1.7, ``make grade-scan-out`` checks that each
+       ``scan_out`` is driven only through repeaters from its chain's last
+       flip-flop, and ``grade-scan-out-test`` shows it failing on a netlist
+       with G1's kind of fault. The fault also changes the function, which
+       the equivalence of the final netlist finds, as it did in run G1.
      - sign-off's equiv and ``make equiv-final`` on the final netlist,
        ``make scan-shift`` on the speed grade's final netlist (every chain,
-       6 and 7 among them), and runs G1 and G2
+       6 and 7 among them), ``make grade-scan-out`` and
+       ``grade-scan-out-test``, and runs G1, G2 and G7
    * - SP1
      - A new layout puts G5's closed timing at stake. G5 closes setup at
        SS with +22.5 ps, hold at FF with +7.3 ps and the port registers at

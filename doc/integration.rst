@@ -951,23 +951,25 @@ reaches a functional output. The revision bits are four pairs of tie cells,
 ``u_tie_low`` and ``u_tie_high`` in the register block (``u_bse.u_regs``),
 and each tie-high drives nothing.
 
-The spare flip-flops lengthen the chains. A chain of odd length inverts,
-as under Scan, and the chains load in as many shift cycles as the longest
-holds flip-flops, at up to 100 MHz. The lengths below come from the trial
-layout of the specification's section ECO readiness.
+The spare flip-flops lengthen the chains by 73 flip-flops in all. Whether a
+chain inverts depends on its flip-flops' inverted outputs and on the
+inverters on its path, as under Scan, and the chains load in as many shift
+cycles as the longest holds flip-flops, at up to 100 MHz. The lengths and
+polarities below are those that the project's scan shift check traced and
+shifted in the record run G7.
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
 ====== ============= ========
-0      1,389         yes
-1      1,390         no
-2      1,389         yes
-3      1,390         no
-4      1,390         no
-5      1,389         yes
-6      1,390         no
-7      1,390         no
-all    11,117
+0      1,391         yes
+1      1,392         yes
+2      1,391         yes
+3      1,392         no
+4      1,391         yes
+5      1,392         no
+6      1,391         yes
+7      1,392         no
+all    11,132
 ====== ============= ========
 
 ``STATUS`` bits 31:28 are ``METAL_REV``, read-only. They read 0 in release

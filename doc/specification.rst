@@ -1536,8 +1536,15 @@ input.
        ``scan_out[6]`` to the net ahead of the output buffer of
        ``m_beam_tdata[64]`` and that of ``scan_out[0]`` to an AND gate, cuts
        chain 3 in its middle, leaves ``scan_out[2]`` undriven, drops a comma
-       and reads a missing netlist, and passes a copy with 70 spare
+       and reads a missing netlist, and passes a copy with 70 more spare
        flip-flops stitched into the chains)
+   * - ``make grade-spares``, ``make grade-spares-test``
+     - a spare or revision pair of the insertion record is missing, moved,
+       resized or not fixed, a spare input leaves its group's tie net, a
+       spare flip-flop's clock is not reached from its clock's root through
+       buffers and inverters alone, or the reach of a kind exceeds 22 um
+       (the test damages eleven copies of the final layout, sets a bar of
+       1 um and reads a missing record)
    * - ``make grade-utilization``, ``make grade-utilization-test``
      - the instance area after scan replacement exceeds 52.00% of the core
        (the test puts it 0.5 um2 over the bar, and reads a missing log)
@@ -1611,8 +1618,11 @@ the groups it touches at placement and by area.
 RTL changes
 ~~~~~~~~~~~
 
-Two units are changed, each in a file of its own under grade/rtl with the
-released module name and ports. Each is proved equal at its ports to the
+Two units are changed for timing, each in a file of its own under grade/rtl
+with the released module name and ports. Release 1.7 changes a third, the
+register unit, for the revision field (section ECO readiness); it keeps the
+released registers and is proved equal to the released unit with its
+registers free. Each is proved equal at its ports to the
 released unit, cycle for cycle, by ``make grade-units-proof``: the unit is
 synthesized alone and proved against the released RTL for every parameter
 set that the design gives it, from a reset, because its registers differ
@@ -1679,22 +1689,22 @@ that a fault found after the base layers are made can be repaired by new
 metal and via masks alone, and software can tell the repaired revision from
 the base. Its function, ports, pin positions, outline, clocks, budgets and
 locked limits are those of release 1.6, whose layout it supersedes. The
-figures of this section come from a trial layout of release 1.6's netlist
-with the spares, placed and routed through the final stage.
+figures of this section come from the record run G7.
 
 Spare groups. One group of 13 RVT cells (1.56 um2) stands in each tile of a
-grid of 10 columns by 8 rows over the core, and the core of 204.984 by
-170.1 um gives tiles of 20.5 by 21.3 um. Columns count from the west and
+grid of 11 columns by 9 rows over the core, and the core of 204.984 by
+170.1 um gives tiles of 18.6 by 18.9 um. Columns count from the west and
 rows from the south. A group is one run of abutted cells in one row, placed
 at the legal position nearest the centroid of the tile's free row spans. A
 span is free where it is clear of the SRAMs with their 2.16 um halos, of
 the placement blockages of the north row's pin channels and of the cells
 already fixed (taps and the clock entry), so a tile that these cover in
 part gets its group on its open side. A tile with no free span as wide as
-the group gets none. On the trial layout 26 tiles have no room. The channel
-stores cover columns 00 to 07 of tile rows 06 and 07, the beam-power store
-columns 08 and 09 of the same rows, and the report buffers columns 08 and
-09 of rows 02 to 04.
+the group gets none, and 30 tiles have no room. The channel stores cover
+columns 00 to 08 of tile rows 07 and 08, the beam-power store columns 09
+and 10 of the same rows, and the report buffers columns 09 and 10 of rows
+02 to 05. A first trial with a grid of 10 by 8 tiles placed 54 groups and
+reached 24.8 um, so the grid was made finer.
 
 .. list-table::
    :header-rows: 1
@@ -1703,62 +1713,62 @@ columns 08 and 09 of the same rows, and the report buffers columns 08 and
    * - Kind
      - Cell
      - In a group
-     - Trial layout
+     - G7
      - Reach (um)
      - Use
    * - ``inv``
      - INVx1
      - 2
-     - 108
-     - 23.09
+     - 138
+     - 21.17
      - inversion, and the enable below
    * - ``buf``
      - BUFx2
      - 1
-     - 54
-     - 22.87
+     - 69
+     - 20.95
      - repeater on a long reconnection
    * - ``nand``
      - NAND2x1
      - 2
-     - 108
-     - 22.25
+     - 138
+     - 20.33
      - gating, and the enable below
    * - ``nor``
      - NOR2x1
      - 2
-     - 108
-     - 21.60
+     - 138
+     - 19.68
      - gating, and the enable below
    * - ``aoi``
      - AOI22x1
      - 1
-     - 54
-     - 21.22
+     - 69
+     - 19.25
      - multiplexer or and-or term
    * - ``oai``
      - OAI22x1
      - 1
-     - 54
-     - 21.76
+     - 69
+     - 18.77
      - multiplexer or or-and term
    * - ``xor``
      - XOR2x1
      - 1
-     - 54
-     - 22.36
+     - 69
+     - 18.74
      - parity, compare
    * - ``xnor``
      - XNOR2x1
      - 1
-     - 54
-     - 23.00
+     - 69
+     - 18.71
      - parity, compare
    * - ``flop``
      - SDFHx1
      - 1
-     - 54
-     - 24.00
+     - 69
+     - 19.47
      - new ``core_clk`` register
    * - ``lite``
      - SDFHx1
@@ -1769,13 +1779,13 @@ columns 08 and 09 of the same rows, and the report buffers columns 08 and
    * - ``tie``
      - TIELOx1
      - 1
-     - 54
-     - 24.76
+     - 69
+     - 20.22
      - holds the group's inputs low
    * - all
      -
      -
-     - 706 in 54 groups, 85.7 um2
+     - 901 in 69 groups, 109.1 um2
      -
      -
 
@@ -1790,8 +1800,8 @@ Spare flip-flops. Each group's flip-flop is the design's own scan
 flip-flop, with its ``CLK`` on the ``core_clk`` root net ahead of every
 clock gate, so it is clocked in every core cycle and a fix that adds a
 register needs no clock route. The two tiles that hold
-the most ``lite_clk`` registers, those of the register block (02_05 and
-03_05 on the trial layout), hold two more flip-flops each on the
+the most ``lite_clk`` registers, those of the register block (03_05 and
+03_06), hold two more flip-flops each on the
 ``lite_clk`` net at the output of its clock multiplexer. A ``core_clk``
 flip-flop there would capture twice in each ``lite_clk`` cycle, so a
 toggle written once would flip back (design review, row SP2). Every spare
@@ -1838,24 +1848,27 @@ again by clock leaf in the clock-tree stage, because no pin of an
 untouchable cell can be connected. Their scan and clock nets are stitched,
 buffered and repaired like any other, and fillers go around every spare.
 
-Area and power. The spares take 0.25 point of the core, which shows in the
-placed utilization (55.5% after placement on the trial layout). The
-starting utilization stays a synthesis figure of at most 52% (section
-Starting utilization), and the four revision pairs count in it. Estimated
-from the kit's Liberty at TT, the spares add about 0.09 mW on the workload,
-nearly all of it at the clock pins of the spare flip-flops, since no spare
-gate switches. The tree buffers that the spare flip-flops add are not in
-that estimate. The limit stays 48 mW (section Power estimate).
+Area and power. The spares take 109.1 um2, 0.31 point of the 34,867.8 um2
+that the starting utilization counts, and show in the placed figures only
+(19,265 um2 of cells and SRAMs after placement in G7, 19,250 um2 in G5).
+The starting utilization stays a synthesis figure of at most 52% (section
+Starting utilization), and the four revision pairs count in it (51.77%).
+Estimated from the kit's Liberty at TT, the spares draw about 0.1 mW on the
+workload, nearly all of it at the clock pins of the 73 spare flip-flops,
+since no spare gate switches. G7's total is 45.50 mW against G5's
+44.93 mW, and the rest of the difference comes with the new layout's clock
+and hold buffers. The limit stays 48 mW (section Power estimate).
 
 Sign-off. The spares are not in the synthesized netlist, so sign-off's
-logic items meet extra cells in the final one. On the trial layout the
-structure, equivalence, RTL and gate-level items passed with nothing
-listed. The structural check does not count a spare gate's output, which
-has no net, and finds each input tied by a tie cell. Both equivalence
-items compare with ``scan_en`` low, where a spare flip-flop's output loads
-only a scan input, so every spare lies outside the compared cones. The
-gate-level runs passed on the final netlist from random starts and from
-all ones.
+logic items meet extra cells in the final one. On a trial layout, placed
+and routed before G7, and in G7 the structure, equivalence, RTL and
+gate-level items passed with nothing listed. The structural check does not
+count a spare gate's output, which has no net, and finds each input tied by
+a tie cell. Both equivalence items compare with ``scan_en`` low, where a
+spare flip-flop's output loads only a scan input, so every spare lies
+outside the compared cones and the items count the 11,059 registers of the
+synthesized netlist. The gate-level runs passed on the final netlist from
+random starts and from all ones.
 
 Metal-only fix. A fix is drawn in the lower metal layers and vias with the
 nearest spares of the kinds that it needs. Where it takes a spare's input,
@@ -1876,7 +1889,9 @@ net, the tie net has another driver than its tie-low, a spare gate's output
 has a load, or a spare flip-flop's clock pin is not reached from its
 clock's root through buffers and inverters alone. It also fails unless it
 finds four revision pairs, fixed, each tie-low loaded and each tie-high
-unloaded within 4 sites and a row of its tie-low. ``make
+unloaded within 4 sites and a row of its tie-low, and where the reach of a
+kind exceeds 22 um, which stands for the reach of about 20 um that the
+speed grade asks. ``make
 grade-spares-test`` shows it failing on copies of the final layout with one
 fault each (a spare moved, removed, resized or added, an input untied, a
 flip-flop clocked through a clock gate or from logic, a tie-high moved away,

@@ -8,7 +8,7 @@ figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
 that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
 of the three-port derivative ``meerane_bse_p3``, runs F1 to F3 of its
-functional ECO ``meerane_bse_p3_r16``, runs G1 to G6 of the speed grade
+functional ECO ``meerane_bse_p3_r16``, runs G1 to G8 of the speed grade
 ``meerane_bse_1g2``, and every other run is of the two-port block. The trial layouts T1 to T12 of the derivative, made in
 the working tree, are listed in the run record "Derivative closure" and not
 here.
@@ -613,3 +613,71 @@ here.
      - 66,703
      - 45,350 (die)
      - Speed grade at 1.2 GHz
+   * - G7
+     - 8c231bd
+     - spare groups and revision field; clean checkout, seven threads,
+       whole ``make signoff`` with ``--record``; SIGNOFF PASS, the speed
+       grade's rows of runs/signoff.csv, every project script, and ``make
+       grade-spares``, ``grade-scan-out``, ``grade-slvt-units`` and
+       ``grade-port-registers`` on the same checkout
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - 1 track on 1 edge over the adjusted capacity at the routing stage; 9
+       on 9 routed again from scratch
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Spare cells and revision field
+   * - G8
+     - 6656227 (release 1.7)
+     - the speed grade from a clean checkout, seven threads, whole ``make
+       signoff`` with ``--release``; SIGNOFF PASS, record 16 of 16, every
+       project script, final DEF equal to G7's
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - as G7
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Spare cells and revision field
+   * - D9
+     - 6656227 (release 1.7)
+     - ``meerane_bse_p3`` from the same checkout beside G8, ``--release``;
+       SIGNOFF PASS, record 16 of 16, synthesized netlist and final DEF
+       equal to D5's
+     - +27.4
+     - 0
+     - +8.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,872
+     - 45,350 (die)
+     - Spare cells and revision field
+   * - R22
+     - 6656227 (release 1.7)
+     - the two-port block from the same checkout, ``--release``; SIGNOFF
+       PASS, record 16 of 16, synthesized netlist equal to release 1.3's,
+       final DEF equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Spare cells and revision field
+   * - F5
+     - 6656227 (release 1.7)
+     - the ECO in the same checkout after D9, ``make eco-signoff`` with
+       ``--release``; SIGNOFF PASS, record 16 of 16, final DEF equal to
+       F2's
+     - +27.4
+     - 0
+     - +6.9 (FF, scan)
+     - 14 tracks on 14 edges, routed again from scratch (D5: 12)
+     - 0
+     - 66,703
+     - 45,350 (die)
+     - Spare cells and revision field

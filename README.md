@@ -23,40 +23,59 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.6, commit 7a09909, holds the two-port block, the three-port
+Release 1.7, commit 6656227, holds the two-port block, the three-port
 derivative, the derivative's functional ECO and the two-port block's speed
-grade. Each was signed off with `--release` from one clean checkout of that
-commit (runs G6, R21, D8 and F4).
+grade, now ready for a metal-only repair. Each was signed off with
+`--release` from one clean checkout of that commit (runs G8, R22, D9 and
+F5).
 
-- The speed grade `meerane_bse_1g2` closes the two-port block at 833 ps at
-  SS with OCV: setup +22.5 ps, hold +7.3 ps at FF, 44.93 mW at TT
-  (record run G5, runs/speed_grade.rst). It is built from the released RTL
-  with two units of its own in grade/rtl (the twiddle unit's products kept
-  in carry-save form in its registers, and the pilot generator's Booth
-  digits registered at the start), each proved equal to the released unit,
-  and from copies of the released flow with its own settings, scan-chain
-  tail and pin table. No file that the released configurations are built
-  from was edited.
+- The speed grade `meerane_bse_1g2` is laid out again with 69 spare groups
+  (two inverters, a buffer, two NAND2, two NOR2, AOI22, OAI22, XOR2, XNOR2,
+  a scan flip-flop and a tie-low each; four more flip-flops on `lite_clk`)
+  and the read-only field `METAL_REV` in `STATUS` bits 31:28, driven by
+  four tie-low cells with unloaded tie-highs beside them. It closes at
+  833 ps at SS with OCV: setup +23.1 ps, hold +7.3 ps at FF, 45.50 mW at TT
+  (record run G7, runs/spare_cells.rst). Every kind of spare lies within
+  21.2 um routed of every standard cell, and every spare and revision pair
+  is present, fixed and tied in the final netlist (`make grade-spares`).
+  Release 1.6's speed-grade layout is superseded and stays buildable from
+  7a09909.
 - The two-port block `meerane_bse` stays as released in 1.3 (final DEF
   equal to R13's, SHA-256 beginning d94bcd75437a4903), the derivative
   `meerane_bse_p3` as released in 1.4 (D5's, 6f5c814ca44e27f1), and the ECO
-  `meerane_bse_p3_r16` as released in 1.5 (F2's, eb0116fee4b0d2b3).
+  `meerane_bse_p3_r16` as released in 1.5 (F2's, eb0116fee4b0d2b3). Their
+  LEF, Liberty, netlist, SPEF and SDC views rebuild byte for byte
+  (`make released-digests`).
 
 Open items:
 
-- Speed grade, global routing. Routed again from scratch, its final layout
-  has no overflow. The routing stage's own global route, after its repair,
-  leaves 5 tracks on 5 edges over the adjusted capacity, all with free
-  tracks, at the mouths of the north SRAM row's pin channels, where the
-  two-port block's leaves 2. The channels and macro places were not changed.
+- Speed grade, global routing. The routing stage's global route, after its
+  repair, leaves 1 track on 1 edge over the adjusted capacity, and G7's
+  final layout routed again from scratch leaves 9 on 9, all with free
+  tracks and with no violation after detailed routing. They stand beside
+  the SRAM pins at the mouths of the north SRAM row's pin channels, where
+  every M4 track carries a pin and the columns next to the pins reach
+  their capacity. Release 1.6 left 5 and none. Neither a full route after
+  the repair, half-filled rows below the mouths, nor M4 at its whole
+  capacity in the channels cleared both counts, and no floorplan or macro
+  change was made (runs/spare_cells.rst).
+- Speed grade, hold cells. The new layout has 1,739 against release 1.6's
+  1,373, 243 more of them ahead of SRAM inputs and 67 more between the two
+  clocks, with the tree about 20 ps earlier at SS; this was read from the
+  clock figures and not traced path by path.
+- Speed grade, revision field. The locked testbench checks `STATUS` bits
+  31:28 as 0, so a metal revision that sets `METAL_REV` fails it and the
+  gate-level runs until the bench is extended with the revision.
 - Speed grade, RTL changes. Routed slack of one RTL moves by 20 to 50 ps
   between layouts, so the changed units were judged at placement and by
-  area (30 um2 less, 51.88% starting utilization). The faster stage-2 adder
-  and the carry-save stage-2 registers of the plan were tried or weighed and
-  left out (specification, section Speed grade).
-- Speed grade, checks asked for by its review and not written: a digest of
-  the released hand-off views, a structural check of the scan outputs, and
-  CI builds of the released layouts (design review, rows S12 and S15).
+  area. The faster stage-2 adder and the carry-save stage-2 registers of
+  the plan were tried or weighed and left out (specification, section Speed
+  grade).
+- Speed grade, spares. Their own power (about 0.1 mW) is an estimate from
+  the kit's Liberty, and no metal-only fix was rehearsed with them.
+- CI builds the released configurations to placement only, so their final
+  DEFs and views are compared in the working tree and in the release runs
+  (design review, row S12).
 - The released flow's scan-chain tail can move a functional inverter where
   timing repair hangs a scan output behind it; only the speed grade's copy
   avoids it. The released layouts are proved equal to their RTL and are not
@@ -97,10 +116,11 @@ threads for 1.0 to 1.2, as their release runs used), the derivative of
 releases 1.4 and 1.5 with `make signoff DESIGN=meerane_bse_p3
 SIGNOFF_ARGS=--release THREADS=7`, and release 1.5's ECO, after the
 derivative's run in the same checkout, with `make eco-signoff
-SIGNOFF_ARGS=--release THREADS=7`, and release 1.6's speed grade with `make
-signoff DESIGN=meerane_bse_1g2 SIGNOFF_ARGS=--release THREADS=7`, followed by
-`make grade-checks DESIGN=meerane_bse_1g2` once the two-port block's views
-are built. The sign-off command compares the project with the locked
+SIGNOFF_ARGS=--release THREADS=7`, and the speed grade of releases 1.6 and
+1.7 with `make signoff DESIGN=meerane_bse_1g2 SIGNOFF_ARGS=--release
+THREADS=7`, followed by `make grade-checks DESIGN=meerane_bse_1g2` once the
+two-port block's views are built. Release 1.7's speed grade supersedes
+release 1.6's, which stays buildable from 7a09909. The sign-off command compares the project with the locked
 limits of the day. A checkout of release 1.3 or earlier lacks the
 derivative's limits file, so its lock check fails on that file alone. No
 release before 1.4 was rebuilt against today's lock in full.
@@ -114,6 +134,7 @@ release before 1.4 was rebuilt against today's lock in full.
 | 1.4 | f1d696e | R19 and D6 | `meerane_bse` and `meerane_bse_p3` |
 | 1.5 | a69d1a9 | R20, D7 and F3 | `meerane_bse`, `meerane_bse_p3` and its ECO `meerane_bse_p3_r16` |
 | 1.6 | 7a09909 | G6, R21, D8 and F4 | `meerane_bse`, `meerane_bse_p3`, its ECO `meerane_bse_p3_r16` and the speed grade `meerane_bse_1g2` |
+| 1.7 | 6656227 | G8, R22, D9 and F5 | the same four, with spare cells and `METAL_REV` in the speed grade |
 
 ### Two-port block
 
@@ -219,35 +240,39 @@ antenna inputs. Every other cell is release 1.4's, in its place.
 
 ![Routed layout of the speed grade](doc/layout_1g2.png)
 
-The picture shows the routed design of run G5, whose final DEF release run
-G6 rebuilt. The SRAMs, pins and clock entry stand where the two-port
-block's do.
+The picture shows the routed design of run G7, whose final DEF release run
+G8 rebuilt. The SRAMs, pins and clock entry stand where the two-port
+block's do. The spare groups stand on a grid of 11 by 9 tiles
+(doc/spares_1g2.png, `make grade-spares-picture`).
 
-| Target | Limit | Measured in G5 (record run) |
+| Target | Limit | Measured in G7 (record run) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | setup slack +22.5 ps; +235.9 ps at TT, +292.0 ps at FF |
-| Placed, ideal clocks, SS | +10 ps | +26.9 ps (FFT stage 2); study by group in the specification, section Speed grade |
-| Accumulator loop | no partial sums, 1,280 registers | +90.8 ps register to register (routed, layout timing); 1,280 of 1,280 bits in the synthesized and final netlist |
-| Hold at SS and FF | no violation | +22.6 ps at SS, +11.2 ps at TT, +7.3 ps at FF, func and scan |
-| Scan shift at 100 MHz | no violation | setup +3,973.5 ps at SS |
-| Insertion delay, core_clk | 350 ps | 260.6 ps mean, 269.1 ps max at SS, 164.7 ps max at FF, routed and extracted |
-| Insertion delay, lite_clk | 420 ps | 269.1 ps mean, 269.5 ps max at SS |
-| Clock skew | 80 ps | 41.2 ps core_clk at SS, 27.7 ps at FF; 0.8 ps lite_clk |
-| Port register skew (sign-off) | 41.65 ps from the mean | 31.7 ps at SS, 20.2 ps at FF; antenna input registers 28.6 ps ahead on average (33 ps asked) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | setup slack +23.1 ps; +234.0 ps at TT, +291.6 ps at FF |
+| Placed, ideal clocks, SS | +10 ps | +25.4 ps (pilot generator); study by group (`make grade-study`) |
+| Accumulator loop | no partial sums, 1,280 registers | +97.6 ps register to register (routed, layout timing); 1,280 of 1,280 bits in the synthesized and final netlist |
+| Hold at SS and FF | no violation | +22.7 ps at SS, +12.2 ps at TT, +7.3 ps at FF, func and scan |
+| Scan shift at 100 MHz | no violation | setup +3,313.3 ps at SS |
+| Insertion delay, core_clk | 350 ps | 240.7 ps mean, 248.8 ps max at SS, 158.7 ps max at FF, routed and extracted |
+| Insertion delay, lite_clk | 420 ps | 233.9 ps mean, 234.2 ps max at SS |
+| Clock skew | 80 ps | 42.3 ps core_clk at SS, 30.7 ps at FF; 0.6 ps lite_clk |
+| Port register skew (sign-off) | 41.65 ps from the mean | 33.6 ps at SS, 22.2 ps at FF; antenna input registers 30.6 ps ahead on average (33 ps asked) |
 | Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (locked bench, `test=workload`) |
-| Size | about 50,000 cells | 49,828 synthesized, 54,895 placed |
-| Starting utilization | at most 52% in the two-port outline | 51.88% (18,090.1 of 34,867.8 um2; two-port block 51.50%) |
+| Size | about 50,000 cells | 49,485 synthesized, 55,383 placed |
+| Starting utilization | at most 52% in the two-port outline | 51.77% (18,050.8 of 34,867.8 um2; two-port block 51.50%) |
 | Outline and pins | the two-port block's | die 36,506.8 um2; LEF equal to the two-port block's, 784 pins and 850 rectangles (`make grade-check-lef`) |
-| Hold-repair cells | stated | 1,373, of them 329 inside core_clk and 731 at ports |
-| SLVT share | at most 28% of cells | 6.27%; by unit from 0.7% (estimate output) to 13.4% (despreader) (`make grade-slvt-units`) |
-| Power, sustained workload at 833 ps, 3 mW per SRAM added | at most 48 mW at TT | 44.93 mW (22.20 mW in the SRAMs) |
-| Static IR drop | 3% per rail | VDD 0.78% (5.43 mV), VSS 0.81% (5.64 mV), with the assumed bump map |
-| Global-route overflow | none | none when routed again from scratch (`make grade-overflow`); 5 edges over the adjusted capacity at the routing stage (open, see Status) |
+| Spare cells | about 60 groups, each kind within about 20 um routed of every cell | 69 groups, 901 cells, 109.1 um2; 69 flip-flops on core_clk and 4 on lite_clk; largest reach 21.2 um (inverter), 18.7 to 21.0 um for the other kinds; all present, fixed, tied and on their trees at placement and in the final layout (`make grade-spares`) |
+| Revision field | `METAL_REV` reads 0, `ID` 0x4253_0102 | locked bench passes; four tie-low and tie-high pairs, fixed, each pair in one row; register unit proved equal to the released one (`make grade-units-proof`) |
+| Hold-repair cells | stated | 1,739, of them 294 inside core_clk, 731 at ports and 343 ahead of SRAM inputs |
+| SLVT share | at most 28% of cells | 6.24%; by unit from 1.0% (estimate output) to 12.7% (register block) (`make grade-slvt-units`) |
+| Power, sustained workload at 833 ps, 3 mW per SRAM added | at most 48 mW at TT | 45.50 mW (22.20 mW in the SRAMs) |
+| Static IR drop | 3% per rail | VDD 0.74% (5.14 mV), VSS 0.67% (4.67 mV), with the assumed bump map |
+| Global-route overflow | none | 1 edge over the adjusted capacity at the routing stage and 9 when routed again from scratch (`make grade-overflow`), all with free tracks (open, see Status) |
 | DRC, LVS | clean | 0 violations (76 of 378 windows), 0 opens, 0 shorts |
 | Coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 100% and 85% |
 | Equivalence | final netlist equal to the RTL | sign-off's equiv and `make equiv-final`; each changed unit proved equal to the released one (`make grade-units-proof`) |
-| Released configurations | final DEFs unchanged | `make released-digests`: d94bcd75437a4903, 6f5c814ca44e27f1, eb0116fee4b0d2b3 |
-| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (G5 with `--record`; G6 with `--release`, record 16 of 16) |
+| Scan outputs | driven from each chain's last flop | `make grade-scan-out`: 8 chains of 1,391 and 1,392 flops, 73 spares among them |
+| Released configurations | final DEFs and views unchanged | `make released-digests`: d94bcd75437a4903, 6f5c814ca44e27f1, eb0116fee4b0d2b3 and 21 views; the GDS named as not compared |
+| Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (G7 with `--record`; G8 with `--release`, record 16 of 16) |
 
 ## Building and testing
 
@@ -258,7 +283,7 @@ tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off and the floorplan and accumulator checks |
+| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off, the floorplan and accumulator checks, and the spare report and scan_out check of the placed layout with their failing cases |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt), the hold cells by class and stage (build/meerane_bse/hold_table.txt) and the worst path excerpts (build/meerane_bse/paths.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
@@ -271,8 +296,9 @@ tools/README.rst, which says which tool runs each step.
 | `make eco-start-test`, `make eco-stream-test` | the start check refusing a DEF with one cell moved; the digest comparison refusing an altered digest |
 | `make eco-check-library`, `make eco-overflow`, `make eco-power-option`, `make eco-picture` | the two-port block's and the ECO's views in one library; the overflow of both final layouts routed again; power with the option set; the picture of the cells added |
 | `make ... DESIGN=meerane_bse_1g2` | any of the shared targets for the speed grade, built from the copies that grade/grade.mk makes in build/meerane_bse_1g2/source |
-| `make grade-checks DESIGN=meerane_bse_1g2` | the speed grade's own checks, each with its failing case: file list, timing study by group, port registers after the tree and routed, SLVT by unit, the LEF against the two-port block's, starting utilization, one library with the two-port block |
-| `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs against their releases |
+| `make grade-checks DESIGN=meerane_bse_1g2` | the speed grade's own checks, each with its failing case: file list, timing study by group, port registers after the tree and routed, SLVT by unit, the LEF against the two-port block's, starting utilization, one library with the two-port block, the scan_out drivers, and the spare cells and revision pairs |
+| `make grade-spares`, `make grade-scan-out`, `make grade-spares-picture` | the spares and revision pairs against the insertion record, at placement and in the final layout, with the reach by kind; each scan_out traced to its chain's last flop; the picture of the spares |
+| `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs and hand-off views against their releases (`released-digests-test` shows it failing) |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
 uses and calls `make ci`.
@@ -285,5 +311,5 @@ uses and calls `make ci`.
 - doc/constraints.rst: the timing constraints by mode, clock and interface
 - doc/verification.rst: the reference model, the testbench and its runs
 - doc/design_review.rst: the review of the plan and where each case is tested
-- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst), its functional ECO (runs/functional_eco.rst) and the speed grade (runs/speed_grade.rst)
-- runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: F3 (release 1.5's ECO), R19 and D6 (release 1.4, whose layouts R20 and D7 rebuilt), R18 (release 1.3's layout, rebuilt at the head before 1.4) and D2 (the derivative's first full pass)
+- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst), its functional ECO (runs/functional_eco.rst), the speed grade (runs/speed_grade.rst) and its spare cells (runs/spare_cells.rst)
+- runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: G7 and G5 (the speed grade of releases 1.7 and 1.6), F3 (release 1.5's ECO), R19 and D6 (release 1.4, whose layouts R20 and D7 rebuilt), R18 (release 1.3's layout, rebuilt at the head before 1.4) and D2 (the derivative's first full pass)
