@@ -171,3 +171,16 @@ D5's final DEF (9aac62ba6d229883, 6f5c814ca44e27f1). R22 rebuilt release
 d94bcd75437a4903), and F5 F2's final DEF (eb0116fee4b0d2b3). Every project
 script that ``make signoff`` runs passed for each. G8, D9, R22 and F5 took
 35, 41, 35 and 46 minutes.
+
+In the same checkout ``make released-digests`` and
+``released-digests-test``, ``make grade-checks``, ``grade-pins``,
+``grade-units-proof`` and ``grade-units-proof-test`` passed. ``make
+grade-overflow`` routed both final layouts again from scratch: the speed
+grade's left 9 tracks on 9 edges over the adjusted capacity, as G7's, and
+the two-port block's released layout (R13's) 8 on 8, with its tightest area
+at the same channel mouth (x = 47.9 to 50.2 um).
+
+CI (``bash .ci/run`` with an empty HOME, six threads, clean clone of commit
+89024e2) ran the speed grade's spare report and ``scan_out`` check on the
+placed layout, each with its failing case, after the earlier items, and
+ended ``37 passed, 0 failed`` in 1,421 s.

@@ -55,7 +55,9 @@ Open items:
   tracks and with no violation after detailed routing. They stand beside
   the SRAM pins at the mouths of the north SRAM row's pin channels, where
   every M4 track carries a pin and the columns next to the pins reach
-  their capacity. Release 1.6 left 5 and none. Neither a full route after
+  their capacity. Release 1.6 left 5 and none, and the two-port block's
+  released layout, routed again from scratch in the release checkout,
+  leaves 8. Neither a full route after
   the repair, half-filled rows below the mouths, nor M4 at its whole
   capacity in the channels cleared both counts, and no floorplan or macro
   change was made (runs/spare_cells.rst).
