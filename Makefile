@@ -39,6 +39,8 @@ include tools/grade_units.mk
 -include $(FLOW_MAKE)
 -include tests/checks.mk
 include eco/eco.mk
+include eco/metal_rev1.mk
+include tools/metal_rev1.mk
 
 synth: $(NETLIST)
 
@@ -100,7 +102,13 @@ ECO_CI_STEPS := eco-front
 GRADE_CI_STEPS := grade-files grade-files-test grade-front synth place grade-utilization grade-utilization-test equiv early \
   check-floorplan check-accumulators check-accumulators-placed grade-spares grade-spares-test grade-scan-out \
   grade-scan-out-test
-GRADE_CI_VARIABLES := SPARE_STAGES=placed SPARE_TEST_STAGE=placed SCAN_OUT_NETLIST=build/meerane_bse_1g2/placed.v
+# The speed grade is laid out at 7 threads in CI, as for its release, so that
+# its metal revision finds release 1.7's final layout.
+GRADE_CI_VARIABLES := SPARE_STAGES=placed SPARE_TEST_STAGE=placed SCAN_OUT_NETLIST=build/meerane_bse_1g2/placed.v THREADS=7
+# the speed grade's metal revision: its patches with their lock, design and
+# bench, the mask list's cases, the start rebuilt to its final layout and
+# checked, the change list, the revision's stage and its spare check
+M1_CI_STEPS := m1-front mask-list-test m1-start m1-start-test m1-change-list m1-layout m1-spares m1-spares-test
 
 # make stops at the first step that fails, so reaching the end means all passed
 # The layout variables are exported, so the derivative's steps get their own
@@ -109,7 +117,8 @@ ci: $(CI_STEPS)
 	$(MAKE) --no-print-directory DESIGN=meerane_bse_p3 $(DERIVATIVE_CI_STEPS)
 	$(MAKE) --no-print-directory $(ECO_CI_STEPS)
 	$(MAKE) --no-print-directory DESIGN=meerane_bse_1g2 $(GRADE_CI_VARIABLES) $(GRADE_CI_STEPS)
-	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS) $(ECO_CI_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
+	$(MAKE) --no-print-directory THREADS=7 $(M1_CI_STEPS)
+	@echo "$(words $(CI_STEPS) $(DERIVATIVE_CI_STEPS) $(ECO_CI_STEPS) $(GRADE_CI_STEPS) $(M1_CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf build/$(DESIGN) build/signoff-front/$(DESIGN) build/signoff/$(DESIGN)
