@@ -207,7 +207,7 @@ m1-signoff: m1-start m1-source
 	$(MAKE) --no-print-directory $(M1_LAYOUT_VARS) signoff
 	$(MAKE) --no-print-directory m1-checks
 
-m1-checks: m1-change-list m1-changes-proof m1-changes-proof-test m1-spares m1-spares-test m1-mask-list m1-mask-list-test mask-list-test
+m1-checks: m1-change-list m1-changes-proof m1-changes-proof-test m1-spares m1-spares-test m1-mask-list m1-mask-list-test mask-list-test m1-overflow released-digests
 
 # A change list whose REPORT_OVERFLOW flag is kept by mask bit 1 must not be
 # proved equal (tools/metal_rev1.mk).
@@ -273,3 +273,27 @@ mask-list-test: scripts/mask_list.py tests/cases/mask_list_cases.py
 	$(call mask_case,truncated,2,^mask list: FAIL \(not compared\)$(comma) .*new.gds can.t be read); \
 	echo "mask list cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Release 1.7's speed grade is the revision's base, so its final DEF and
+# hand-off views join the released ones that must rebuild byte for byte
+# (make released-digests, in grade/grade.mk).
+RELEASED_DEFS += build/meerane_bse_1g2/final.def:9aa6f345e8599727
+RELEASED_VIEWS += build/meerane_bse_1g2/views/meerane_bse_1g2.lef:8248beb17307872e \
+  build/meerane_bse_1g2/views/meerane_bse_1g2_ss.lib:0e14de556c409edf \
+  build/meerane_bse_1g2/views/meerane_bse_1g2_ff.lib:a5989334677cec5e \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.v:1edbad46ce7f2154 \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.spef:3219db77266b8a81 \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.func.sdc:1ae5033404faaaad \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.scan.sdc:9b05ec89474aef6c
+RELEASED_TIMED += build/meerane_bse_1g2/views/meerane_bse_1g2.gds
+
+# global-route overflow of release 1.7's and the revision's final layouts,
+# each routed again from scratch in a session that saves nothing
+.PHONY: m1-overflow
+m1-overflow:
+	@for folder in $(M1_START_DIR) $(M1_BUILD); do \
+	  echo "$$folder:"; \
+	  LOAD_DB=$$folder/final.odb SPEF_FILE=$$folder/final.spef DESIGN=$(M1_BASE) \
+	    SDC_FILE=constraints/$(M1_BASE).flow.sdc CONGESTION_REPORT=$$folder/reports/overflow.congestion.rpt \
+	    $(call overflow,$$folder); \
+	done
