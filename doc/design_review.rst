@@ -25,6 +25,10 @@ the statement of work, the plan and a description of the change, added rows
 S8 to S15. A review of the plan for spare cells and a metal-programmable
 revision in the speed grade (release 1.7), given the statement of work,
 that plan and the released speed grade's figures, added rows SP1 to SP6.
+A review of the plan for metal revision 1 of the speed grade (release 1.8),
+given the statement of work, that plan, the released register unit and
+documents and the sign-off command's notes on frozen layouts and ECOs,
+added rows M1 to M4.
 Each row below was shown by a failing case, and the fix is part of the
 specification, or for rows E1 and E2 of the ECO's flow and sign-off
 configuration, and for the speed grade's rows of the files that they name. The last column names the bench run or layout run that
@@ -846,3 +850,61 @@ lists them.
        the final layout.
      - ``make grade-spares`` (reach by kind) and ``grade-spares-test`` (a
        bar of 1 um fails), in runs G7 and G8
+   * - M1
+     - An incremental route moves wiring that the change does not touch.
+       The router also moves neighbouring wires and clock trunks, whatever
+       their wire type or untouchable mark. The change lies in the register
+       block's tiles, where the ``lite_clk`` tree ends, so a moved trunk
+       shifts ``lite_clk`` against the ``core_clk`` leaves on crossing
+       paths that already took 73 hold cells, with +7.3 ps of hold at FF.
+       No cell may be added, so a hold miss on an unchanged path has no
+       mend, and neither the kept clock tree (cells, places, sinks) nor the
+       grid's layers would show it.
+     - serious
+     - The change's nets are routed alone in a session from the patched
+       DEF, with every other net held as special wiring, and their wiring
+       is spliced into the patched DEF. The final DEF is compared with the
+       start net by net. A goal holds the nets rerouted to the change
+       list's 44, and the frozen layers are every layer above M5.
+     - the stage's net-by-net comparison in ``make m1-layout``, sign-off's
+       frozen item with its goals and hold at FF in both modes in runs MR2
+       and MR3, and ``make m1-mask-list``
+   * - M2
+     - The stage cannot reconnect untouchable cells. In release 1.7's
+       database the spare gates, tie-lows, tie nets and revision pairs are
+       untouchable, and no pin of an untouchable cell can be connected, so
+       cutting a spare input from its tie net or moving bit 28's load to
+       its tie-high is refused.
+     - minor
+     - The stage releases exactly the change list's cells and nets,
+       reconnects them, marks them again and compares every pin of every
+       other spare and revision cell with the start.
+     - the stage's log in ``make m1-layout`` and ``make m1-spares``
+   * - M3
+     - Release 1.7's spare check fails on revision 1 by construction. It
+       fails where a spare input is off its tie net, a spare output has a
+       load or a revision pair is not tie-low loaded and tie-high unloaded,
+       and revision 1 does all three.
+     - minor
+     - Revision 1 has its own check, which reads the committed change list,
+       requires exactly its connections, bit 28's turned pair included,
+       holds every other spare to release 1.7's rules and gives the reach
+       of each kind that is left. Release 1.7's check stays as it is for
+       the base.
+     - ``make m1-spares`` and ``m1-spares-test``, in CI and in runs MR2 and
+       MR3
+   * - M4
+     - A mask enabled by the clear level loads one ``lite_clk`` cycle late.
+       A ``STATUS`` write taken in the cycle that ends at L2 sets the level
+       from L2 to L3 and the flags clear at L3. A mask enabled by the
+       level's output loads at L3, from data that the master no longer
+       drives, so after ``CLEAR_STATUS`` (mask 1111) a write of 0x1 clears
+       all four flags.
+     - minor
+     - The mask loads from the write data's bits 3:0 (all ones for
+       ``CLEAR_STATUS``) on the edge that sets the clear level, under the
+       same condition as its next value, and holds until the next clear
+       command.
+     - the patched bench's ``+test=status_clear`` (partial clears after
+       ``CLEAR_STATUS``), on the RTL and on the final netlist in runs MR2
+       and MR3

@@ -978,6 +978,38 @@ all    11,132
 is unchanged. Software that compares the whole of ``STATUS`` with a value
 must mask bits 31:28, or it will fail on a metal revision.
 
+Revision 1 (release 1.8)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 of ``meerane_bse_1g2`` changes the metal and via layers of
+release 1.7 to make the sticky flags of ``STATUS`` write-one-to-clear
+(interface, section Revision 1 of the speed grade; specification, section
+Metal revision 1). The macro keeps its name, cells, places, pins, outline,
+clocks, port budgets and power budget. Its LEF is release 1.7's, byte for
+byte, so a floorplan of the SoC built with release 1.7 takes revision 1
+unchanged, and the notes above hold for it.
+
+The SoC replaces these views with revision 1's: the netlist (26 spare cells
+now join functional nets, and four spare ``lite_clk`` flip-flops hold the
+clear mask in their scan chains, whose lengths and polarities are
+unchanged), the Liberty models at SS and FF, the SPEF and the GDS. In the
+models the AXI4-Lite write inputs gain paths through the change to the clear
+level and the mask registers. The SDC of both modes is unchanged.
+
+A metal revision orders only the masks of the layers that changed. ``make
+m1-mask-list`` compares the two GDS files and gives V1, M2, V2, M3, V3, M4,
+V4 and M5. Every base layer, M1, and every layer from V5 up, the grid's
+M6 to M9 included, equal release 1.7's, and no cell moved.
+
+Software tells revision 1 from the base by ``STATUS`` bits 31:28
+(``METAL_REV``): 0 in release 1.7, 1 in revision 1. ``ID`` is
+``0x4253_0102`` in both. On revision 1, software clears the flags that it
+has handled by writing them back to ``STATUS`` with byte strobe 0, and a
+flag set after its read stays set. ``CLEAR_STATUS`` still clears all four.
+Software written for release 1.7 runs unchanged, since it never writes
+``STATUS``. Software that compares the whole of ``STATUS`` must mask bits
+31:28, as release 1.7's notes ask.
+
 What was not checked
 --------------------
 

@@ -106,7 +106,13 @@ Case                             Outcome
 address not in the map           ``SLVERR`` (2'b10), reads return 0, writes
                                  change nothing
 address not a multiple of 4      as an address not in the map
-write to ``ID`` or ``STATUS``    ``OKAY``, nothing changes
+write to ``ID``                  ``OKAY``, nothing changes
+write to ``STATUS``              ``OKAY``; nothing changes in ``meerane_bse``,
+                                 ``meerane_bse_p3`` and release 1.7 of
+                                 ``meerane_bse_1g2``; in its revision 1 the
+                                 sticky flags whose bits are 1 are cleared
+                                 when ``s_axil_wstrb[0]`` is high (section
+                                 Speed grade)
 read of ``COMMAND``              ``OKAY``, returns 0
 read and write of one register   the read returns the value before the write
 taken in the same cycle
@@ -260,10 +266,45 @@ the other configurations.
 ======== ============ ====== ============ ====== ===================================================
 Address  Register     Bits   Field        Access Meaning
 ======== ============ ====== ============ ====== ===================================================
-0x010    STATUS       31:28  METAL_REV    RO     revision of the metal layers, 0 in this release
+0x010    STATUS       31:28  METAL_REV    RO     revision of the metal layers: 0 in release 1.7,
+                                                 1 in revision 1 (release 1.8)
 ======== ============ ====== ============ ====== ===================================================
 
 No write or reset changes ``METAL_REV``. Only a metal revision of the speed
 grade changes it. ``ID`` keeps ``0x4253_0102``, so software that derives
 ``PORTS`` from ``ID`` is unaffected. In ``meerane_bse`` and
 ``meerane_bse_p3`` bits 31:28 of ``STATUS`` read 0.
+
+Revision 1 of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 1 the four sticky flags of ``STATUS`` are write-one-to-clear.
+``METAL_REV`` reads 1, and every other field and address is as in release
+1.7.
+
+====== ================== ======= ===============================================
+Bit    Field              Access  Write in revision 1
+====== ================== ======= ===============================================
+0      REPORT_OVERFLOW    RW1C    1 clears the flag, 0 leaves it
+1      SUBBAND_DROPPED    RW1C    1 clears the flag, 0 leaves it
+2      LENGTH_ERROR       RW1C    1 clears the flag, 0 leaves it
+3      STRAY_BEAT         RW1C    1 clears the flag, 0 leaves it
+8      TABLE_VALID        RO      ignored
+31:28  METAL_REV          RO      ignored, reads 1
+====== ================== ======= ===============================================
+
+A write clears flags only when ``s_axil_wstrb[0]`` is high, and the other
+bits of the write are ignored. ``CLEAR_STATUS`` still clears all four. A
+clear by either command acts in the same core cycle, and a flag whose event
+comes in that cycle stays set. Let the write be taken on the ``lite_clk``
+edge at core edge k: the flags read 0 from core edge k + 2, and a read taken
+on the ``lite_clk`` edge at k + 4 or later returns them cleared. A read
+taken at k or k + 2 returns the flags as they were before the write. A
+master that issues its read after it has taken the write response reads at
+k + 4 at the earliest, so it always sees the clear.
+
+Software of revision 1 reads ``STATUS``, handles the flags that it finds and
+writes the same value back to ``STATUS``. A flag set between the read and
+the write keeps its value, since its bit in the write is 0. Software written
+for the base never writes ``STATUS``, so it runs unchanged on revision 1,
+and it can tell the two apart by ``METAL_REV``.

@@ -1899,3 +1899,228 @@ a wrong cell in the record, an unknown cell and an unparsed line), on a
 missing record, and on a reach bar of 1 um. ``make grade-scan-out`` (section
 Checks of the drop-in) checks each chain's tail with the spare flip-flops
 in the chains.
+
+Metal revision 1
+----------------
+
+Revision 1 of ``meerane_bse_1g2`` (release 1.8) makes the four sticky flags
+of ``STATUS`` write-one-to-clear and sets ``METAL_REV`` to 1. It is a change
+of the metal and via layers of release 1.7's layout: no cell is added,
+removed, moved or resized, and the logic is made from spare cells. Release
+1.7 remains the base, and its files are unchanged. The register unit and the
+testbench of revision 1 are patches in ``eco/`` that make applies to copies
+(``make m1-source``).
+
+Function
+~~~~~~~~
+
+With ``CLEAR_STATUS`` alone, software reads ``STATUS``, handles the flags
+that it finds and then clears all four. A flag that is set between the read
+and the command is lost. In revision 1 software writes back to ``STATUS``
+the flags that it read, and only those are cleared.
+
+A write to ``STATUS`` with ``s_axil_wstrb[0]`` high clears each of
+``REPORT_OVERFLOW``, ``SUBBAND_DROPPED``, ``LENGTH_ERROR`` and
+``STRAY_BEAT`` whose bit in ``s_axil_wdata[3:0]`` is 1 and leaves the others.
+Bits 31:4 of the write are ignored, and a write with ``s_axil_wstrb[0]`` low
+changes nothing. The response is ``OKAY`` in every case. ``CLEAR_STATUS``
+keeps its meaning. ``TABLE_VALID``, ``ID`` and every other address keep
+theirs, and ``METAL_REV`` reads 1.
+
+Both commands raise the one clear level of section Clocks, so a clear by a
+write to ``STATUS`` acts in the same core cycle as ``CLEAR_STATUS``. Let the
+write be taken on the ``lite_clk`` edge at core edge k. The level is high
+from k to k + 2, the clear pulse is high from k + 1 to k + 2, and the
+flags that the write clears read 0 from core edge k + 2. A flag whose event
+comes in the core cycle that ends at k + 2 stays set, as it does with
+``CLEAR_STATUS``. The view that ``lite_clk`` reads takes the flags at
+k + 3, so a read taken on the ``lite_clk`` edge at k + 4 or later returns
+the cleared flags. That is the first read that a master can issue after it
+has taken the write response.
+
+The mask is four ``lite_clk`` registers. They load on the edge that raises
+the clear level, under the same condition as the level's next value: from
+``s_axil_wdata[3:0]`` for a write to ``STATUS``, and with all ones for
+``CLEAR_STATUS``. They hold until the next clear command, so the mask is
+stable in the core cycle of the pulse. The mask has no reset, since no
+clear pulse comes before its first load. A mask loaded from the level's
+output would load one ``lite_clk`` cycle late, from write data that the
+master no longer drives, so a partial clear after ``CLEAR_STATUS`` would
+clear all four flags (design review, row M4).
+
+Change list
+~~~~~~~~~~~
+
+The patched register unit, synthesized with release 1.7's settings, differs
+from release 1.7's synthesized netlist in six register cones: the four
+sticky flags, the clear level and the four new mask registers (``make
+m1-synth``, then the functional ECO's cone comparison, found 33 cells and 4
+registers). The change is mapped by hand onto the spare kinds in
+``eco/metal_rev1_gates.txt``, with the nets of the start that already carry
+a term of the new logic. ``scripts/change_list.py`` assigns each gate to the
+nearest free spare of its kind, improves the choice by moves and swaps that
+shorten the change's nets, and writes ``eco/metal_rev1_changes.tsv``: a row
+for each of the 78 pins whose net changes. ``make m1-change-list`` writes it
+again and compares it with the committed file.
+
+================= ====== ================== ===== ===================================================
+Gate              Kind   Spare              Tile  Function
+================= ====== ================== ===== ===================================================
+status_word       NOR2   spare_03_06_nor1   03_06 a register write to a word not above ``STATUS``
+status_write_n    NAND2  spare_03_06_nand1  03_06 no write to ``STATUS`` (``s_axil_awaddr[4]`` high)
+strobe_n          NAND2  spare_03_06_nand0  03_06 byte strobe 0 low or ``lite_reset``
+status_clear      NOR2   spare_03_06_nor0   03_06 a clearing write to ``STATUS``
+clear_load_n      NOR2   spare_03_05_nor1   03_05 neither command raises the clear level
+clear_load        INV    spare_03_06_inv0   03_06 the clear level's next value, and the mask load
+data0_n           INV    spare_03_06_inv1   03_06 ``s_axil_wdata[0]`` inverted
+mask0_next        AOI22  spare_03_06_aoi0   03_06 next value of mask bit 0
+mask0             flop   spare_03_06_lite0  03_06 mask bit 0
+data1_n           INV    spare_02_06_inv0   02_06 ``s_axil_wdata[1]`` inverted
+mask1_next        AOI22  spare_03_05_aoi0   03_05 next value of mask bit 1
+mask1             flop   spare_03_05_lite1  03_05 mask bit 1
+data2_zero        NOR2   spare_02_06_nor0   02_06 a write to ``STATUS`` with bit 2 low
+mask2_next        OAI22  spare_03_06_oai0   03_06 next value of mask bit 2
+mask2             flop   spare_03_06_lite1  03_06 mask bit 2
+data3_zero        NOR2   spare_02_06_nor1   02_06 a write to ``STATUS`` with bit 3 low
+mask3_next        OAI22  spare_03_05_oai0   03_05 next value of mask bit 3
+mask3             flop   spare_03_05_lite0  03_05 mask bit 3
+clear0 to clear3  NOR2   spare_03_05_nor0,  03_05, the clear pulse and mask bit i
+                         spare_02_05_nor0,  02_05,
+                         spare_02_05_nor1,  02_05,
+                         spare_04_05_nor1   04_05
+keep0 to keep3    INV    spare_03_05_inv1,  03_05, flag i keeps its value
+                         spare_02_05_inv1,  02_05,
+                         spare_02_05_inv0,  02_05,
+                         spare_03_05_inv0   03_05
+================= ====== ================== ===== ===================================================
+
+The start nets that the change reads are the write decode's ``_021160_``
+(word above ``STATUS``) and ``_021154_`` (no register write), the input
+buffers' outputs of ``s_axil_awaddr[4]``, ``s_axil_wstrb[0]`` and
+``s_axil_wdata[3:0]``, ``lite_reset`` inverted (``net794``), the
+``CLEAR_STATUS`` level's next value after its hold buffer (``net5354``),
+and ``clear_pulse`` inverted, the pulse register's ``QN`` (``_011005_``).
+Each mask register is a spare ``lite_clk`` flip-flop that keeps its scan
+input and its place in its chain. Its ``D`` leaves the tie net for the
+mask's next value, and its ``QN``, the net that already feeds the next scan
+input, gains the two functional loads. The mask holds its true value, so
+``QN`` is the mask inverted, which the AOI22 and OAI22 forms and the NOR2 of
+each flag take as it is.
+
+Nets cut and joined. The clear level register's ``D`` moves from
+``net5354`` to ``clear_load``. Pin ``A3`` of the four ``AO32`` gates that
+form the flags' next values (``_077057_`` to ``_077060_``) moves from
+``_011005_`` to ``keep0`` to ``keep3``. Each used spare input leaves its
+group's tie net. Bit 28's read-multiplexer load moves from the tie-low to
+the tie-high of its pair, and the tie-low takes over the tie-high's former
+net ``_025935_``, which nothing reads. The change has 44 nets: 22 new,
+the 5 tie nets that lose inputs, the 4 scan nets that gain loads,
+``revision_bit`` of bit 28 and ``_025935_``, and 11 functional nets that
+gain or lose a pin.
+
+Gates left in place. Every start gate of the six cones stays in use, so no
+output is cut. The hold buffer ``hold5353`` and the ``AND4`` before it still
+form the ``CLEAR_STATUS`` term, which now feeds ``clear_load_n``. The
+``AO32`` gates keep their function with ``keep`` in place of the inverted
+pulse. Bit 28's tie-low is the only start cell left driving a net that
+nothing reads.
+
+Spares left
+~~~~~~~~~~~
+
+The change takes 26 of the 901 spares: 7 inverters, 2 NAND2, 9 NOR2, 2
+AOI22, 2 OAI22 and the 4 ``lite_clk`` flip-flops. No ``lite_clk`` spare is
+left, so a later change that needs a ``lite_clk`` register must take one
+from the register block's own logic or restructure it. Every group outside
+tiles 02_05, 02_06, 03_05, 03_06 and 04_05 is whole.
+
+===== ============================================== ==================================
+Tile  Taken                                          Left
+===== ============================================== ==================================
+02_05 inv0, inv1, nor0, nor1                         buf, nand (2), aoi, oai, xor,
+                                                     xnor, flop
+02_06 inv0, nor0, nor1                               inv1, buf, nand (2), aoi, oai,
+                                                     xor, xnor, flop
+03_05 inv0, inv1, nor0, nor1, aoi, oai, lite0, lite1 buf, nand (2), xor, xnor, flop
+03_06 inv0, inv1, nand0, nand1, nor0, nor1, aoi,     buf, xor, xnor, flop
+      oai, lite0, lite1
+04_05 nor1                                           inv (2), buf, nand (2), nor0, aoi,
+                                                     oai, xor, xnor, flop
+===== ============================================== ==================================
+
+The reach of what is left, as routed distance from every standard cell to
+the nearest spare of each kind (``make m1-spares`` on the final layout):
+inverter 25.35 um, buffer 20.95, NAND2 20.33, NOR2 32.51, AOI22 25.06,
+OAI22 25.00, XOR2 18.74, XNOR2 18.71, ``core_clk`` flip-flop 19.47 and
+tie-low 20.22. The four kinds over release 1.7's bar of 22 um are those
+emptied in the register block's tiles, and their farthest cells lie there.
+Revision 1's check holds the reach to 33 um.
+
+Layout stage
+~~~~~~~~~~~~
+
+``make m1-layout`` rebuilds release 1.7's speed grade and stops unless its
+final DEF has the SHA-256 prefix 9aa6f345e8599727. The revision's stage then
+runs on that database in four steps.
+
+1. Reconnect (``eco/metal_rev1_stage.tcl``). The spares, tie nets and
+   revision pairs are untouchable, and no pin of an untouchable cell can be
+   connected, so exactly the change list's cells and nets are released, each
+   row's cell, master and start net are checked, the pins are moved and the
+   marks are set again. The stage then compares every pin of every spare and
+   revision cell with the start and stops on any change outside the list
+   (design review, row M2). The wiring of the 21 start nets of the change
+   that have any is removed.
+2. Route (``eco/metal_rev1_route.tcl``). The router moves wires of ordinary
+   nets that stand in its way, whatever their wire type or untouchable
+   mark. In a session opened from the patched DEF, every net outside the
+   change is therefore made special, with its shapes as special wires, and
+   only the change's 44 nets are routed, on M2 to M5. Special wires lose
+   the clock nets' doubled spacing, so each metal shape of a clock net is
+   ringed by an obstruction as wide as the extra spacing (design review,
+   row M1).
+3. Splice (``scripts/def_splice.py``). The change's nets are copied from the
+   routing session into the patched DEF. Nothing else is taken from that
+   session.
+4. Final (``eco/metal_rev1_final.tcl``). The spliced DEF is read into a new
+   session with the marks of step 1, and the final database, DEF, netlist
+   and SPEF are written. The stage stops on a routing DRC, a wire inside a
+   clock net's spacing, a wiring fault or an antenna violation. The final
+   DEF is then compared with the start net by net, and every net outside
+   the change, the components and the special nets must be equal.
+
+No cell is added, removed, moved or resized, fillers included. A hold or
+slew miss on a change net would be mended with a spare buffer or by its
+route, and none arose.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change's wiring lies on M1 to M5 with the vias between them, and every
+layer from V5 up is unchanged, the grid's M6 to M9 included. ``make
+m1-mask-list`` compares release 1.7's GDS with revision 1's layer by layer,
+on the flattened shapes. It fails when a base layer (every layer outside the
+metal stack M1 to V9, among them the fins, gates, active, local
+interconnect and ``V0``) or a layer of the frozen table differs, or when a
+cell moves. The masks that revision 1 orders are those of the layers that
+changed.
+
+===== ==================
+Layer Changed polygons
+===== ==================
+V1    254
+M2    191
+V2    231
+M3    213
+V3    202
+M4    203
+V4    253
+M5    117
+===== ==================
+
+M1 and its pins are unchanged, because the spares' pins are reached from
+M2 through ``V1``. ``make m1-mask-list-test`` shows the comparison failing
+on a copy of release 1.7's GDS with one spare inverter moved by one site,
+and ``make mask-list-test`` on small written layouts with a moved cell, a
+changed gate shape, a base layer present in one file only, a changed frozen
+layer, an unnamed layer and a truncated file.

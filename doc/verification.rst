@@ -387,6 +387,52 @@ equivalence of the final netlist with the speed grade's RTL is proved by
 sign-off's equiv and by ``make equiv-final``. No simulation compares the
 changed units with the released ones, since the checker decided both.
 
+Metal revision 1 of the speed grade
+-----------------------------------
+
+Revision 1 (specification, section Metal revision 1) is verified with a copy
+of the bench and model that ``eco/metal_rev1_bench.patch`` changes, applied
+by ``make m1-source``. The model reads ``METAL_REV`` as 1 on every
+``STATUS`` read and treats a write to ``STATUS`` with byte strobe 0 as a
+clear of the flags whose bits are 1, in the same window as
+``CLEAR_STATUS``. Every run of the speed grade passes on the copy, and one
+run is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``status_clear``
+     - Four flags are set by short DMRS symbols while the first report is
+       held. Each of the 16 masks is written to ``STATUS`` with all four set,
+       with random upper strobes and random or all-ones bits 31:4, and only
+       the masked flags clear. The eight strobe values with bit 0 low and a
+       write of ``0xFFFF_FFF0`` clear nothing. ``CLEAR_STATUS`` after a
+       partial clear clears all four, and partial clears of 0x1 and 0x2
+       after ``CLEAR_STATUS`` clear only their flags (design review, row
+       M4). A flag set after the read and before the clearing write stays
+       set. A stray beat taken one edge before to two edges after the write
+       of each command shows the clear acting in the same core cycle for
+       both, and the beat whose event lands in that cycle keeps its flag.
+       Reads taken with the write and two, four and six core edges after it
+       show the cleared flags from k + 4 on. ``ID`` and ``METAL_REV`` are
+       read.
+
+The copy fails on release 1.7's register unit (88 failed checks, the first
+``STATUS 00000000, the test expects 10000000`` on the ``METAL_REV`` read).
+Hand-made mutants of the patched unit were each caught by
+``status_clear``: the mask loaded one ``lite_clk`` cycle late, mask bits 2
+and 3 swapped, strobe 0 ignored, a ``STATUS`` write clearing all four, the
+mask taken from bits 7:4 as well, the clear winning over the stray beat's
+event, and the clear one core cycle late. A "clear wins" mutant on
+``REPORT_OVERFLOW`` is not caught, because only the stray beat's event can
+be placed to the cycle by the bench; the other flags share its RTL
+expression. The sweep assumes that a stray beat reaches ``STRAY_BEAT`` two
+core edges after it is taken, which was measured on the RTL and is not a
+stated figure.
+
 Running the bench
 -----------------
 
