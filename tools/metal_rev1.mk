@@ -18,3 +18,13 @@ m1-changes-proof-test-run: $(M1_BUILD)/proof/bad.v $(NETLIST)
 	  else \
 	    echo "change list proof test: the damaged list was not rejected (exit $$status)"; exit 1; \
 	  fi; }
+
+ifdef M1_START
+# The revision's final netlist against the patched RTL. As in the change
+# list's proof, eqcheck pairs the spare flip-flops with the mask registers
+# only under the registers' names, so equiv-final reads a copy with those
+# names (EQUIV_FINAL_NETLIST, set in eco/metal_rev1.mk), in which every pin
+# of the change list must already stand on its new net.
+$(RESULTS)/final_named.v: $(RESULTS)/final.v $(M1_CHANGES) scripts/apply_change_list.py
+	python3 scripts/apply_change_list.py $(M1_CHANGES) $< $@ --applied $(M1_REGISTERS)
+endif

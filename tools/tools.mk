@@ -89,7 +89,10 @@ endef
 equiv: $(RESULTS)/placed.v $(NETLIST)
 	$(call equiv_proof,$<,$(EQUIV_ROOT)/equiv)
 
-equiv-final: $(RESULTS)/final.v $(NETLIST)
+# a metal revision names a copy of the final netlist here (tools/metal_rev1.mk)
+EQUIV_FINAL_NETLIST ?= $(RESULTS)/final.v
+
+equiv-final: $(EQUIV_FINAL_NETLIST) $(NETLIST)
 	$(call equiv_proof,$<,$(EQUIV_ROOT)/equiv_final)
 
 # The placed netlist with one AND gate turned into an OR gate must be proved
