@@ -433,6 +433,18 @@ expression. The sweep assumes that a stray beat reaches ``STRAY_BEAT`` two
 core edges after it is taken, which was measured on the RTL and is not a
 stated figure.
 
+Sign-off's mutants on the patched RTL (run MR1 in the working tree, the
+draw of the record run being the same) left two control survivors, both
+in logic that revision 1 does not change. Number 98 gives the ``RESTART``
+edge detector's previous value the inverse of the command level in core
+reset, and number 99 resets ``lite_phase`` to 1. They are the mutants 97
+and 98 of the three-port draw 1 in the table above, with the same status:
+the command may act 0 to 8 cycles after its handshake, and a read sees the
+flags one core cycle later, which the model's windows absorb. Each was
+written into the patched unit by hand and passed ``status_clear``,
+``config``, ``resets`` and ``reset_phases`` in Verilator. No run of the
+bench tells them from the design, and none was added.
+
 Running the bench
 -----------------
 

@@ -88,7 +88,8 @@ m1-changes-proof: m1-source $(M1_BUILD)/proof/patched.v
 # The revision's folder runs the speed grade's flow copy with its stage rules
 # left out, since its final layout comes from the start's by the stage below.
 M1_FLOW_MAKE := $(M1_BUILD)/source/flow/flow_m1.mk
-M1_LAYOUT_VARS = $(M1_VARS) FLOW_MAKE=$(M1_FLOW_MAKE) M1_START=$(M1_START_DIR)
+M1_LAYOUT_VARS = $(M1_VARS) FLOW_MAKE=$(M1_FLOW_MAKE) M1_START=$(M1_START_DIR) \
+  EQUIV_FINAL_NETLIST=$(M1_BUILD)/final_named.v
 
 $(M1_FLOW_MAKE): $(M1_BUILD)/source/flow/flow.mk
 	sed 's|^ifndef ECO_START$$|ifndef M1_START|' $< > $@.new
@@ -297,3 +298,13 @@ m1-overflow:
 	    SDC_FILE=constraints/$(M1_BASE).flow.sdc CONGESTION_REPORT=$$folder/reports/overflow.congestion.rpt \
 	    $(call overflow,$$folder); \
 	done
+
+# the revision's cells and nets in its final layout; doc/metal_rev1.png is a
+# copy reduced to 640 pixels
+.PHONY: m1-picture
+m1-picture: $(M1_BUILD)/final.def $(M1_CHANGES) eco/metal_rev1_picture.tcl
+	@mkdir -p $(M1_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(M1_BUILD)/source/flow DEF_FILE=$< ECO_CHANGES=$(M1_CHANGES) \
+	  IMAGE=$(M1_BUILD)/metal_rev1.png $(OPENROAD) -exit eco/metal_rev1_picture.tcl > $(M1_BUILD)/logs/picture.log 2>&1 \
+	  || (tail -n 30 $(M1_BUILD)/logs/picture.log; exit 1)
+	@grep '^revision picture' $(M1_BUILD)/logs/picture.log

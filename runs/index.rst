@@ -8,8 +8,9 @@ figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
 that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
 of the three-port derivative ``meerane_bse_p3``, runs F1 to F3 of its
-functional ECO ``meerane_bse_p3_r16``, runs G1 to G8 of the speed grade
-``meerane_bse_1g2``, and every other run is of the two-port block. The trial layouts T1 to T12 of the derivative, made in
+functional ECO ``meerane_bse_p3_r16``, runs G1 to G9 of the speed grade
+``meerane_bse_1g2``, runs MR1 to MR3 of its metal revision 1
+(``meerane_bse_1g2_m1``), and every other run is of the two-port block. The trial layouts T1 to T12 of the derivative, made in
 the working tree, are listed in the run record "Derivative closure" and not
 here.
 
@@ -681,3 +682,27 @@ here.
      - 66,703
      - 45,350 (die)
      - Spare cells and revision field
+   * - MR1
+     - f3f6832 (working tree)
+     - metal revision 1 on release 1.7's rebuilt layout, ``make
+       m1-signoff``; every item passed but ``record``
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - 3 tracks on 3 edges, routed again from scratch (G7: 9)
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Metal revision 1 of the speed grade
+   * - MR2
+     - e6953fe
+     - the record run of revision 1 on a clean clone, ``--record``;
+       MR2_ROW
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - 3 tracks on 3 edges, routed again from scratch
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Metal revision 1 of the speed grade

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Apply a metal revision's change list to a flat Verilog netlist.
 
-Usage: apply_change_list.py CHANGES.tsv IN.v OUT.v [--register GATE=NAME ...]
+Usage: apply_change_list.py CHANGES.tsv IN.v OUT.v [--register GATE=NAME ...] [--applied]
 
 Each row moves one pin of one instance from its start net to its new net.
 A row whose instance, cell or start net differs from the netlist is a
-finding. --register gives the spare flip-flop that a row's gate column names
+finding. With --applied the netlist is one that the change has reached
+already: each pin must be on its new net, and only the names change. --register gives the spare flip-flop that a row's gate column names
 the name of the register that it implements, for a checker that pairs
 registers by name. Exit 1 on a finding, 2 when an input can't be read.
 """
@@ -43,6 +44,9 @@ def read_changes(path):
 def main():
     arguments = sys.argv[1:]
     registers = {}
+    applied = "--applied" in arguments
+    if applied:
+        arguments.remove("--applied")
     while "--register" in arguments:
         position = arguments.index("--register")
         gate, _, register = arguments[position + 1].partition("=")
@@ -77,8 +81,9 @@ def main():
             if master != row["master"]:
                 findings.append(f"{name}: cell {master}, the list says {row['master']}")
             start = pins.get(row["pin"], "-") or "-"
-            if start.strip() != verilog_name(row["start_net"]).strip() and not (start == "-" and row["start_net"] == "-"):
-                findings.append(f"{name}/{row['pin']}: on {start}, the list says {row['start_net']}")
+            expected = row["net"] if applied else row["start_net"]
+            if start.strip() != verilog_name(expected).strip() and not (start == "-" and expected == "-"):
+                findings.append(f"{name}/{row['pin']}: on {start}, the list says {expected}")
             if row["net"] == "-":
                 pins[row["pin"]] = ""
             else:

@@ -1,0 +1,141 @@
+Metal revision 1 of the speed grade
+===================================
+
+Revision 1 makes the sticky flags of ``STATUS`` write-one-to-clear in
+``meerane_bse_1g2`` by a change of the metal and via layers of release
+1.7's layout (specification, section Metal revision 1). Every layout here
+ran at seven threads, and each rebuilt release 1.7's final DEF
+(9aa6f345e8599727) before the revision's stage ran.
+
+Change list
+-----------
+
+The patched register unit, synthesized with the speed grade's copy of the
+synthesis script, has 49,548 cells and 11,063 registers against release
+1.7's 49,492 and 11,059. The functional ECO's cone comparison
+(``scripts/eco_diff.py``) between the two synthesized netlists found six
+changed sinks and 33 new cells in the library's full set (``OA331``,
+``AO332``, ``AND5`` among them), none of which a spare group holds. The
+logic was therefore mapped by hand onto the spare kinds over nets of the
+start (``eco/metal_rev1_gates.txt``): 22 gates and the four ``lite_clk``
+spare flip-flops. The first assignment, gate by gate in the file's order,
+put the two halves of flag 3's clear 37 um apart (04_05 and 02_05), so the
+generator now improves the assignment by moves and swaps that shorten the
+change's nets. The first list left bit 28's tie-low with no net, and the
+tie-high's own start net ``_025935_`` with no pin, so the tie-low now takes
+that net over.
+
+``make m1-changes-proof`` applies the list to release 1.7's final netlist
+and proves the result against the patched RTL. With the spare flip-flops
+under their own names the checker found no partner for them and ended
+undecided. With the mask registers' names in the proof's copy it gave
+EQUIVALENT in 1 minute. A list whose first flag is kept by mask bit 1 ends
+undecided, which the proof takes as a failure (tools/README.rst).
+
+Trial of the logic items
+------------------------
+
+Before any routing, the list was written into a copy of the start's DEF
+(connections only) and sign-off's logic items ran on it with an ``--out``
+of their own::
+
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  frozen       17 of 17 items passed, 138 s
+    PASS  rtl          7 of 7 items passed
+
+Sign-off's equiv and rtl items paired the spare flip-flops with the mask
+registers by their own handling of renamed registers, so no instance takes
+a register's name and the frozen item counts no rename. No ``except`` entry
+and no listing were needed. The structure item counts the bit-28 tie-low's
+unread net as it counted the tie-high's in release 1.7.
+
+The stage
+---------
+
+The reconnect step released 28 cells and 6 nets from their untouchable
+mark, moved 78 pins and marked them again, and found no other spare or
+revision pin changed. The routing session held 62,274 nets with 1,020,532
+shapes as special wiring and routed the change's 44 nets. The first route
+on M2 to M5 put a new wire inside the doubled spacing of ``lite_clk``'s
+trunk, which the router no longer saw once the trunk was special wiring;
+the final step caught it. Each shape of a clock net is now ringed by an
+obstruction as wide as the extra spacing (3,048 of them), and the route is
+clean. Routing on M2 to M7 used M6; M2 to M5 was kept, since the removed
+wiring of the joined nets already reached M5. The whole stage takes about
+40 seconds::
+
+    metal eco: 78 pins reconnected, 44 nets changed (22 new, 0 emptied and removed), 21 wired nets unrouted up to M5, 28 cells and 6 nets released and marked again
+    held nets: 62274 equal to the start, 44 change nets
+    change wiring: new up to M5 (M1 M2 M3 M4 M5), removed up to M5 (M1 M2 M3 M4 M5)
+    metal eco final: 0 DRC violations, 0 places inside a non-default rule's spacing, 0 wiring faults, 0 antenna violations, 1005 dont_touch marks
+
+The layout tool's timing of the final database, through every change net,
+gave at least +213.1 ps of setup at SS (the new paths from the AXI4-Lite
+write inputs to the clear level and the mask) and +37.3 ps of hold at FF
+(``s_axil_wdata[1]`` into the mask). The clock report moved by 0.1 ps at
+most.
+
+Runs
+----
+
+MR1 ran ``make m1-signoff THREADS=7`` in the working tree at f3f6832 with
+its documents not yet written. Every item passed but ``record``, which only
+a ``--record`` run can pass::
+
+    SIGNOFF FAIL meerane_bse_1g2_m1 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+MR2 ran ``make m1-signoff SIGNOFF_ARGS=--record THREADS=7`` on a clean clone
+of e6953fe:
+
+    MR2_VERDICT
+
+MR3 ran ``make m1-signoff SIGNOFF_ARGS=--release THREADS=7`` on a clean
+clone of the release commit, after the speed grade's release run G9 in the
+same checkout:
+
+    MR3_VERDICT
+
+============================================ ================== ==================
+Figure                                       G7 (release 1.7)   MR2
+============================================ ================== ==================
+setup at SS / TT / FF (ps)                   +23.1 / +234.0 /   +23.1 / +234.4 /
+                                             +291.6             +291.9
+hold at SS / TT / FF (ps)                    +22.7 / +12.2 /    +22.7 / +12.2 /
+                                             +7.3               +7.3
+scan setup at SS (ps)                        +3,313.3           +3,313.0
+core_clk mean arrival at SS (ps)             240.7              241.1
+port-register skew SS / FF (ps)              33.6 / 22.2        33.6 / 22.2
+power at TT (mW)                             45.50              45.50
+IR drop VDD / VSS                            0.74% / 0.67%      0.74% / 0.67%
+cells added, removed, moved, resized         (new layout)       0, 0, 0, 0
+nets rerouted                                (new layout)       43
+overflow routed again from scratch           9 edges            3 edges
+coverage, mutants                            100/100, 100/85    100/100, 100/90
+============================================ ================== ==================
+
+The 44th net of the list, ``_025935_``, has no wiring in either layout,
+which is why sign-off counts 43 rerouted. TT and FF setup moved by under
+half a picosecond, on paths that the joined reset and strobe nets touch.
+
+Mutants. The draw on the patched RTL left control mutants 98 and 99, in
+logic that revision 1 does not change (doc/verification.rst).
+
+Masks. ``make m1-mask-list`` on release 1.7's and MR2's GDS:
+
+    mask list: PASS, 8 layers changed (V1 254 shapes, M2 191, V2 231, M3 213, V3 202, M4 203, V4 253, M5 117)
+
+with 487,191 placed cells on each side and none moved, added, removed or
+swapped. ``make m1-mask-list-test`` rejected a copy of release 1.7's GDS
+with ``spare_00_00_inv0`` moved by one site:
+``FAIL: cell spare_00_00_inv0 (INVx1_ASAP7_75t_R) moved by (0.054, 0.000) um``.
+
+Spares. ``make m1-spares`` passed on the final layout with the change
+list's 78 connections, 1,611 inputs of the spares left on their tie nets,
+and every spare flip-flop on its tree; ``m1-spares-test`` rejected its 8
+damaged cases.
+
+Not run or not checked: the new paths' hold rests on the layout's and
+sign-off's static timing, with no gate-level simulation with delays; the
+lite-to-core mask paths were not traced beyond their slack; no second
+revision was rehearsed on the spares left.

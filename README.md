@@ -12,7 +12,8 @@ is a second macro built from the same RTL, and its functional ECO
 `meerane_bse_p3_r16` adds the option `dmrs-Uplink-r16` to it. The speed
 grade `meerane_bse_1g2` is the two-port block closed at 833 ps (1.2 GHz), a
 drop-in with the same function cycle for cycle, pins, outline and power
-budget.
+budget, and its metal revision 1 makes the sticky flags of `STATUS`
+write-one-to-clear by a change of the metal and via layers alone.
 
 ![Routed layout](doc/layout.png)
 
@@ -23,23 +24,25 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.7, commit 6656227, holds the two-port block, the three-port
-derivative, the derivative's functional ECO and the two-port block's speed
-grade, now ready for a metal-only repair. Each was signed off with
-`--release` from one clean checkout of that commit (runs G8, R22, D9 and
-F5).
+Release 1.8, commit RELEASE_COMMIT, adds metal revision 1 of the speed grade
+`meerane_bse_1g2` on release 1.7's base layers, and holds the four
+configurations of release 1.7 unchanged. Each of the five was signed off
+with `--release` from one clean checkout of that commit (runs MR3, G9,
+R23, D10 and F6).
 
-- The speed grade `meerane_bse_1g2` is laid out again with 69 spare groups
-  (two inverters, a buffer, two NAND2, two NOR2, AOI22, OAI22, XOR2, XNOR2,
-  a scan flip-flop and a tie-low each; four more flip-flops on `lite_clk`)
-  and the read-only field `METAL_REV` in `STATUS` bits 31:28, driven by
-  four tie-low cells with unloaded tie-highs beside them. It closes at
-  833 ps at SS with OCV: setup +23.1 ps, hold +7.3 ps at FF, 45.50 mW at TT
-  (record run G7, runs/spare_cells.rst). Every kind of spare lies within
-  21.2 um routed of every standard cell, and every spare and revision pair
-  is present, fixed and tied in the final netlist (`make grade-spares`).
-  Release 1.6's speed-grade layout is superseded and stays buildable from
-  7a09909.
+- Revision 1 of `meerane_bse_1g2` makes `STATUS` bits 3:0 write-one-to-clear
+  and sets `METAL_REV` to 1. The logic is 22 spare gates and the four
+  spare `lite_clk` flip-flops, reconnected in release 1.7's layout: no cell
+  is added, removed, moved or resized, and only the change's 44 nets are
+  routed, on M2 to M5 (43 of them rerouted by sign-off's count). The GDS
+  differs from release 1.7's in V1, M2, V2, M3, V3, M4, V4 and M5 alone.
+  It closes at 833 ps with release 1.7's figures: setup +23.1 ps at SS,
+  hold +7.3 ps at FF, 45.50 mW (record run MR2, runs/metal_rev1.rst).
+- The speed grade's release 1.7 is revision 1's base and stays as released
+  (final DEF equal to G7's, 9aa6f345e8599727; its views rebuild byte for
+  byte). It holds 69 spare groups and the field `METAL_REV` in `STATUS`
+  bits 31:28 (record run G7, runs/spare_cells.rst). Release 1.6's
+  speed-grade layout stays buildable from 7a09909.
 - The two-port block `meerane_bse` stays as released in 1.3 (final DEF
   equal to R13's, SHA-256 beginning d94bcd75437a4903), the derivative
   `meerane_bse_p3` as released in 1.4 (D5's, 6f5c814ca44e27f1), and the ECO
@@ -60,21 +63,35 @@ Open items:
   leaves 8. Neither a full route after
   the repair, half-filled rows below the mouths, nor M4 at its whole
   capacity in the channels cleared both counts, and no floorplan or macro
-  change was made (runs/spare_cells.rst).
+  change was made (runs/spare_cells.rst). Revision 1's final layout, routed
+  again from scratch, leaves 3 on 3 at the same mouths (`make m1-overflow`).
 - Speed grade, hold cells. The new layout has 1,739 against release 1.6's
   1,373, 243 more of them ahead of SRAM inputs and 67 more between the two
   clocks, with the tree about 20 ps earlier at SS; this was read from the
   clock figures and not traced path by path.
-- Speed grade, revision field. The locked testbench checks `STATUS` bits
-  31:28 as 0, so a metal revision that sets `METAL_REV` fails it and the
-  gate-level runs until the bench is extended with the revision.
+- Metal revision 1, spares left. All four `lite_clk` spares are taken, so
+  a later fix that needs a `lite_clk` register has none. Inverters, NOR2,
+  AOI22 and OAI22 are left within 25.4, 32.5, 25.1 and 25.0 um of every
+  cell, over release 1.7's 22 um, since the register block's tiles gave
+  them up; revision 1's spare check bars 33 um.
+- Metal revision 1, bench. The locked testbench checks `METAL_REV` as 0 and
+  runs on release 1.7. Revision 1 runs a patched copy, whose new run
+  `status_clear` places only the stray beat's event to the cycle, so a
+  clear that won over the other three flags' events would pass it. Two
+  control mutants in unchanged logic survive, as in earlier draws
+  (doc/verification.rst).
+- Metal revision 1, change-list proof. The project's equivalence proof of
+  the change list pairs the four spare flip-flops with the mask registers
+  only when its copy of the netlist gives them the registers' names;
+  sign-off's equiv and rtl items pair them unaided. Its failing case ends
+  undecided rather than with a counterexample (tools/README.rst).
 - Speed grade, RTL changes. Routed slack of one RTL moves by 20 to 50 ps
   between layouts, so the changed units were judged at placement and by
   area. The faster stage-2 adder and the carry-save stage-2 registers of
   the plan were tried or weighed and left out (specification, section Speed
   grade).
 - Speed grade, spares. Their own power (about 0.1 mW) is an estimate from
-  the kit's Liberty, and no metal-only fix was rehearsed with them.
+  the kit's Liberty.
 - CI builds the released configurations to placement only, so their final
   DEFs and views are compared in the working tree and in the release runs
   (design review, row S12).
@@ -121,7 +138,9 @@ derivative's run in the same checkout, with `make eco-signoff
 SIGNOFF_ARGS=--release THREADS=7`, and the speed grade of releases 1.6 and
 1.7 with `make signoff DESIGN=meerane_bse_1g2 SIGNOFF_ARGS=--release
 THREADS=7`, followed by `make grade-checks DESIGN=meerane_bse_1g2` once the
-two-port block's views are built. Release 1.7's speed grade supersedes
+two-port block's views are built, and release 1.8's revision 1 of the speed
+grade, after the speed grade's run in the same checkout, with `make
+m1-signoff SIGNOFF_ARGS=--release THREADS=7`. Release 1.7's speed grade supersedes
 release 1.6's, which stays buildable from 7a09909. The sign-off command compares the project with the locked
 limits of the day. A checkout of release 1.3 or earlier lacks the
 derivative's limits file, so its lock check fails on that file alone. No
@@ -137,6 +156,7 @@ release before 1.4 was rebuilt against today's lock in full.
 | 1.5 | a69d1a9 | R20, D7 and F3 | `meerane_bse`, `meerane_bse_p3` and its ECO `meerane_bse_p3_r16` |
 | 1.6 | 7a09909 | G6, R21, D8 and F4 | `meerane_bse`, `meerane_bse_p3`, its ECO `meerane_bse_p3_r16` and the speed grade `meerane_bse_1g2` |
 | 1.7 | 6656227 | G8, R22, D9 and F5 | the same four, with spare cells and `METAL_REV` in the speed grade |
+| 1.8 | RELEASE_COMMIT | MR3, G9, R23, D10 and F6 | the same four, and revision 1 of the speed grade (`meerane_bse_1g2_m1`), whose base is release 1.7's speed grade |
 
 ### Two-port block
 
@@ -276,6 +296,42 @@ block's do. The spare groups stand on a grid of 11 by 9 tiles
 | Released configurations | final DEFs and views unchanged | `make released-digests`: d94bcd75437a4903, 6f5c814ca44e27f1, eb0116fee4b0d2b3 and 21 views; the GDS named as not compared |
 | Sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS (G7 with `--record`; G8 with `--release`, record 16 of 16) |
 
+### Metal revision 1 of the speed grade
+
+![Cells and nets of revision 1](doc/metal_rev1.png)
+
+The picture shows the 33 cells of revision 1's change list and the wiring
+of its nets in the final layout of run MR2 (`make m1-picture`), around the
+register block below the channel stores; every other cell and wire is left
+out. Its sign-off configuration is signoff/meerane_bse_1g2_m1.toml, which
+includes the speed grade's locked limits.
+
+| Target | Limit | Measured in MR2 (record run) |
+|---|---|---|
+| Metal only: ports, pins, pin order, outline, placement, base layers, clock tree | unchanged from release 1.7's final layout | unchanged (sign-off's frozen item) |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| Nets rerouted | at most the change list's 44 | 43 (the 44th, the tie-high's unread net, has no wiring) |
+| Frozen layers | every layer above the change's highest, M5 | V5 to M9 unchanged; GDS changed in V1 to M5 alone, no base layer and no cell (`make m1-mask-list`) |
+| Core clock at SS, 5% OCV | 833 ps | setup slack +23.1 ps; +234.4 ps at TT, +291.9 ps at FF |
+| Hold at SS and FF | no violation | +22.7 ps at SS, +12.2 ps at TT, +7.3 ps at FF, func and scan |
+| Paths through the change (layout timing, extracted) | no violation | setup +213.1 ps at SS, hold +37.3 ps at FF at the least |
+| Scan shift at 100 MHz | no violation | setup +3,313.0 ps at SS; chains as in release 1.7 |
+| Insertion delay and skew | release 1.7's, with the tree's wiring unchanged | core_clk 241.1 ps mean at SS, lite_clk 233.9 ps; tree unchanged (frozen item) |
+| Port register skew (sign-off) | 41.65 ps from the mean | 33.6 ps at SS, 22.2 ps at FF |
+| Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (patched bench, `test=workload`) |
+| SLVT share | at most 28% of cells | as release 1.7, no cell changed |
+| Outline | the two-port block's | 209.304 by 174.420 um; LEF equal to release 1.7's |
+| Power, sustained workload at 833 ps | at most 48 mW at TT | 45.50 mW |
+| Static IR drop | 3% per rail | VDD 0.74%, VSS 0.67% |
+| Global-route overflow, routed again from scratch | no worse than release 1.7's 9 edges | 3 tracks on 3 edges (`make m1-overflow`) |
+| DRC, LVS | clean | 0 violations (76 of 378 windows), 0 opens, 0 shorts |
+| Coverage, mutants | 90%; 85% and 70% on the patched bench | 100% lines and branches; 100% and 90% |
+| One register per accumulator bit | 1,280 of 1,280 | 1,280 in the synthesized and the final netlist |
+| Function | write-one-to-clear; `METAL_REV` 1, `ID` 0x4253_0102 | patched bench passes on the RTL (11 runs, `status_clear` among them) and on the final netlist (gatesim); it fails on release 1.7's register unit |
+| Equivalence | final netlist equal to the patched RTL's synthesis and to the patched RTL | sign-off's equiv and rtl; the change list applied to release 1.7's netlist proved equal to the patched RTL (`make m1-changes-proof`) |
+| Spares | exactly the change list's connections, every other spare as in release 1.7 | `make m1-spares`: 26 used, 875 left; reach of what is left 18.7 to 32.5 um |
+| Sign-off | SIGNOFF PASS with `--record`, then `--release` | SIGNOFF PASS (MR2 with `--record`; MR3 with `--release`) |
+
 ## Building and testing
 
 The project needs the sign-off command `signoff`, whose SIGNOFF PASS is the
@@ -285,7 +341,7 @@ tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off, the floorplan and accumulator checks, and the spare report and scan_out check of the placed layout with their failing cases |
+| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off, the floorplan and accumulator checks, and the spare report and scan_out check of the placed layout with their failing cases; then for the metal revision its lock, design and bench items, the mask list's written cases, release 1.7's speed grade laid out to its final DEF and checked, the change list, the revision's stage and its spare check with their failing cases |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt), the hold cells by class and stage (build/meerane_bse/hold_table.txt) and the worst path excerpts (build/meerane_bse/paths.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
@@ -300,6 +356,9 @@ tools/README.rst, which says which tool runs each step.
 | `make ... DESIGN=meerane_bse_1g2` | any of the shared targets for the speed grade, built from the copies that grade/grade.mk makes in build/meerane_bse_1g2/source |
 | `make grade-checks DESIGN=meerane_bse_1g2` | the speed grade's own checks, each with its failing case: file list, timing study by group, port registers after the tree and routed, SLVT by unit, the LEF against the two-port block's, starting utilization, one library with the two-port block, the scan_out drivers, and the spare cells and revision pairs |
 | `make grade-spares`, `make grade-scan-out`, `make grade-spares-picture` | the spares and revision pairs against the insertion record, at placement and in the final layout, with the reach by kind; each scan_out traced to its chain's last flop; the picture of the spares |
+| `make m1-signoff` | metal revision 1 of the speed grade: release 1.7's speed grade rebuilt and its final DEF checked, the patches applied to copies and the copy synthesized, the revision's stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_1g2_m1.toml with the project's own checks, and the revision's checks (`m1-checks`), in build/meerane_bse_1g2_m1 |
+| `make m1-layout`, `make m1-sim`, `make m1-front`, `make m1-picture` | the revision's final layout; its bench in both simulators; its lock, design and bench items (in CI); the picture of its cells and nets |
+| `make m1-change-list`, `make m1-changes-proof`, `make m1-spares`, `make m1-mask-list`, `make m1-overflow` | the committed change list against a fresh one; its proof against the patched RTL; the spares against the change list; the GDS against release 1.7's by layer; overflow of both final layouts routed again. `m1-start-test`, `m1-changes-proof-test`, `m1-spares-test`, `m1-mask-list-test` and `mask-list-test` show each failing on a damaged input |
 | `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs and hand-off views against their releases (`released-digests-test` shows it failing) |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
@@ -313,5 +372,5 @@ uses and calls `make ci`.
 - doc/constraints.rst: the timing constraints by mode, clock and interface
 - doc/verification.rst: the reference model, the testbench and its runs
 - doc/design_review.rst: the review of the plan and where each case is tested
-- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst), its functional ECO (runs/functional_eco.rst), the speed grade (runs/speed_grade.rst) and its spare cells (runs/spare_cells.rst)
+- runs/: the table of runs and their records, among them the derivative's first full pass (runs/derivative_first_pass.rst), its closure (runs/derivative_closure.rst), its functional ECO (runs/functional_eco.rst), the speed grade (runs/speed_grade.rst), its spare cells (runs/spare_cells.rst) and its metal revision 1 (runs/metal_rev1.rst)
 - runs/paths/: worst-path excerpts of sign-off runs, written by `make path-excerpts`: G7 and G5 (the speed grade of releases 1.7 and 1.6), F3 (release 1.5's ECO), R19 and D6 (release 1.4, whose layouts R20 and D7 rebuilt), R18 (release 1.3's layout, rebuilt at the head before 1.4) and D2 (the derivative's first full pass)
