@@ -198,7 +198,8 @@ $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.sp
 	python3 scripts/def_splice.py check --start $(M1_START)/final.def --changes $(M1_CHANGES) $(RESULTS)/final.def
 endif
 
-# the revision's final layout, and its sign-off with the project's own checks
+# the revision's final layout, and its sign-off with the project's own checks;
+# make released-digests needs every configuration built, so it runs apart
 .PHONY: m1-layout m1-signoff m1-checks
 m1-layout: m1-start m1-source
 	$(MAKE) --no-print-directory $(M1_LAYOUT_VARS) eco
@@ -208,7 +209,7 @@ m1-signoff: m1-start m1-source
 	$(MAKE) --no-print-directory $(M1_LAYOUT_VARS) signoff
 	$(MAKE) --no-print-directory m1-checks
 
-m1-checks: m1-change-list m1-changes-proof m1-changes-proof-test m1-spares m1-spares-test m1-mask-list m1-mask-list-test mask-list-test m1-overflow released-digests
+m1-checks: m1-change-list m1-changes-proof m1-changes-proof-test m1-spares m1-spares-test m1-mask-list m1-mask-list-test mask-list-test m1-overflow
 
 # A change list whose REPORT_OVERFLOW flag is kept by mask bit 1 must not be
 # proved equal (tools/metal_rev1.mk).

@@ -695,7 +695,7 @@ here.
      - 36,507 (die)
      - Metal revision 1 of the speed grade
    * - MR2
-     - e6953fe
+     - a6e2fc3
      - the record run of revision 1 on a clean clone, ``--record``;
        MR2_ROW
      - +23.1

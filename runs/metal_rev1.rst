@@ -85,8 +85,14 @@ a ``--record`` run can pass::
 
     SIGNOFF FAIL meerane_bse_1g2_m1 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
+A first start of MR2 on e6953fe was stopped ten minutes in, once the
+project's own proof of the final netlist (``make equiv-final``), run on
+MR1's layout, was seen to need the mask registers' names as the change
+list's proof does. The proof now reads a named copy and passed on MR1's
+layout, as did every other script that ``make signoff`` runs.
+
 MR2 ran ``make m1-signoff SIGNOFF_ARGS=--record THREADS=7`` on a clean clone
-of e6953fe:
+of a6e2fc3:
 
     MR2_VERDICT
 
