@@ -697,7 +697,7 @@ here.
    * - MR2
      - a6e2fc3
      - the record run of revision 1 on a clean clone, ``--record``;
-       MR2_ROW
+       SIGNOFF PASS, final DEF 0f55d7c35062cd38 (equal to MR1's)
      - +23.1
      - 0
      - +7.3 (FF)

@@ -70,11 +70,12 @@ wiring of the joined nets already reached M5. The whole stage takes about
     change wiring: new up to M5 (M1 M2 M3 M4 M5), removed up to M5 (M1 M2 M3 M4 M5)
     metal eco final: 0 DRC violations, 0 places inside a non-default rule's spacing, 0 wiring faults, 0 antenna violations, 1005 dont_touch marks
 
-The layout tool's timing of the final database, through every change net,
-gave at least +213.1 ps of setup at SS (the new paths from the AXI4-Lite
-write inputs to the clear level and the mask) and +37.3 ps of hold at FF
-(``s_axil_wdata[1]`` into the mask). The clock report moved by 0.1 ps at
-most.
+The layout tool's timing of the final database, through every change net
+(``reports/metal_eco.timing.rpt``), gave at least +213.1 ps of setup at SS,
+from ``s_axil_awaddr[1]`` to mask bit 2, and +36.0 ps of hold at FF, from
+``s_axil_wdata[3]`` to mask bit 3. The ``lite_clk`` mask reaches the
+``core_clk`` flags with +427.4 ps of setup at SS and +71.6 ps of hold at
+FF. The clock report moved by 0.1 ps at most.
 
 Runs
 ----
@@ -92,9 +93,12 @@ list's proof does. The proof now reads a named copy and passed on MR1's
 layout, as did every other script that ``make signoff`` runs.
 
 MR2 ran ``make m1-signoff SIGNOFF_ARGS=--record THREADS=7`` on a clean clone
-of a6e2fc3:
+of a6e2fc3::
 
-    MR2_VERDICT
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS meerane_bse_1g2_m1: 30 passed; not applicable: antenna, levels, faults, record
+
+Its final DEF has the SHA-256 prefix 0f55d7c35062cd38, as MR1's had.
 
 MR3 ran ``make m1-signoff SIGNOFF_ARGS=--release THREADS=7`` on a clean
 clone of the release commit, after the speed grade's release run G9 in the
@@ -110,7 +114,7 @@ setup at SS / TT / FF (ps)                   +23.1 / +234.0 /   +23.1 / +234.4 /
 hold at SS / TT / FF (ps)                    +22.7 / +12.2 /    +22.7 / +12.2 /
                                              +7.3               +7.3
 scan setup at SS (ps)                        +3,313.3           +3,313.0
-core_clk mean arrival at SS (ps)             240.7              241.1
+core_clk mean, max, skew at SS (ps)          240.7, 248.8, 42.3 240.7, 248.8, 42.3
 port-register skew SS / FF (ps)              33.6 / 22.2        33.6 / 22.2
 power at TT (mW)                             45.50              45.50
 IR drop VDD / VSS                            0.74% / 0.67%      0.74% / 0.67%

@@ -301,7 +301,8 @@ block's do. The spare groups stand on a grid of 11 by 9 tiles
 ![Cells and nets of revision 1](doc/metal_rev1.png)
 
 The picture shows the 33 cells of revision 1's change list and the wiring
-of its nets in the final layout of run MR2 (`make m1-picture`), around the
+of its nets in the final layout of run MR2, whose DEF equals MR1's, from
+which it was drawn (`make m1-picture`), around the
 register block below the channel stores; every other cell and wire is left
 out. Its sign-off configuration is signoff/meerane_bse_1g2_m1.toml, which
 includes the speed grade's locked limits.
@@ -314,12 +315,12 @@ includes the speed grade's locked limits.
 | Frozen layers | every layer above the change's highest, M5 | V5 to M9 unchanged; GDS changed in V1 to M5 alone, no base layer and no cell (`make m1-mask-list`) |
 | Core clock at SS, 5% OCV | 833 ps | setup slack +23.1 ps; +234.4 ps at TT, +291.9 ps at FF |
 | Hold at SS and FF | no violation | +22.7 ps at SS, +12.2 ps at TT, +7.3 ps at FF, func and scan |
-| Paths through the change (layout timing, extracted) | no violation | setup +213.1 ps at SS, hold +37.3 ps at FF at the least |
+| Paths through the change (layout timing, extracted) | no violation | setup +213.1 ps at SS (`s_axil_awaddr[1]` to mask bit 2), hold +36.0 ps at FF (`s_axil_wdata[3]` to mask bit 3); mask to flags +427.4 ps setup at SS, +71.6 ps hold at FF |
 | Scan shift at 100 MHz | no violation | setup +3,313.0 ps at SS; chains as in release 1.7 |
-| Insertion delay and skew | release 1.7's, with the tree's wiring unchanged | core_clk 241.1 ps mean at SS, lite_clk 233.9 ps; tree unchanged (frozen item) |
+| Insertion delay and skew | release 1.7's, with the tree's wiring unchanged | equal to release 1.7's: core_clk 240.7 ps mean, 248.8 ps max, 42.3 ps skew at SS, 158.7 ps max and 30.7 ps skew at FF; lite_clk 233.9 ps mean, 0.6 ps skew (`make check-clocks`); tree unchanged (frozen item) |
 | Port register skew (sign-off) | 41.65 ps from the mean | 33.6 ps at SS, 22.2 ps at FF |
 | Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (patched bench, `test=workload`) |
-| SLVT share | at most 28% of cells | as release 1.7, no cell changed |
+| SLVT share | at most 28% of cells | 6.24%, as release 1.7; hold-repair cells 1,739, as release 1.7 |
 | Outline | the two-port block's | 209.304 by 174.420 um; LEF equal to release 1.7's |
 | Power, sustained workload at 833 ps | at most 48 mW at TT | 45.50 mW |
 | Static IR drop | 3% per rail | VDD 0.74%, VSS 0.67% |
