@@ -2124,3 +2124,20 @@ on a copy of release 1.7's GDS with one spare inverter moved by one site,
 and ``make mask-list-test`` on small written layouts with a moved cell, a
 changed gate shape, a base layer present in one file only, a changed frozen
 layer, an unnamed layer and a truncated file.
+
+Sign-off of revision 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 has its own sign-off configuration,
+``signoff/meerane_bse_1g2_m1.toml``. It includes the speed grade's locked
+limits, so every bar of release 1.7 holds at 833 ps, and names the patched
+copies for the design and the bench (``designs/meerane_bse_1g2_m1.json``).
+Its frozen table starts from release 1.7's rebuilt final layout and keeps
+the ports, pins, pin order, outline, placement, base layers and clock tree,
+and every layer from V5 up. Its own goals hold the cells added, removed,
+moved and resized at 0 and the nets rerouted at the change list's 44. The
+equivalence item compares the final netlist with the patched RTL's
+synthesized netlist, and the RTL item with the patched RTL. The macro keeps
+the name ``meerane_bse_1g2``, and its LEF equals release 1.7's.
+``make m1-signoff`` runs it with the project's own checks and those of
+revision 1 (``m1-checks``).
