@@ -985,8 +985,10 @@ Revision 1 of ``meerane_bse_1g2`` changes the metal and via layers of
 release 1.7 to make the sticky flags of ``STATUS`` write-one-to-clear
 (interface, section Revision 1 of the speed grade; specification, section
 Metal revision 1). The macro keeps its name, cells, places, pins, outline,
-clocks, port budgets and power budget. Its LEF is release 1.7's, byte for
-byte, so a floorplan of the SoC built with release 1.7 takes revision 1
+clocks, port budgets and power budget. Its LEF agrees with release 1.7's
+pin by pin and rectangle by rectangle (``make m1-check-lef``); the file
+lists the supply pins first, since the final database is read from DEF. A
+floorplan of the SoC built with release 1.7 therefore takes revision 1
 unchanged, and the notes above hold for it.
 
 The SoC replaces these views with revision 1's: the netlist (26 spare cells

@@ -2138,6 +2138,7 @@ and every layer from V5 up. Its own goals hold the cells added, removed,
 moved and resized at 0 and the nets rerouted at the change list's 44. The
 equivalence item compares the final netlist with the patched RTL's
 synthesized netlist, and the RTL item with the patched RTL. The macro keeps
-the name ``meerane_bse_1g2``, and its LEF equals release 1.7's.
+the name ``meerane_bse_1g2``, and its LEF agrees with release 1.7's pin by
+pin and rectangle by rectangle (``make m1-check-lef``).
 ``make m1-signoff`` runs it with the project's own checks and those of
 revision 1 (``m1-checks``).

@@ -309,3 +309,14 @@ m1-picture: $(M1_BUILD)/final.def $(M1_CHANGES) eco/metal_rev1_picture.tcl
 	  IMAGE=$(M1_BUILD)/metal_rev1.png $(OPENROAD) -exit eco/metal_rev1_picture.tcl > $(M1_BUILD)/logs/picture.log 2>&1 \
 	  || (tail -n 30 $(M1_BUILD)/logs/picture.log; exit 1)
 	@grep '^revision picture' $(M1_BUILD)/logs/picture.log
+
+# The revision keeps release 1.7's abstract: its LEF must agree with 1.7's,
+# pin by pin and rectangle by rectangle, and so with the two-port block's.
+# The final database is read from DEF, so the LEF lists the supply pins
+# first, and the files differ in their order alone.
+.PHONY: m1-check-lef
+m1-check-lef: scripts/compare_lef.py
+	$(MAKE) --no-print-directory DESIGN=$(M1_BASE) $(M1_START_DIR)/views/$(M1_BASE).lef
+	@mkdir -p $(M1_CHECKS)
+	python3 scripts/compare_lef.py $(M1_START_DIR)/views/$(M1_BASE).lef $(M1_BUILD)/views/$(M1_BASE).lef --tolerance-nm 0 \
+	  > $(M1_CHECKS)/lef.log 2>&1; status=$$?; tail -n 1 $(M1_CHECKS)/lef.log; [ $$status -eq 0 ]

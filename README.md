@@ -321,7 +321,7 @@ includes the speed grade's locked limits.
 | Port register skew (sign-off) | 41.65 ps from the mean | 33.6 ps at SS, 22.2 ps at FF |
 | Throughput, latency | 3,168 cycles per symbol, 10 cycles | 3,168 and 8 (patched bench, `test=workload`) |
 | SLVT share | at most 28% of cells | 6.24%, as release 1.7; hold-repair cells 1,739, as release 1.7 |
-| Outline | the two-port block's | 209.304 by 174.420 um; LEF equal to release 1.7's |
+| Outline | the two-port block's | 209.304 by 174.420 um; LEF agrees with release 1.7's and the two-port block's pin by pin, in another order of pins (`make m1-check-lef`) |
 | Power, sustained workload at 833 ps | at most 48 mW at TT | 45.50 mW |
 | Static IR drop | 3% per rail | VDD 0.74%, VSS 0.67% |
 | Global-route overflow, routed again from scratch | no worse than release 1.7's 9 edges | 3 tracks on 3 edges (`make m1-overflow`) |
@@ -359,7 +359,7 @@ tools/README.rst, which says which tool runs each step.
 | `make grade-spares`, `make grade-scan-out`, `make grade-spares-picture` | the spares and revision pairs against the insertion record, at placement and in the final layout, with the reach by kind; each scan_out traced to its chain's last flop; the picture of the spares |
 | `make m1-signoff` | metal revision 1 of the speed grade: release 1.7's speed grade rebuilt and its final DEF checked, the patches applied to copies and the copy synthesized, the revision's stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_1g2_m1.toml with the project's own checks, and the revision's checks (`m1-checks`), in build/meerane_bse_1g2_m1 |
 | `make m1-layout`, `make m1-sim`, `make m1-front`, `make m1-picture` | the revision's final layout; its bench in both simulators; its lock, design and bench items (in CI); the picture of its cells and nets |
-| `make m1-change-list`, `make m1-changes-proof`, `make m1-spares`, `make m1-mask-list`, `make m1-overflow` | the committed change list against a fresh one; its proof against the patched RTL; the spares against the change list; the GDS against release 1.7's by layer; overflow of both final layouts routed again. `m1-start-test`, `m1-changes-proof-test`, `m1-spares-test`, `m1-mask-list-test` and `mask-list-test` show each failing on a damaged input |
+| `make m1-change-list`, `make m1-changes-proof`, `make m1-spares`, `make m1-mask-list`, `make m1-overflow`, `make m1-check-lef` | the committed change list against a fresh one; its proof against the patched RTL; the spares against the change list; the GDS against release 1.7's by layer; overflow of both final layouts routed again; the LEF against release 1.7's. `m1-start-test`, `m1-changes-proof-test`, `m1-spares-test`, `m1-mask-list-test` and `mask-list-test` show each failing on a damaged input |
 | `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs and hand-off views against their releases (`released-digests-test` shows it failing) |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
