@@ -98,7 +98,12 @@ of a6e2fc3::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS meerane_bse_1g2_m1: 30 passed; not applicable: antenna, levels, faults, record
 
-Its final DEF has the SHA-256 prefix 0f55d7c35062cd38, as MR1's had.
+Its final DEF has the SHA-256 prefix 0f55d7c35062cd38, as MR1's had. Every
+project script that ``make signoff`` runs passed, and so did the revision's
+checks. ``make m1-signoff`` at a6e2fc3 then ran ``make released-digests``,
+which failed because that clone had built the speed grade alone and none of
+the other released views, so the target now runs apart from the revision's
+checks, in the release checkout.
 
 MR3 ran ``make m1-signoff SIGNOFF_ARGS=--release THREADS=7`` on a clean
 clone of the release commit, after the speed grade's release run G9 in the
