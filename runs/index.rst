@@ -706,3 +706,40 @@ here.
      - 55,383
      - 36,507 (die)
      - Metal revision 1 of the speed grade
+   * - MR3
+     - 37dfbd2 (release 1.8)
+     - revision 1 from the release checkout after G9, ``make m1-signoff``
+       with ``--release``; SIGNOFF PASS, record 16 of 16, final DEF equal
+       to MR2's
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - 3 tracks on 3 edges, routed again from scratch
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Metal revision 1 of the speed grade
+   * - G9
+     - 37dfbd2 (release 1.8)
+     - the speed grade from the same checkout, ``--release``; SIGNOFF PASS,
+       record 16 of 16, final DEF equal to G7's
+     - +23.1
+     - 0
+     - +7.3 (FF)
+     - as G7
+     - 0
+     - 55,383
+     - 36,507 (die)
+     - Metal revision 1 of the speed grade
+   * - D10
+     - 37dfbd2 (release 1.8)
+     - the derivative from the same checkout, ``--release``; SIGNOFF PASS,
+       record 16 of 16, final DEF equal to D5's
+     - +27.4
+     - 0
+     - +8.9 (FF)
+     - 7 tracks on 7 edges over the adjusted capacity
+     - 0
+     - 65,872
+     - 45,350 (die)
+     - Metal revision 1 of the speed grade

@@ -106,10 +106,21 @@ the other released views, so the target now runs apart from the revision's
 checks, in the release checkout.
 
 MR3 ran ``make m1-signoff SIGNOFF_ARGS=--release THREADS=7`` on a clean
-clone of the release commit, after the speed grade's release run G9 in the
-same checkout:
+clone of the release commit 37dfbd2, after the speed grade's release run G9
+in the same checkout::
 
-    MR3_VERDICT
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS meerane_bse_1g2_m1: 31 passed; not applicable: antenna, levels, faults
+
+Its final DEF equals MR2's (0f55d7c35062cd38), and G9's equals G7's
+(9aa6f345e8599727).
+
+In the same checkout R23, the two-port block's release run, was first
+started beside G9 and D10 while MR2 still ran in another clone. With four
+sign-off runs at once the machine ran out of memory and the kernel ended
+R23's sign-off during its placement item; the layout and views it had
+written were complete. R23's sign-off was started again from those files
+once MR3's had ended, and the other runs were not touched.
 
 ============================================ ================== ==================
 Figure                                       G7 (release 1.7)   MR2

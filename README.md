@@ -24,7 +24,7 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.8, commit RELEASE_COMMIT, adds metal revision 1 of the speed grade
+Release 1.8, commit 37dfbd2, adds metal revision 1 of the speed grade
 `meerane_bse_1g2` on release 1.7's base layers, and holds the four
 configurations of release 1.7 unchanged. Each of the five was signed off
 with `--release` from one clean checkout of that commit (runs MR3, G9,
@@ -156,7 +156,7 @@ release before 1.4 was rebuilt against today's lock in full.
 | 1.5 | a69d1a9 | R20, D7 and F3 | `meerane_bse`, `meerane_bse_p3` and its ECO `meerane_bse_p3_r16` |
 | 1.6 | 7a09909 | G6, R21, D8 and F4 | `meerane_bse`, `meerane_bse_p3`, its ECO `meerane_bse_p3_r16` and the speed grade `meerane_bse_1g2` |
 | 1.7 | 6656227 | G8, R22, D9 and F5 | the same four, with spare cells and `METAL_REV` in the speed grade |
-| 1.8 | RELEASE_COMMIT | MR3, G9, R23, D10 and F6 | the same four, and revision 1 of the speed grade (`meerane_bse_1g2_m1`), whose base is release 1.7's speed grade |
+| 1.8 | 37dfbd2 | MR3, G9, R23, D10 and F6 | the same four, and revision 1 of the speed grade (`meerane_bse_1g2_m1`), whose base is release 1.7's speed grade |
 
 ### Two-port block
 
