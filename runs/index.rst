@@ -743,3 +743,30 @@ here.
      - 65,872
      - 45,350 (die)
      - Metal revision 1 of the speed grade
+   * - R23
+     - 37dfbd2 (release 1.8)
+     - the two-port block from the same checkout, ``--release``; its first
+       sign-off was ended by the kernel for want of memory and started
+       again on the same layout; SIGNOFF PASS, record 16 of 16, final DEF
+       equal to R13's
+     - +23.6
+     - 0
+     - +7.0 (FF)
+     - 0 (2 edges over the adjusted capacity)
+     - 0
+     - 53,552
+     - 36,507 (die)
+     - Metal revision 1 of the speed grade
+   * - F6
+     - 37dfbd2 (release 1.8)
+     - the ECO in the same checkout after D10, ``make eco-signoff`` with
+       ``--release``; SIGNOFF PASS, record 16 of 16, final DEF equal to
+       F2's
+     - +27.4
+     - 0
+     - +6.9 (FF, scan)
+     - as F5
+     - 0
+     - 66,703
+     - 45,350 (die)
+     - Metal revision 1 of the speed grade

@@ -115,6 +115,18 @@ in the same checkout::
 Its final DEF equals MR2's (0f55d7c35062cd38), and G9's equals G7's
 (9aa6f345e8599727).
 
+The other four configurations were signed off with ``--release`` in the
+same checkout, and each rebuilt its released final DEF byte for byte::
+
+    SIGNOFF PASS meerane_bse_1g2: 30 passed; not applicable: frozen, antenna, levels, faults      (G9, 9aa6f345e8599727)
+    SIGNOFF PASS meerane_bse_p3: 30 passed; not applicable: frozen, antenna, levels, faults       (D10, 6f5c814ca44e27f1)
+    SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults          (R23, d94bcd75437a4903)
+    SIGNOFF PASS meerane_bse_p3_r16: 31 passed; not applicable: antenna, levels, faults           (F6, eb0116fee4b0d2b3)
+
+Each gave record 16 of 16. ``make released-digests`` and its failing case
+passed in the same checkout, with release 1.7's speed-grade DEF and views
+among the released ones.
+
 In the same checkout R23, the two-port block's release run, was first
 started beside G9 and D10 while MR2 still ran in another clone. With four
 sign-off runs at once the machine ran out of memory and the kernel ended
