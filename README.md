@@ -37,7 +37,8 @@ R23, D10 and F6).
   routed, on M2 to M5 (43 of them rerouted by sign-off's count). The GDS
   differs from release 1.7's in V1, M2, V2, M3, V3, M4, V4 and M5 alone.
   It closes at 833 ps with release 1.7's figures: setup +23.1 ps at SS,
-  hold +7.3 ps at FF, 45.50 mW (record run MR2, runs/metal_rev1.rst).
+  hold +7.3 ps at FF, 45.50 mW (record run MR2, runs/metal_rev1.rst). Its
+  final DEF, SHA-256 beginning 0f55d7c35062cd38, was rebuilt by MR3.
 - The speed grade's release 1.7 is revision 1's base and stays as released
   (final DEF equal to G7's, 9aa6f345e8599727; its views rebuild byte for
   byte). It holds 69 spare groups and the field `METAL_REV` in `STATUS`
