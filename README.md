@@ -308,7 +308,7 @@ register block below the channel stores; every other cell and wire is left
 out. Its sign-off configuration is signoff/meerane_bse_1g2_m1.toml, which
 includes the speed grade's locked limits.
 
-| Target | Limit | Measured in MR2 (record run) |
+| Target | Limit | Measured in MR2 (record run, a6e2fc3; MR3 at 37dfbd2 rebuilt its final DEF) |
 |---|---|---|
 | Metal only: ports, pins, pin order, outline, placement, base layers, clock tree | unchanged from release 1.7's final layout | unchanged (sign-off's frozen item) |
 | Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
