@@ -123,9 +123,13 @@ same checkout, and each rebuilt its released final DEF byte for byte::
     SIGNOFF PASS meerane_bse: 30 passed; not applicable: frozen, antenna, levels, faults          (R23, d94bcd75437a4903)
     SIGNOFF PASS meerane_bse_p3_r16: 31 passed; not applicable: antenna, levels, faults           (F6, eb0116fee4b0d2b3)
 
-Each gave record 16 of 16. ``make released-digests`` and its failing case
-passed in the same checkout, with release 1.7's speed-grade DEF and views
-among the released ones.
+Each gave record 16 of 16. In the same checkout ``make released-digests``
+and its failing case passed, with release 1.7's speed-grade DEF and views
+among the released ones, and so did ``make grade-checks``,
+``grade-units-proof`` and its failing case, ``m1-overflow`` (release 1.7
+9 edges, revision 1 3) and ``m1-picture``, whose picture equals the one in
+doc/metal_rev1.png before reduction. Every project script of ``make
+signoff`` and every revision check passed in MR3.
 
 In the same checkout R23, the two-port block's release run, was first
 started beside G9 and D10 while MR2 still ran in another clone. With four
