@@ -177,6 +177,16 @@ list's 78 connections, 1,611 inputs of the spares left on their tie nets,
 and every spare flip-flop on its tree; ``m1-spares-test`` rejected its 8
 damaged cases.
 
+CI. ``.ci/run`` with an empty HOME on a clean clone of 5d2fc0c, with the
+release checkout's last checks running beside it for its first minutes::
+
+    45 passed, 0 failed
+
+in 1,661 s, of which the revision's steps (its lock, design and bench
+items, the mask list's cases, release 1.7's speed grade laid out to its
+final DEF and checked, the change list, the stage and the spare check with
+its failing cases) are the last eight.
+
 Not run or not checked: the new paths' hold rests on the layout's and
 sign-off's static timing, with no gate-level simulation with delays; the
 lite-to-core mask paths were not traced beyond their slack; no second
