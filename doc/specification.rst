@@ -1952,10 +1952,10 @@ Change list
 ~~~~~~~~~~~
 
 The patched register unit, synthesized with release 1.7's settings, differs
-from release 1.7's synthesized netlist in six register cones: the four
-sticky flags, the clear level and the four new mask registers (``make
-m1-synth``, then the functional ECO's cone comparison, found 33 cells and 4
-registers). The change is mapped by hand onto the spare kinds in
+from release 1.7's synthesized netlist at six sinks: the four sticky flags,
+the clear level and the read-multiplexer gate of bit 28. The functional
+ECO's cone comparison, run on ``make m1-synth``'s netlist, found them and 33
+new cells, among them the four mask registers. The change is mapped by hand onto the spare kinds in
 ``eco/metal_rev1_gates.txt``, with the nets of the start that already carry
 a term of the new logic. ``scripts/change_list.py`` assigns each gate to the
 nearest free spare of its kind, improves the choice by moves and swaps that

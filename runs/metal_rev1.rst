@@ -14,7 +14,9 @@ The patched register unit, synthesized with the speed grade's copy of the
 synthesis script, has 49,548 cells and 11,063 registers against release
 1.7's 49,492 and 11,059. The functional ECO's cone comparison
 (``scripts/eco_diff.py``) between the two synthesized netlists found six
-changed sinks and 33 new cells in the library's full set (``OA331``,
+changed sinks (the four flags, the clear level and bit 28's read-multiplexer
+gate) and 33 new cells, 4 of them the mask registers, in the library's full
+set (``OA331``,
 ``AO332``, ``AND5`` among them), none of which a spare group holds. The
 logic was therefore mapped by hand onto the spare kinds over nets of the
 start (``eco/metal_rev1_gates.txt``): 22 gates and the four ``lite_clk``
