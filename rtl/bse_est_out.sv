@@ -23,15 +23,12 @@ module bse_est_out (
   logic       read_bank;
   logic [7:0] read_length;
   logic [7:0] read_pointer;
+  logic [2:0] outstanding;
   logic       issue;
   logic       request_valid;
   logic       request_last;
-  logic [7:0] request_address;
   logic       fetch_valid;
   logic       fetch_last;
-  logic [7:0] fetch_address;
-  logic       fetch_drop;
-  logic       fetch_take;
 
   logic         write_clock;
   logic [127:0] write_data;
@@ -41,11 +38,14 @@ module bse_est_out (
   logic         output_free;
   logic         output_load;
   logic         output_clock;
-  logic         skid_load;
-  logic         skid_clock;
-  logic         skid_valid;
-  logic         skid_last;
-  logic [127:0] skid_data;
+  logic         word_taken;
+  logic         queue_push;
+  logic         queue_pop;
+  logic [1:0]   queue_count;
+  logic [1:0]   queue_head;
+  logic [1:0]   queue_tail;
+  logic [128:0] queue_word [3];
+  logic [128:0] queue_oldest;
   logic         ready_q;
   logic         shown_last_q;
   logic         last_taken;
@@ -76,11 +76,14 @@ module bse_est_out (
   end
 
   // reader
-  // A word that reaches a full skid buffer is dropped and read again, which
-  // keeps m_est_tready away from the bank requests.
-  assign fetch_drop = fetch_valid & skid_valid;
-  assign fetch_take = fetch_valid & ~skid_valid;
-  assign issue = read_active && read_pointer != read_length && !skid_valid;
+  // A word is requested only while fewer than four requested words are
+  // still to leave at the port, counted in a register, so m_est_tready
+  // stays off the bank requests. A requested word passes the request and
+  // fetch registers and waits in the output register or the three-word
+  // queue ahead of it, which hold every word requested, so none is read
+  // twice and a word leaves on every edge with m_est_tready high.
+  assign word_taken = m_est_tvalid & m_est_tready;
+  assign issue = read_active && read_pointer != read_length && outstanding != 3'd4;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -88,21 +91,21 @@ module bse_est_out (
       read_busy <= 1'b0;
       read_bank <= 1'b0;
       read_pointer <= '0;
+      outstanding <= '0;
       request_valid <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
       request_valid <= issue;
-      fetch_valid <= request_valid & ~fetch_drop;
+      fetch_valid <= request_valid;
+      outstanding <= outstanding + 3'(issue) - 3'(word_taken);
       if (hand_over) begin
         read_active <= 1'b1;
         read_bank <= write_bank;
         read_pointer <= '0;
-      end else if (fetch_drop) begin
-        read_pointer <= fetch_address;
       end else if (issue) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      if (fetch_take && fetch_last) begin
+      if (fetch_valid && fetch_last) begin
         read_active <= 1'b0;
       end
       if (hand_over) begin
@@ -118,9 +121,7 @@ module bse_est_out (
       read_length <= write_pointer;
     end
     request_last <= read_pointer == read_length - 8'd1;
-    request_address <= read_pointer;
     fetch_last <= request_last;
-    fetch_address <= request_address;
   end
 
   // output buffer banks
@@ -179,25 +180,35 @@ module bse_est_out (
 
   assign fetch_data = bank_rdata[read_bank];
 
-  // skid buffer and stream registers
+  // queue and stream registers
+  // A fetched word goes straight to the output register when that is free
+  // and the queue is empty, and into the queue otherwise. The output
+  // register takes the queue's oldest word first.
   assign output_free = ~m_est_tvalid | m_est_tready;
-  assign output_load = output_free & (skid_valid | fetch_take);
-  assign skid_load = ~output_free & fetch_take;
+  assign queue_pop = output_free & (queue_count != 2'd0);
+  assign queue_push = fetch_valid & ~(output_free & (queue_count == 2'd0));
+  assign output_load = output_free & ((queue_count != 2'd0) | fetch_valid);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       m_est_tvalid <= 1'b0;
       m_est_tlast <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
       if (output_free) begin
-        m_est_tvalid <= skid_valid | fetch_take;
-        skid_valid <= 1'b0;
-      end else if (fetch_take) begin
-        skid_valid <= 1'b1;
+        m_est_tvalid <= (queue_count != 2'd0) | fetch_valid;
       end
       if (output_load) begin
-        m_est_tlast <= skid_valid ? skid_last : fetch_last;
+        m_est_tlast <= (queue_count != 2'd0) ? queue_oldest[128] : fetch_last;
+      end
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
+      end
+      if (queue_push) begin
+        queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
       end
     end
   end
@@ -210,20 +221,29 @@ module bse_est_out (
   );
 
   always_ff @(posedge output_clock) begin
-    m_est_tdata <= skid_valid ? skid_data : fetch_data;
+    m_est_tdata <= (queue_count != 2'd0) ? queue_oldest[127:0] : fetch_data;
   end
 
-  bse_clock_gate u_skid_gate (
-    .clk         (core_clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clock)
-  );
+  for (genvar q = 0; q < 3; q++) begin : gen_queue
+    logic         queue_clock;
+    logic [128:0] word;
 
-  always_ff @(posedge skid_clock) begin
-    skid_data <= fetch_data;
-    skid_last <= fetch_last;
+    bse_clock_gate u_queue_gate (
+      .clk         (core_clk),
+      .enable      (queue_push && queue_tail == 2'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
+      word <= {fetch_last, fetch_data};
+    end
+
+    assign queue_word[q] = word;
   end
+
+  // the head counts 0, 1, 2 and over
+  assign queue_oldest = (queue_head == 2'd2) ? queue_word[2] : (queue_head == 2'd1) ? queue_word[1] : queue_word[0];
 
   // last word taken, seen one cycle late through registers
   always_ff @(posedge core_clk) begin
@@ -250,6 +270,10 @@ module bse_est_out (
 
   // a report ends after its last word, never with it
   assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) !(report_valid && (report_done || report_discard)));
+
+  // the queue holds every word that is requested and not yet shown
+  a_queue_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) queue_push |-> queue_count != 2'd3 || queue_pop);
+  a_outstanding: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) outstanding == 3'(request_valid) + 3'(fetch_valid) + 3'(queue_count) + 3'(m_est_tvalid));
 `endif
 
 endmodule

@@ -152,6 +152,7 @@ module bse_ingress #(
   logic        subband_accept;
   logic        size_change;
   logic        table_set;
+  logic        clear_stage1;
 
   assign first_beat = beat_valid && !symbol_open && beat_user[0];
   assign stray_beat = beat_valid && !symbol_open && !beat_user[0];
@@ -197,7 +198,7 @@ module bse_ingress #(
       shadow_n_id <= 16'd0;
       shadow_n_scid <= 1'b0;
       table_valid <= 1'b0;
-      history_clear <= 1'b0;
+      clear_stage1 <= 1'b0;
       pilot_start <= 1'b0;
       event_length <= 1'b0;
       event_stray <= 1'b0;
@@ -220,7 +221,7 @@ module bse_ingress #(
         table_valid <= 1'b1;
       end
 
-      history_clear <= restart_pulse || size_change;
+      clear_stage1 <= restart_pulse || size_change;
       pilot_start <= dmrs_first;
       event_length <= symbol_beat && symbol_close && !full_length;
       event_stray <= stray_beat;
@@ -375,6 +376,25 @@ module bse_ingress #(
       ctl5_pilot_step <= valid_stage4 && stage4.dmrs && stage4.k[0];
     end
   end
+
+  // History clear, kept in order with the subbands. A RESTART that acts on
+  // edge R, or the first beat of a DMRS symbol that changes the size, sampled
+  // on edge R - 1, sets clear_stage1 on edge R. A subband whose last beat is
+  // sampled on edge S is accepted by the update unit on edge S + 8, so the
+  // clear is delayed to reach the unit on edge R + 8: after every subband
+  // that closes with a beat sampled before R, and no later than any subband
+  // that closes after it.
+  logic [6:0] clear_delay;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      clear_delay <= '0;
+    end else begin
+      clear_delay <= {clear_delay[5:0], clear_stage1};
+    end
+  end
+
+  assign history_clear = clear_delay[6];
 
   // stage 5, fields
   logic stage5_clk;

@@ -246,9 +246,13 @@ module bse_subband_update #(
   end
 
   // history flags
-  // A clear that comes while busy waits for the end of the subband, so the
-  // flag that the subband sets is cleared with the rest.
-  assign clear_now = (history_clear | clear_pending) & ~running;
+  // The clear comes in order with the subbands (bse_ingress). A subband
+  // that is being processed when it comes closed before it, so the clear
+  // waits for that subband's last step, after the subband has set its flag,
+  // and the flag is cleared with the rest. The next subband is accepted on
+  // that step at the earliest, and one accepted on the clear's edge reads
+  // no history.
+  assign clear_now = (history_clear | clear_pending) & (~running | step == STEP_FINAL);
 
   // The flags are decoded, so a number past them reads 0 and sets none
   // instead of a bit that each synthesis may choose differently.
@@ -270,7 +274,7 @@ module bse_subband_update #(
       clear_pending <= 1'b0;
       history <= '0;
     end else begin
-      clear_pending <= (history_clear | clear_pending) & running;
+      clear_pending <= (history_clear | clear_pending) & ~clear_now;
       if (clear_now) begin
         history <= '0;
       end else if (running && step == STEP_POWER_WRITE) begin
