@@ -23,12 +23,14 @@ module bse_est_out (
   logic       read_bank;
   logic [7:0] read_length;
   logic [7:0] read_pointer;
-  logic [2:0] outstanding;
   logic       issue;
   logic       request_valid;
   logic       request_last;
   logic       fetch_valid;
   logic       fetch_last;
+  logic       fetch_take;
+  logic       read_hold;
+  logic       read_stall;
 
   logic         write_clock;
   logic [127:0] write_data;
@@ -38,14 +40,11 @@ module bse_est_out (
   logic         output_free;
   logic         output_load;
   logic         output_clock;
-  logic         word_taken;
-  logic         queue_push;
-  logic         queue_pop;
-  logic [1:0]   queue_count;
-  logic [1:0]   queue_head;
-  logic [1:0]   queue_tail;
-  logic [128:0] queue_word [3];
-  logic [128:0] queue_oldest;
+  logic         skid_load;
+  logic         skid_clock;
+  logic         skid_valid;
+  logic         skid_last;
+  logic [127:0] skid_data;
   logic         ready_q;
   logic         shown_last_q;
   logic         last_taken;
@@ -76,14 +75,14 @@ module bse_est_out (
   end
 
   // reader
-  // A word is requested only while fewer than four requested words are
-  // still to leave at the port, counted in a register, so m_est_tready
-  // stays off the bank requests. A requested word passes the request and
-  // fetch registers and waits in the output register or the three-word
-  // queue ahead of it, which hold every word requested, so none is read
-  // twice and a word leaves on every edge with m_est_tready high.
-  assign word_taken = m_est_tvalid & m_est_tready;
-  assign issue = read_active && read_pointer != read_length && outstanding != 3'd4;
+  // A fetched word that meets a full skid buffer stays at the bank's output,
+  // whose next read is held back, and a request behind it waits in the
+  // bank's registers. Both conditions are registers, which keeps
+  // m_est_tready away from the bank requests, and no word is read twice.
+  assign fetch_take = fetch_valid & ~skid_valid;
+  assign read_hold = fetch_valid & skid_valid;
+  assign read_stall = request_valid & read_hold;
+  assign issue = read_active && read_pointer != read_length && !read_stall;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -91,13 +90,11 @@ module bse_est_out (
       read_busy <= 1'b0;
       read_bank <= 1'b0;
       read_pointer <= '0;
-      outstanding <= '0;
       request_valid <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      request_valid <= issue;
-      fetch_valid <= request_valid;
-      outstanding <= outstanding + 3'(issue) - 3'(word_taken);
+      request_valid <= issue | read_stall;
+      fetch_valid <= request_valid | read_hold;
       if (hand_over) begin
         read_active <= 1'b1;
         read_bank <= write_bank;
@@ -105,7 +102,7 @@ module bse_est_out (
       end else if (issue) begin
         read_pointer <= read_pointer + 8'd1;
       end
-      if (fetch_valid && fetch_last) begin
+      if (fetch_take && fetch_last) begin
         read_active <= 1'b0;
       end
       if (hand_over) begin
@@ -120,8 +117,12 @@ module bse_est_out (
     if (hand_over) begin
       read_length <= write_pointer;
     end
-    request_last <= read_pointer == read_length - 8'd1;
-    fetch_last <= request_last;
+    if (issue) begin
+      request_last <= read_pointer == read_length - 8'd1;
+    end
+    if (request_valid && !read_hold) begin
+      fetch_last <= request_last;
+    end
   end
 
   // output buffer banks
@@ -141,18 +142,20 @@ module bse_est_out (
     logic         read_here;
     logic         ce;
     logic         we;
+    logic         read_held;
     logic [7:0]   addr;
     logic [127:0] rdata;
 
     assign write_here = report_valid && write_bank == 1'(k);
     assign read_here = issue && read_bank == 1'(k);
+    assign read_held = read_stall && read_bank == 1'(k);
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
         ce <= 1'b0;
         we <= 1'b0;
       end else begin
-        ce <= write_here | read_here;
+        ce <= write_here | read_here | read_held;
         we <= write_here;
       end
     end
@@ -168,7 +171,7 @@ module bse_est_out (
     bse_sram_256x128 u_out_bank (
       .clk     (core_clk),
       .scan_en (scan_en),
-      .ce      (ce),
+      .ce      (ce & ~(read_hold && read_bank == 1'(k))),
       .we      (we),
       .addr    (addr),
       .wdata   (write_data),
@@ -180,35 +183,25 @@ module bse_est_out (
 
   assign fetch_data = bank_rdata[read_bank];
 
-  // queue and stream registers
-  // A fetched word goes straight to the output register when that is free
-  // and the queue is empty, and into the queue otherwise. The output
-  // register takes the queue's oldest word first.
+  // skid buffer and stream registers
   assign output_free = ~m_est_tvalid | m_est_tready;
-  assign queue_pop = output_free & (queue_count != 2'd0);
-  assign queue_push = fetch_valid & ~(output_free & (queue_count == 2'd0));
-  assign output_load = output_free & ((queue_count != 2'd0) | fetch_valid);
+  assign output_load = output_free & (skid_valid | fetch_take);
+  assign skid_load = ~output_free & fetch_take;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       m_est_tvalid <= 1'b0;
       m_est_tlast <= 1'b0;
-      queue_count <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
+      skid_valid <= 1'b0;
     end else begin
       if (output_free) begin
-        m_est_tvalid <= (queue_count != 2'd0) | fetch_valid;
+        m_est_tvalid <= skid_valid | fetch_take;
+        skid_valid <= 1'b0;
+      end else if (fetch_take) begin
+        skid_valid <= 1'b1;
       end
       if (output_load) begin
-        m_est_tlast <= (queue_count != 2'd0) ? queue_oldest[128] : fetch_last;
-      end
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
-      if (queue_pop) begin
-        queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
-      end
-      if (queue_push) begin
-        queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
+        m_est_tlast <= skid_valid ? skid_last : fetch_last;
       end
     end
   end
@@ -221,29 +214,20 @@ module bse_est_out (
   );
 
   always_ff @(posedge output_clock) begin
-    m_est_tdata <= (queue_count != 2'd0) ? queue_oldest[127:0] : fetch_data;
+    m_est_tdata <= skid_valid ? skid_data : fetch_data;
   end
 
-  for (genvar q = 0; q < 3; q++) begin : gen_queue
-    logic         queue_clock;
-    logic [128:0] word;
+  bse_clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
 
-    bse_clock_gate u_queue_gate (
-      .clk         (core_clk),
-      .enable      (queue_push && queue_tail == 2'(q)),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clock)
-    );
-
-    always_ff @(posedge queue_clock) begin
-      word <= {fetch_last, fetch_data};
-    end
-
-    assign queue_word[q] = word;
+  always_ff @(posedge skid_clock) begin
+    skid_data <= fetch_data;
+    skid_last <= fetch_last;
   end
-
-  // the head counts 0, 1, 2 and over
-  assign queue_oldest = (queue_head == 2'd2) ? queue_word[2] : (queue_head == 2'd1) ? queue_word[1] : queue_word[0];
 
   // last word taken, seen one cycle late through registers
   always_ff @(posedge core_clk) begin
@@ -271,9 +255,12 @@ module bse_est_out (
   // a report ends after its last word, never with it
   assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) !(report_valid && (report_done || report_discard)));
 
-  // the queue holds every word that is requested and not yet shown
-  a_queue_room: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) queue_push |-> queue_count != 2'd3 || queue_pop);
-  a_outstanding: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) outstanding == 3'(request_valid) + 3'(fetch_valid) + 3'(queue_count) + 3'(m_est_tvalid));
+  // a held word has a word shown ahead of it, and its bank is not written
+  a_read_hold: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) read_hold |-> m_est_tvalid);
+
+  for (genvar k = 0; k < 2; k++) begin : gen_hold_check
+    a_hold_bank: assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || !reset_seen) read_hold && read_bank == 1'(k) |-> !gen_bank[k].we);
+  end
 `endif
 
 endmodule
