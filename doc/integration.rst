@@ -218,7 +218,8 @@ At power-on:
 
 1. Start ``core_clk`` and hold both resets low.
 2. Release ``core_rst_n`` after at least 4 ``core_clk`` cycles.
-   ``s_axil_aclk`` starts toggling two cycles later.
+   ``s_axil_aclk`` first rises on the second ``core_clk`` edge that samples
+   ``core_rst_n`` high.
 3. Release ``s_axil_aresetn`` after at least 4 ``s_axil_aclk`` cycles.
 4. Program ``CONTROL`` and ``SCRAMBLING``, then start the antenna stream.
 

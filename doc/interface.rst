@@ -59,9 +59,9 @@ protection signals are not implemented.
 Antenna stream
 --------------
 
-The stream has no ``tready``. A beat is taken on every cycle with
-``s_ant_tvalid`` high while ``core_rst_n`` has been high for at least
-one cycle. Framing, the header fields and the treatment of malformed
+The stream has no ``tready``. A beat is taken on every edge that samples
+``s_ant_tvalid`` high, from the second edge that samples ``core_rst_n``
+high. Framing, the header fields and the treatment of malformed
 streams are given in the specification (section Symbol framing).
 
 Beam stream
@@ -80,15 +80,20 @@ The estimate stream follows AXI4-Stream. Once ``m_est_tvalid`` is high,
 ``m_est_tdata`` and ``m_est_tlast`` hold until the cycle in which
 ``m_est_tready`` is high. ``m_est_tready`` may be low for any time. A report
 is sent as one packet with ``m_est_tlast`` on its last word, and two
-reports are never interleaved. ``m_est_tvalid`` and ``m_est_tlast`` are 0
-after core reset. ``m_est_tdata`` and ``m_est_tlast`` hold their last values
+reports are never interleaved. The words of a report leave one a cycle while
+``m_est_tready`` is high, from the first word to the word with
+``m_est_tlast``. ``m_est_tvalid`` and ``m_est_tlast`` are 0 after core
+reset. ``m_est_tdata`` and ``m_est_tlast`` hold their last values
 while ``m_est_tvalid`` is low, and ``m_est_tdata`` is undefined after core
 reset until the next word.
 
 A report that is complete while the other bank is still being read is
 dropped (``REPORT_OVERFLOW``). A bank counts as being read until the cycle
 after the one in which its last word is taken, so a report that completes
-in either of those two cycles is also dropped.
+in either of those two cycles is also dropped. A report completes on edge
+34 + ``PORTS`` after the edge that samples its symbol's last beat, so it is
+dropped when the other bank's last word is taken on edge 33 + ``PORTS`` or
+later.
 
 AXI4-Lite slave
 ---------------
@@ -159,7 +164,8 @@ Bit    Field              Meaning
 ====== ================== ========================================================
 0      REPORT_OVERFLOW    sticky: a complete report was dropped because the other
                           bank was still being read
-1      SUBBAND_DROPPED    sticky: a subband closed with fewer than 32 beats
+1      SUBBAND_DROPPED    sticky: a subband of a DMRS symbol closed with fewer
+                          than 32 beats
 2      LENGTH_ERROR       sticky: a symbol closed other than with ``tlast`` on
                           its 3,168th beat
 3      STRAY_BEAT         sticky: a beat arrived with no symbol open and without
@@ -167,11 +173,16 @@ Bit    Field              Meaning
 8      TABLE_VALID        level: the index table is valid, so data symbols are sent
 ====== ================== ========================================================
 
-A sticky flag that is set and cleared in the same core cycle stays set.
-``RESTART`` wins over a DMRS symbol that completes in the same core cycle,
-so ``TABLE_VALID`` is then 0. A
-read returns the flags as they were in the ``core_clk`` cycle before the
-read was taken.
+A sticky flag is set on the second edge after the one that samples the
+beat that causes it, and ``REPORT_OVERFLOW`` on edge 35 + ``PORTS`` after
+the one that samples the last beat of the dropped report's symbol. A sticky
+flag that is set and cleared in the same core cycle stays set. A command
+written on the ``lite_clk`` edge at core edge k acts on core edge k + 2. A
+DMRS symbol completes on the edge after the one that samples its last beat,
+and a ``RESTART`` that acts on that edge wins, so ``TABLE_VALID`` is then 0.
+A data symbol whose first beat is sampled on or after the edge on which
+``RESTART`` acts is not sent. A read returns the flags as they were in the
+``core_clk`` cycle before the read was taken.
 
 Three-port derivative
 ---------------------

@@ -239,11 +239,17 @@ in progress:
   The last subband of a symbol is therefore smoothed with its own symbol's
   weight, even when the next symbol has started.
 
+Each copy takes the register as the ``lite_clk`` edges before it left it,
+written or reset. ``SUBBAND_PAIRS``, ``N_ID`` and ``N_SCID``, and the fields
+of release 1.5, are copied on the edge after the one that samples the DMRS
+symbol's first beat, and ``WEIGHT`` on the eighth edge after the one that
+samples the last beat of the symbol's first accepted subband.
+
 When a DMRS symbol starts with a ``SUBBAND_PAIRS`` that differs from the
-copy in use, the index table is marked invalid at once and the history
-flags are cleared when the update unit is next idle, which is always before
-the new symbol's first subband is processed. A ``RESTART`` command does the
-same two things.
+copy in use, the index table is marked invalid on the edge that takes the
+new copy, and the history flags are cleared in order with the subbands
+(section Subband update). A ``RESTART`` command does the same two things
+on the edge on which it acts.
 
 Subband update
 --------------
@@ -288,8 +294,24 @@ never read as zero.
 
 History. Each of the 50 subband positions has a history flag, set when its
 stores are written. A subband is smoothed with history when its flag is
-set. Core reset clears every flag, and so do ``RESTART`` and a change of
-subband size (see above).
+set. Core reset clears every flag at once.
+
+``RESTART`` and a change of subband size also clear every flag, in order
+with the subbands. Let R be the edge on which ``RESTART`` acts, or the edge
+after the one that samples the first beat of the DMRS symbol that changes
+the size. Every subband whose last beat is sampled before edge R is
+processed with the flags as they stood, so it is smoothed with its own
+history if its flag is set, and its flag is then cleared with the rest.
+Every subband whose last beat is sampled on edge R or later, which includes
+every subband of the symbol that changes the size, is smoothed only with
+history written after the clear, however busy the update unit is.
+
+The clear reaches the update unit on edge R + 8, the edge on which the unit
+would accept a subband whose last beat is sampled on edge R. A clear that
+finds a subband in process waits for that subband's last step, when its
+flag is already set, and clears that flag with the rest. The next subband
+can be accepted on that edge at the earliest, and a subband accepted on the
+edge of the clear reads no flag.
 
 Beam selection
 --------------
@@ -329,6 +351,10 @@ Field                             Content
 ``m_beam_tuser[6:1]``             subband ``j``
 ``m_beam_tlast``                  1 on the beat that closes the symbol
 ================================= ==========================================
+
+An entry that the update unit rewrites while a data symbol is sent, which
+only a malformed DMRS symbol just before it can cause, is used from some beat
+of that subband on, and no later beat goes back to the old entry.
 
 The word appears eight cycles after its beat: ``m_beam_tvalid`` is sampled
 high on the eighth rising edge after the edge that sampled the beat.
@@ -372,7 +398,17 @@ spends on the subband. When the symbol's last accepted subband is written
 and the other bank is not being read, the report goes straight to the
 stream, and ``m_est_tvalid`` is sampled high on rising edge 38 +
 ``PORTS`` after the edge that sampled the symbol's last beat. The words then
-leave one a cycle while ``m_est_tready`` is high.
+leave one a cycle while ``m_est_tready`` is high, from the first word of the
+report to the word with ``m_est_tlast``.
+
+The reader requests a word from the bank in every cycle, and the word
+reaches the output register through the bank's address registers and its
+read port, or waits in a one-word skid buffer when the output register is
+full. A fetched word that meets a full skid buffer stays at the bank's
+output, whose next read is held back, and a request behind it waits in the
+bank's address registers. Both conditions are taken from registers, so
+``m_est_tready`` does not reach the bank requests, and no word is read
+twice.
 
 Clocks
 ------
@@ -436,10 +472,13 @@ AXI4-Lite reset alone: the register file returns to its reset values, and an
 outstanding transfer is abandoned. The core goes on with its shadow copies
 until the next DMRS symbol copies the reset values.
 
-No port accepts a transfer while the logic behind it is in reset: the
-AXI4-Lite ready and valid outputs are low while ``s_axil_aresetn`` is
-low, and ``m_est_tvalid`` is low and antenna beats are ignored while
-``core_rst_n`` is low.
+No port accepts a transfer while the logic behind it is in reset. A reset
+first sampled low on an edge acts on the next edge of its clock, and the
+ready and valid outputs behind it are low from the edge after that
+(``m_est_tvalid`` and ``m_beam_tvalid`` on ``core_clk``, the AXI4-Lite
+outputs on ``lite_clk``), and antenna beats sampled while ``core_rst_n`` is
+low are ignored. After ``s_axil_aresetn`` is first sampled high, a request
+can first be accepted on the second ``lite_clk`` edge.
 
 Latency and throughput
 ----------------------
