@@ -10,8 +10,8 @@ ECO_BUILD := build/$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCH := eco/dmrs_r16.patch
 ECO_START_DIR := build/$(ECO_BASE)
-# first digits of the SHA-256 of the released derivative's final DEF (run D5)
-ECO_START_DIGEST := 6f5c814ca44e27f1
+# first digits of the SHA-256 of the released derivative's final DEF
+ECO_START_DIGEST := 77cb26ef55b26ab4
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv)) \
   $(wildcard constraints/$(ECO_BASE).*.sdc) tools/synth.tcl
 
@@ -90,9 +90,9 @@ $(addprefix $(REPORTS)/,place.hold_cells cts.hold_cells global_route.hold_cells 
 hold-table: $(addprefix $(REPORTS)/,place.hold_cells cts.hold_cells global_route.hold_cells route.hold_cells)
 endif
 
-# With the option clear the derivative must give release 1.4's outputs bit
-# for bit: the patched bench prints a digest of both output streams, and its
-# ten runs of release 1.4 are run on the frozen and on the patched RTL.
+# With the option clear the ECO must give the derivative's outputs bit for
+# bit: the patched bench prints a digest of both output streams, and the
+# derivative's own runs are run on the frozen and on the patched RTL.
 ECO_STREAM_DIR := $(ECO_BUILD)/sim/frozen_rtl
 ECO_OLD_TESTS := $(shell python3 -c 'import json; print(*(run.split("=", 1)[1] for run in json.load(open("designs/$(ECO_BASE).json"))["bench"]["plusargs"]))')
 

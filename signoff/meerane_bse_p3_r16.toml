@@ -40,15 +40,15 @@ workload = "test=workload"
 committed = "signoff/meerane_bse_p3.bumps.toml"
 built = "build/meerane_bse_p3_r16/bumps.toml"
 
-# The start is release 1.4's routed derivative, rebuilt and checked against
+# The start is the released routed derivative, rebuilt and checked against
 # its final DEF before the ECO stage runs.
 [frozen]
 start = "build/meerane_bse_p3/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_101948_", "_101949_", "_101950_", "_101951_", "_101952_", "_102018_", "_102019_", "_102020_",
-  "_102021_", "_102022_", "_102023_", "_102024_", "_102025_", "_104130_", "_104132_", "rebuffer815", "rebuffer825",
-  "rebuffer831", "rebuffer833"]
-reason = "the 19 cells removed are the 15 gates that formed the next value of read-data bits 16 to 31, which now return the new fields, and the 4 repair buffers that fed only those gates; the clock tree is not kept, because the 98 new flip-flops are new sinks on its leaves, and logic is not kept, because the function changes"
+except = ["_077822_", "_077835_", "_077836_", "_077837_", "_077838_", "_077839_", "_077840_", "_077841_",
+  "_077842_", "_077844_", "_077845_", "_088254_", "_092135_", "_093990_", "_093991_", "_093992_", "rebuffer1519",
+  "rebuffer1521", "rebuffer1523", "rebuffer1527", "rebuffer1586", "rebuffer1617", "rebuffer1621"]
+reason = "the 23 cells removed are the 15 gates that formed the next value of read-data bits 16 to 31, which now return the new fields, and the 8 inverters that fed only those gates, 7 of them repair cells; the clock tree is not kept, because the 98 new flip-flops are new sinks on its leaves, and logic is not kept, because the function changes"
 
 # own targets of the ECO: no start cell moves, and the cells added stay
 # within twice the specification's estimate of 800
