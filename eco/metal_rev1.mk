@@ -15,8 +15,9 @@ M1_BENCH_PATCH := eco/metal_rev1_bench.patch
 M1_PATCHED_RTL := grade/rtl/bse_regs.sv grade/rtl/bse_metal_rev.sv
 M1_PATCHED_BENCH := tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
 M1_START_DIR := build/$(M1_BASE)
-# first digits of the SHA-256 of release 1.7's final DEF of the speed grade (run G7)
-M1_START_DIGEST := 9aa6f345e8599727
+# first digits of the SHA-256 of the speed grade's final DEF, built from the
+# repaired RTL at seven threads
+M1_START_DIGEST := 94e0b9ac2c96ca52
 M1_CHANGES := eco/metal_rev1_changes.tsv
 
 .PHONY: m1-source m1-start m1-start-test m1-sim m1-synth m1-front m1-change-list m1-changes-proof m1-changes-proof-test
@@ -217,7 +218,7 @@ M1_BAD_CHANGES := $(M1_BUILD)/proof/bad_changes.tsv
 
 $(M1_BUILD)/proof/bad.v: $(M1_CHANGES) $(M1_START_DIR)/final.v scripts/apply_change_list.py
 	@mkdir -p $(@D)
-	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "_077057_" && $$5 == "m1_keep0" {$$5 = "m1_keep1"; moved++} {print} \
+	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "_080480_" && $$5 == "m1_keep0" {$$5 = "m1_keep1"; moved++} {print} \
 	  END {exit moved != 1}' $(M1_CHANGES) > $(M1_BAD_CHANGES)
 	python3 scripts/apply_change_list.py $(M1_BAD_CHANGES) $(M1_START_DIR)/final.v $@ $(M1_REGISTERS)
 
