@@ -72,7 +72,11 @@
       "+test=saturation",
       "+test=overflow",
       "+test=resets",
-      "+test=reset_phases"
+      "+test=reset_phases",
+      "+test=history_size",
+      "+test=history_restart",
+      "+test=history_busy",
+      "+test=est_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,11 @@
       "+test=overflow",
       "+test=resets",
       "+test=reset_phases",
-      "+test=status_clear"
+      "+test=status_clear",
+      "+test=history_size",
+      "+test=history_restart",
+      "+test=history_busy",
+      "+test=est_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,7 @@
    beat_control_t stage1;
    logic          sos_q;
    logic          last_q;
-@@ -228,6 +235,17 @@
+@@ -229,6 +236,17 @@
      end
    end
  
@@ -51,7 +51,7 @@
    // stage 1, per beat
    logic beat_clk;
  
-@@ -286,6 +304,8 @@
+@@ -287,6 +305,8 @@
    assign pilot_slot = slot_q;
    assign pilot_n_id = shadow_n_id;
    assign pilot_n_scid = shadow_n_scid;
@@ -60,7 +60,7 @@
  
    // stages 2 to 4
    logic          valid_stage1;
-@@ -350,6 +370,7 @@
+@@ -351,6 +371,7 @@
    assign ctl4_dmrs = stage4.dmrs;
    assign ctl4_send = stage4.send;
    assign ctl4_subband = stage4.subband;
@@ -397,7 +397,7 @@
      .pilot_b      (pilot_b)
 --- a/tb/bse_model_pkg.sv
 +++ b/tb/bse_model_pkg.sv
-@@ -36,6 +36,9 @@
+@@ -45,6 +45,9 @@
    localparam int FIELD_WEIGHT = 1;
    localparam int FIELD_N_SCID = 2;
    localparam int FIELD_N_ID = 3;
@@ -407,7 +407,7 @@
  
    localparam int EVENT_CLEAR = 0;
    localparam int EVENT_SET = 1;
-@@ -156,6 +159,13 @@
+@@ -165,6 +168,13 @@
      return value & 64'h7FFF_FFFF;
    endfunction
  
@@ -421,7 +421,7 @@
    function automatic void gold(input longint init, input int length, output bit c [SYMBOL_BEATS]);
      bit x1 [];
      bit x2 [];
-@@ -239,16 +249,21 @@
+@@ -250,16 +260,21 @@
      int reg_weight;
      bit reg_n_scid;
      int reg_n_id;
@@ -447,7 +447,7 @@
  
      // framing
      bit in_reset;
-@@ -260,6 +275,7 @@
+@@ -271,6 +286,7 @@
      int slot;
      bit send;
      bit pilot_bits [SYMBOL_BEATS];
@@ -455,7 +455,7 @@
      int subband;
      int subband_first;
  
-@@ -304,7 +320,9 @@
+@@ -316,7 +332,9 @@
        reg_weight = 64;
        reg_n_scid = 0;
        reg_n_id = 0;
@@ -466,7 +466,7 @@
          change_low[f] = -1000;
          change_high[f] = -1000;
          copy_low[f] = -1000;
-@@ -408,8 +426,21 @@
+@@ -421,8 +439,21 @@
        reg_n_id = value;
      endfunction
  
@@ -489,7 +489,7 @@
      endfunction
  
      // write taken on edge `cycle`; returns the response
-@@ -428,11 +459,14 @@
+@@ -441,11 +472,14 @@
            end
            if (strobe[2]) set_weight(int'(data[23:16]), cycle, high);
            if (strobe[3]) set_n_scid(data[24], cycle, high);
@@ -504,7 +504,7 @@
            return RESP_OKAY;
          end
          ADDR_COMMAND: begin
-@@ -450,7 +484,7 @@
+@@ -463,7 +497,7 @@
        case (address)
          ADDR_ID: data = 32'h4253_0100 + ports;
          ADDR_CONTROL: data = control_value();
@@ -513,7 +513,7 @@
          ADDR_COMMAND, ADDR_STATUS: data = '0;
          default: return RESP_SLVERR;
        endcase
-@@ -498,6 +532,8 @@
+@@ -517,6 +551,8 @@
        set_weight(64, low, high);
        set_n_scid(0, low, high);
        set_n_id(0, low, high);
@@ -522,7 +522,7 @@
      endfunction
  
      // core reset
-@@ -508,6 +544,8 @@
+@@ -527,6 +563,8 @@
        copy_weight = 64;
        copy_n_scid = 0;
        copy_n_id = 0;
@@ -531,7 +531,7 @@
        for (int j = 0; j < SUBBAND_SLOTS; j++) history[j] = 0;
        history_unknown = 0;
        table_valid = 0;
-@@ -576,6 +614,8 @@
+@@ -597,6 +635,8 @@
          field_copied(FIELD_PAIRS, cycle - 2, cycle + COPY_SPAN);
          field_copied(FIELD_N_SCID, cycle - 2, cycle + COPY_SPAN);
          field_copied(FIELD_N_ID, cycle - 2, cycle + COPY_SPAN);
@@ -540,7 +540,7 @@
          if (reg_pairs != copy_pairs) begin
            table_valid = 0;
            table_unknown = 0;
-@@ -586,7 +626,13 @@
+@@ -607,7 +647,13 @@
          copy_pairs = reg_pairs;
          copy_n_scid = reg_n_scid;
          copy_n_id = reg_n_id;
@@ -555,7 +555,7 @@
          symbol_accepted = 0;
          symbol_dropped = 0;
          symbol_words.delete();
-@@ -611,8 +657,13 @@
+@@ -632,8 +678,13 @@
        fft16(data, beam_i, beam_q);
        comb = beat & 1;
        pilot = beat >> 1;
@@ -573,9 +573,9 @@
          if (port_comb(p) != comb) continue;
 --- a/tb/meerane_bse_tb.sv
 +++ b/tb/meerane_bse_tb.sv
-@@ -7,6 +7,10 @@
-   localparam int PORTS = `BSE_PORTS;
-   localparam logic [31:0] STATUS_FLAGS = 32'h0000_010F;
+@@ -11,6 +11,10 @@
+   // so a write driven from a lite_clk edge is taken four core edges later.
+   localparam int WRITE_TAKEN = 4;
  
 +  // comb 1 fields, reserved below three ports
 +  localparam logic [31:0] DMRS_R16_BIT = (PORTS > 2) ? 32'h0200_0000 : 32'h0;
@@ -584,22 +584,23 @@
    logic         core_clk = 1'b0;
    logic         core_rst_n;
    logic         s_ant_tvalid = 1'b0;
-@@ -389,10 +393,12 @@
+@@ -393,11 +397,13 @@
      int last_at;
      int gap_before;
      int gap_percent;
 +    int gap_after [int];
      bit user_noise;
      bit completed;
+     longint first_edge;
      channel source;
      bit pilot [SYMBOL_BEATS];
 +    bit comb1_pilot [SYMBOL_BEATS];
  
      function new(bit dmrs_symbol, int slot_number, int symbol_number, channel chan);
        dmrs = dmrs_symbol;
-@@ -581,6 +587,10 @@
-   int silent_checked = 0;
-   int strongest_checked = 0;
+@@ -601,6 +607,10 @@
+   bit history_checked [int];
+   int histories_checked = 0;
  
 +  // stream signatures, compared between builds of the RTL
 +  longint unsigned beam_signature = 64'hCBF2_9CE4_8422_2325;
@@ -608,7 +609,7 @@
    // clock
  
    initial begin
-@@ -663,6 +673,7 @@
+@@ -687,6 +697,7 @@
          if (lanes[i] == 8191) beam_saturated_high++;
          if (lanes[i] == -8192) beam_saturated_low++;
        end
@@ -616,15 +617,15 @@
        beam_hold_data = m_beam_tdata;
        beam_hold_user = m_beam_tuser;
        beam_hold_last = m_beam_tlast;
-@@ -724,6 +735,7 @@
+@@ -786,6 +797,7 @@
      end
  
      if (m_est_tvalid === 1'b1 && ready) begin
 +      est_signature = signature_step(est_signature, {sample, 63'd0, m_est_tlast, m_est_tdata});
        est_word(sample, m_est_tdata, m_est_tlast);
        est_words_since_reset++;
-     end
-@@ -734,6 +746,12 @@
+       if (m_est_tlast === 1'b1) est_report_open = 0;
+@@ -797,6 +809,12 @@
      est_prev_last = m_est_tlast;
    endfunction
  
@@ -637,7 +638,7 @@
    function void est_word(longint sample, logic [127:0] data, logic last);
      report_word_t word;
      logic [15:0] lane;
-@@ -1028,6 +1046,9 @@
+@@ -1117,6 +1135,9 @@
      logic last;
      logic valid;
      int closing;
@@ -647,7 +648,7 @@
  
      for (int i = 0; i < 12; i++) data[32*i +: 32] = $urandom;
      user = 16'($urandom);
-@@ -1052,21 +1073,32 @@
+@@ -1142,21 +1163,32 @@
              user[0] = 1'b0;
            end else if (plan_beat == 0) begin
              user = {10'(plan.slot), 4'(plan.symbol), plan.dmrs, 1'b1};
@@ -684,7 +685,7 @@
            else if (plan.gap_percent > 0 && $urandom_range(99) < plan.gap_percent) plan_gap = $urandom_range(3, 1);
          end
        end
-@@ -1169,9 +1201,9 @@
+@@ -1278,9 +1310,9 @@
      value = op.rdata;
    endtask
  
@@ -697,7 +698,7 @@
      cycles(2 * REG_SPAN);
    endtask
  
-@@ -1235,6 +1267,7 @@
+@@ -1344,6 +1376,7 @@
      $display("  %0d subbands accepted, %0d dropped, %0d reports dropped", model.subbands_accepted,
               model.subbands_dropped, model.reports_dropped);
      for (int p = 0; p < PORTS; p++) $display("  port %0d: %0d estimate words", p, port_words[p]);
@@ -705,7 +706,7 @@
      if (require_saturation && (beam_saturated_high == 0 || beam_saturated_low == 0 ||
                                 est_saturated_high == 0 || est_saturated_low == 0)) begin
        errors++;
-@@ -1301,7 +1334,12 @@
+@@ -1410,7 +1443,12 @@
    task automatic run_workload();
      path_channel chan;
      power_on();
@@ -719,7 +720,7 @@
      chan = field_channel(6.0);
      est_ready_percent = 60;
      send(dmrs_symbol(19, 2, chan));
-@@ -1514,12 +1552,12 @@
+@@ -1623,12 +1661,12 @@
      reg_read(ADDR_CONTROL, 32'h0040_0010);
      reg_read(ADDR_SCRAMBLING, 32'h0);
      reg_write(ADDR_CONTROL, 32'hFFC8_FF05);
@@ -735,8 +736,8 @@
      reg_write(ADDR_CONTROL, 32'h0000_0000, 4'b1000);
      reg_read(ADDR_CONTROL, 32'h0037_0011);
      reg_write(ADDR_SCRAMBLING, 32'h1234_ABCD, 4'b0010);
-@@ -1942,6 +1980,227 @@
-     finish_run(0, 9 * 40 * (PORTS + 1));
+@@ -2288,6 +2326,227 @@
+     finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
    endtask
  
 +  // CONTROL by its top byte alone, so that the size and weight stay
@@ -963,10 +964,10 @@
    // run selection
  
    initial begin
-@@ -1977,6 +2236,8 @@
-       "overflow": run_overflow();
-       "resets": run_resets();
-       "reset_phases": run_reset_phases();
+@@ -2327,6 +2586,8 @@
+       "history_restart": run_history_restart();
+       "history_busy": run_history_busy();
+       "est_stall": run_est_stall();
 +      "comb1": run_comb1();
 +      "comb1_resets": run_comb1_resets();
        default: begin

@@ -9,7 +9,7 @@
    // The specification fixes the order of events but not the internal delay
    // from a port event to the register that shows it. These spans bound that
    // delay, in core cycles. Register writes and commands must keep clear of
-@@ -418,7 +420,11 @@
+@@ -431,7 +433,11 @@
        int pairs;
        high = cycle + REG_SPAN;
        case (address)
@@ -22,9 +22,9 @@
          ADDR_CONTROL: begin
            if (strobe[0]) begin
              pairs = int'(data[5:0]);
-@@ -479,9 +485,13 @@
-         restart_low = cycle;
-         restart_high = high;
+@@ -487,9 +493,13 @@
+           flag_event(BIT_TABLE_VALID, cycle, high, EVENT_CLEAR);
+         end
        end
 -      if (clear) begin
 -        for (int b = 0; b < 4; b++) flag_event(b, cycle, high, unsure ? EVENT_UNKNOWN : EVENT_CLEAR);
@@ -38,8 +38,8 @@
 +        if (mask[b]) flag_event(b, cycle, cycle + REG_SPAN, unsure ? EVENT_UNKNOWN : EVENT_CLEAR);
      endfunction
  
-     // core decision that a RESTART must not race
-@@ -848,6 +858,7 @@
+     // A written RESTART clears the table flag and the history flags on its
+@@ -871,6 +881,7 @@
          end
          known[bits[b]] = certain;
        end
@@ -49,9 +49,9 @@
      endfunction
 --- a/tb/meerane_bse_tb.sv
 +++ b/tb/meerane_bse_tb.sv
-@@ -7,6 +7,13 @@
-   localparam int PORTS = `BSE_PORTS;
-   localparam logic [31:0] STATUS_FLAGS = 32'h0000_010F;
+@@ -11,6 +11,13 @@
+   // so a write driven from a lite_clk edge is taken four core edges later.
+   localparam int WRITE_TAKEN = 4;
  
 +  // Core edges counted from the lite_clk edge that takes a clearing write:
 +  // the flags clear on the second, and a read returns them cleared from the
@@ -63,7 +63,7 @@
    logic         core_clk = 1'b0;
    logic         core_rst_n;
    logic         s_ant_tvalid = 1'b0;
-@@ -426,6 +433,7 @@
+@@ -432,6 +439,7 @@
      logic [31:0] write_data;
      logic [3:0] strobe;
      logic [11:0] read_address;
@@ -71,7 +71,7 @@
      bit raw;
      bit unsure;
      logic [31:0] required;
-@@ -455,6 +463,7 @@
+@@ -461,6 +469,7 @@
        write_data = '0;
        strobe = 4'hF;
        read_address = '0;
@@ -79,7 +79,7 @@
        raw = 0;
        unsure = 0;
        required = 32'h0000_010F;
-@@ -526,6 +535,7 @@
+@@ -537,6 +546,7 @@
    int trial_kind = 0;
    int trial_offset = 0;
    longint trial_fire = -1;
@@ -87,7 +87,7 @@
  
    // AXI4-Lite master
    axi_op axi_queue [$];
-@@ -971,7 +981,7 @@
+@@ -1047,7 +1057,7 @@
      s_axil_awaddr = op.write_address;
      s_axil_wdata = op.write_data;
      s_axil_wstrb = op.strobe;
@@ -96,7 +96,7 @@
      s_axil_araddr = op.read_address;
      if (op.unsure) s_axil_bready = 1'b1;
      if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1)
-@@ -984,8 +994,15 @@
+@@ -1073,8 +1083,15 @@
      if (trial_kind == 0) return;
      if (trial_fire < 0 && trial_op.predicted_edge >= 0) trial_fire = trial_op.predicted_edge - 1 + trial_offset;
      if (trial_fire >= 0 && sample == trial_fire) begin
@@ -114,8 +114,8 @@
        trial_kind = 0;
      end
    endfunction
-@@ -1942,6 +1959,191 @@
-     finish_run(0, 9 * 40 * (PORTS + 1));
+@@ -2288,6 +2305,191 @@
+     finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
    endtask
  
 +  // Short DMRS symbols: a single full subband, whose report is dropped while
@@ -306,10 +306,10 @@
    // run selection
  
    initial begin
-@@ -1977,6 +2179,7 @@
-       "overflow": run_overflow();
-       "resets": run_resets();
-       "reset_phases": run_reset_phases();
+@@ -2327,6 +2529,7 @@
+       "history_restart": run_history_restart();
+       "history_busy": run_history_busy();
+       "est_stall": run_est_stall();
 +      "status_clear": run_status_clear();
        default: begin
          fail($sformatf("no run named %s", test_name));

@@ -32,6 +32,15 @@ package bse_model_pkg;
   localparam int REPORT_SPAN = 96;
   localparam int TABLE_HAZARD = 64;
 
+  // Edges that the model places exactly: a COMMAND write taken on edge k
+  // acts on edge k + 2, before the beat sampled on that edge. A report whose
+  // symbol's last beat is sampled on edge L is handed to the reader on edge
+  // L + 34 + PORTS, unless the reader is still busy, and a free reader's
+  // first word is sampled four edges later.
+  localparam int COMMAND_ACTS = 2;
+  localparam int REPORT_HAND_OVER = 34;
+  localparam int REPORT_SHOWN = 4;
+
   localparam int FIELD_PAIRS = 0;
   localparam int FIELD_WEIGHT = 1;
   localparam int FIELD_N_SCID = 2;
@@ -215,6 +224,7 @@ package bse_model_pkg;
     int symbol;
     int subband;
     int index;
+    longint shown;
   } report_word_t;
 
   typedef struct {
@@ -227,6 +237,7 @@ package bse_model_pkg;
     report_word_t words [$];
     longint low;
     longint high;
+    longint hand_over;
     int symbol;
     int slot;
   endclass
@@ -278,10 +289,11 @@ package bse_model_pkg;
     bit table_valid;
     bit table_unknown;
 
-    // points where a command would race the core
+    // a RESTART written but not yet acting, and the window of one that a
+    // reset may have let through
+    longint restart_at;
     longint restart_low;
     longint restart_high;
-    longint sensitive [$];
 
     // outputs
     beam_word_t beam_expected [$];
@@ -310,6 +322,7 @@ package bse_model_pkg;
         copy_low[f] = -1000;
         copy_high[f] = -1000;
       end
+      restart_at = -1;
       restart_low = -1000;
       restart_high = -1000;
       for (int j = 0; j < SUBBAND_SLOTS; j++) begin
@@ -466,30 +479,36 @@ package bse_model_pkg;
           table_unknown = 1;
           history_unknown = 1;
           flag_event(BIT_TABLE_VALID, cycle, high, EVENT_UNKNOWN);
+          restart_low = cycle;
+          restart_high = high;
         end else begin
-          foreach (sensitive[i])
-            if (overlaps(cycle, high, sensitive[i] - 2, sensitive[i] + COPY_SPAN))
-              fault($sformatf("RESTART at %0d..%0d races a core decision at %0d", cycle, high, sensitive[i]));
-          table_valid = 0;
-          table_unknown = 0;
-          for (int j = 0; j < SUBBAND_SLOTS; j++) history[j] = 0;
-          history_unknown = 0;
+          restart_act(cycle);
+          restart_at = cycle + COMMAND_ACTS;
           flag_event(BIT_TABLE_VALID, cycle, high, EVENT_CLEAR);
         end
-        restart_low = cycle;
-        restart_high = high;
       end
       if (clear) begin
         for (int b = 0; b < 4; b++) flag_event(b, cycle, high, unsure ? EVENT_UNKNOWN : EVENT_CLEAR);
       end
     endfunction
 
-    // core decision that a RESTART must not race
+    // A written RESTART clears the table flag and the history flags on its
+    // edge, in order with the beats: a subband or symbol that closes on an
+    // earlier edge is decided with the flags as they were, and every beat
+    // from that edge on sees them cleared.
+    function void restart_act(longint cycle);
+      if (restart_at < 0 || cycle < restart_at) return;
+      table_valid = 0;
+      table_unknown = 0;
+      for (int j = 0; j < SUBBAND_SLOTS; j++) history[j] = 0;
+      history_unknown = 0;
+      restart_at = -1;
+    endfunction
+
+    // core decision that a RESTART cut by a reset must not race
     function void decision_point(longint cycle);
       if (overlaps(restart_low, restart_high, cycle - 2, cycle + COPY_SPAN))
         fault($sformatf("core decision at %0d races RESTART at %0d..%0d", cycle, restart_low, restart_high));
-      sensitive.push_back(cycle);
-      while (sensitive.size() > 0 && sensitive[0] < cycle - 4 * COPY_SPAN) void'(sensitive.pop_front());
     endfunction
 
     // AXI4-Lite reset acting over cycles low..high
@@ -528,6 +547,7 @@ package bse_model_pkg;
       for (int b = 0; b < 4; b++) flag_event(b, cycle, cycle + 3, EVENT_CLEAR);
       flag_event(BIT_TABLE_VALID, cycle, cycle + 3, EVENT_CLEAR);
       flush_at = cycle + 4;
+      restart_at = -1;
       restart_low = -1000;
       restart_high = -1000;
     endfunction
@@ -543,6 +563,7 @@ package bse_model_pkg;
     function void beat_in(longint cycle, logic [383:0] data, logic last, logic [15:0] user);
       bit closes;
       bit proper;
+      restart_act(cycle);
       if (in_reset || cycle < accept_from) begin
         return;
       end
@@ -683,6 +704,7 @@ package bse_model_pkg;
         report.words[report.words.size()-1].last = 1;
         report.low = cycle;
         report.high = cycle + REPORT_SPAN;
+        report.hand_over = cycle + REPORT_HAND_OVER + ports;
         report.symbol = symbol;
         report.slot = slot;
         pending.push_back(report);
@@ -756,6 +778,7 @@ package bse_model_pkg;
       word.subband = j;
       word.last = 0;
       word.index = 0;
+      word.shown = -1;
       word.data = '0;
       for (int i = 0; i < 4; i++) word.data[4*i +: 4] = 4'(chosen[i]);
       word.data[21:16] = 6'(j);
@@ -775,8 +798,10 @@ package bse_model_pkg;
       end
     endfunction
 
-    // estimate stream: which complete reports are sent, given when the
-    // reader finished the last one
+    // Estimate stream: which complete reports are sent, given the edge on
+    // which the reader took the last word of the one before. The bank is
+    // read until the edge after that one, so a report handed over on
+    // either edge is dropped.
     function void report_decide(longint now);
       report_candidate report;
       if (flush_at >= 0 && now >= flush_at) begin
@@ -788,14 +813,12 @@ package bse_model_pkg;
       end
       while (pending.size() > 0) begin
         report = pending[0];
-        if (reports_done == reports_sent) begin
-          if (last_done >= report.low)
-            fault($sformatf("previous report finished at %0d while report of symbol %0d completes in %0d..%0d",
-                            last_done, report.symbol, report.low, report.high));
+        if (reports_done == reports_sent && last_done < report.hand_over - 1) begin
+          report.words[0].shown = report.hand_over + REPORT_SHOWN;
           foreach (report.words[i]) report_expected.push_back(report.words[i]);
           reports_sent++;
           void'(pending.pop_front());
-        end else if (now > report.high) begin
+        end else if (reports_done == reports_sent || now >= report.hand_over - 1) begin
           drop_report(report);
           void'(pending.pop_front());
         end else begin

@@ -7,6 +7,10 @@ module meerane_bse_tb;
   localparam int PORTS = `BSE_PORTS;
   localparam logic [31:0] STATUS_FLAGS = 32'h0000_010F;
 
+  // The slave raises its ready one lite_clk cycle after both write valids,
+  // so a write driven from a lite_clk edge is taken four core edges later.
+  localparam int WRITE_TAKEN = 4;
+
   logic         core_clk = 1'b0;
   logic         core_rst_n;
   logic         s_ant_tvalid = 1'b0;
@@ -391,6 +395,7 @@ module meerane_bse_tb;
     int gap_percent;
     bit user_noise;
     bit completed;
+    longint first_edge;
     channel source;
     bit pilot [SYMBOL_BEATS];
 
@@ -405,6 +410,7 @@ module meerane_bse_tb;
       gap_percent = 0;
       user_noise = 1;
       completed = 0;
+      first_edge = -1;
       source = chan;
     endfunction
 
@@ -520,6 +526,11 @@ module meerane_bse_tb;
   bit lite_reset_seen = 0;
   bit lite_was_high = 0;
   bit lite_just_released = 0;
+  longint last_lite_edge = -1;
+
+  // a register write timed to be taken on a chosen edge
+  axi_op timed_op;
+  longint timed_edge = -1;
 
   // a reset placed relative to a COMMAND write
   axi_op trial_op;
@@ -559,6 +570,12 @@ module meerane_bse_tb;
   // estimate monitor
   int est_ready_percent = 100;
   bit est_ready_hold = 0;
+  int est_stall_percent = 0;
+  int est_stall_left = 0;
+  int est_stalls = 0;
+  bit [1:0] est_stalled_ends = '0;
+  bit est_report_open = 0;
+  longint est_last_taken = -1;
   logic est_prev_valid = 0;
   logic est_prev_ready = 0;
   logic [127:0] est_prev_data;
@@ -580,6 +597,9 @@ module meerane_bse_tb;
   int picks_checked = 0;
   int silent_checked = 0;
   int strongest_checked = 0;
+  int expect_history [int];
+  bit history_checked [int];
+  int histories_checked = 0;
 
   // clock
 
@@ -610,7 +630,11 @@ module meerane_bse_tb;
     model.report_decide(sample);
     if (checks_on && sample >= checks_from) beam_monitor(sample);
     est_monitor(sample);
-    if (lite_rise) axi_step(sample - 1);
+    if (lite_rise) begin
+      last_lite_edge = sample - 1;
+      timed_hook(sample - 1);
+      axi_step(sample - 1);
+    end
     trial_hook(sample);
     reset_control(sample);
     antenna_drive(sample);
@@ -688,8 +712,30 @@ module meerane_bse_tb;
   function void est_monitor(longint sample);
     bit ready;
     bit reset_acting;
+    bit shown;
 
     ready = !est_ready_hold && ($urandom_range(99) < est_ready_percent);
+
+    // Stalls of 1 to 12 edges in turn, each from the edge that first shows
+    // a word: the first and last words of every report and some in between.
+    if (est_stall_percent > 0) begin
+      shown = m_est_tvalid === 1'b1 && (!est_prev_valid || est_prev_ready);
+      if (est_stall_left == 0 && shown &&
+          (!est_report_open || m_est_tlast === 1'b1 || $urandom_range(99) < est_stall_percent)) begin
+        est_stall_left = est_stalls % 12 + 1;
+        est_stalls++;
+        if (!est_report_open) est_stalled_ends[0] = 1;
+        if (m_est_tlast === 1'b1) est_stalled_ends[1] = 1;
+      end
+      ready = est_stall_left == 0;
+      if (est_stall_left > 0) est_stall_left--;
+    end
+
+    // the last word of a report held to a chosen edge
+    if (est_last_taken >= 0 && m_est_tvalid === 1'b1 && m_est_tlast === 1'b1) begin
+      ready = sample >= est_last_taken;
+      if (ready) est_last_taken = -1;
+    end
     m_est_tready = ready;
     if (!checks_on || sample < checks_from) begin
       est_prev_valid = 0;
@@ -723,9 +769,26 @@ module meerane_bse_tb;
         fail("m_est_tdata changed while m_est_tvalid was low");
     end
 
+    // a word on every edge with m_est_tready high from the first word of a
+    // report to its last, and the first word on its edge
+    if (reset_acting) begin
+      est_report_open = 0;
+    end else begin
+      if (est_report_open && ready && m_est_tvalid !== 1'b1)
+        fail("no estimate word on an edge with m_est_tready high inside a report");
+      if (!est_report_open && m_est_tvalid === 1'b1) begin
+        est_report_open = 1;
+        if (model.report_expected.size() > 0 && model.report_expected[0].shown >= 0 &&
+            model.report_expected[0].shown != sample)
+          fail($sformatf("first word of the report of symbol %0d shown on edge %0d, expected on edge %0d",
+                         model.report_expected[0].symbol, sample, model.report_expected[0].shown));
+      end
+    end
+
     if (m_est_tvalid === 1'b1 && ready) begin
       est_word(sample, m_est_tdata, m_est_tlast);
       est_words_since_reset++;
+      if (m_est_tlast === 1'b1) est_report_open = 0;
     end
 
     est_prev_valid = (m_est_tvalid === 1'b1);
@@ -737,6 +800,7 @@ module meerane_bse_tb;
   function void est_word(longint sample, logic [127:0] data, logic last);
     report_word_t word;
     logic [15:0] lane;
+    int key;
     if (model.report_expected.size() == 0) begin
       fail($sformatf("unexpected report word %h last %b", data, last));
       if (last) model.report_taken(sample);
@@ -755,6 +819,14 @@ module meerane_bse_tb;
     // explicit properties of chosen runs
     if (limit_source[word.symbol] != null) limit_check(word, data);
     if (word.index == 0) begin
+      key = history_key(int'(word.data[35:26]), word.symbol, word.subband);
+      if (expect_history.exists(key)) begin
+        histories_checked++;
+        history_checked[key] = 1;
+        if (data[36] !== 1'(expect_history[key]))
+          fail($sformatf("slot %0d symbol %0d subband %0d: history bit %b, expected %0d",
+                         word.data[35:26], word.symbol, word.subband, data[36], expect_history[key]));
+      end
       if (expect_first[word.symbol] >= 0) strongest_checked++;
       if (expect_first[word.symbol] >= 0 && data[3:0] != 4'(expect_first[word.symbol]))
         fail($sformatf("symbol %0d subband %0d: strongest beam %0d, expected %0d",
@@ -781,6 +853,10 @@ module meerane_bse_tb;
         if (lane == 16'h8000) est_saturated_low++;
       end
     end
+  endfunction
+
+  function int history_key(int slot, int symbol, int subband);
+    return (slot * 16 + symbol) * SUBBAND_SLOTS + subband;
   endfunction
 
   // beam 0 first, and the estimate of the part that the subband aims at
@@ -978,6 +1054,19 @@ module meerane_bse_tb;
       op.predicted_edge = now_edge + 1;
   endfunction
 
+  // The write is queued on the lite_clk edge WRITE_TAKEN edges before its
+  // own, with the master idle, so its handshake lands exactly there.
+  function void timed_hook(longint lite_edge);
+    if (timed_op == null || lite_edge < timed_edge - WRITE_TAKEN) return;
+    if (lite_edge == timed_edge - WRITE_TAKEN && axi_current == null && axi_queue.size() == 0) begin
+      axi_queue.push_back(timed_op);
+    end else begin
+      fail($sformatf("write to %h for edge %0d could not be timed", timed_op.write_address, timed_edge));
+      timed_op.abandoned = 1;
+    end
+    timed_op = null;
+  endfunction
+
   // resets
 
   function void trial_hook(longint sample);
@@ -1048,6 +1137,7 @@ module meerane_bse_tb;
         end else begin
           valid = 1'b1;
           closing = plan.closing_beat();
+          if (plan_beat == 0) plan.first_edge = sample;
           if (plan.stray || plan_beat > closing) begin
             user[0] = 1'b0;
           end else if (plan_beat == 0) begin
@@ -1151,6 +1241,25 @@ module meerane_bse_tb;
 
   task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
     access(write_op(address, data, strobe));
+  endtask
+
+  function automatic bit lite_edge_at(longint target);
+    return last_lite_edge >= 0 && (target - last_lite_edge) % 2 == 0;
+  endfunction
+
+  // a write taken on edge `target`, which must be a lite_clk edge
+  task automatic timed_write(logic [11:0] address, logic [31:0] data, longint target);
+    axi_op op;
+    op = write_op(address, data, 4'hF);
+    if (!lite_edge_at(target) || target - WRITE_TAKEN <= now_edge) begin
+      fail($sformatf("write to %h cannot be taken on edge %0d", address, target));
+      return;
+    end
+    timed_op = op;
+    timed_edge = target;
+    while (!op.done && !op.abandoned) @(posedge core_clk);
+    if (op.write_edge != target)
+      fail($sformatf("write to %h taken on edge %0d, planned for edge %0d", address, op.write_edge, target));
   endtask
 
   task automatic reg_read(logic [11:0] address, logic [31:0] expected = 32'hx);
@@ -1942,6 +2051,243 @@ module meerane_bse_tb;
     finish_run(0, 9 * 40 * (PORTS + 1));
   endtask
 
+  // every pinned history bit that the run must have compared
+  function automatic void require_histories(int keys [$]);
+    foreach (keys[i])
+      if (!history_checked.exists(keys[i]))
+        fail($sformatf("history bit of slot %0d symbol %0d subband %0d was never compared", keys[i] / (16 * SUBBAND_SLOTS),
+                       (keys[i] / SUBBAND_SLOTS) % 16, keys[i] % SUBBAND_SLOTS));
+  endfunction
+
+  task automatic run_history_size();
+    path_channel chan;
+    symbol_plan item;
+    int keys [$];
+    power_on();
+    configure(24, 150, 16'h0A5A, 0);
+    command(1, 0);
+    chan = field_channel(6.0);
+
+    // 33 subbands, the last of 96 beats. A size written in the second symbol
+    // is taken by the third, which starts on the beat after the second's
+    // last, while the second's last subband is still on its way to the
+    // update unit. That subband keeps its history, and the clear takes the
+    // flag that it sets.
+    send(dmrs_symbol(36, 2, chan));
+    item = dmrs_symbol(36, 3, chan);
+    send(item);
+    send(dmrs_symbol(36, 4, chan));
+    for (int j = 0; j < 33; j++) expect_history[history_key(36, 3, j)] = 1;
+    for (int j = 0; j < 50; j++) expect_history[history_key(36, 4, j)] = 0;
+    keys = '{history_key(36, 3, 32), history_key(36, 4, 32)};
+    wait_beat(item, 1600);
+    reg_write(ADDR_CONTROL, {7'd0, 1'b0, 8'd150, 10'd0, 6'd16});
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h100);
+    while (!model.reports_idle()) @(posedge core_clk);
+    require_histories(keys);
+    if (histories_checked != 33 + 50)
+      fail($sformatf("%0d history bits compared, %0d planned", histories_checked, 33 + 50));
+    finish_run(0, (33 + 33 + 50) * (PORTS + 1));
+  endtask
+
+  task automatic run_history_restart();
+    path_channel chan;
+    symbol_plan item;
+    symbol_plan check;
+    int offsets [$];
+    int keys [$];
+    int pick;
+    int offset;
+    int same;
+    int other;
+    longint last_edge;
+    power_on();
+    configure(22, 77, 16'h1357, 1);
+    chan = field_channel(6.0);
+
+    // 36 subbands of 88 beats; the first symbol sets every flag
+    send(dmrs_symbol(41, 1, chan));
+    item = dmrs_symbol(41, 2, chan);
+    send(item);
+
+    // RESTART taken 0, 1 or 4 edges after the edge that samples the last
+    // beat of a symbol, which closes subband 35. That subband is smoothed
+    // with the flags as they were, and its own flag is cleared with the
+    // rest, so subband 35 of the next symbol, 200 cycles on, has no history.
+    // The next symbol after that, smoothed in every subband, takes the next
+    // RESTART, and starts on the core-cycle parity that the offsets left
+    // still need.
+    offsets = '{0, 1, 4};
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 0; j < 36; j++) begin
+        expect_history[history_key(41, 2 + 2 * round, j)] = 1;
+        expect_history[history_key(41, 3 + 2 * round, j)] = 0;
+      end
+      keys.push_back(history_key(41, 2 + 2 * round, 35));
+      keys.push_back(history_key(41, 3 + 2 * round, 35));
+      wait_beat(item, 0);
+      last_edge = item.first_edge + SYMBOL_BEATS - 1;
+      pick = -1;
+      foreach (offsets[i]) if (pick < 0 && lite_edge_at(last_edge + offsets[i])) pick = i;
+      if (pick < 0) begin
+        fail($sformatf("no RESTART offset left for the symbol that ends on edge %0d", last_edge));
+        break;
+      end
+      offset = offsets[pick];
+      offsets.delete(pick);
+      same = 0;
+      other = 0;
+      foreach (offsets[i]) if (offsets[i] % 2 == offset % 2) same++; else other++;
+      check = dmrs_symbol(41, 3 + 2 * round, chan);
+      check.gap_before = (other > 0 && other >= same) ? 199 : 200;
+      send(check);
+      if (round < 2) begin
+        item = dmrs_symbol(41, 4 + 2 * round, chan);
+        send(item);
+      end
+      timed_write(ADDR_COMMAND, 32'h1, last_edge + offset);
+    end
+    if (offsets.size() != 0) fail($sformatf("%0d RESTART offsets not tried", offsets.size()));
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h100);
+    while (!model.reports_idle()) @(posedge core_clk);
+    require_histories(keys);
+    if (histories_checked != 6 * 36)
+      fail($sformatf("%0d history bits compared, %0d planned", histories_checked, 6 * 36));
+    finish_run(0, 7 * 36 * (PORTS + 1));
+  endtask
+
+  task automatic run_history_busy();
+    exact_channel full;
+    exact_channel zero;
+    symbol_plan item;
+    symbol_plan short_symbol;
+    int keys [$];
+    longint last_edge;
+    longint first_restart;
+    longint second_restart;
+    bit on_close;
+    power_on();
+    configure(16, 1, 16'h2468, 0);
+    full = driven_ports_channel(3'b111);
+    zero = antenna_zero_channel(0, 0, 0, 0, 0, 0);
+
+    // Two full symbols set every flag. A new size, written in the second,
+    // is taken by twelve 32-beat symbols that follow on the next beat, each
+    // of whose subbands the update unit accepts on the last step of the one
+    // before, so it is never idle. The short symbols carry no signal, and at
+    // a weight of 1 an estimate smoothed with the full symbols' history
+    // stays far from zero.
+    send(dmrs_symbol(60, 0, full));
+    item = dmrs_symbol(60, 1, full);
+    send(item);
+    for (int k = 1; k <= 12; k++) begin
+      short_symbol = dmrs_symbol(60 + k, 2, zero);
+      short_symbol.end_at(31);
+      send(short_symbol);
+    end
+
+    // four more after an idle gap on the other core-cycle parity
+    for (int k = 1; k <= 4; k++) begin
+      short_symbol = dmrs_symbol(80 + k, 2, zero);
+      short_symbol.end_at(31);
+      if (k == 1) short_symbol.gap_before = 99;
+      send(short_symbol);
+    end
+    silent_ports[2] = '1;
+    for (int j = 0; j < 50; j++) begin
+      expect_history[history_key(60, 0, j)] = 0;
+      expect_history[history_key(60, 1, j)] = 1;
+    end
+
+    // A RESTART in each run of short symbols, acting on the edge that samples
+    // the last beat of short symbol 9 (or of 2 after the gap), whose subband
+    // then has no history, or on the edge after it, which leaves that
+    // subband its history and clears it for the next one.
+    wait_beat(item, 0);
+    last_edge = item.first_edge + SYMBOL_BEATS - 1;
+    on_close = lite_edge_at(last_edge + 9 * 32 - COMMAND_ACTS);
+    first_restart = last_edge + 9 * 32 - COMMAND_ACTS + (on_close ? 0 : 1);
+    second_restart = last_edge + 12 * 32 + 99 + 2 * 32 - COMMAND_ACTS + (on_close ? 1 : 0);
+    for (int k = 1; k <= 12; k++)
+      expect_history[history_key(60 + k, 2, 0)] = !(k == 1 || k == (on_close ? 9 : 10));
+    for (int k = 1; k <= 4; k++) expect_history[history_key(80 + k, 2, 0)] = k != (on_close ? 3 : 2);
+    keys = '{history_key(69, 2, 0), history_key(70, 2, 0), history_key(81, 2, 0), history_key(82, 2, 0),
+             history_key(83, 2, 0), history_key(84, 2, 0)};
+    wait_beat(item, 1000);
+    reg_write(ADDR_CONTROL, {7'd0, 1'b0, 8'd1, 10'd0, 6'd20});
+    timed_write(ADDR_COMMAND, 32'h1, first_restart);
+    timed_write(ADDR_COMMAND, 32'h1, second_restart);
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h005);
+    while (!model.reports_idle()) @(posedge core_clk);
+    require_histories(keys);
+    if (silent_checked < 10 * PORTS)
+      fail($sformatf("%0d estimates of short symbols checked, at least %0d planned", silent_checked, 10 * PORTS));
+    silent_ports[2] = '0;
+    finish_run(0, (2 * 50 + 10) * (PORTS + 1));
+  endtask
+
+  task automatic run_est_stall();
+    path_channel chan;
+    symbol_plan item;
+    symbol_plan next;
+    longint hand_over;
+    power_on();
+    configure(16, 200, 16'h0C0C, 0);
+    chan = field_channel(6.0);
+    est_stall_percent = 30;
+    send(dmrs_symbol(12, 2, chan));
+    send(data_symbol(12, 3, chan));
+    send(dmrs_symbol(12, 11, chan));
+
+    // reports of one subband, the first after the long report is read
+    for (int i = 0; i < 4; i++) begin
+      item = dmrs_symbol(13, 2 + i, chan);
+      item.gap_before = (i == 0) ? 1500 : 40;
+      item.end_at(63);
+      send(item);
+    end
+    wait_stream();
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h104);
+    while (!model.reports_idle()) @(posedge core_clk);
+    if (est_stalled_ends != 2'b11 || est_stalls < 12 + 8)
+      fail($sformatf("%0d stalls and first and last words stalled %b, at least 20 and 11 planned", est_stalls,
+                     est_stalled_ends));
+    if (reports_received != 6) fail($sformatf("%0d reports received, 6 planned", reports_received));
+    est_stall_percent = 0;
+
+    // The last word of a report taken two edges and then one edge before
+    // the next report is handed over. The bank is read until the edge after
+    // its last word, so the first next report is sent and the second dropped.
+    for (int late = 0; late < 2; late++) begin
+      item = dmrs_symbol(14, 2 * late, chan);
+      item.gap_before = 100;
+      item.end_at(63);
+      send(item);
+      next = dmrs_symbol(14, 2 * late + 1, chan);
+      next.end_at(63);
+      send(next);
+      wait_beat(item, 0);
+      hand_over = item.first_edge + 2 * 64 - 1 + REPORT_HAND_OVER + PORTS;
+      est_last_taken = hand_over - 2 + late;
+      wait_stream();
+      while (!model.reports_idle()) @(posedge core_clk);
+      if (model.last_done != ((late == 0) ? hand_over + REPORT_SHOWN + PORTS : hand_over - 1))
+        fail($sformatf("last report word taken on edge %0d", model.last_done));
+    end
+    if (reports_received != 9 || model.reports_dropped != 1)
+      fail($sformatf("%0d reports received and %0d dropped, 9 and 1 planned", reports_received, model.reports_dropped));
+    cycles(REPORT_SPAN + FLAG_SPAN);
+    check_status(32'h105);
+    finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
+  endtask
+
   // run selection
 
   initial begin
@@ -1977,6 +2323,10 @@ module meerane_bse_tb;
       "overflow": run_overflow();
       "resets": run_resets();
       "reset_phases": run_reset_phases();
+      "history_size": run_history_size();
+      "history_restart": run_history_restart();
+      "history_busy": run_history_busy();
+      "est_stall": run_est_stall();
       default: begin
         fail($sformatf("no run named %s", test_name));
         conclude();
