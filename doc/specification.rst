@@ -772,7 +772,7 @@ sites (204.984 by 170.100 um), from the synthesis of that RTL at ``PORTS`` =
 in the same outline, and the layout flow stops if one would need a larger
 one. The sign-off configuration holds the die to these sizes.
 
-The RTL was changed three times after freeze. The first change came from a
+The RTL was changed four times after freeze. The first change came from a
 second review of the design, which found logic with no function in the
 mutant and coverage runs (design review, row 16). The index table and the
 history flags were sized to 50 entries, the most subbands that a symbol can
@@ -797,6 +797,15 @@ and the assertions stand under ```ifndef SYNTHESIS``, a macro that synthesis
 defines, so they are simulation only and no synthesizable logic changes.
 The synthesized netlist is the same file as that of the power change.
 
+The fourth change repairs two faults. A RESTART or a change of
+subband size could clear the history flags out of order with the subbands
+in the pipeline, and the estimate reader lost two cycles after every stall
+(sections Subband update and Estimate report). The history clear now
+travels beside the beat pipeline through seven more registers, and the
+reader holds a word at the bank's output instead of reading it again, which
+takes away its sixteen re-read address registers. The change applies to
+every configuration, since all are built from these units.
+
 The three-port derivative's RTL is this RTL with its own top module
 (rtl/meerane_bse_p3.sv), and was frozen as of commit d4b2170 with its
 outline: a die of 233.28 by 194.40 um (45,349.6 um2) and a core of 704 rows
@@ -805,7 +814,7 @@ of 4,240 sites (228.96 by 190.08 um), from its trial synthesis at
 and sign-off configuration hold it to these sizes as they do the two-port
 block.
 
-The frozen outline stays through all three changes. Synthesis of the changed
+The frozen outline stays through all four changes. Synthesis of the changed
 RTL gives the figures below, and the starting utilization counts the macros
 at their 10,589.5 um2 footprint in the frozen core of 34,867.8 um2. The
 power change column took the synthesis area less the SRAM footprints,
@@ -816,15 +825,27 @@ last column is a synthesis of the head of the repository at the
 derivative's freeze, whose netlist is the same file as that of the power
 and assertion changes, read as the floorplan script reads it.
 
-============================= ============ ============ ============ ============
-Figure                        At freeze    First change Power change Assertions
-============================= ============ ============ ============ ============
-cells (macros included)       49,590       48,549       48,339       48,339
-registers                     11,429       11,189       11,189       11,189
-clock gates                   184          170          190          190
-standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2  7,366.5 um2
-starting utilization          51.9%        51.5%        50.8%        51.5%
-============================= ============ ============ ============ ============
+============================= ============ ============ ============ ============ ============
+Figure                        At freeze    First change Power change Assertions   Repair
+============================= ============ ============ ============ ============ ============
+cells (macros included)       49,590       48,549       48,339       48,339       49,199
+registers                     11,429       11,189       11,189       11,189       11,180
+clock gates                   184          170          190          190          190
+standard-cell area            7,519.3 um2  7,360.4 um2  7,115.9 um2  7,366.5 um2  7,447.9 um2
+starting utilization          51.9%        51.5%        50.8%        51.5%        51.7%
+============================= ============ ============ ============ ============ ============
+
+The repair column is a synthesis of the repaired RTL. Synthesis of the RTL
+before the repair with the same tools gives 48,332 cells and 7,366.5 um2,
+so the repair takes 81.4 um2 more. That is more than the registers added
+and removed account for, and the growth was not traced cell by cell. The
+same synthesis gives the derivative 59,281 cells and 8,937.1 um2, 18.3 um2
+over its trial synthesis, so its starting utilization is 52.02% in its
+frozen core of 43,520.7 um2. That is 0.02 point over the 52% at which the
+outline was sized, and the synthesis still fits the frozen 704 rows, which
+is the layout flow's rule for a later synthesis. The speed grade's
+synthesis gives 49,602 cells and 7,476.3 um2, 51.81% against its bar of 52%
+(section Speed grade).
 
 Three-port derivative
 ---------------------
@@ -1942,13 +1963,13 @@ in the chains.
 Metal revision 1
 ----------------
 
-Revision 1 of ``meerane_bse_1g2`` (release 1.8) makes the four sticky flags
-of ``STATUS`` write-one-to-clear and sets ``METAL_REV`` to 1. It is a change
-of the metal and via layers of release 1.7's layout: no cell is added,
-removed, moved or resized, and the logic is made from spare cells. Release
-1.7 remains the base, and its files are unchanged. The register unit and the
-testbench of revision 1 are patches in ``eco/`` that make applies to copies
-(``make m1-source``).
+Revision 1 of ``meerane_bse_1g2`` makes the four sticky flags of ``STATUS``
+write-one-to-clear and sets ``METAL_REV`` to 1. It is a change of the metal
+and via layers of the speed grade's released layout: no cell is added,
+removed, moved or resized, and the logic is made from spare cells. The
+speed grade remains the base, and its files are unchanged. The register
+unit and the testbench of revision 1 are patches in ``eco/`` that make
+applies to copies (``make m1-source``).
 
 Function
 ~~~~~~~~
@@ -1990,8 +2011,8 @@ clear all four flags (design review, row M4).
 Change list
 ~~~~~~~~~~~
 
-The patched register unit, synthesized with release 1.7's settings, differs
-from release 1.7's synthesized netlist at six sinks: the four sticky flags,
+The patched register unit, synthesized with the speed grade's settings,
+differs from the speed grade's synthesized netlist at six sinks: the four sticky flags,
 the clear level and the read-multiplexer gate of bit 28. The functional
 ECO's cone comparison, run on ``make m1-synth``'s netlist, found them and 33
 new cells, among them the four mask registers. The change is mapped by hand onto the spare kinds in
@@ -2033,12 +2054,12 @@ keep0 to keep3    INV    spare_03_05_inv1,  03_05, flag i keeps its value
                          spare_03_05_inv0   03_05
 ================= ====== ================== ===== ===================================================
 
-The start nets that the change reads are the write decode's ``_021160_``
-(word above ``STATUS``) and ``_021154_`` (no register write), the input
+The start nets that the change reads are the write decode's ``_029143_``
+(word above ``STATUS``) and ``_029138_`` (no register write), the input
 buffers' outputs of ``s_axil_awaddr[4]``, ``s_axil_wstrb[0]`` and
-``s_axil_wdata[3:0]``, ``lite_reset`` inverted (``net794``), the
-``CLEAR_STATUS`` level's next value after its hold buffer (``net5354``),
-and ``clear_pulse`` inverted, the pulse register's ``QN`` (``_011005_``).
+``s_axil_wdata[3:0]``, ``lite_reset`` inverted (``net742``), the
+``CLEAR_STATUS`` level's next value after its hold buffer (``net4588``),
+and ``clear_pulse`` inverted, the pulse register's ``QN`` (``_010997_``).
 Each mask register is a spare ``lite_clk`` flip-flop that keeps its scan
 input and its place in its chain. Its ``D`` leaves the tie net for the
 mask's next value, and its ``QN``, the net that already feeds the next scan
@@ -2047,18 +2068,18 @@ input, gains the two functional loads. The mask holds its true value, so
 each flag take as it is.
 
 Nets cut and joined. The clear level register's ``D`` moves from
-``net5354`` to ``clear_load``. Pin ``A3`` of the four ``AO32`` gates that
-form the flags' next values (``_077057_`` to ``_077060_``) moves from
-``_011005_`` to ``keep0`` to ``keep3``. Each used spare input leaves its
+``net4588`` to ``clear_load``. Pin ``A3`` of the four ``AO32`` gates that
+form the flags' next values (``_080480_`` to ``_080483_``) moves from
+``_010997_`` to ``keep0`` to ``keep3``. Each used spare input leaves its
 group's tie net. Bit 28's read-multiplexer load moves from the tie-low to
 the tie-high of its pair, and the tie-low takes over the tie-high's former
-net ``_025935_``, which nothing reads. The change has 44 nets: 22 new,
+net ``_030137_``, which nothing reads. The change has 44 nets: 22 new,
 the 5 tie nets that lose inputs, the 4 scan nets that gain loads,
-``revision_bit`` of bit 28 and ``_025935_``, and 11 functional nets that
+``revision_bit`` of bit 28 and ``_030137_``, and 11 functional nets that
 gain or lose a pin.
 
 Gates left in place. Every start gate of the six cones stays in use, so no
-output is cut. The hold buffer ``hold5353`` and the ``AND4`` before it still
+output is cut. The hold buffer ``hold4587`` and the ``AND4`` before it still
 form the ``CLEAR_STATUS`` term, which now feeds ``clear_load_n``. The
 ``AO32`` gates keep their function with ``keep`` in place of the inverted
 pulse. Bit 28's tie-low is the only start cell left driving a net that
@@ -2089,17 +2110,18 @@ Tile  Taken                                          Left
 
 The reach of what is left, as routed distance from every standard cell to
 the nearest spare of each kind (``make m1-spares`` on the final layout):
-inverter 25.35 um, buffer 20.95, NAND2 20.33, NOR2 32.51, AOI22 25.06,
-OAI22 25.00, XOR2 18.74, XNOR2 18.71, ``core_clk`` flip-flop 19.47 and
-tie-low 20.22. The four kinds over release 1.7's bar of 22 um are those
+inverter 25.38 um, buffer 21.01, NAND2 20.39, NOR2 32.45, AOI22 24.87,
+OAI22 24.81, XOR2 18.77, XNOR2 18.74, ``core_clk`` flip-flop 19.36 and
+tie-low 20.11 (run MR4). The four kinds over the speed grade's bar of 22 um
+are those
 emptied in the register block's tiles, and their farthest cells lie there.
 Revision 1's check holds the reach to 33 um.
 
 Layout stage
 ~~~~~~~~~~~~
 
-``make m1-layout`` rebuilds release 1.7's speed grade and stops unless its
-final DEF has the SHA-256 prefix 9aa6f345e8599727. The revision's stage then
+``make m1-layout`` rebuilds the speed grade and stops unless its final DEF
+has the SHA-256 prefix 94e0b9ac2c96ca52. The revision's stage then
 runs on that database in four steps.
 
 1. Reconnect (``eco/metal_rev1_stage.tcl``). The spares, tie nets and
@@ -2137,7 +2159,7 @@ Layers and masks
 
 The change's wiring lies on M1 to M5 with the vias between them, and every
 layer from V5 up is unchanged, the grid's M6 to M9 included. ``make
-m1-mask-list`` compares release 1.7's GDS with revision 1's layer by layer,
+m1-mask-list`` compares the speed grade's GDS with revision 1's layer by layer,
 on the flattened shapes. It fails when a base layer (every layer outside the
 metal stack M1 to V9, among them the fins, gates, active, local
 interconnect and ``V0``) or a layer of the frozen table differs, or when a
@@ -2147,19 +2169,19 @@ changed.
 ===== ==================
 Layer Changed polygons
 ===== ==================
-V1    254
-M2    191
-V2    231
-M3    213
-V3    202
-M4    203
-V4    253
-M5    117
+V1    256
+M2    197
+V2    242
+M3    216
+V3    205
+M4    198
+V4    243
+M5    113
 ===== ==================
 
 M1 and its pins are unchanged, because the spares' pins are reached from
 M2 through ``V1``. ``make m1-mask-list-test`` shows the comparison failing
-on a copy of release 1.7's GDS with one spare inverter moved by one site,
+on a copy of the speed grade's GDS with one spare inverter moved by one site,
 and ``make mask-list-test`` on small written layouts with a moved cell, a
 changed gate shape, a base layer present in one file only, a changed frozen
 layer, an unnamed layer and a truncated file.
@@ -2169,15 +2191,15 @@ Sign-off of revision 1
 
 Revision 1 has its own sign-off configuration,
 ``signoff/meerane_bse_1g2_m1.toml``. It includes the speed grade's locked
-limits, so every bar of release 1.7 holds at 833 ps, and names the patched
+limits, so every bar of the speed grade holds at 833 ps, and names the patched
 copies for the design and the bench (``designs/meerane_bse_1g2_m1.json``).
-Its frozen table starts from release 1.7's rebuilt final layout and keeps
+Its frozen table starts from the speed grade's rebuilt final layout and keeps
 the ports, pins, pin order, outline, placement, base layers and clock tree,
 and every layer from V5 up. Its own goals hold the cells added, removed,
 moved and resized at 0 and the nets rerouted at the change list's 44. The
 equivalence item compares the final netlist with the patched RTL's
 synthesized netlist, and the RTL item with the patched RTL. The macro keeps
-the name ``meerane_bse_1g2``, and its LEF agrees with release 1.7's pin by
+the name ``meerane_bse_1g2``, and its LEF agrees with the speed grade's pin by
 pin and rectangle by rectangle (``make m1-check-lef``).
 ``make m1-signoff`` runs it with the project's own checks and those of
 revision 1 (``m1-checks``).

@@ -1,6 +1,6 @@
 # Metal revision 1 of the speed grade: write-one-to-clear status flags
 #
-# The speed grade of release 1.7 is rebuilt and checked against its final
+# The released speed grade is rebuilt and checked against its final
 # DEF. The register unit's patch and the bench's patch are applied to copies,
 # and the patched RTL is synthesized with the speed grade's own synthesis
 # copy. The committed change list is applied to the rebuilt routed database
@@ -50,7 +50,7 @@ m1-synth: m1-source
 m1-front: m1-source
 	signoff run signoff/$(M1_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff-front/$(M1_NAME)
 
-# the start: release 1.7's speed grade, rebuilt, with its final DEF checked
+# the start: the released speed grade, rebuilt, with its final DEF checked
 m1-start:
 	$(MAKE) --no-print-directory DESIGN=$(M1_BASE) eco
 	python3 scripts/check_digest.py $(M1_START_DIR)/final.def $(M1_START_DIGEST)
@@ -113,7 +113,7 @@ hold-table: $(addprefix $(REPORTS)/,place.hold_cells cts.hold_cells global_route
 endif
 
 # Revision 1's spare check: the change list's connections made, every other
-# spare and revision pair as in release 1.7, and the reach of the spares left.
+# spare and revision pair as in the start, and the reach of the spares left.
 # It uses SPARE_LEFS, SPARE_GRID and SPARE_REACH_UM of grade/checks.mk.
 M1_SPARE_DIR := $(M1_BUILD)/checks/spares
 M1_SPARE_DEF ?= $(M1_BUILD)/final.def
@@ -225,7 +225,7 @@ $(M1_BUILD)/proof/bad.v: $(M1_CHANGES) $(M1_START_DIR)/final.v scripts/apply_cha
 m1-changes-proof-test: m1-source $(M1_BUILD)/proof/bad.v
 	$(MAKE) --no-print-directory $(M1_VARS) m1-changes-proof-test-run
 
-# mask list: release 1.7's GDS against the revision's, layer by layer; no base
+# mask list: the start's GDS against the revision's, layer by layer; no base
 # layer and no layer of the frozen table may differ, and no cell may move
 M1_MASK_DIR := $(M1_CHECKS)/mask_list
 # The kit's stream map has no Pad layer, and the layout draws nothing on it.
@@ -277,7 +277,7 @@ mask-list-test: scripts/mask_list.py tests/cases/mask_list_cases.py
 	echo "mask list cases: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Release 1.7's speed grade is the revision's base, so its final DEF and
+# The released speed grade is the revision's base, so its final DEF and
 # hand-off views join the released ones that must rebuild byte for byte
 # (make released-digests, in grade/grade.mk).
 RELEASED_DEFS += build/meerane_bse_1g2/final.def:9aa6f345e8599727
@@ -290,7 +290,7 @@ RELEASED_VIEWS += build/meerane_bse_1g2/views/meerane_bse_1g2.lef:8248beb1730787
   build/meerane_bse_1g2/views/meerane_bse_1g2.scan.sdc:9b05ec89474aef6c
 RELEASED_TIMED += build/meerane_bse_1g2/views/meerane_bse_1g2.gds
 
-# global-route overflow of release 1.7's and the revision's final layouts,
+# global-route overflow of the start's and the revision's final layouts,
 # each routed again from scratch in a session that saves nothing
 .PHONY: m1-overflow
 m1-overflow:
@@ -311,8 +311,9 @@ m1-picture: $(M1_BUILD)/final.def $(M1_CHANGES) eco/metal_rev1_picture.tcl
 	  || (tail -n 30 $(M1_BUILD)/logs/picture.log; exit 1)
 	@grep '^revision picture' $(M1_BUILD)/logs/picture.log
 
-# The revision keeps release 1.7's abstract: its LEF must agree with 1.7's,
-# pin by pin and rectangle by rectangle, and so with the two-port block's.
+# The revision keeps the speed grade's abstract: its LEF must agree with the
+# start's, pin by pin and rectangle by rectangle, and so with the two-port
+# block's.
 # The final database is read from DEF, so the LEF lists the supply pins
 # first, and the files differ in their order alone.
 .PHONY: m1-check-lef

@@ -3,7 +3,7 @@
 insertion record and the revision's change list.
 
 The listed connections must all be made, and every other spare pin and
-revision pair must stand as release 1.7's spare report requires. Exit 1 on any
+revision pair must stand as the start's spare report requires. Exit 1 on any
 finding, and 2 when an input can't be read.
 """
 
@@ -108,7 +108,7 @@ def check_listed(design, macros, record, changes, report):
         if net != row["net"]:
             report.fail(f"{name} {pin} on {shown(net)}, not on {shown(row['net'])} as listed (change list line {line})")
 
-        # the start as release 1.7's rules leave a spare
+        # the start as the base's rules leave a spare
         if entry is None:
             continue
         kind = family(entry["kind"])
@@ -120,7 +120,7 @@ def check_listed(design, macros, record, changes, report):
         else:
             continue
         if row["start_net"] != start:
-            report.fail(f"change list line {line}: {name} {pin} starts on {shown(row['start_net'])}, but release 1.7 "
+            report.fail(f"change list line {line}: {name} {pin} starts on {shown(row['start_net'])}, but the base "
                         f"holds it on {shown(start)}")
     nets = {row[column] for row in changes for column in ("start_net", "net")} - {None}
     report.summary(before, f"change list: {len(changes)} listed connections in place, {len(nets)} nets changed")
@@ -325,7 +325,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("record", metavar="SPARES_TSV")
     parser.add_argument("changes", metavar="CHANGES_TSV")
-    parser.add_argument("--start", metavar="DEF", help="release 1.7's final DEF, to hold every other pin to its net")
+    parser.add_argument("--start", metavar="DEF", help="the start's final DEF, to hold every other pin to its net")
     parser.add_argument("--lef", action="append", required=True, help="kit and macro LEF, repeated")
     parser.add_argument("--clock-port", action="append", default=[], metavar="CLOCK",
                         help="clock whose root is the input port of its name")
@@ -371,7 +371,7 @@ def main():
         else:
             print("start: not given, so pins off the change list are held by the spare rules alone")
 
-        # every other spare as in release 1.7
+        # every other spare as in the start
         unused = {name: entry for name, entry in record.items() if name not in used}
         spare_report.check_connections(design, macros, unused, report)
         check_used(design, macros, record, used, changes, report)

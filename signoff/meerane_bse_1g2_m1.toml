@@ -1,5 +1,5 @@
 # Metal revision 1 of the speed grade: write-one-to-clear status flags, made
-# with spare cells in the metal and via layers of release 1.7's layout
+# with spare cells in the metal and via layers of the speed grade's layout
 include = ["signoff/meerane_bse_1g2.limits.toml", "signoff/meerane_bse_1g2.bumps.toml"]
 design = "designs/meerane_bse_1g2_m1.json"
 
@@ -39,13 +39,13 @@ reason = "no register field lies above CONTROL bit 24, and the interface specifi
 
 [power]
 # the speed grade's assumed bump map (signoff/bump_map.csv), as in its own
-# configuration; the supply layers are release 1.7's
+# configuration; the supply layers are the speed grade's
 
 [[rebuilt]]
 committed = "signoff/meerane_bse_1g2.bumps.toml"
 built = "build/meerane_bse_1g2_m1/bumps.toml"
 
-# The start is release 1.7's routed speed grade, rebuilt and checked against
+# The start is the released routed speed grade, rebuilt and checked against
 # its final DEF before the revision's stage runs. Only metal and via layers up
 # to the change's highest routed layer may differ.
 [frozen]
