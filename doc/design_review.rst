@@ -140,8 +140,13 @@ lists them.
      - serious
      - The size is copied only on the first beat of a DMRS symbol and kept
        for the data symbols that follow. A change marks the index table
-       invalid and clears the history flags once the update unit is idle.
-     - ``test=config``
+       invalid and clears the history flags in order with the subbands.
+       A subband that closed before the new symbol's first beat is
+       smoothed with the flags as they stood, and every subband of the new
+       symbol only with history written after the clear, however busy the
+       update unit is.
+     - ``test=config``, ``test=history_size`` and ``test=history_busy``
+       (history bit pinned on both sides of the change)
    * - 12
      - The last subband of a DMRS symbol is smoothed with the next symbol's
        weight when symbols are back to back, because the shadow copies load

@@ -35,7 +35,8 @@ low and high. From these it builds:
 
 - every beam-stream word, with the edge that must sample it (eight edges
   after its beat),
-- every report word in order, with its packet boundary,
+- every report word in order, with its packet boundary, and the edge of
+  each report's first word,
 - the value of ``STATUS`` at any edge, and the value and response of every
   other register read.
 
@@ -53,24 +54,36 @@ and rounding were compared once with an independent calculation of the same
 formulas: 200 random and full-scale vectors agree bit for bit, and the FFT
 stays within 2.02 LSB of a floating-point DFT.
 
-The specification fixes the order of events but not every internal delay.
-The model therefore places each internal event in a window after the port
-event that causes it:
+A ``RESTART`` and each report's hand-over are placed on their exact edges.
+A ``COMMAND`` write taken on edge k acts on edge k + 2, before the beat
+sampled on that edge. It clears the index table's validity and the history
+flags in order with the beats, so a subband or symbol that closes on an
+earlier edge is decided with the flags as they were, and every beat from
+edge k + 2 on sees them cleared. A change of size is ordered the same
+way from the first beat of the DMRS symbol that makes it. A report whose
+symbol's last beat is sampled on edge L is handed to the reader on edge
+L + 34 + ``PORTS``. It is dropped when the last word of the report before it
+is taken on edge L + 33 + ``PORTS`` or later, because a bank counts as being
+read until the edge after its last word. Otherwise the reader is free, and
+the report's first word must be sampled on edge L + 38 + ``PORTS``.
 
-================================== ======================== ================
-Event                              Window after             Cycles
-================================== ======================== ================
-register write or command acts     its handshake            0 to 8
-shadow copy or core decision       its beat                 -2 to 24
-sticky flag or ``TABLE_VALID``     its beat                 0 to 16
-report complete                    the close of its symbol  0 to 96
-================================== ======================== ================
+Every other internal event is placed in a window after the port event that
+causes it:
 
-A write or command whose window meets a copy point or a core decision, a
-``STATUS`` read that falls inside a flag's window, or a report whose
-overflow decision meets the end of the previous report would have no single
-expected outcome. The model reports each such case as a fault of the bench,
-and the run fails. The runs are timed to stay clear of them.
+================================================ ======================== ================
+Event                                            Window after             Cycles
+================================================ ======================== ================
+register write, or a command's ``STATUS`` flags  its handshake            0 to 8
+shadow copy or core decision                     its beat                 -2 to 24
+sticky flag or ``TABLE_VALID``                   its beat                 0 to 16
+``REPORT_OVERFLOW``                              the close of its symbol  0 to 96
+================================================ ======================== ================
+
+A register write whose window meets a copy point, a ``STATUS`` read that
+falls inside a flag's window, or a core decision inside the window of a
+``RESTART`` that a reset may have cut would have no single expected
+outcome. The model reports each such case as a fault of the bench, and the
+run fails. The runs are timed to stay clear of them.
 
 Testbench
 ---------
@@ -79,8 +92,11 @@ Testbench
 and samples every port on the falling edge of ``core_clk``. The AXI4-Lite
 master is stepped on the rising edges of ``s_axil_aclk``, the forwarded
 divided clock, and judges each handshake after the edge on which it
-happens, so a clock stopped by core reset can never fake one. All random
-choices come from ``$urandom``, seeded by ``+seed`` where given.
+happens, so a clock stopped by core reset can never fake one. A write can
+also be timed to be taken on a chosen ``lite_clk`` edge. It is queued four
+core edges before that edge with the master idle, and the run fails when it
+is taken on another edge. All random choices come from ``$urandom``, seeded
+by ``+seed`` where given.
 
 The antenna driver sends symbol plans: DMRS or data symbols with header
 fields as in NR, optional idle cycles before and inside a symbol, an early
@@ -107,6 +123,10 @@ one without. At three ports the exact channel sends each port on its own
 comb alone. At two ports it sends ports 0 and 1 on comb 1 as well, so that
 an accumulator that also loads on comb 1 is seen.
 
+The estimate reader raises ``m_est_tready`` at random at a set rate, holds
+it low, stalls for a number of edges from the edge that first shows a word,
+or holds a report's last word until a chosen edge.
+
 The checks are:
 
 .. list-table::
@@ -121,10 +141,13 @@ The checks are:
        ``m_beam_tvalid`` is low, and ``tuser`` and ``tlast`` 0 after core
        reset.
    * - estimate stream
-     - Every word in order with its ``tlast``. ``tdata`` and ``tlast``
-       held until ``m_est_tready``, and held while ``m_est_tvalid`` is low
-       (``tdata`` from the first word after core reset on). ``tvalid``
-       low during core reset and ``tlast`` 0 after it.
+     - Every word in order with its ``tlast``, none lost or doubled. A
+       word on every edge with ``m_est_tready`` high from the first word
+       of a report to its ``tlast``, and the first word on the edge that
+       the model gives. ``tdata`` and ``tlast`` held until
+       ``m_est_tready``, and held while ``m_est_tvalid`` is low (``tdata``
+       from the first word after core reset on). ``tvalid`` low during
+       core reset and ``tlast`` 0 after it.
    * - registers
      - Data and response of every read and write, including clamping,
        byte strobes, unmapped and unaligned addresses, and a read and a
@@ -140,11 +163,13 @@ The checks are:
    * - explicit properties
      - A silent port's estimates are zero, pinned selections, the
        strongest beam and a non-zero power code for a weak beam,
-       saturation reached at both ends, and the estimate of every sum set
-       near the rounding limit.
+       saturation reached at both ends, the estimate of every sum set
+       near the rounding limit, and the history bit (bit 36) pinned for
+       chosen subbands.
    * - completeness
      - Every expected word arrived, at least the planned number of words
-       were compared, and among them estimates of every port.
+       were compared, and among them estimates of every port and every
+       pinned history bit that the run relies on.
    * - watchdog
      - 400,000 cycles per run.
 
@@ -155,10 +180,11 @@ mismatches and ``BENCH FAIL``.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``, and the same ten runs serve both
-sizes. The rows are those of the table in the design review. Times are for
-the present RTL in Verilator, with a period of 0.889 ns, on one core, at two
-and at three ports.
+Each run is selected by ``+test=NAME``, and the same fourteen runs serve
+both sizes. The rows are those of the table in the design review. Times
+were measured on the RTL and bench of commit 0428147 in Verilator, with a
+period of 0.889 ns, on one core, at two and at three ports. The last four
+runs were not timed, and their lengths are given below in core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -264,13 +290,80 @@ and at three ports.
      - 4, 13
      - 0.3 s
      - 0.5 s
+   * - ``history_size``
+     - ``SUBBAND_PAIRS`` 24 and ``RESTART``, then three DMRS symbols. A
+       size of 16 pairs is written during the second symbol (33
+       subbands), and the third starts on the beat after the second's
+       last, while the second's last subband is still on its way to the
+       update unit. Bit 36 is pinned to 1 in every subband of the second
+       report and to 0 in all 50 of the third.
+     - Configuration shadow copies, Subband update
+     - 11
+     - not timed
+     - not timed
+   * - ``history_restart``
+     - ``SUBBAND_PAIRS`` 22 (36 subbands). Timed writes of ``RESTART``
+       taken 0, 1 and 4 edges after the edge that samples the last beat
+       of a DMRS symbol. Each restarted symbol is pinned smoothed in all
+       36 subbands, and the symbol after it, 200 cycles later, is pinned
+       without history in all 36.
+     - Subband update; interface section Registers
+     - none
+     - not timed
+     - not timed
+   * - ``history_busy``
+     - ``WEIGHT`` 1. Two driven DMRS symbols at 16 pairs, a new size
+       written during the second, then twelve DMRS symbols of 32 beats
+       back to back, each closed by ``s_ant_tlast``, which keep the update
+       unit busy, and four more after a gap. The short symbols are silent,
+       so their estimates must be exactly zero. A timed ``RESTART`` in
+       each run of short symbols acts on the edge that samples a short
+       symbol's last beat in one run and on the edge after it in the
+       other, with bit 36 pinned around both.
+     - Configuration shadow copies, Subband update
+     - 11
+     - not timed
+     - not timed
+   * - ``est_stall``
+     - Reports of two DMRS symbols and four one-subband DMRS symbols,
+       read by a reader that stalls for 1 to 12 edges in turn, on the
+       first and last words of every report and on 30% of the others.
+       Then a report's last word is held until two edges, and then one
+       edge, before the next report's hand-over, so that the next report
+       is sent the first time and dropped the second.
+     - Estimate report; interface section Estimate stream
+     - none
+     - not timed
+     - not timed
 
-Together the ten runs take 3.7 s of simulation at two ports and 4.7 s at
-three in the sign-off command's Verilator build (its figure
+The last four runs take these numbers of core cycles:
+
+==================== ============ ============== ==============
+Run                  Two ports    Three ports    Speed grade
+==================== ============ ============== ==============
+``history_size``     9,922        9,974          9,922
+``history_restart``  23,128       23,164         23,128
+``history_busy``     7,272        7,272          7,272
+``est_stall``        12,358       12,362         12,358
+==================== ============ ============== ==============
+
+Together the first ten runs took 3.7 s of simulation at two ports and
+4.7 s at three in the sign-off command's Verilator build (its figure
 ``rtl_simulation_s`` in build/bench_p3/so_two_port_seed1 and
 build/bench_p3/so_seed1), and about 6 s and 7 s in the four-state simulator
 with four threads, where each run includes its own compilation. Every run
-passes on the present RTL at both sizes in both simulators.
+passes on the present RTL at both sizes and on the speed grade, in both
+simulators.
+
+On the RTL of commit 5c51da6 each of the last four runs fails for its own
+reason in the three tops. ``history_size`` reports "slot 36 symbol 3
+subband 32: history bit 0, expected 1". ``history_restart`` reports bit 36
+of subband 35 as 0 in symbols 2, 4 and 6 and as 1 in symbols 3 and 5.
+``history_busy`` reports non-zero estimates of silent ports in the short
+symbols, and bit 36 mismatches. ``est_stall`` reports "no estimate word on
+an edge with m_est_tready high inside a report" about 100 times. On the
+two-port top the eight other runs with a random or held reader also fail
+there on that check, while ``resets`` and ``reset_phases`` pass.
 
 The last three symbols of ``saturation`` start without history, so each
 estimate is ``X`` itself. Every antenna carries the same value, and in each
@@ -303,7 +396,7 @@ antenna driver builds the comb 1 pilots of its channels the same way. The
 register checks take ``CONTROL`` bit 25 and ``SCRAMBLING`` bits 31:16 as
 read-write at three ports and as reserved at two, so ``config`` now expects
 bit 25 to read back on the derivative. The design description of the
-patched copy lists the ten runs above and two more:
+patched copy lists the fourteen runs above and two more:
 
 .. list-table::
    :header-rows: 1
@@ -356,16 +449,17 @@ With ``DMRS_R16`` clear the derivative must behave bit for bit as release
 0x... est 0x...`` with two 64-bit FNV-1a signatures, one over every
 beam-stream word that it samples (data, ``tuser``, ``tlast`` and the edge)
 and one over every estimate word taken (data, ``tlast`` and the edge). The
-ten runs of release 1.4 never start a DMRS symbol with the option set. They
-are built with the patched bench once on the frozen RTL and once on the
-patched RTL, and the ``STREAM`` lines of each run must be equal (``make
-eco-stream``, in Verilator). ``make eco-stream-test`` shows the comparison
-refusing one altered digest. The workload run takes ``+dmrs_r16`` to set
-the option with comb 1's identity 0x3C5A, for the power with the option
-set; the listed runs do not pass it. On the frozen RTL ``config`` fails on the read-back of
-``CONTROL`` bit 25, which that RTL reserves, and its line is compared all
-the same. Register reads and ``STATUS`` are not in the signatures, and the
-model checks them in each build.
+runs of the derivative's own design description never start a DMRS symbol
+with the option set. They are built with the patched bench once on the
+frozen RTL and once on the patched RTL, and the ``STREAM`` lines of each
+run must be equal (``make eco-stream``, in Verilator). ``make
+eco-stream-test`` shows the comparison refusing one altered digest. The
+workload run takes ``+dmrs_r16`` to set the option with comb 1's identity
+0x3C5A, for the power with the option set; the listed runs do not pass it.
+On the frozen RTL ``config`` fails on the read-back of ``CONTROL`` bit 25,
+which that RTL reserves, and its line is compared all the same. Register
+reads and ``STATUS`` are not in the signatures, and the model checks them
+in each build.
 
 Speed grade: meerane_bse_1g2
 ----------------------------
@@ -374,8 +468,8 @@ The speed grade is verified with the locked testbench and model as they
 stand, with ``BSE_TOP`` = ``meerane_bse_1g2`` and ``BSE_PORTS`` = 2 from its
 design description. Its function is the two-port block's cycle for cycle,
 so the model's latency of 8 cycles and every run of the two-port block
-apply unchanged, and the ten runs above run at the speed grade's period of
-833 ps. Nothing stands in tb/pending. Sign-off's bench, coverage, mutant
+apply unchanged, and the fourteen runs above run at the speed grade's period
+of 833 ps. Nothing stands in tb/pending. Sign-off's bench, coverage, mutant
 and gate-level items run on it as on the two-port block, and in record run
 G5 gave 100% of lines and branches and 100% and 85% of mutants caught,
 with the mutants drawn from every unit, the two changed ones among them.
@@ -438,12 +532,10 @@ draw of the record run being the same) left two control survivors, both
 in logic that revision 1 does not change. Number 98 gives the ``RESTART``
 edge detector's previous value the inverse of the command level in core
 reset, and number 99 resets ``lite_phase`` to 1. They are the mutants 97
-and 98 of the three-port draw 1 in the table above, with the same status:
-the command may act 0 to 8 cycles after its handshake, and a read sees the
-flags one core cycle later, which the model's windows absorb. Each was
-written into the patched unit by hand and passed ``status_clear``,
-``config``, ``resets`` and ``reset_phases`` in Verilator. No run of the
-bench tells them from the design, and none was added.
+and 98 of the three-port draw 1 in the table above, with the same status.
+Each was written into the patched unit by hand and passed ``status_clear``,
+``config``, ``resets`` and ``reset_phases`` in Verilator. The history runs
+were not tried on them, and no run was added for them.
 
 Running the bench
 -----------------
@@ -472,9 +564,10 @@ The sign-off command measures line and branch coverage of the RTL over all
 runs together in Verilator, and requires 90% of each. Constant functions and
 code that the port count switches off are not counted (36 points at either
 size). The figures below come from the first draw of each size in section
-Mutants, with the ten runs listed above, on the RTL with the assertions held
-off until reset. The flags that hold them off (section Limitations) are
-counted too, and add 12 lines and 6 branches.
+Mutants, with the first ten runs of section Runs, on the RTL and bench of
+commit 0428147, where the assertions are held off until reset. The flags
+that hold them off (section Limitations) are counted too, and add 12 lines
+and 6 branches.
 
 ======== ===================================== ==================== ====================
 Ports    Run (``--out``)                       Lines                Branches
@@ -493,8 +586,8 @@ The sign-off command draws mutants from the RTL and runs the bench on each,
 with ``--seed`` for another draw. It requires 26 of 30 caught over all
 modules and 14 of 20 in the control logic. Mutants that the command proves
 equivalent, or sets aside by its rule for RAM pins, are replaced and not
-counted. Both sizes were drawn with both seeds on the present RTL and
-bench, with four threads:
+counted. Both sizes were drawn with both seeds on the RTL and bench of
+commit 0428147, with its ten runs and four threads:
 
 .. code-block:: sh
 
@@ -622,10 +715,12 @@ The survivors and their status:
      - The edge detector of ``RESTART`` in bse_regs takes the inverse of
        the command level as its previous value outside core reset, so the
        command acts one core cycle later.
-     - Cannot be observed. A command may act 0 to 8 cycles after its
-       handshake (section Reference model), and the runs keep every
-       command clear of the points where that matters. A level still high
-       when core reset ends can at most give a ``RESTART`` just after the
+     - Not seen by the runs of that draw, which kept every command clear
+       of the points where its edge matters. ``history_busy`` times a
+       ``RESTART`` to act on the edge that samples a subband's last beat,
+       where a command one cycle late leaves that subband its history,
+       and the mutant was not run against it. A level still high when
+       core reset ends can at most give a ``RESTART`` just after the
        reset, when the index table is invalid and the history flags are
        clear anyway.
    * - 3
@@ -683,8 +778,9 @@ build/meerane_bse_p3:
 
 Every run passes on both netlists from all four starts (20 of 20 items), on
 the final netlist of run D2 as well (D2's whole sign-off, 20 of 20). At two
-ports the present bench ran on both netlists in run R18, the whole sign-off
-of a clean checkout of commit 0428147, and every run passed there too.
+ports the bench of commit 0428147 ran on both netlists in run R18, the whole
+sign-off of a clean checkout of that commit, and every run passed there
+too. These gate-level results are of the first ten runs.
 
 Readings of the specification
 -----------------------------
@@ -732,8 +828,8 @@ under ```ifndef SYNTHESIS``, so synthesis reads neither, and the netlist is
 unchanged (Meerane-BSE specification, section RTL freeze). Held off only in
 reset, the assertions stopped 20 of 30 runs from a random start at time 0,
 before any reset had acted. These runs were repeated in Verilator on the
-RTL with the assertions held off until reset, and again on the present RTL
-and bench at both sizes, from the project root:
+RTL with the assertions held off until reset, and again on the RTL and bench
+of commit 0428147 at both sizes, from the project root:
 
 .. code-block:: sh
 
@@ -742,13 +838,15 @@ and bench at both sizes, from the project root:
      tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
    obj_dir/Vmeerane_bse_tb +test=RUN +period_ns=0.889 +seed=S +verilator+seed+S +verilator+rand+reset+R
 
-TOP and N are those of the size, RUN is each of the ten runs, S is 1, 2 and
-3, and R is 0 (zeros), 1 (ones) and 2 (random), 90 runs at each size. The
-present runs are in build/bench_p3/random2 and build/bench_p3/random3.
+TOP and N are those of the size, RUN is each of the first ten runs of
+section Runs, S is 1, 2 and 3, and R is 0 (zeros), 1 (ones) and 2 (random),
+90 runs at each size. The runs at commit 0428147 are in
+build/bench_p3/random2 and build/bench_p3/random3. The last four runs are
+not in the table.
 
 =============== ====== ===================== ===================== ============ ============
 Start state     Runs   Two ports, held off   Two ports, held off   Two ports    Three ports
-                       only in reset         until reset           present      present
+                       only in reset         until reset           0428147      0428147
 =============== ====== ===================== ===================== ============ ============
 zeros (R = 0)   30     30 passed             30 passed             30 passed    30 passed
 ones (R = 1)    30     30 passed             30 passed             30 passed    30 passed
@@ -777,9 +875,25 @@ The mutants in the table above that cannot be observed are the weaknesses
 of the bench. It cannot see which clock edge a macro uses, a write enable
 raised during a read of the same word, the status view's timing between the
 clock trees, a load of an accumulator before its reload, an index table
-entry loaded while its own subband is still being selected, a command that
-acts a cycle later within its window, or an FFT stage that loads while
-nothing reads it.
+entry loaded while its own subband is still being selected, a
+``CLEAR_STATUS`` that acts a cycle later within its window, or an FFT stage
+that loads while nothing reads it. A ``RESTART`` a cycle late is seen at
+most on the edge that ``history_busy`` times (mutant 97 above).
+
+The history and stall runs have these weaknesses:
+
+- ``history_restart`` takes ``RESTART`` at three of the five offsets after
+  a symbol's last beat (0, 1 and 4 edges). A check symbol that also takes
+  the next ``RESTART`` hides the fault, so each offset needs two symbols,
+  and all five would take about 36,000 cycles.
+- In ``history_busy`` the first short report is dropped while the report
+  before it is still being read. The first subband of the new size is
+  therefore checked through the zero estimates of later reports, not by its
+  own bit 36.
+- A report's first word and a timed write fall on the same edges on the
+  RTL of commit 5c51da6 as on the present RTL, so neither the first-word
+  check nor the timing of the writes ever failed on an RTL. Each was seen
+  to fail only on a copy of the bench or model altered for the purpose.
 
 Both sizes are simulated. ``PORTS`` = 1, which the model also covers, has
 no top and no run. Scan and ``test_mode`` are held low throughout.
