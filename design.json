@@ -12,7 +12,7 @@
     "defines": {"BSE_TOP": "meerane_bse", "BSE_PORTS": 2},
     "data": [],
     "seconds": null,
-    "plusargs": ["+test=workload", "+test=gaps", "+test=subbands", "+test=early_tlast", "+test=config", "+test=tracking", "+test=saturation", "+test=overflow", "+test=resets", "+test=reset_phases", "+test=history_size", "+test=history_restart", "+test=history_busy", "+test=est_stall"]
+    "plusargs": ["+test=workload", "+test=gaps", "+test=subbands", "+test=early_tlast", "+test=config", "+test=tracking", "+test=saturation", "+test=overflow", "+test=resets", "+test=reset_phases"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/bse_model_pkg.sv",

@@ -72,11 +72,7 @@
       "+test=saturation",
       "+test=overflow",
       "+test=resets",
-      "+test=reset_phases",
-      "+test=history_size",
-      "+test=history_restart",
-      "+test=history_busy",
-      "+test=est_stall"
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/specification.rst",

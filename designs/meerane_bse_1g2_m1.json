@@ -73,11 +73,7 @@
       "+test=overflow",
       "+test=resets",
       "+test=reset_phases",
-      "+test=status_clear",
-      "+test=history_size",
-      "+test=history_restart",
-      "+test=history_busy",
-      "+test=est_stall"
+      "+test=status_clear"
     ]
   },
   "spec": "doc/specification.rst",

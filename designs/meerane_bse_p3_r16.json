@@ -12,7 +12,7 @@
     "defines": {"BSE_TOP": "meerane_bse_p3", "BSE_PORTS": 3},
     "data": [],
     "seconds": null,
-    "plusargs": ["+test=workload", "+test=gaps", "+test=subbands", "+test=early_tlast", "+test=config", "+test=tracking", "+test=saturation", "+test=overflow", "+test=resets", "+test=reset_phases", "+test=comb1", "+test=comb1_resets", "+test=history_size", "+test=history_restart", "+test=history_busy", "+test=est_stall"]
+    "plusargs": ["+test=workload", "+test=gaps", "+test=subbands", "+test=early_tlast", "+test=config", "+test=tracking", "+test=saturation", "+test=overflow", "+test=resets", "+test=reset_phases", "+test=comb1", "+test=comb1_resets"]
   },
   "spec": "doc/specification.rst",
   "model": "build/meerane_bse_p3_r16/source/tb/bse_model_pkg.sv",

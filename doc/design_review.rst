@@ -145,7 +145,7 @@ lists them.
        smoothed with the flags as they stood, and every subband of the new
        symbol only with history written after the clear, however busy the
        update unit is.
-     - ``test=config``, ``test=history_size`` and ``test=history_busy``
+     - ``test=config``, with its phases ``history_size`` and ``history_busy``
        (history bit pinned on both sides of the change)
    * - 12
      - The last subband of a DMRS symbol is smoothed with the next symbol's

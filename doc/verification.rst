@@ -180,11 +180,17 @@ mismatches and ``BENCH FAIL``.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``, and the same fourteen runs serve
-both sizes. The rows are those of the table in the design review. Times
-were measured on the RTL and bench of commit 0428147 in Verilator, with a
-period of 0.889 ns, on one core, at two and at three ports. The last four
-runs were not timed, and their lengths are given below in core cycles.
+Each run is selected by ``+test=NAME``, and the same ten runs serve both
+sizes. The rows are those of the table in the design review. Times were
+measured on the RTL and bench of commit 0428147 in Verilator, with a period
+of 0.889 ns, on one core, at two and at three ports. The last four rows are
+further phases of ``config`` and ``overflow``. Sign-off's design item
+allows at most twelve runs in a bench, and the ECO's patched bench has
+twelve, so the cases of the history clear follow the checks of ``config``
+and the stalling reader those of ``overflow`` in the same simulation. Each
+phase starts from power-on, ends with the checks that end a run, counted for
+the phase alone, and prints its counts. The phases were not timed, and their
+lengths are given below in core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +296,7 @@ runs were not timed, and their lengths are given below in core cycles.
      - 4, 13
      - 0.3 s
      - 0.5 s
-   * - ``history_size``
+   * - ``config``, phase ``history_size``
      - ``SUBBAND_PAIRS`` 24 and ``RESTART``, then three DMRS symbols. A
        size of 16 pairs is written during the second symbol (33
        subbands), and the third starts on the beat after the second's
@@ -301,7 +307,7 @@ runs were not timed, and their lengths are given below in core cycles.
      - 11
      - not timed
      - not timed
-   * - ``history_restart``
+   * - ``config``, phase ``history_restart``
      - ``SUBBAND_PAIRS`` 22 (36 subbands). Timed writes of ``RESTART``
        taken 0, 1 and 4 edges after the edge that samples the last beat
        of a DMRS symbol. Each restarted symbol is pinned smoothed in all
@@ -311,7 +317,7 @@ runs were not timed, and their lengths are given below in core cycles.
      - none
      - not timed
      - not timed
-   * - ``history_busy``
+   * - ``config``, phase ``history_busy``
      - ``WEIGHT`` 1. Two driven DMRS symbols at 16 pairs, a new size
        written during the second, then twelve DMRS symbols of 32 beats
        back to back, each closed by ``s_ant_tlast``, which keep the update
@@ -324,7 +330,7 @@ runs were not timed, and their lengths are given below in core cycles.
      - 11
      - not timed
      - not timed
-   * - ``est_stall``
+   * - ``overflow``, phase ``est_stall``
      - Reports of two DMRS symbols and four one-subband DMRS symbols,
        read by a reader that stalls for 1 to 12 edges in turn, on the
        first and last words of every report and on 30% of the others.
@@ -336,10 +342,11 @@ runs were not timed, and their lengths are given below in core cycles.
      - not timed
      - not timed
 
-The last four runs take these numbers of core cycles:
+The four phases take these numbers of core cycles, and with them
+``config`` runs for 95,449 cycles and ``overflow`` for 32,811 at two ports:
 
 ==================== ============ ============== ==============
-Run                  Two ports    Three ports    Speed grade
+Phase                Two ports    Three ports    Speed grade
 ==================== ============ ============== ==============
 ``history_size``     9,922        9,974          9,922
 ``history_restart``  23,128       23,164         23,128
@@ -347,7 +354,7 @@ Run                  Two ports    Three ports    Speed grade
 ``est_stall``        12,358       12,362         12,358
 ==================== ============ ============== ==============
 
-Together the first ten runs took 3.7 s of simulation at two ports and
+Together the ten runs without the four phases took 3.7 s of simulation at two ports and
 4.7 s at three in the sign-off command's Verilator build (its figure
 ``rtl_simulation_s`` in build/bench_p3/so_two_port_seed1 and
 build/bench_p3/so_seed1), and about 6 s and 7 s in the four-state simulator
@@ -355,8 +362,11 @@ with four threads, where each run includes its own compilation. Every run
 passes on the present RTL at both sizes and on the speed grade, in both
 simulators.
 
-On the RTL of commit 5c51da6 each of the last four runs fails for its own
-reason in the three tops. ``history_size`` reports "slot 36 symbol 3
+On the RTL of commit 5c51da6 ``config`` and ``overflow`` fail in the three
+tops. Their first phases already fail there on the estimate monitor's gap
+check, so the history phases were also run on that RTL with the repaired
+estimate reader, where ``config`` fails on the history bits alone. Each
+phase fails for its own reason. ``history_size`` reports "slot 36 symbol 3
 subband 32: history bit 0, expected 1". ``history_restart`` reports bit 36
 of subband 35 as 0 in symbols 2, 4 and 6 and as 1 in symbols 3 and 5.
 ``history_busy`` reports non-zero estimates of silent ports in the short
@@ -396,7 +406,7 @@ antenna driver builds the comb 1 pilots of its channels the same way. The
 register checks take ``CONTROL`` bit 25 and ``SCRAMBLING`` bits 31:16 as
 read-write at three ports and as reserved at two, so ``config`` now expects
 bit 25 to read back on the derivative. The design description of the
-patched copy lists the fourteen runs above and two more:
+patched copy lists the ten runs above and two more:
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +478,7 @@ The speed grade is verified with the locked testbench and model as they
 stand, with ``BSE_TOP`` = ``meerane_bse_1g2`` and ``BSE_PORTS`` = 2 from its
 design description. Its function is the two-port block's cycle for cycle,
 so the model's latency of 8 cycles and every run of the two-port block
-apply unchanged, and the fourteen runs above run at the speed grade's period
+apply unchanged, and the ten runs above run at the speed grade's period
 of 833 ps. Nothing stands in tb/pending. Sign-off's bench, coverage, mutant
 and gate-level items run on it as on the two-port block, and in record run
 G5 gave 100% of lines and branches and 100% and 85% of mutants caught,
@@ -564,7 +574,7 @@ The sign-off command measures line and branch coverage of the RTL over all
 runs together in Verilator, and requires 90% of each. Constant functions and
 code that the port count switches off are not counted (36 points at either
 size). The figures below come from the first draw of each size in section
-Mutants, with the first ten runs of section Runs, on the RTL and bench of
+Mutants, with the ten runs of section Runs without their four later phases, on the RTL and bench of
 commit 0428147, where the assertions are held off until reset. The flags
 that hold them off (section Limitations) are counted too, and add 12 lines
 and 6 branches.
@@ -780,7 +790,7 @@ Every run passes on both netlists from all four starts (20 of 20 items), on
 the final netlist of run D2 as well (D2's whole sign-off, 20 of 20). At two
 ports the bench of commit 0428147 ran on both netlists in run R18, the whole
 sign-off of a clean checkout of that commit, and every run passed there
-too. These gate-level results are of the first ten runs.
+too. These gate-level results are of the ten runs without their four later phases.
 
 Readings of the specification
 -----------------------------
@@ -838,7 +848,7 @@ of commit 0428147 at both sizes, from the project root:
      tb/cells/*.sv rtl/models/*.sv rtl/*.sv tb/bse_model_pkg.sv tb/meerane_bse_tb.sv
    obj_dir/Vmeerane_bse_tb +test=RUN +period_ns=0.889 +seed=S +verilator+seed+S +verilator+rand+reset+R
 
-TOP and N are those of the size, RUN is each of the first ten runs of
+TOP and N are those of the size, RUN is each of the ten runs, without their four later phases, of
 section Runs, S is 1, 2 and 3, and R is 0 (zeros), 1 (ones) and 2 (random),
 90 runs at each size. The runs at commit 0428147 are in
 build/bench_p3/random2 and build/bench_p3/random3. The last four runs are

@@ -156,7 +156,7 @@
 +  end
  
  endmodule
---- a/rtl/bse_pilot_seed.sv
+--- /dev/null
 +++ b/rtl/bse_pilot_seed.sv
 @@ -0,0 +1,87 @@
 +module bse_pilot_seed (
@@ -698,7 +698,7 @@
      cycles(2 * REG_SPAN);
    endtask
  
-@@ -1344,6 +1376,7 @@
+@@ -1369,6 +1401,7 @@
      $display("  %0d subbands accepted, %0d dropped, %0d reports dropped", model.subbands_accepted,
               model.subbands_dropped, model.reports_dropped);
      for (int p = 0; p < PORTS; p++) $display("  port %0d: %0d estimate words", p, port_words[p]);
@@ -706,7 +706,7 @@
      if (require_saturation && (beam_saturated_high == 0 || beam_saturated_low == 0 ||
                                 est_saturated_high == 0 || est_saturated_low == 0)) begin
        errors++;
-@@ -1410,7 +1443,12 @@
+@@ -1435,7 +1468,12 @@
    task automatic run_workload();
      path_channel chan;
      power_on();
@@ -720,7 +720,7 @@
      chan = field_channel(6.0);
      est_ready_percent = 60;
      send(dmrs_symbol(19, 2, chan));
-@@ -1623,12 +1661,12 @@
+@@ -1648,12 +1686,12 @@
      reg_read(ADDR_CONTROL, 32'h0040_0010);
      reg_read(ADDR_SCRAMBLING, 32'h0);
      reg_write(ADDR_CONTROL, 32'hFFC8_FF05);
@@ -736,8 +736,8 @@
      reg_write(ADDR_CONTROL, 32'h0000_0000, 4'b1000);
      reg_read(ADDR_CONTROL, 32'h0037_0011);
      reg_write(ADDR_SCRAMBLING, 32'h1234_ABCD, 4'b0010);
-@@ -2288,6 +2326,227 @@
-     finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
+@@ -2327,6 +2365,227 @@
+     finish_phase(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
    endtask
  
 +  // CONTROL by its top byte alone, so that the size and weight stay
@@ -964,10 +964,10 @@
    // run selection
  
    initial begin
-@@ -2327,6 +2586,8 @@
-       "history_restart": run_history_restart();
-       "history_busy": run_history_busy();
-       "est_stall": run_est_stall();
+@@ -2362,6 +2621,8 @@
+       "overflow": run_overflow();
+       "resets": run_resets();
+       "reset_phases": run_reset_phases();
 +      "comb1": run_comb1();
 +      "comb1_resets": run_comb1_resets();
        default: begin

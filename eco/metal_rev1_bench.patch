@@ -114,8 +114,8 @@
        trial_kind = 0;
      end
    endfunction
-@@ -2288,6 +2305,191 @@
-     finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
+@@ -2327,6 +2344,191 @@
+     finish_phase(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
    endtask
  
 +  // Short DMRS symbols: a single full subband, whose report is dropped while
@@ -306,10 +306,10 @@
    // run selection
  
    initial begin
-@@ -2327,6 +2529,7 @@
-       "history_restart": run_history_restart();
-       "history_busy": run_history_busy();
-       "est_stall": run_est_stall();
+@@ -2362,6 +2564,7 @@
+       "overflow": run_overflow();
+       "resets": run_resets();
+       "reset_phases": run_reset_phases();
 +      "status_clear": run_status_clear();
        default: begin
          fail($sformatf("no run named %s", test_name));

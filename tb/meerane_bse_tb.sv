@@ -1309,6 +1309,13 @@ module meerane_bse_tb;
   endtask
 
   task automatic finish_run(int min_beam_words, int min_report_words);
+    finish_phase(min_beam_words, min_report_words);
+    conclude();
+  endtask
+
+  // A phase ends as a run does, with its own counts, and the next phase
+  // starts from power-on with the counts and the bench's settings cleared.
+  task automatic finish_phase(int min_beam_words, int min_report_words);
     int waited;
     wait_stream();
     cycles(24);
@@ -1330,8 +1337,26 @@ module meerane_bse_tb;
       fail($sformatf("only %0d report words checked, at least %0d planned", report_words, min_report_words));
     for (int p = 0; p < PORTS; p++)
       if (min_report_words > 0 && port_words[p] == 0) fail($sformatf("no estimate of port %0d was checked", p));
-    conclude();
   endtask
+
+  function void next_phase();
+    $display("%s, phase ending at cycle %0d: %0d beam words, %0d report words in %0d reports", test_name, now_edge,
+             beam_words, report_words, reports_received);
+    beam_words = 0;
+    report_words = 0;
+    reports_received = 0;
+    foreach (port_words[p]) port_words[p] = 0;
+    histories_checked = 0;
+    history_checked.delete();
+    expect_history.delete();
+    est_stalls = 0;
+    est_stalled_ends = '0;
+    model.reports_dropped = 0;
+    axil_ready_percent = 100;
+    est_ready_percent = 100;
+    est_ready_hold = 0;
+    est_stall_percent = 0;
+  endfunction
 
   function void conclude();
     finished = 1;
@@ -1726,7 +1751,16 @@ module meerane_bse_tb;
     wait_stream();
     cycles(40);
     check_status(32'h108);
-    finish_run(7 * SYMBOL_BEATS, (3 * 40 + 3 * 33) * (PORTS + 1));
+    finish_phase(7 * SYMBOL_BEATS, (3 * 40 + 3 * 33) * (PORTS + 1));
+
+    // the history clear in order with the subbands
+    next_phase();
+    phase_history_size();
+    next_phase();
+    phase_history_restart();
+    next_phase();
+    phase_history_busy();
+    conclude();
   endtask
 
   task automatic run_tracking();
@@ -1869,7 +1903,12 @@ module meerane_bse_tb;
     check_status(32'h101);
     command(0, 1);
     send(dmrs_symbol(5, 11, chan));
-    finish_run(0, 3 * 50 * (PORTS + 1));
+    finish_phase(0, 3 * 50 * (PORTS + 1));
+
+    // a reader that stalls at single words
+    next_phase();
+    phase_est_stall();
+    conclude();
   endtask
 
   task automatic run_resets();
@@ -2059,7 +2098,7 @@ module meerane_bse_tb;
                        (keys[i] / SUBBAND_SLOTS) % 16, keys[i] % SUBBAND_SLOTS));
   endfunction
 
-  task automatic run_history_size();
+  task automatic phase_history_size();
     path_channel chan;
     symbol_plan item;
     int keys [$];
@@ -2089,10 +2128,10 @@ module meerane_bse_tb;
     require_histories(keys);
     if (histories_checked != 33 + 50)
       fail($sformatf("%0d history bits compared, %0d planned", histories_checked, 33 + 50));
-    finish_run(0, (33 + 33 + 50) * (PORTS + 1));
+    finish_phase(0, (33 + 33 + 50) * (PORTS + 1));
   endtask
 
-  task automatic run_history_restart();
+  task automatic phase_history_restart();
     path_channel chan;
     symbol_plan item;
     symbol_plan check;
@@ -2157,10 +2196,10 @@ module meerane_bse_tb;
     require_histories(keys);
     if (histories_checked != 6 * 36)
       fail($sformatf("%0d history bits compared, %0d planned", histories_checked, 6 * 36));
-    finish_run(0, 7 * 36 * (PORTS + 1));
+    finish_phase(0, 7 * 36 * (PORTS + 1));
   endtask
 
-  task automatic run_history_busy();
+  task automatic phase_history_busy();
     exact_channel full;
     exact_channel zero;
     symbol_plan item;
@@ -2229,10 +2268,10 @@ module meerane_bse_tb;
     if (silent_checked < 10 * PORTS)
       fail($sformatf("%0d estimates of short symbols checked, at least %0d planned", silent_checked, 10 * PORTS));
     silent_ports[2] = '0;
-    finish_run(0, (2 * 50 + 10) * (PORTS + 1));
+    finish_phase(0, (2 * 50 + 10) * (PORTS + 1));
   endtask
 
-  task automatic run_est_stall();
+  task automatic phase_est_stall();
     path_channel chan;
     symbol_plan item;
     symbol_plan next;
@@ -2285,7 +2324,7 @@ module meerane_bse_tb;
       fail($sformatf("%0d reports received and %0d dropped, 9 and 1 planned", reports_received, model.reports_dropped));
     cycles(REPORT_SPAN + FLAG_SPAN);
     check_status(32'h105);
-    finish_run(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
+    finish_phase(SYMBOL_BEATS, (2 * 50 + 7) * (PORTS + 1));
   endtask
 
   // run selection
@@ -2323,10 +2362,6 @@ module meerane_bse_tb;
       "overflow": run_overflow();
       "resets": run_resets();
       "reset_phases": run_reset_phases();
-      "history_size": run_history_size();
-      "history_restart": run_history_restart();
-      "history_busy": run_history_busy();
-      "est_stall": run_est_stall();
       default: begin
         fail($sformatf("no run named %s", test_name));
         conclude();
