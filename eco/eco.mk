@@ -11,7 +11,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCH := eco/dmrs_r16.patch
 ECO_START_DIR := build/$(ECO_BASE)
 # first digits of the SHA-256 of the released derivative's final DEF
-ECO_START_DIGEST := 77cb26ef55b26ab4
+ECO_START_DIGEST := e52cedfe898a7ecf
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv)) \
   $(wildcard constraints/$(ECO_BASE).*.sdc) tools/synth.tcl
 

@@ -285,7 +285,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # offsets that no mirrored origin can meet together, so pins on both would
 # leave some of them off the top's tracks in MX, MY or R180
 # (scripts/check_pin_tracks.py).
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_keep
+if {[info exists pin_table]} {
+  source [file join [file dirname [info script]] pins.tcl]
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_keep
+}
 
 # tie cells
 insert_tiecells TIELOx1_ASAP7_75t_R/L -prefix tie_

@@ -20,6 +20,10 @@ if {$design eq "meerane_bse"} {
   set frozen_sites 4240
 }
 set core_margin 2.16
+# pins where the released layouts put them (flow/pins.tcl)
+if {$design in {meerane_bse meerane_bse_p3}} {
+  set pin_table flow/pins/$design.txt
+}
 set macro_halo 2.16
 set gate_strip 1.08
 set channel_min 4.0

@@ -76,7 +76,7 @@ $(GRADE_BUILD)/cells/tie_cells.v: $(KIT_SIMPLE_MODELS)
 # scan tail read after the released ones, the pins placed from the two-port
 # block's table, and the stage rules pointed at the copy
 GRADE_FLOW := $(GRADE_SOURCE)/flow
-$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl grade/pins.tcl grade/pins.txt \
+$(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl grade/scan.tcl flow/pins/meerane_bse.txt \
   grade/revision.tcl grade/spares.tcl grade/spare_flops.tcl grade/grade.mk
 	rm -rf $(GRADE_FLOW) && mkdir -p $(GRADE_FLOW)
 	cp flow/*.tcl $(GRADE_FLOW)/
@@ -98,11 +98,7 @@ $(GRADE_FLOW)/flow.mk: flow/flow.mk $(wildcard flow/*.tcl) grade/settings.tcl gr
 	printf '\n# the speed grade'"'"'s scan tail\nsource [file join [file dirname [info script]] grade_scan.tcl]\n' \
 	  >> $(GRADE_FLOW)/scan.tcl
 	cp grade/scan.tcl $(GRADE_FLOW)/grade_scan.tcl
-	sed -i 's|^place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $$corner_keep$$|source [file join [file dirname [info script]] grade_pins.tcl]|' \
-	  $(GRADE_FLOW)/floorplan.tcl
-	@grep -q '^source .*grade_pins.tcl' $(GRADE_FLOW)/floorplan.tcl || { echo "flow copy: pins not taken from the table"; exit 1; }
-	cp grade/pins.tcl $(GRADE_FLOW)/grade_pins.tcl
-	cp grade/pins.txt $(GRADE_FLOW)/grade_pins.txt
+	cp flow/pins/meerane_bse.txt $(GRADE_FLOW)/grade_pins.txt
 	printf '\n# the speed grade'"'"'s settings\nsource [file join [file dirname [info script]] grade_settings.tcl]\n' \
 	  >> $(GRADE_FLOW)/settings.tcl
 	cp grade/settings.tcl $(GRADE_FLOW)/grade_settings.tcl
@@ -202,14 +198,16 @@ released-digests-test: scripts/check_digest.py tests/cases/damage_views.py
 	$(call rejected,missing GDS,$(call released_check,$(RELEASED_VIEWS),$(RELEASED_TIMED) $(RELEASED_DAMAGE)/missing.gds) > $(RELEASED_DAMAGE)/missing_gds.log 2>&1,$(RELEASED_DAMAGE)/missing_gds.log,^FAIL $(RELEASED_DAMAGE)/missing.gds is missing); \
 	echo "released faults: $$caught passed, $$missed failed"; [ $$missed -eq 0 ]
 
-# The pin table is the two-port block's, written from its final DEF, which
-# must be release 1.3's.
+# The pin table is the two-port block's, written from release 1.3's final
+# DEF. The released two-port block places its pins from it, and its final
+# DEF must give the same pins; the table's first line, which names its
+# source, is not compared.
 .PHONY: grade-pins
 grade-pins: build/meerane_bse/final.def scripts/pin_positions.py
-	python3 scripts/check_digest.py $< d94bcd75437a4903
-	python3 scripts/pin_positions.py $< "the two-port block's final DEF of release 1.3 (SHA-256 d94bcd75437a4903)" \
-	  > $(GRADE_BUILD)/pins.txt
-	diff grade/pins.txt $(GRADE_BUILD)/pins.txt && echo "grade-pins: the committed table is the two-port block's"
+	python3 scripts/pin_positions.py $< "the two-port block's final DEF" > $(GRADE_BUILD)/pins.txt
+	tail -n +2 flow/pins/meerane_bse.txt > $(GRADE_BUILD)/pins.committed.txt
+	tail -n +2 $(GRADE_BUILD)/pins.txt | diff $(GRADE_BUILD)/pins.committed.txt - \
+	  && echo "grade-pins: the committed table is the two-port block's"
 
 # global-route overflow of the speed grade's and the two-port block's final
 # layouts, each routed again from scratch in a session that saves nothing

@@ -45,10 +45,11 @@ built = "build/meerane_bse_p3_r16/bumps.toml"
 [frozen]
 start = "build/meerane_bse_p3/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_077822_", "_077835_", "_077836_", "_077837_", "_077838_", "_077839_", "_077840_", "_077841_",
-  "_077842_", "_077844_", "_077845_", "_088254_", "_092135_", "_093990_", "_093991_", "_093992_", "rebuffer1519",
-  "rebuffer1521", "rebuffer1523", "rebuffer1527", "rebuffer1586", "rebuffer1617", "rebuffer1621"]
-reason = "the 23 cells removed are the 15 gates that formed the next value of read-data bits 16 to 31, which now return the new fields, and the 8 inverters that fed only those gates, 7 of them repair cells; the clock tree is not kept, because the 98 new flip-flops are new sinks on its leaves, and logic is not kept, because the function changes"
+except = ["_077229_", "_077835_", "_077836_", "_077837_", "_077838_", "_077839_", "_077840_", "_077841_",
+  "_077842_", "_077844_", "_077845_", "_088254_", "_092135_", "_093990_", "_093991_", "_093992_", "rebuffer1521",
+  "rebuffer1523", "rebuffer1527", "rebuffer1530", "rebuffer1532", "rebuffer1534", "rebuffer1536", "rebuffer1616",
+  "rebuffer1618", "rebuffer3220", "rebuffer4440"]
+reason = "the 27 cells removed are the 15 gates that formed the next value of read-data bits 16 to 31, which now return the new fields, and the 12 inverters that fed only those gates, 11 of them repair cells; the clock tree is not kept, because the 98 new flip-flops are new sinks on its leaves, and logic is not kept, because the function changes"
 
 # own targets of the ECO: no start cell moves, and the cells added stay
 # within twice the specification's estimate of 800

@@ -1,8 +1,8 @@
-# pins at the two-port block's places
-# The pin placer spreads pins by the netlist's connections, so a netlist of
-# its own would move them. Every signal pin is placed from the two-port
-# block's table instead.
-set handle [open [file join [file dirname [info script]] grade_pins.txt] r]
+# pins at a released layout's places
+# The pin placer spreads pins by the netlist's connections, so a changed
+# netlist would move them. Once a layout is released, every signal pin is
+# placed from its table instead.
+set handle [open $pin_table r]
 set placed 0
 while {[gets $handle line] >= 0} {
   if {[string match "#*" $line]} {
@@ -23,4 +23,4 @@ foreach bterm [$block getBTerms] {
 if {$placed != $signal_pins} {
   error "pins: $placed placed from the table, but the design has $signal_pins signal pins"
 }
-puts "pins: $placed signal pins placed at the two-port block's places"
+puts "pins: $placed signal pins placed from $pin_table"

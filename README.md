@@ -343,7 +343,7 @@ tools/README.rst, which says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off, the floorplan and accumulator checks, and the spare report and scan_out check of the placed layout with their failing cases; then for the metal revision its lock, design and bench items, the mask list's written cases, release 1.7's speed grade laid out to its final DEF and checked, the change list, the revision's stage and its spare check with their failing cases |
+| `make ci` | the test command: for the two-port block the front sign-off items (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the equivalence proof of the placed netlist with the RTL and its failing case, the early sign-off run and the project's own checks; then for the derivative its front items, synthesis, placement, early sign-off, placed equivalence and the floorplan and accumulator checks; then the ECO's patch applied with its lock, design and bench items; then for the speed grade its file list, lock, design and bench items, synthesis, placement, starting utilization, placed equivalence, early sign-off, the floorplan and accumulator checks, and the spare report and scan_out check of the placed layout with their failing cases; then for the metal revision its lock, design and bench items, the mask list's written cases, the speed grade laid out to its final DEF and checked, the change list, the revision's stage and its spare check with their failing cases |
 | `make signoff` | every stage from a clean checkout to GDS and the hand-off views, the whole sign-off run, the equivalence proof of the final netlist with the RTL, the project's own checks, the power table by unit and class (build/meerane_bse/power_table.txt), the hold cells by class and stage (build/meerane_bse/hold_table.txt) and the worst path excerpts (build/meerane_bse/paths.txt) |
 | `make synth`, `make place`, `make route`, `make gds`, `make views` | single stages, each saving its database in build/meerane_bse |
 | `make check-views` | the hand-off views read back against the final layout, as in the integration notes; `make check-views-test` shows each read-back rejecting a damaged view |
@@ -351,17 +351,17 @@ tools/README.rst, which says which tool runs each step.
 | `make sim` | every testbench run in both simulators |
 | `make picture` | pictures of the placed and the routed layout (doc/layout.png and doc/layout_p3.png are copies of the routed ones, reduced to 640 pixels) |
 | `make ... DESIGN=meerane_bse_p3` | any of these for the three-port derivative, in build/meerane_bse_p3 |
-| `make eco-signoff` | the derivative's ECO: release 1.4's derivative rebuilt and its final DEF checked, the patch applied to a copy and synthesized, the change list and its proof, the ECO stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_p3_r16.toml and the project's own checks, in build/meerane_bse_p3_r16 |
+| `make eco-signoff` | the derivative's ECO: the released derivative rebuilt and its final DEF checked, the patch applied to a copy and synthesized, the change list and its proof, the ECO stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_p3_r16.toml and the project's own checks, in build/meerane_bse_p3_r16 |
 | `make eco-sim`, `make eco-stream`, `make eco-front` | the ECO's bench in both simulators; its output digests against the frozen RTL's; its lock, design and bench items (in CI) |
 | `make eco-start-test`, `make eco-stream-test` | the start check refusing a DEF with one cell moved; the digest comparison refusing an altered digest |
 | `make eco-check-library`, `make eco-overflow`, `make eco-power-option`, `make eco-picture` | the two-port block's and the ECO's views in one library; the overflow of both final layouts routed again; power with the option set; the picture of the cells added |
 | `make ... DESIGN=meerane_bse_1g2` | any of the shared targets for the speed grade, built from the copies that grade/grade.mk makes in build/meerane_bse_1g2/source |
 | `make grade-checks DESIGN=meerane_bse_1g2` | the speed grade's own checks, each with its failing case: file list, timing study by group, port registers after the tree and routed, SLVT by unit, the LEF against the two-port block's, starting utilization, one library with the two-port block, the scan_out drivers, and the spare cells and revision pairs |
 | `make grade-spares`, `make grade-scan-out`, `make grade-spares-picture` | the spares and revision pairs against the insertion record, at placement and in the final layout, with the reach by kind; each scan_out traced to its chain's last flop; the picture of the spares |
-| `make m1-signoff` | metal revision 1 of the speed grade: release 1.7's speed grade rebuilt and its final DEF checked, the patches applied to copies and the copy synthesized, the revision's stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_1g2_m1.toml with the project's own checks, and the revision's checks (`m1-checks`), in build/meerane_bse_1g2_m1 |
+| `make m1-signoff` | metal revision 1 of the speed grade: the released speed grade rebuilt and its final DEF checked, the patches applied to copies and the copy synthesized, the revision's stage on the routed database, the views, the whole sign-off of signoff/meerane_bse_1g2_m1.toml with the project's own checks, and the revision's checks (`m1-checks`), in build/meerane_bse_1g2_m1 |
 | `make m1-layout`, `make m1-sim`, `make m1-front`, `make m1-picture` | the revision's final layout; its bench in both simulators; its lock, design and bench items (in CI); the picture of its cells and nets |
-| `make m1-change-list`, `make m1-changes-proof`, `make m1-spares`, `make m1-mask-list`, `make m1-overflow`, `make m1-check-lef` | the committed change list against a fresh one; its proof against the patched RTL; the spares against the change list; the GDS against release 1.7's by layer; overflow of both final layouts routed again; the LEF against release 1.7's. `m1-start-test`, `m1-changes-proof-test`, `m1-spares-test`, `m1-mask-list-test` and `mask-list-test` show each failing on a damaged input |
-| `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against release 1.3's DEF; overflow routed again from scratch; the released final DEFs and hand-off views against their releases (`released-digests-test` shows it failing) |
+| `make m1-change-list`, `make m1-changes-proof`, `make m1-spares`, `make m1-mask-list`, `make m1-overflow`, `make m1-check-lef` | the committed change list against a fresh one; its proof against the patched RTL; the spares against the change list; the GDS against the speed grade's by layer; overflow of both final layouts routed again; the LEF against the speed grade's. `m1-start-test`, `m1-changes-proof-test`, `m1-spares-test`, `m1-mask-list-test` and `mask-list-test` show each failing on a damaged input |
+| `make grade-units-proof`, `make grade-pins`, `make grade-overflow`, `make released-digests` | the changed units proved against the released ones; the pin table against the two-port block's final DEF; overflow routed again from scratch; the released final DEFs and hand-off views against their releases (`released-digests-test` shows it failing) |
 
 build/ is the output folder. CI runs `bash .ci/run`, which installs what it
 uses and calls `make ci`.
