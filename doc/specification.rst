@@ -682,6 +682,13 @@ each layer, so pins on two layers of one direction could not all lie on the
 top's tracks in MX, MY or R180. With one layer a direction every pin is on
 track in the four orientations of the integration notes.
 
+The pin placer spreads pins by the netlist's connections, so a change of
+the RTL would move them. Once a layout is released its pins stay, and the
+flow places every signal pin from a table written from that layout's final
+DEF: release 1.3's for the two-port block and the speed grade
+(flow/pins/meerane_bse.txt) and release 1.4's for the derivative
+(flow/pins/meerane_bse_p3.txt).
+
 Power grid:
 
 ============ ============ ========= =====================================

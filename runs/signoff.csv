@@ -1,32 +1,32 @@
 name,figure,value
 meerane_bse,bench_cycles_per_symbol,3168
 meerane_bse,bench_latency_cycles,8
-meerane_bse,cell_area_um2,8694.1
+meerane_bse,cell_area_um2,8770.73
 meerane_bse,core_area_um2,24794.9
 meerane_bse,die_area_um2,36506.8
 meerane_bse,excepted_endpoints,0
 meerane_bse,exceptions,3
-meerane_bse,hold_slack_ns,0.007007
+meerane_bse,hold_slack_ns,0.007087
 meerane_bse,period_ns,0.889
-meerane_bse,power_mw,43.2994
-meerane_bse,setup_slack_ns,0.023567
-meerane_bse,synth_cells,48325
-meerane_bse,timed_endpoints,60153
-meerane_bse,wire_length_um,430000
+meerane_bse,power_mw,43.7733
+meerane_bse,setup_slack_ns,0.019085
+meerane_bse,synth_cells,49192
+meerane_bse,timed_endpoints,60108
+meerane_bse,wire_length_um,443984
 meerane_bse_1g2,bench_cycles_per_symbol,3168
 meerane_bse_1g2,bench_latency_cycles,8
-meerane_bse_1g2,cell_area_um2,8935.02
+meerane_bse_1g2,cell_area_um2,8871.81
 meerane_bse_1g2,core_area_um2,24794.9
 meerane_bse_1g2,die_area_um2,36506.8
 meerane_bse_1g2,excepted_endpoints,0
 meerane_bse_1g2,exceptions,3
-meerane_bse_1g2,hold_slack_ns,0.007275
+meerane_bse_1g2,hold_slack_ns,0.007455
 meerane_bse_1g2,period_ns,0.833
-meerane_bse_1g2,power_mw,45.4989
-meerane_bse_1g2,setup_slack_ns,0.023117
-meerane_bse_1g2,synth_cells,49485
-meerane_bse_1g2,timed_endpoints,59760
-meerane_bse_1g2,wire_length_um,438911
+meerane_bse_1g2,power_mw,45.4168
+meerane_bse_1g2,setup_slack_ns,0.02778
+meerane_bse_1g2,synth_cells,49595
+meerane_bse_1g2,timed_endpoints,59715
+meerane_bse_1g2,wire_length_um,435648
 meerane_bse_1g2_m1,bench_cycles_per_symbol,3168
 meerane_bse_1g2_m1,bench_latency_cycles,8
 meerane_bse_1g2_m1,cell_area_um2,8935.02
@@ -43,18 +43,18 @@ meerane_bse_1g2_m1,timed_endpoints,59768
 meerane_bse_1g2_m1,wire_length_um,439408
 meerane_bse_p3,bench_cycles_per_symbol,3168
 meerane_bse_p3,bench_latency_cycles,8
-meerane_bse_p3,cell_area_um2,10543.9
+meerane_bse_p3,cell_area_um2,10581.2
 meerane_bse_p3,core_area_um2,43520.7
 meerane_bse_p3,die_area_um2,45349.6
 meerane_bse_p3,excepted_endpoints,0
 meerane_bse_p3,exceptions,3
-meerane_bse_p3,hold_slack_ns,0.008858
+meerane_bse_p3,hold_slack_ns,0.008689
 meerane_bse_p3,period_ns,0.889
-meerane_bse_p3,power_mw,55.1765
-meerane_bse_p3,setup_slack_ns,0.027399
-meerane_bse_p3,synth_cells,59145
-meerane_bse_p3,timed_endpoints,72584
-meerane_bse_p3,wire_length_um,581215
+meerane_bse_p3,power_mw,55.0187
+meerane_bse_p3,setup_slack_ns,0.023429
+meerane_bse_p3,synth_cells,59272
+meerane_bse_p3,timed_endpoints,72539
+meerane_bse_p3,wire_length_um,584381
 meerane_bse_p3_r16,bench_cycles_per_symbol,3168
 meerane_bse_p3_r16,bench_latency_cycles,8
 meerane_bse_p3_r16,cell_area_um2,10665.3
