@@ -8,25 +8,29 @@ SoC needs to place, feed, clock and test them. The ports and registers are
 specified in the Meerane-BSE interface specification, and the function in the
 Meerane-BSE specification.
 
-Every figure names its run. Run R13 is the layout of release 1.3 (commit
-e0b2ca4) and its whole sign-off from a clean checkout, with the signal pins
-on M4 and M5, M8 and M9 straps 2 um wide, each bump fed over its 16 um pad,
-each SRAM clock gate beside its macro's clock pin with the pin built 50 ps
-ahead of the registers, and the scan chains stitched by clock leaf. The
-release run R15 (commit 84dbe8a, which adds R13's record) rebuilt the same
-layout from a clean checkout byte for byte and gave SIGNOFF PASS. The final
-DEFs of both have the SHA-256
-``d94bcd75437a4903fba46ce2672c7fa9d35d8b535d377eac92eee0d7c99d3be5``.
-Run R8 rebuilt the layout of release 1.0 from a clean checkout at
-commit 47cabb6 and is named only where a result of that layout is kept for
-comparison.
+Every figure names its run. Run R26 is the layout of the two-port block in
+release 1.9 (commit 56dd9b9) and its whole sign-off from a clean clone,
+with the project's own checks after it. It has the signal pins on M4 and
+M5, M8 and M9 straps 2 um wide, each bump fed over its 16 um pad, each SRAM
+clock gate beside its macro's clock pin with the pin built 50 ps ahead of
+the registers, and the scan chains stitched by clock leaf. Its final DEF
+has the SHA-256
+``95e2dca0303d1fa6f0662bcf71cdc8def4bba24383de11d8bfd9a4cd47cfe21b``.
+Run D14 is the same for the derivative (section Three-port derivative),
+and run G11 for the speed grade. The ECO of the derivative keeps the
+figures of its run F2 (section Release 1.5 of the derivative). Run R13,
+the layout of release 1.3, placed the signal pins, and is named where a
+figure comes from a project analysis that release 1.9's runs did not
+repeat. Run R8, the layout of release 1.0, is named only where a result of
+that layout is kept for comparison.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 209.304 by 174.420 um with its origin at the
-southwest corner (run R13, final DEF). The 782 signal pins stand on the edges
-as below, in the block's own coordinates.
+southwest corner, frozen with the RTL since release 1.0. The 782 signal pins
+stand on the edges as below, in the block's own coordinates, where the
+layout of release 1.3 placed them (run R13, final DEF).
 
 ======= ======================== ===== ====== ===================================
 Edge    Ports                    Pins  Layer  Position (um)
@@ -80,7 +84,7 @@ Every signal pin lands on a routing track of the SoC in all four orientations
 when the point at which DEF places the instance has an x that is a multiple of
 48 nm, and a y that is a multiple of 48 nm in R0 and MY or 36 nm above one in
 MX and R180. scripts/check_pin_tracks.py, which ``make checks`` runs, solves
-for these positions from the final DEF (run R13). It assumes that the SoC uses
+for these positions from the final DEF (run R26). It assumes that the SoC uses
 the platform's own tracks, counted from its own origin. Release 1.0 had its
 pins on two layers a direction (M4 and M6 on the west and east, M5 and M7 on
 the north and south). The tracks of each pair start at offsets that no one
@@ -119,7 +123,7 @@ divides it by two for its AXI4-Lite slave and forwards that clock on
 
 The insertion delay below runs from the ``core_clk`` pin to the register
 clock pins of the routed design with its extracted parasitics, with the pin
-driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R13, the
+driven by ``BUFx4_ASAP7_75t_R`` as the constraints assume (run R26, the
 project's clock report). Each register counts with the middle of its early and
 late arrival. ``lite_clk`` reaches its registers through the divider at the
 clock entry, which is part of its figures.
@@ -127,30 +131,31 @@ clock entry, which is part of its figures.
 ========== ====== ========= ========= ========= ========= =========
 Clock      Corner Registers Min (ps)  Mean (ps) Max (ps)  Skew (ps)
 ========== ====== ========= ========= ========= ========= =========
-core_clk   SS     11,114    229.5     268.2     278.2     48.7
-core_clk   FF     11,114    132.3     160.3     168.0     35.8
-lite_clk   SS     74        283.2     283.5     283.9     0.7
-lite_clk   FF     74        167.2     167.6     168.0     0.7
+core_clk   SS     11,105    201.4     240.1     249.2     47.9
+core_clk   FF     11,105    125.9     151.5     162.7     36.9
+lite_clk   SS     74        248.9     249.5     249.8     0.9
+lite_clk   FF     74        148.8     149.4     149.7     0.9
 ========== ====== ========= ========= ========= ========= =========
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean, which moves by 108 ps from SS to FF. The minimum and most of the skew
+mean, which moves by 89 ps from SS to FF. The minimum and most of the skew
 belong to the input registers of the antenna stream, which take their ports
 straight from the port buffers and are built about 40 ps ahead of the mean.
-Their budgets still count from the mean. The SRAM clock pins are built ahead
-of the registers, by 45 to 52 ps at SS and 25 to 31 ps at FF, and take part
-in no port path.
+Sign-off reads the earliest of them 38.8 ps ahead at SS and 25.7 ps at FF,
+within its limit of 44.45 ps (run R26). Their budgets still count from the
+mean. The SRAM clock pins are built ahead of the registers, by 39.3 to
+44.3 ps at SS and 20.9 to 27.5 ps at FF, and take part in no port path.
 
 ``s_axil_aclk`` rises on every second rising edge of ``core_clk``. Its arrival
 at the pin, after the rising edge at ``core_clk`` and with 5 fF on the pin and
 the 5% derates of the constraints, was measured with scripts/port_timing.tcl
-on the final netlist and SPEF of run R13:
+on the final netlist and SPEF of run R26:
 
 ========= ======== ========
 Arrival   SS (ps)  FF (ps)
 ========= ======== ========
-early     258.2    155.4
-late      300.1    179.8
+early     222.7    136.6
+late      260.3    158.6
 ========= ======== ========
 
 Clock the SoC's AXI4-Lite master for this macro from ``s_axil_aclk``, not from
@@ -260,13 +265,15 @@ covers two or three straps of each rail wherever it stands, so it finds its
 rail over a mirrored instance as well. The drop figures below hold for the
 positions listed.
 
-The static drop inside the block, at TT with the power below and 3 mW for each
-SRAM as the specification assumes, is:
+The static drop inside the block, at TT on the sustained workload and with
+3 mW for each SRAM as the specification assumes, is below. The two variants
+of the map come from the project's analysis of run R13's layout, which was
+not repeated on release 1.9's layout.
 
 =============================================== ================ ================ =================
 Feed                                            VDD              VSS              Source
 =============================================== ================ ================ =================
-assumed map, 16 um pads                         4.84 mV (0.69%)  5.24 mV (0.75%)  R13, sign-off
+assumed map, 16 um pads                         4.29 mV (0.61%)  4.35 mV (0.62%)  R26, sign-off
 assumed map, each bump one square of strap      7.02 mV (1.00%)  6.37 mV (0.91%)  R13, project's
 width                                                                             analysis
 one bump in four (every other column and row,   6.49 mV (0.93%)  6.68 mV (0.95%)  R13, project's
@@ -274,28 +281,36 @@ one bump in four (every other column and row,   6.49 mV (0.93%)  6.68 mV (0.95%)
 16 um pads
 =============================================== ================ ================ =================
 
-The sign-off drop peaks at a clock buffer at the west edge (5.1, 48.3 um) on
-VDD and at an output buffer at the east edge (206.9, 32.9 um) on VSS. The
-project's analysis (scripts/ir_breakdown.tcl) solves the same grid of the
-same layout with sign-off's instance power and 3 mW added to each SRAM, and
-feeds each rail only through the boxes that scripts/bump_feeds.py writes for
-a map with ``--boxes``. With the assumed map it gives sign-off's figures at
-the same pins on both rails. For the single squares each bump is moved to the
-centre of the nearest strap of its rail and given ``--pad 2``. The first
-column of VSS bumps stands midway between two VSS straps, and either choice
-gives 6.37 mV. The specification allows 3% of the supply per rail, 21 mV at
+The sign-off drop of run R26 peaks at a clock buffer at the west edge (3.7,
+47.3 um) on VDD and at an output buffer at the east edge (206.8, 32.4 um) on
+VSS. The project's analysis (scripts/ir_breakdown.tcl) solves the grid of a
+layout with sign-off's instance power and 3 mW added to each SRAM, and feeds
+each rail only through the boxes that scripts/bump_feeds.py writes for a map
+with ``--boxes``. On run R13's layout and with the assumed map it gave that
+run's sign-off drop (4.84 mV on VDD, 5.24 mV on VSS) at the same pins on
+both rails. For the single squares each bump is moved to the centre of the
+nearest strap of its rail and given ``--pad 2``. The first column of VSS
+bumps stands midway between two VSS straps, and either choice gives
+6.37 mV. The specification allows 3% of the supply per rail, 21 mV at
 0.70 V, shared between the levels of the hierarchy because their drops add.
 With the assumed map the SoC's own grid, package and bumps may therefore drop
-at most 16.16 mV (2.31%) on VDD and 15.76 mV (2.25%) on VSS. With one bump in
-four, 14.51 mV (2.07%) is left on VDD and 14.32 mV (2.05%) on VSS.
+at most 16.71 mV (2.39%) on VDD and 16.65 mV (2.38%) on VSS (run R26). With
+one bump in four, 14.51 mV (2.07%) is left on VDD and 14.32 mV (2.05%) on
+VSS (run R13).
 
-The power and current of one instance on the testbench's sustained workload
-are below (run R13). The SRAM column holds 1.18 mW from the kit's
-SRAM Liberty and 21.00 mW from the 3 mW added for each of the seven SRAMs.
-Each SRAM is clocked only in the cycles that access it, 1% to 2% of the
-cycles of this workload, so its Liberty power follows its access rate. The SRAM
-Liberty is typical only (0.70 V, 25 C), so the same figure enters every
-corner, and every SRAM figure is an estimate.
+Sign-off's power check of run R26 gives 43.77 mW for one instance at TT on
+the testbench's sustained workload, 21.61 mW of it in the standard cells
+and 22.16 mW in the SRAMs: 1.16 mW from the kit's SRAM Liberty and 21.00 mW
+from the 3 mW added for each of the seven SRAMs. Each SRAM is clocked only
+in the cycles that access it, 1% to 2% of the cycles of this workload, so
+its Liberty power follows its access rate. The SRAM Liberty is typical only
+(0.70 V, 25 C), so the same figure enters every corner, and every SRAM
+figure is an estimate.
+
+The power and current at each corner below come from the project's
+analysis of run R13's layout, which was not repeated on release 1.9's
+layout. Its SRAM column holds 1.18 mW from the kit's SRAM Liberty and the
+same 21.00 mW.
 
 ====== ============== =============== ========== ========== ==========
 Corner Supply         Standard cells  SRAMs      Total      Current
@@ -309,11 +324,11 @@ The supplies are the ``nom_voltage`` of the kit's Liberty at each corner. The
 figures come from scripts/power_corner.tcl, which reads the corner's Liberty
 as the layout flow does, the final netlist with its extracted SPEF and the
 functional constraints, and sets on every pin the activity that sign-off's
-power check recorded from the workload. On sign-off's own extraction and
-netlist it gives 43.29 mW at TT, against 43.30 mW from sign-off, and the
-layout's extraction in the table adds 0.25 mW, nearly all of it switching
-power. At SS the 20 VDD bumps of the assumed map carry 3.2 mA each on
-average. The command for one corner, after ``signoff run
+power check recorded from the workload. On the sign-off extraction and
+netlist of run R13 it gives 43.29 mW at TT, against 43.30 mW from that
+run's sign-off, and the layout's extraction in the table adds 0.25 mW,
+nearly all of it switching power. At SS the 20 VDD bumps of the assumed map
+carry 3.2 mA each on average. The command for one corner, after ``signoff run
 signoff/meerane_bse.toml --only power,ir --out build/signoff-ir``, is::
 
     CORNER=ss SRAM_MW=3 PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
@@ -331,29 +346,30 @@ high shifts the chains and also opens every clock gate. The eight chains run
 from ``scan_in[i]`` to ``scan_out[i]``. Their lengths and polarity follow the
 layout, and scripts/scan_shift.tcl reads them from the final netlist. Each
 scan flip-flop passes on its inverted output, so a chain of odd length
-inverts. In run R13:
+inverts. In run R26:
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
 ====== ============= ========
-0      1,398         no
-1      1,399         yes
-2      1,398         no
-3      1,399         yes
-4      1,399         yes
+0      1,397         yes
+1      1,398         no
+2      1,397         yes
+3      1,398         no
+4      1,397         yes
 5      1,398         no
-6      1,399         yes
-7      1,399         yes
+6      1,397         yes
+7      1,398         no
 ====== ============= ========
 
-The 11,189 flip-flops load in 1,399 shift cycles, 14 us at 100 MHz.
+The 11,180 flip-flops load in 1,398 shift cycles, 14 us at 100 MHz.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views into ``build/meerane_bse/views``
 from the final database of the layout, each view in a session of its own.
-The figures in this section come from the final database of run R13.
+The figures in this section come from the final database of run R26 unless
+another run is named.
 
 ========================= ===================================================
 File                      Content
@@ -418,7 +434,7 @@ therefore measures both on the same timer and writes them into the model: the
 insertion of ``core_clk`` over the input slew, and the early and late arrival
 of the forwarded clock over the input slew and the load on ``s_axil_aclk``.
 
-The early insertion of ``core_clk`` in the models (0.07 ps at SS in run R13)
+The early insertion of ``core_clk`` in the models (0.11 ps at SS in run R26)
 is that of the divider's register, which stands beside the pin at the root
 of the tree and takes part in no port path. The SoC should balance its tree
 on the register figures under Clocks, not on that value.
@@ -454,17 +470,17 @@ inputs     31.3 to 49.9 ps      17.5 to 27.1 ps
 ========== ==================== ====================
 
 The forwarded clock and the AXI4-Lite registers share the ``lite_clk`` tree
-up to its last branch, and the flat design takes 13.0 ps of reconvergence
-credit for that shared part at SS, which a model cannot give the top. The
-inputs lose more, since the model's setup and hold checks carry the derates
-of the functional constraints.
+up to its last branch, and in run R13 the flat design took 13.0 ps of
+reconvergence credit for that shared part at SS, which a model cannot give
+the top. The inputs lose more, since the model's setup and hold checks
+carry the derates of the functional constraints.
 
 No port path passes through an SRAM: in run R13 the timer found no path from
 an input to an SRAM pin, nor from an SRAM to an output. The arcs of the
 models therefore carry no delay of the typical-only SRAM view. The minimum
-period that the models state for ``core_clk`` (872.3 ps at SS, 483.3 ps at
+period that the models state for ``core_clk`` (873.7 ps at SS, 484.6 ps at
 FF) comes from the internal paths, the SRAM paths among them, and is an
-estimate. The models have no power data, the area they state (19,033 um2) is
+estimate. The models have no power data, the area they state (19,110 um2) is
 that of the cells and not of the outline (36,507 um2), and no crosstalk is
 modelled.
 
@@ -515,35 +531,35 @@ The tolerances are these:
   database, so any difference is a fault.
 - A model figure may be at most 2 ps more optimistic than the flat design.
   Interpolation between the characterized slews and loads moved the stream,
-  reset and scan figures by up to 0.7 ps in R13, the most optimistic figure
-  was 0.30 ps off, and 2 ps is a fifth of the hold uncertainty.
+  reset and scan figures by up to 0.83 ps in R26, the most optimistic figure
+  was 0.23 ps off, and 2 ps is a fifth of the hold uncertainty.
 - A model figure may be at most 25 ps more pessimistic. The layout tool's
   timer, which writes the models, takes other delays than sign-off's timer
   through some AND-OR cells, so a few AXI4-Lite inputs read later setup and
-  hold requirements (13.6 ps at most in R13). Pessimism costs the top margin
+  hold requirements (17.7 ps at most in R26). Pessimism costs the top margin
   and hides no failure, and 25 ps stays below the setup uncertainty of 27 ps.
 - The insertion and the forwarded clock, 2 ps either way, since an error in
   either direction misleads the top's clock tree and its hold checks.
 
 Later setup and hold requirements, later latest outputs and earlier earliest
-outputs count as pessimistic. Results on the final database of run R13:
+outputs count as pessimistic. Results on the final database of run R26:
 
 ========================================= ======================== ========================
 Figure                                    SS                       FF
 ========================================= ======================== ========================
 outline and 782 signal pins               equal                    equal
-insertion of ``core_clk``, max rise       276.93 ps flat,          167.53 ps flat,
-                                          276.85 ps model          167.53 ps model
-``s_axil_aclk`` rise, late                300.09 ps flat,          179.76 ps flat,
-                                          300.16 ps model          179.79 ps model
-most optimistic port figure               0.30 ps                  0.08 ps
-most pessimistic port figure              13.55 ps, hold of        2.85 ps, setup of
-                                          ``s_axil_arvalid``       ``s_axil_araddr[0]``
-streams, reset and scan ports             within 0.7 ps            within 0.5 ps
+insertion of ``core_clk``, max rise       243.92 ps flat,          161.35 ps flat,
+                                          244.06 ps model          161.34 ps model
+``s_axil_aclk`` rise, late                260.28 ps flat,          158.55 ps flat,
+                                          260.33 ps model          158.57 ps model
+most optimistic port figure               0.23 ps                  0.23 ps
+most pessimistic port figure              17.73 ps, hold of        9.00 ps, hold of
+                                          ``s_axil_wdata[22]``     ``s_axil_wdata[22]``
+streams, reset and scan ports             within 0.83 ps           within 0.33 ps
 ========================================= ======================== ========================
 
-The SPEF of R13 annotates every net that has a load. Of the 60,875 nets,
-195 are open cell outputs, with a driver and no load, which have no wire to
+The SPEF of R26 annotates every net that has a load. Of the 60,863 nets,
+223 are open cell outputs, with a driver and no load, which have no wire to
 extract. Both SDC files read without a warning.
 
 ``make check-views-test`` damages a copy of one view for each read-back
@@ -628,57 +644,59 @@ from ``ID`` and sends four estimate words for each accepted subband, at
 most 200 in a report (interface specification, section Three-port
 derivative). The notes above hold for it except as given here.
 
-Its figures come from run D5 (commit ea828ec), the layout that stands port
-2's channel-store pair in a south row, whose sign-off was recorded (run
-record "Derivative closure"). The derivative is released in 1.4 at commit
-f1d696e, with release run D6 from a clean checkout of that commit. D6
-rebuilt the same synthesized netlist and final DEF as D5 (SHA-256 beginning
-``6f5c814ca44e27f1``) and signed off with ``--release``. Every measured
-figure of the derivative stands in the table below, with the run and the
-report that gave it.
+Its figures come from run D14, the derivative's layout in release 1.9
+(commit 56dd9b9) and its whole sign-off from a clean clone, with the
+project's own checks after it. The layout stands port 2's channel-store
+pair in a south row (run record "Derivative closure") and keeps the pins
+where the layout of release 1.4 placed them (run D5). The final DEF of D14
+has the SHA-256 beginning ``e52cedfe898a7ecf``. Every measured figure of
+the derivative stands in the table below, with the run and the report that
+gave it.
 
 ======================================== ==================================== ===========================
 Figure                                   Value                                Run and source
 ======================================== ==================================== ===========================
-die                                      233.28 by 194.40 um                  D5, final DEF and LEF
-power, TT, sustained workload            55.18 mW                             D5, sign-off
-SRAMs, of the power                      28.55 mW (27.00 mW assumed, 1.55 mW  D5, sign-off
+die                                      233.28 by 194.40 um                  D5 (release 1.4), final
+                                                                              DEF and LEF
+power, TT, sustained workload            55.02 mW                             D14, sign-off
+SRAMs, of the power                      28.51 mW (27.00 mW assumed, 1.51 mW  D14, sign-off
                                          from the kit's SRAM Liberty)
-standard cells, of the power             26.63 mW                             D5, sign-off
-own part of the block, limit 33 mW       28.18 mW                             D5, power table
-supply current, TT, 0.70 V               78.8 mA                              D5, sign-off power
-static drop, VDD                         4.79 mV (0.68%)                      D5, sign-off
-static drop, VSS                         4.88 mV (0.70%)                      D5, sign-off
-drop left to the SoC, VDD                16.21 mV (2.32%)                     D5, sign-off drop
-drop left to the SoC, VSS                16.12 mV (2.30%)                     D5, sign-off drop
-``core_clk`` insertion, SS               min 239.6, mean 279.9, max 289.4 ps  D5, clock report
-``core_clk`` skew, SS                    49.9 ps over 13,382 registers        D5, clock report
-``core_clk`` insertion, FF               min 148.8, mean 175.9, max 183.8 ps  D5, clock report
-``core_clk`` skew, FF                    35.0 ps                              D5, clock report
-``lite_clk`` insertion, SS               min 282.8, mean 284.4, max 286.0     D5, clock report
-                                         ps, skew 3.2 ps over 74 registers
-``lite_clk`` insertion, FF               min 166.0, mean 167.8, max 170.6     D5, clock report
-                                         ps, skew 4.6 ps
-SRAM clock pins, SS                      43.2 to 55.3 ps ahead of the         D5, clock report
+standard cells, of the power             26.51 mW                             D14, sign-off
+own part of the block, limit 33 mW       28.02 mW                             D14, power table
+supply current, TT, 0.70 V               78.6 mA                              D14, sign-off power
+static drop, VDD                         5.13 mV (0.73%)                      D14, sign-off
+static drop, VSS                         4.66 mV (0.67%)                      D14, sign-off
+drop left to the SoC, VDD                15.87 mV (2.27%)                     D14, sign-off drop
+drop left to the SoC, VSS                16.34 mV (2.33%)                     D14, sign-off drop
+``core_clk`` insertion, SS               min 260.0, mean 298.8, max 307.4 ps  D14, clock report
+``core_clk`` skew, SS                    47.3 ps over 13,373 registers        D14, clock report
+``core_clk`` insertion, FF               min 163.4, mean 188.1, max 196.0 ps  D14, clock report
+``core_clk`` skew, FF                    32.6 ps                              D14, clock report
+``lite_clk`` insertion, SS               min 300.2, mean 301.6, max 304.5     D14, clock report
+                                         ps, skew 4.3 ps over 74 registers
+``lite_clk`` insertion, FF               min 172.9, mean 174.6, max 176.8     D14, clock report
+                                         ps, skew 3.9 ps
+port register farthest from the          39.2 ps at SS, 25.4 ps at FF (limit  D14, sign-off
+``core_clk`` mean                        44.45 ps)
+SRAM clock pins, SS                      36.5 to 47.1 ps ahead of the         D14, clock report
                                          register mean
-SRAM clock pins, FF                      23.5 to 34.9 ps ahead                D5, clock report
-``s_axil_aclk`` rise at the pin, SS      255.4 ps early, 297.0 ps late        D5, port timing of the
+SRAM clock pins, FF                      18.4 to 28.9 ps ahead                D14, clock report
+``s_axil_aclk`` rise at the pin, SS      270.4 ps early, 313.9 ps late        D14, port timing of the
                                                                               final netlist and SPEF
-``s_axil_aclk`` rise at the pin, FF      156.2 ps early, 180.8 ps late        D5, port timing
-``core_clk`` insertion in the models     max rise 280.55 ps at SS, 180.80 ps  D5, Liberty views
+``s_axil_aclk`` rise at the pin, FF      161.0 ps early, 185.8 ps late        D14, port timing
+``core_clk`` insertion in the models     max rise 297.33 ps at SS, 192.99 ps  D14, Liberty views
                                          at FF
-``core_rst_n`` in the SS model           setup -87.17 ps, hold 179.84 ps      D5, Liberty views
-``core_rst_n`` in the FF model           setup -73.35 ps, hold 126.45 ps      D5, Liberty views
-``core_clk`` minimum period, models      870.0 ps at SS, 482.4 ps at FF       D5, Liberty views
+``core_rst_n`` in the SS model           setup -79.20 ps, hold 175.79 ps      D14, Liberty views
+``core_rst_n`` in the FF model           setup -82.52 ps, hold 136.92 ps      D14, Liberty views
+``core_clk`` minimum period, models      871.8 ps at SS, 481.2 ps at FF       D14, Liberty views
                                          (estimates)
-cell area, models                        23,917.7 um2                         D5, Liberty views
-models, most optimistic port figure      0.25 ps at SS, 0.14 ps at FF, of     D5, views read-back
+cell area, models                        23,955.1 um2                         D14, Liberty views
+models, most optimistic port figure      0.31 ps at SS, 0.18 ps at FF, of     D14, views read-back
                                          1,550 port figures a corner
-models, most pessimistic port figure     7.88 ps at SS, 3.87 ps at FF (setup  D5, views read-back
+models, most pessimistic port figure     9.45 ps at SS, 5.09 ps at FF (setup  D14, views read-back
                                          of ``s_axil_arvalid``)
-scan chains 0 to 6                       1,682 flip-flops each, not inverting D5, scan shift
-scan chain 7                             1,683 flip-flops, inverting          D5, scan shift
-scan load                                1,683 shift cycles, 16.8 us at 100   D5, scan shift
+scan chains 0 to 7                       1,681 flip-flops each, inverting     D14, scan shift
+scan load                                1,681 shift cycles, 16.8 us at 100   D14, scan shift
                                          MHz
 ======================================== ==================================== ===========================
 
@@ -721,10 +739,10 @@ south   ``scan_in``,             16    M5     x from 15.47 to 217.79, each pair
                                               its chain serves
 ======= ======================== ===== ====== ===================================
 
-The positions are pin centres in the block's own coordinates (run D5,
-abstract). The supply pins are 38 straps of each rail, 2 um wide, from
-y = 2.15 to 192.25 um, with VSS centred at x = 3.16 + 6k um and VDD at
-x = 6.16 + 6k um (k from 0 to 37).
+The positions are pin centres in the block's own coordinates, where the
+layout of release 1.4 placed them (run D5, abstract). The supply pins are
+38 straps of each rail, 2 um wide, from y = 2.15 to 192.25 um, with VSS
+centred at x = 3.16 + 6k um and VDD at x = 6.16 + 6k um (k from 0 to 37).
 
 ``core_clk`` stands 5.0 um from the southwest corner, as in the two-port
 block, so section Orientation holds. The grid on which every signal pin
@@ -732,7 +750,7 @@ lands on the SoC's tracks differs, because the derivative's pins stand at
 other offsets. The point at which DEF places the instance must have an x
 that is a multiple of 48 nm in R0 and MX or 24 nm above one in MY and
 R180, and a y that is a multiple of 48 nm in R0 and MY or 24 nm above one
-in MX and R180 (scripts/check_pin_tracks.py on the final DEF of run D5).
+in MX and R180 (scripts/check_pin_tracks.py on the final DEF of run D14).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -790,7 +808,7 @@ Views of the derivative
 views as ``meerane_bse_p3.*`` into ``build/meerane_bse_p3/views``. The GDS
 holds seven ``fakeram7_64x256`` and two ``fakeram_256x128`` instances as
 empty cells. The views were read back as the two-port block's are (``make
-check-views DESIGN=meerane_bse_p3``, run D5), and the SPEF annotates every
+check-views DESIGN=meerane_bse_p3``, run D14), and the SPEF annotates every
 net that has a load. The remaining sections of these notes were not
 measured again for the derivative.
 
@@ -798,17 +816,19 @@ Release 1.5 of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 of ``meerane_bse_p3`` supports ``dmrs-Uplink-r16``. It is a
-functional ECO on release 1.4's layout and keeps the macro name, so the SoC
-replaces release 1.4's views with those of ``make eco-signoff`` in
+functional ECO on the derivative's layout and keeps the macro name, so the
+SoC replaces the derivative's views with those of ``make eco-signoff`` in
 ``build/meerane_bse_p3_r16/views``. Its figures come from record run F2 of
-the run record "Functional ECO: dmrs-Uplink-r16".
+the run record "Functional ECO: dmrs-Uplink-r16", the ECO on release 1.4's
+layout (run D5), and were not measured again in release 1.9.
 
 Software sets ``DMRS_R16`` (``CONTROL`` bit 25) and writes comb 1's
 identity into ``N_ID_COMB1`` (``SCRAMBLING`` bits 31:16), with the
 identity that TS 38.211 gives CDM group 1 (interface specification, section
-Fields of release 1.5). With ``DMRS_R16`` clear the block behaves as release
-1.4 at its ports: the ten bench runs of release 1.4 give equal digests of
-both output streams on the two RTLs (``make eco-stream``).
+Fields of release 1.5). With ``DMRS_R16`` clear the block behaves as the
+derivative at its ports: on the RTLs of releases 1.4 and 1.5, the ten bench
+runs of release 1.4 give equal digests of both output streams (``make
+eco-stream``).
 
 =================== ===========================================================
 View                Against release 1.4's
@@ -826,14 +846,15 @@ SDC of each mode    the same budgets, written against other reference
 
 The AXI4-Lite figures stay within the port budgets of ``lite_clk``, which
 the sign-off run checks. Every input port is now read and has a port
-buffer. Power on the sustained workload is 55.36 mW at TT with the option
-clear (own part 28.36 mW against 33 mW) and 55.42 mW with it set. The drop
-is 0.68% on VDD and 0.70% on VSS, with the same assumed bump map. The
-block's clock figures change by a few picoseconds: ``core_clk`` arrives at
-278.7 ps mean and 291.8 ps at most at SS, and ``lite_clk`` at 289.1 ps mean
-and 297.9 ps at most, since the 17 new ``lite_clk`` register bits hang on
-that tree's leaves. The one-library check passes with the two-port block's
-views and these (``make eco-check-library``).
+buffer. In run F2, power on the sustained workload is 55.36 mW at TT with
+the option clear (own part 28.36 mW against 33 mW) and 55.42 mW with it
+set, and the drop is 0.68% on VDD and 0.70% on VSS, with the same assumed
+bump map. The clock figures of F2 differ from those of its base D5 by a few
+picoseconds: ``core_clk`` arrives at 278.7 ps mean and 291.8 ps at most at
+SS, and ``lite_clk`` at 289.1 ps mean and 297.9 ps at most, since the 17
+new ``lite_clk`` register bits hang on that tree's leaves. The one-library
+check passed with the views of both blocks in release 1.5 (``make
+eco-check-library``).
 
 Speed grade at 1.2 GHz
 ----------------------
@@ -844,8 +865,9 @@ for an SoC whose core clock runs at 1.2 GHz. It is a drop-in for
 positions and outline, and the same power budget (specification, section
 Speed grade). The notes above hold for it except as given here.
 
-Its figures come from run G5, the speed grade's record run, whose final DEF
-the release run of release 1.6 rebuilt.
+Its figures come from run G11, the speed grade's record run of release 1.9
+(final DEF SHA-256 beginning 94e0b9ac2c96ca52), the layout of the released
+views. Revision 1 keeps them (section Revision 1).
 
 Macro and views
 ~~~~~~~~~~~~~~~
@@ -858,8 +880,8 @@ DESIGN=meerane_bse_1g2`` writes the views of section Hand-off views as
 ``meerane_bse_1g2.*`` into ``build/meerane_bse_1g2/views``, with the seven
 SRAMs as empty cells in the GDS, and ``make check-library
 DESIGN=meerane_bse_1g2`` reads them into one library with the two-port
-block's views and the kit's. The views of the speed grade's record run are
-the ones to hand over.
+block's views and the kit's. The views of the speed grade's record run G11
+are the ones to hand over.
 
 What the SoC changes
 ~~~~~~~~~~~~~~~~~~~~
@@ -894,25 +916,26 @@ differ. The forwarded clock is defined at the top and the AXI4-Lite paths
 are given their second ``core_clk`` period as shown there.
 
 The SoC balances its registers on the ``core_clk`` interfaces against the
-mean insertion below, measured on the routed design of run G5 with its
+mean insertion below, measured on the routed design of run G11 with its
 extracted parasitics (``make check-clocks``). The antenna input registers
-are built 33 ps ahead of the mean, not about 40 ps, and measure 28.6 ps at
-SS and 16.7 ps at FF on average. Sign-off holds every port register within
-41.65 ps of the mean and reads 31.7 ps at SS and 20.2 ps at FF.
+are built 33 ps ahead of the mean, not about 40 ps, and measure 29.7 ps at
+SS and 16.7 ps at FF on average (``make grade-port-registers``). Sign-off
+holds every port register within 41.65 ps of the mean and reads 32.3 ps at
+SS and 21.2 ps at FF.
 
 ========== ====== ========== ========== ==========
 Clock      Corner Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========== ========== ==========
-core_clk   SS     260.6      269.1      41.2
-core_clk   FF     158.0      164.7      27.7
-lite_clk   SS     269.1      269.5      0.8
+core_clk   SS     238.0      246.2      40.8
+core_clk   FF     148.2      154.0      27.1
+lite_clk   SS     240.5      241.0      1.2
 ========== ====== ========== ========== ==========
 
 Power stays within the two-port block's budget of 48 mW at TT on the
-sustained workload. Run G5 drew 44.93 mW at TT with the workload at 833 ps,
-22.20 mW of it in the SRAMs. Sign-off's static drop in run G5 is 0.78% on
-VDD (5.43 mV) and 0.81% on VSS (5.64 mV) with the same assumed bump map
-(section Power), against 0.69% and 0.75% for the two-port block. The SRAM
+sustained workload. Run G11 drew 45.42 mW at TT with the workload at
+833 ps, 22.18 mW of it in the SRAMs. Sign-off's static drop in run G11 is
+0.64% on VDD (4.49 mV) and 0.77% on VSS (5.36 mV) with the same assumed
+bump map (section Power). The SRAM
 figures rest on the typical-only SRAM view and are estimates.
 
 What does not change
@@ -930,15 +953,15 @@ same eight chains at up to 100 MHz, and their lengths and polarity come
 from the speed grade's own layout, which scripts/scan_shift.tcl reads from
 the final netlist.
 
-Release 1.7: spare cells and revision field
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells and revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 of ``meerane_bse_1g2`` is laid out again with spare cells and a
-revision field that a metal change can set (specification, section ECO
-readiness). It keeps release 1.6's LEF, pins, outline, clocks, port budgets
-and power budget, so the notes above hold for it, and ``make
-grade-check-lef`` holds its abstract to the two-port block's as before. Its
-views are written from its record run G7. The SoC sees the spares in the
+Since release 1.7, ``meerane_bse_1g2`` holds spare cells and a revision
+field that a metal change can set (specification, section ECO readiness).
+It keeps the LEF, pins, outline, port budgets and power budget of the
+speed grade, so the notes above hold for it, and ``make grade-check-lef``
+holds its abstract to the two-port block's. Its views are written from its
+record run G11. The SoC sees the spares in the
 netlist and the scan chains, and the revision in one register field.
 
 The hand-off netlist holds the spares as instances named
@@ -957,40 +980,41 @@ chain inverts depends on its flip-flops' inverted outputs and on the
 inverters on its path, as under Scan, and the chains load in as many shift
 cycles as the longest holds flip-flops, at up to 100 MHz. The lengths and
 polarities below are those that the project's scan shift check traced and
-shifted in the record run G7.
+shifted in the record run G11.
 
 ====== ============= ========
 Chain  Flip-flops    Inverts
 ====== ============= ========
-0      1,391         yes
-1      1,392         yes
+0      1,390         no
+1      1,390         no
 2      1,391         yes
-3      1,392         no
-4      1,391         yes
-5      1,392         no
-6      1,391         yes
-7      1,392         no
-all    11,132
+3      1,390         no
+4      1,390         no
+5      1,391         yes
+6      1,390         no
+7      1,391         yes
+all    11,123
 ====== ============= ========
 
-``STATUS`` bits 31:28 are ``METAL_REV``, read-only. They read 0 in release
-1.7, as they did in release 1.6, and a metal revision sets them.
+``STATUS`` bits 31:28 are ``METAL_REV``, read-only. They read 0 on the
+speed grade, and a metal revision sets them.
 ``ID`` keeps ``0x4253_0102``, so software that derives ``PORTS`` from it
 is unchanged. Software that compares the whole of ``STATUS`` with a value
 must mask bits 31:28, or it will fail on a metal revision.
 
-Revision 1 (release 1.8)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Revision 1
+~~~~~~~~~~
 
-Revision 1 of ``meerane_bse_1g2`` changes the metal and via layers of
-release 1.7 to make the sticky flags of ``STATUS`` write-one-to-clear
+Revision 1 of ``meerane_bse_1g2`` changes the metal and via layers of the
+speed grade's layout to make the sticky flags of ``STATUS`` write-one-to-clear
 (interface, section Revision 1 of the speed grade; specification, section
 Metal revision 1). The macro keeps its name, cells, places, pins, outline,
-clocks, port budgets and power budget. Its LEF agrees with release 1.7's
-pin by pin and rectangle by rectangle (``make m1-check-lef``); the file
-lists the supply pins first, since the final database is read from DEF. A
-floorplan of the SoC built with release 1.7 therefore takes revision 1
-unchanged, and the notes above hold for it.
+clocks, port budgets and power budget. Its LEF agrees with the speed
+grade's pin by pin and rectangle by rectangle (``make m1-check-lef``); the
+file lists the supply pins first, since the final database is read from
+DEF. A floorplan of the SoC built for the speed grade therefore takes
+revision 1 unchanged, and the notes above hold for it, the clock, port,
+power and drop figures of run G11 included.
 
 The SoC replaces these views with revision 1's: the netlist (26 spare cells
 now join functional nets, and four spare ``lite_clk`` flip-flops hold the
@@ -1002,16 +1026,16 @@ level and the mask registers. The SDC of both modes is unchanged.
 A metal revision orders only the masks of the layers that changed. ``make
 m1-mask-list`` compares the two GDS files and gives V1, M2, V2, M3, V3, M4,
 V4 and M5. Every base layer, M1, and every layer from V5 up, the grid's
-M6 to M9 included, equal release 1.7's, and no cell moved.
+M6 to M9 included, equal the speed grade's, and no cell moved.
 
 Software tells revision 1 from the base by ``STATUS`` bits 31:28
-(``METAL_REV``): 0 in release 1.7, 1 in revision 1. ``ID`` is
+(``METAL_REV``): 0 on the speed grade, 1 in revision 1. ``ID`` is
 ``0x4253_0102`` in both. On revision 1, software clears the flags that it
 has handled by writing them back to ``STATUS`` with byte strobe 0, and a
 flag set after its read stays set. ``CLEAR_STATUS`` still clears all four.
-Software written for release 1.7 runs unchanged, since it never writes
+Software written for the speed grade runs unchanged, since it never writes
 ``STATUS``. Software that compares the whole of ``STATUS`` must mask bits
-31:28, as release 1.7's notes ask.
+31:28, as section Spare cells and revision field asks.
 
 What was not checked
 --------------------
@@ -1031,12 +1055,20 @@ What was not checked
 - The kit has no antenna rules, so antennas were not checked and the abstract
   has no antenna figures.
 - Sign-off runs DRC on a sample of windows (76 of the two-port die's 378 in
-  run R13, 96 of the derivative's 480 in run D5). LVS traces the metal to
+  run R26, 96 of the derivative's 480 in run D14). LVS traces the metal to
   the pins and extracts no devices.
 - The timing models cover the functional mode only.
-- The derivative's figures come from its record run D5 and were not
-  measured again on the release run D6. Release 1.5's come from its record
-  run F2.
+- The figures of release 1.9 come from its record runs R26, D14 and G11.
+  The ECO of the derivative was not measured again in release 1.9, because
+  its record run F9 was stopped during sign-off and gave no figures. Its
+  figures are those of run F2 on release 1.4's layout.
+- Some figures come from project analyses that release 1.9's record runs
+  did not repeat, and were not measured again on its layouts. They keep the
+  run named with them: the drop with the two variants of the bump map, the
+  power and current at each corner, the model writer's own insertion of
+  ``core_clk``, the AXI4-Lite ports timed on the models with multicycle
+  paths and the search for port paths through an SRAM (run R13), and the
+  one-library check (runs R17 and D5, and the ECO's views of run F2).
 - The one-library check compares the two blocks with the kit, not with the
   SoC's own layout and libraries.
 - The block is timed with ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on

@@ -764,6 +764,31 @@ and random) in Verilator, and none failed where the unmutated design
 passed. That was not repeated on later RTL, and the status of 96 of draw 2
 and of the three-port survivors rests on the reasoning in the table.
 
+The record runs of release 1.9 drew with the default seed, on the repaired
+RTL and the bench with the four phases, in every configuration:
+
+=============== =========== =========== ========== ========== ============= ========== ==========
+Configuration   Lines       Branches    All        Control    Survivors     Proved     Set aside
+                                                                            equivalent
+=============== =========== =========== ========== ========== ============= ========== ==========
+two-port, R26   620 of 620  250 of 250  30 of 30   17 of 20   94, 95, 103   98
+derivative, D14 620 of 620  250 of 250  30 of 30   19 of 20   99            28         95, 110
+speed grade,    666 of 666  266 of 266  30 of 30   19 of 20   99            14, 18, 29 95, 109
+G11
+revision 1, MR5 670 of 670  272 of 272  30 of 30   19 of 20   100           14, 18, 29 95, 110
+@F9ROW@
+=============== =========== =========== ========== ========== ============= ========== ==========
+
+The survivors are mutants of the table above under new numbers: 94, 95 and
+103 of the two-port block are 93, 94 and 102 of draw 1 at two ports (the
+capture that ignores ``running``, the discard that waits for the idle
+update unit, and beam 4's comb enable reset to 1), and 99 of the derivative
+and the speed grade and 100 of revision 1 are the ``lite_phase`` reset of
+98 of draw 1 at three ports, and their status there holds. The mutants set
+aside are in the estimate reader: ``read_held`` of bank 1
+stuck at 1, which only adds reads of the word that the bank already shows,
+and ``read_bank``'s reset value inverted, which no hand-over reads.
+
 The step counter mutant (102 of draw 2 above, then 101) was also run by
 hand from random starts on commit 47cabb6. The RTL with the mutant written
 in and the unmutated RTL, each built in Verilator with ``--x-initial

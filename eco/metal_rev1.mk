@@ -280,14 +280,14 @@ mask-list-test: scripts/mask_list.py tests/cases/mask_list_cases.py
 # The released speed grade is the revision's base, so its final DEF and
 # hand-off views join the released ones that must rebuild byte for byte
 # (make released-digests, in grade/grade.mk).
-RELEASED_DEFS += build/meerane_bse_1g2/final.def:9aa6f345e8599727
+RELEASED_DEFS += build/meerane_bse_1g2/final.def:94e0b9ac2c96ca52
 RELEASED_VIEWS += build/meerane_bse_1g2/views/meerane_bse_1g2.lef:8248beb17307872e \
-  build/meerane_bse_1g2/views/meerane_bse_1g2_ss.lib:0e14de556c409edf \
-  build/meerane_bse_1g2/views/meerane_bse_1g2_ff.lib:a5989334677cec5e \
-  build/meerane_bse_1g2/views/meerane_bse_1g2.v:1edbad46ce7f2154 \
-  build/meerane_bse_1g2/views/meerane_bse_1g2.spef:3219db77266b8a81 \
-  build/meerane_bse_1g2/views/meerane_bse_1g2.func.sdc:1ae5033404faaaad \
-  build/meerane_bse_1g2/views/meerane_bse_1g2.scan.sdc:9b05ec89474aef6c
+  build/meerane_bse_1g2/views/meerane_bse_1g2_ss.lib:6f906171936c750e \
+  build/meerane_bse_1g2/views/meerane_bse_1g2_ff.lib:f528f611997f072f \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.v:d04996408fd90046 \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.spef:2ee2bd2a2352c4c0 \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.func.sdc:49589e34ddd347f4 \
+  build/meerane_bse_1g2/views/meerane_bse_1g2.scan.sdc:1befb2c3fef22bc2
 RELEASED_TIMED += build/meerane_bse_1g2/views/meerane_bse_1g2.gds
 
 # global-route overflow of the start's and the revision's final layouts,

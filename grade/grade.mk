@@ -141,23 +141,23 @@ grade-checks: grade-files grade-files-test grade-study grade-port-registers grad
   grade-scan-out grade-scan-out-test grade-spares grade-spares-test
 
 # The released configurations' final DEFs, rebuilt beside the speed grade's
-# files, must equal their releases (R13, D5 and F2), and their hand-off views
+# files, must equal their releases (R26, D14 and F9), and their hand-off views
 # must equal the views written from those layouts. Build them first with make
 # eco and make views for each design and make eco-layout; the ECO's views are
 # written with its own variables, as make eco-signoff does.
-RELEASED_DEFS := build/meerane_bse/final.def:d94bcd75437a4903 build/meerane_bse_p3/final.def:6f5c814ca44e27f1 \
+RELEASED_DEFS := build/meerane_bse/final.def:95e2dca0303d1fa6 build/meerane_bse_p3/final.def:e52cedfe898a7ecf \
   build/meerane_bse_p3_r16/final.def:eb0116fee4b0d2b3
 RELEASED_VIEWS := build/meerane_bse/views/meerane_bse.lef:229056f2d3677aa4 \
-  build/meerane_bse/views/meerane_bse_ss.lib:4e925407e6b3fdab build/meerane_bse/views/meerane_bse_ff.lib:f14cb21ad96d431f \
-  build/meerane_bse/views/meerane_bse.v:ebba98ee6e0ecfdc build/meerane_bse/views/meerane_bse.spef:479b851b9fccc43e \
-  build/meerane_bse/views/meerane_bse.func.sdc:df4c301e7a87027c build/meerane_bse/views/meerane_bse.scan.sdc:c165ca6779c996ef \
+  build/meerane_bse/views/meerane_bse_ss.lib:425454138f73caa8 build/meerane_bse/views/meerane_bse_ff.lib:261c0e166e38fb33 \
+  build/meerane_bse/views/meerane_bse.v:351536d1076e4c09 build/meerane_bse/views/meerane_bse.spef:853b8ebc6df04970 \
+  build/meerane_bse/views/meerane_bse.func.sdc:80c0fc2c01697ce7 build/meerane_bse/views/meerane_bse.scan.sdc:66f6509b3f698277 \
   build/meerane_bse_p3/views/meerane_bse_p3.lef:00674009c474951f \
-  build/meerane_bse_p3/views/meerane_bse_p3_ss.lib:2b84c4659aadcfd9 \
-  build/meerane_bse_p3/views/meerane_bse_p3_ff.lib:27f301375ca8bfcf \
-  build/meerane_bse_p3/views/meerane_bse_p3.v:d8555f3a5e8eb033 \
-  build/meerane_bse_p3/views/meerane_bse_p3.spef:d6155219331e2662 \
-  build/meerane_bse_p3/views/meerane_bse_p3.func.sdc:daaebc11eda8ff10 \
-  build/meerane_bse_p3/views/meerane_bse_p3.scan.sdc:f57320a50b8b6892 \
+  build/meerane_bse_p3/views/meerane_bse_p3_ss.lib:be3146d05b3d1490 \
+  build/meerane_bse_p3/views/meerane_bse_p3_ff.lib:dda84fad98899d6c \
+  build/meerane_bse_p3/views/meerane_bse_p3.v:ac94221e0ff647be \
+  build/meerane_bse_p3/views/meerane_bse_p3.spef:f94ca998abf42f24 \
+  build/meerane_bse_p3/views/meerane_bse_p3.func.sdc:ab01c6f08ca6c46d \
+  build/meerane_bse_p3/views/meerane_bse_p3.scan.sdc:da76004be6f8e399 \
   build/meerane_bse_p3_r16/views/meerane_bse_p3.lef:00674009c474951f \
   build/meerane_bse_p3_r16/views/meerane_bse_p3_ss.lib:cc1a54d52b90850d \
   build/meerane_bse_p3_r16/views/meerane_bse_p3_ff.lib:656db42e3c772048 \

@@ -6,10 +6,10 @@ stage it reached. Slack is at the SS corner with 5% derates and 27 ps of
 setup uncertainty. Before the clock tree the clocks are ideal, so hold
 figures there mean little. Figures on SRAM paths rest on the typical-only
 SRAM view and are estimates. The last column names the record of each run
-that decided something. P1 ran with four threads. Runs S2, D1 to D6 are
-of the three-port derivative ``meerane_bse_p3``, runs F1 to F3 of its
-functional ECO ``meerane_bse_p3_r16``, runs G1 to G9 of the speed grade
-``meerane_bse_1g2``, runs MR1 to MR3 of its metal revision 1
+that decided something. P1 ran with four threads. Runs S2 and D1 to D15
+are of the three-port derivative ``meerane_bse_p3``, runs F1 to F10 of its
+functional ECO ``meerane_bse_p3_r16``, runs G1 to G12 of the speed grade
+``meerane_bse_1g2``, runs MR1 to MR6 of its metal revision 1
 (``meerane_bse_1g2_m1``), and every other run is of the two-port block. The trial layouts T1 to T12 of the derivative, made in
 the working tree, are listed in the run record "Derivative closure" and not
 here.

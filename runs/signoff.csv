@@ -29,18 +29,18 @@ meerane_bse_1g2,timed_endpoints,59715
 meerane_bse_1g2,wire_length_um,435648
 meerane_bse_1g2_m1,bench_cycles_per_symbol,3168
 meerane_bse_1g2_m1,bench_latency_cycles,8
-meerane_bse_1g2_m1,cell_area_um2,8935.02
+meerane_bse_1g2_m1,cell_area_um2,8871.81
 meerane_bse_1g2_m1,core_area_um2,24794.9
 meerane_bse_1g2_m1,die_area_um2,36506.8
 meerane_bse_1g2_m1,excepted_endpoints,0
 meerane_bse_1g2_m1,exceptions,3
-meerane_bse_1g2_m1,hold_slack_ns,0.007275
+meerane_bse_1g2_m1,hold_slack_ns,0.007455
 meerane_bse_1g2_m1,period_ns,0.833
-meerane_bse_1g2_m1,power_mw,45.4996
-meerane_bse_1g2_m1,setup_slack_ns,0.023117
-meerane_bse_1g2_m1,synth_cells,49541
-meerane_bse_1g2_m1,timed_endpoints,59768
-meerane_bse_1g2_m1,wire_length_um,439408
+meerane_bse_1g2_m1,power_mw,45.4176
+meerane_bse_1g2_m1,setup_slack_ns,0.02778
+meerane_bse_1g2_m1,synth_cells,49553
+meerane_bse_1g2_m1,timed_endpoints,59723
+meerane_bse_1g2_m1,wire_length_um,436139
 meerane_bse_p3,bench_cycles_per_symbol,3168
 meerane_bse_p3,bench_latency_cycles,8
 meerane_bse_p3,cell_area_um2,10581.2
