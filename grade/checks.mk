@@ -174,3 +174,13 @@ grade-spares-test: $(SPARE_TEST_DEF) scripts/spare_report.py tests/cases/spare_f
 	if [ $$? -eq 2 ] && grep "^FAIL can't read record" $(SPARE_DIR)/faults/missing.log; then :; \
 	else echo "missing record: FAIL (not failed)"; failed=1; fi; \
 	[ $$failed -eq 0 ] && echo "grade-spares-test: PASS" || { echo "grade-spares-test: FAIL"; exit 1; }
+
+# the spare groups and revision pairs among the SRAMs of the final layout;
+# doc/spares_1g2.png is a copy reduced to 640 pixels
+.PHONY: grade-spares-picture
+grade-spares-picture: $(GRADE_BUILD)/final.def $(GRADE_FLOW)/flow.mk grade/picture_spares.tcl
+	@mkdir -p $(GRADE_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(GRADE_FLOW) DEF_FILE=$< IMAGE=$(GRADE_BUILD)/spares.png \
+	  $(OPENROAD) -exit grade/picture_spares.tcl > $(GRADE_BUILD)/logs/picture_spares.log 2>&1 \
+	  || (tail -n 30 $(GRADE_BUILD)/logs/picture_spares.log; exit 1)
+	@grep '^spare picture' $(GRADE_BUILD)/logs/picture_spares.log
