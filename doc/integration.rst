@@ -17,8 +17,7 @@ the registers, and the scan chains stitched by clock leaf. Its final DEF
 has the SHA-256
 ``95e2dca0303d1fa6f0662bcf71cdc8def4bba24383de11d8bfd9a4cd47cfe21b``.
 Run D14 is the same for the derivative (section Three-port derivative),
-and run G11 for the speed grade. The ECO of the derivative keeps the
-figures of its run F2 (section Release 1.5 of the derivative). Run R13,
+run F9 for the ECO of the derivative, and run G11 for the speed grade. Run R13,
 the layout of release 1.3, placed the signal pins, and is named where a
 figure comes from a project analysis that release 1.9's runs did not
 repeat. Run R8, the layout of release 1.0, is named only where a result of
@@ -818,43 +817,43 @@ Release 1.5 of the derivative
 Release 1.5 of ``meerane_bse_p3`` supports ``dmrs-Uplink-r16``. It is a
 functional ECO on the derivative's layout and keeps the macro name, so the
 SoC replaces the derivative's views with those of ``make eco-signoff`` in
-``build/meerane_bse_p3_r16/views``. Its figures come from record run F2 of
-the run record "Functional ECO: dmrs-Uplink-r16", the ECO on release 1.4's
-layout (run D5), and were not measured again in release 1.9.
+``build/meerane_bse_p3_r16/views``. Its figures come from record run F9 of
+release 1.9, the ECO on the derivative's layout of run D14 (final DEF
+SHA-256 beginning 1c36e62ec1dc37e2).
 
 Software sets ``DMRS_R16`` (``CONTROL`` bit 25) and writes comb 1's
 identity into ``N_ID_COMB1`` (``SCRAMBLING`` bits 31:16), with the
 identity that TS 38.211 gives CDM group 1 (interface specification, section
 Fields of release 1.5). With ``DMRS_R16`` clear the block behaves as the
-derivative at its ports: on the RTLs of releases 1.4 and 1.5, the ten bench
-runs of release 1.4 give equal digests of both output streams (``make
-eco-stream``).
+derivative at its ports: the derivative's ten bench runs give equal
+digests of both output streams on the derivative's RTL and on the ECO's
+(``make eco-stream``, release 1.9).
 
 =================== ===========================================================
-View                Against release 1.4's
+View                Against the derivative's
 =================== ===========================================================
 LEF                 the same file, byte for byte (outline, pins, obstructions)
-Liberty, SS and FF  ``s_axil_wdata[25]`` to ``[31]`` gain setup and hold arcs;
-                    127 of 1,549 port figures at SS (107 at FF) change by more
-                    than 1 ps, the most the setup of ``s_axil_awaddr`` and
-                    ``s_axil_wstrb[3]`` (up to 166 ps at SS, 64 ps at FF),
-                    which now also reach the new fields' write enables
-Netlist, SPEF, GDS  changed by the ECO: 850 cells added, 19 removed, none moved
+Liberty, SS and FF  ``s_axil_wdata[25]`` to ``[31]`` gain setup and hold arcs,
+                    and the setup of ``s_axil_awaddr`` and ``s_axil_wstrb[3]``
+                    now also reaches the new fields' write enables; the
+                    figures were compared arc by arc for release 1.5 (run F2)
+                    and not again
+Netlist, SPEF, GDS  changed by the ECO: 855 cells added, 27 removed, none moved
 SDC of each mode    the same budgets, written against other reference
                     registers nearest the mean clock arrival
 =================== ===========================================================
 
 The AXI4-Lite figures stay within the port budgets of ``lite_clk``, which
 the sign-off run checks. Every input port is now read and has a port
-buffer. In run F2, power on the sustained workload is 55.36 mW at TT with
-the option clear (own part 28.36 mW against 33 mW) and 55.42 mW with it
-set, and the drop is 0.68% on VDD and 0.70% on VSS, with the same assumed
-bump map. The clock figures of F2 differ from those of its base D5 by a few
-picoseconds: ``core_clk`` arrives at 278.7 ps mean and 291.8 ps at most at
-SS, and ``lite_clk`` at 289.1 ps mean and 297.9 ps at most, since the 17
-new ``lite_clk`` register bits hang on that tree's leaves. The one-library
-check passed with the views of both blocks in release 1.5 (``make
-eco-check-library``).
+buffer. In run F9, power on the sustained workload is 55.19 mW at TT with
+the option clear (own part 28.19 mW against 33 mW), and the drop is 0.73%
+on VDD and 0.67% on VSS, with the same assumed bump map. Power with the
+option set was measured for release 1.5 (run F2, 55.42 mW) and not again.
+``core_clk`` arrives at 299.0 ps mean and 314.9 ps at most at SS, and
+``lite_clk`` at 303.2 ps mean and 307.0 ps at most, since the 17 new ``lite_clk`` register bits hang
+on that tree's leaves. Sign-off holds every port register within 39.4 ps of
+the mean at SS and 25.5 ps at FF. The one-library check of both blocks
+(``make eco-check-library``) was run for release 1.5 and not again.
 
 Speed grade at 1.2 GHz
 ----------------------
@@ -1058,10 +1057,10 @@ What was not checked
   run R26, 96 of the derivative's 480 in run D14). LVS traces the metal to
   the pins and extracts no devices.
 - The timing models cover the functional mode only.
-- The figures of release 1.9 come from its record runs R26, D14 and G11.
-  The ECO of the derivative was not measured again in release 1.9, because
-  its record run F9 was stopped during sign-off and gave no figures. Its
-  figures are those of run F2 on release 1.4's layout.
+- The figures of release 1.9 come from its record runs R26, D14, F9 and
+  G11. The ECO's power with the option set, its Liberty compared arc by arc
+  with the derivative's, and the one-library check were not measured again
+  in release 1.9.
 - Some figures come from project analyses that release 1.9's record runs
   did not repeat, and were not measured again on its layouts. They keep the
   run named with them: the drop with the two variants of the bump map, the

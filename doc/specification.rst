@@ -2051,13 +2051,13 @@ mask2             flop   spare_03_06_lite1  03_06 mask bit 2
 data3_zero        NOR2   spare_02_06_nor1   02_06 a write to ``STATUS`` with bit 3 low
 mask3_next        OAI22  spare_03_05_oai0   03_05 next value of mask bit 3
 mask3             flop   spare_03_05_lite0  03_05 mask bit 3
-clear0 to clear3  NOR2   spare_03_05_nor0,  03_05, the clear pulse and mask bit i
-                         spare_02_05_nor0,  02_05,
-                         spare_02_05_nor1,  02_05,
+clear0 to clear3  NOR2   spare_03_05_nor0,  03_05  the clear pulse and mask bit i
+                         spare_02_05_nor0,  02_05
+                         spare_02_05_nor1,  02_05
                          spare_04_05_nor1   04_05
-keep0 to keep3    INV    spare_03_05_inv1,  03_05, flag i keeps its value
-                         spare_02_05_inv1,  02_05,
-                         spare_02_05_inv0,  02_05,
+keep0 to keep3    INV    spare_03_05_inv1,  03_05  flag i keeps its value
+                         spare_02_05_inv1,  02_05
+                         spare_02_05_inv0,  02_05
                          spare_03_05_inv0   03_05
 ================= ====== ================== ===== ===================================================
 

@@ -771,19 +771,18 @@ RTL and the bench with the four phases, in every configuration:
 Configuration   Lines       Branches    All        Control    Survivors     Proved     Set aside
                                                                             equivalent
 =============== =========== =========== ========== ========== ============= ========== ==========
-two-port, R26   620 of 620  250 of 250  30 of 30   17 of 20   94, 95, 103   98
-derivative, D14 620 of 620  250 of 250  30 of 30   19 of 20   99            28         95, 110
-speed grade,    666 of 666  266 of 266  30 of 30   19 of 20   99            14, 18, 29 95, 109
-G11
-revision 1, MR5 670 of 670  272 of 272  30 of 30   19 of 20   100           14, 18, 29 95, 110
-@F9ROW@
+two-port R26    620 of 620  250 of 250  30 of 30   17 of 20   94, 95, 103   98
+derivative D14  620 of 620  250 of 250  30 of 30   19 of 20   99            28         95, 110
+speed grade G11 666 of 666  266 of 266  30 of 30   19 of 20   99            14, 18, 29 95, 109
+revision 1 MR5  670 of 670  272 of 272  30 of 30   19 of 20   100           14, 18, 29 95, 110
+ECO F9          662 of 662  284 of 284  30 of 30   19 of 20   101           29         96
 =============== =========== =========== ========== ========== ============= ========== ==========
 
 The survivors are mutants of the table above under new numbers: 94, 95 and
 103 of the two-port block are 93, 94 and 102 of draw 1 at two ports (the
 capture that ignores ``running``, the discard that waits for the idle
 update unit, and beam 4's comb enable reset to 1), and 99 of the derivative
-and the speed grade and 100 of revision 1 are the ``lite_phase`` reset of
+and the speed grade and 100 of revision 1 and 101 of the ECO are the ``lite_phase`` reset of
 98 of draw 1 at three ports, and their status there holds. The mutants set
 aside are in the estimate reader: ``read_held`` of bank 1
 stuck at 1, which only adds reads of the word that the bank already shows,

@@ -146,7 +146,7 @@ grade-checks: grade-files grade-files-test grade-study grade-port-registers grad
 # eco and make views for each design and make eco-layout; the ECO's views are
 # written with its own variables, as make eco-signoff does.
 RELEASED_DEFS := build/meerane_bse/final.def:95e2dca0303d1fa6 build/meerane_bse_p3/final.def:e52cedfe898a7ecf \
-  build/meerane_bse_p3_r16/final.def:eb0116fee4b0d2b3
+  build/meerane_bse_p3_r16/final.def:1c36e62ec1dc37e2
 RELEASED_VIEWS := build/meerane_bse/views/meerane_bse.lef:229056f2d3677aa4 \
   build/meerane_bse/views/meerane_bse_ss.lib:425454138f73caa8 build/meerane_bse/views/meerane_bse_ff.lib:261c0e166e38fb33 \
   build/meerane_bse/views/meerane_bse.v:351536d1076e4c09 build/meerane_bse/views/meerane_bse.spef:853b8ebc6df04970 \
@@ -159,12 +159,12 @@ RELEASED_VIEWS := build/meerane_bse/views/meerane_bse.lef:229056f2d3677aa4 \
   build/meerane_bse_p3/views/meerane_bse_p3.func.sdc:ab01c6f08ca6c46d \
   build/meerane_bse_p3/views/meerane_bse_p3.scan.sdc:da76004be6f8e399 \
   build/meerane_bse_p3_r16/views/meerane_bse_p3.lef:00674009c474951f \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3_ss.lib:cc1a54d52b90850d \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3_ff.lib:656db42e3c772048 \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3.v:5165f6609cbf72cd \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3.spef:3c02c4ddcee4bca9 \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3.func.sdc:4380a892d465666b \
-  build/meerane_bse_p3_r16/views/meerane_bse_p3.scan.sdc:a705e6e633e2dc51
+  build/meerane_bse_p3_r16/views/meerane_bse_p3_ss.lib:e340eac4b88d427d \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3_ff.lib:43c9812e3acfb60f \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.v:887e0d0629505189 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.spef:a7b309eefc204700 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.func.sdc:183bdc15a2a69ff6 \
+  build/meerane_bse_p3_r16/views/meerane_bse_p3.scan.sdc:0da68a6221bd06ef
 
 # The GDS holds the time it was written in the header of its library and of
 # every structure, so a rebuild differs from the release in those bytes and

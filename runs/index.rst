@@ -770,3 +770,182 @@ here.
      - 66,703
      - 45,350 (die)
      - Metal revision 1 of the speed grade
+   * - D11
+     - a793f2e
+     - the derivative's synthesis with the three-word queue of the first
+       reader repair, in the working tree; the floorplan stage stopped, since
+       the synthesis needs 706 rows of the frozen 704 at 52%
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 59,799 synthesized
+     - 22,416 (synthesis report)
+     - Repair of the history clear and the estimate reader
+   * - G10
+     - 3bcb995
+     - the speed grade with the repaired RTL in the working tree, final DEF
+       94e0b9ac2c96ca52; sign-off's logic, layout and timing items with an
+       ``--out`` of their own: 18 checks passed, and goals failed only on
+       the figures of the checks left out
+     - +27.8
+     - 0
+     - +7.5 (FF)
+     - 4 tracks on 4 edges over the adjusted capacity at the routing stage
+     - 0
+     - 54,894
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - R24
+     - 3bcb995
+     - the two-port block with the repaired RTL in the working tree, to the
+       final layout; the pin placer moved its 121 beam-stream pins
+     - +43.8 (layout stage)
+     - 0
+     - +7.4 (layout stage)
+     - not read
+     - not run
+     - not counted
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - D12
+     - 3bcb995
+     - the derivative, likewise; 28 pins moved
+     - +13.7 (layout stage)
+     - 0
+     - +9.7 (layout stage)
+     - not read
+     - not run
+     - not counted
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader
+   * - F7
+     - 4fcf100
+     - the ECO on D12, in a worktree
+     - +5.5 (layout stage)
+     - 0
+     - +6.8 (layout stage)
+     - not read
+     - not run
+     - not counted
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader
+   * - MR4
+     - 4fcf100
+     - revision 1 on G10's layout in a worktree: the new gate list, ``make
+       m1-change-list``, ``m1-layout`` and ``m1-checks``, all passed; final
+       DEF cf3addfb88c1b198
+     - +225.1 (paths through the change)
+     - 0
+     - +43.4 (paths through the change, FF)
+     - 4 tracks on 4 edges routed again from scratch (base 5)
+     - 0
+     - 54,894
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - R25
+     - 56dd9b9
+     - the two-port block with its pins from release 1.3's table, in the
+       working tree, final DEF 95e2dca0303d1fa6
+     - +15.3 (layout stage)
+     - 0
+     - +7.4 (layout stage)
+     - 4 tracks on 4 edges over the adjusted capacity at the routing stage
+     - not run
+     - not counted
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - D13
+     - 56dd9b9
+     - the derivative with its pins from release 1.4's table, in the working
+       tree, final DEF e52cedfe898a7ecf
+     - +17.2 (layout stage)
+     - 0
+     - +9.8 (layout stage)
+     - 6 tracks on 6 edges over the adjusted capacity at the routing stage
+     - not run
+     - not counted
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader
+   * - F8
+     - 56dd9b9
+     - the ECO on D13 in the working tree
+     - +5.0 (layout stage)
+     - 0
+     - +6.0 (layout stage)
+     - not read
+     - not run
+     - not counted
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader
+   * - G11
+     - 2ec3080
+     - record run of the speed grade on a clean clone, seven threads, whole
+       ``make signoff`` with ``--record``; SIGNOFF PASS, every project
+       script; final DEF 94e0b9ac2c96ca52 (equal to G10's); a first record
+       run at 2a06e59 stopped at sign-off's design item, 14 bench runs
+       against at most 12
+     - +27.8
+     - 0
+     - +7.5 (FF)
+     - 4 tracks on 4 edges over the adjusted capacity at the routing stage;
+       5 on 5 routed again from scratch (MR4)
+     - 0
+     - 54,894
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - MR5
+     - 2ec3080
+     - record run of revision 1 in the same clone after G11, ``make
+       m1-signoff`` with ``--record``; SIGNOFF PASS, ``m1-checks``; final DEF
+       cf3addfb88c1b198 (equal to MR4's)
+     - +27.8
+     - 0
+     - +7.5 (FF)
+     - 4 tracks on 4 edges routed again from scratch (``make m1-overflow``; the base 5)
+     - 0
+     - 54,894
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - R26
+     - 56dd9b9
+     - record run of the two-port block on a clean clone, ``--record``;
+       SIGNOFF PASS, every project script; final DEF 95e2dca0303d1fa6 (equal
+       to R25's)
+     - +19.1
+     - 0
+     - +7.1 (FF)
+     - 4 tracks on 4 edges over the adjusted capacity at the routing stage
+     - 0
+     - 53,637
+     - 36,507 (die)
+     - Repair of the history clear and the estimate reader
+   * - D14
+     - 56dd9b9
+     - record run of the derivative in the same clone, ``--record``; SIGNOFF
+       PASS, every project script; final DEF e52cedfe898a7ecf (equal to
+       D13's)
+     - +23.4
+     - 0
+     - +8.7 (FF)
+     - 6 tracks on 6 edges over the adjusted capacity at the routing stage
+     - 0
+     - 65,880
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader
+   * - F9
+     - 56dd9b9
+     - record run of the ECO in the same clone after D14, ``make
+       eco-signoff`` with ``--record``; its first sign-off was ended by the
+       kernel for want of memory and started again at four threads on the
+       same layout; SIGNOFF PASS, every project script; final DEF
+       1c36e62ec1dc37e2 (equal to F8's)
+     - +13.1
+     - 0
+     - +5.3 (FF, func and scan)
+     - not routed again
+     - 0
+     - 66,708
+     - 45,350 (die)
+     - Repair of the history clear and the estimate reader

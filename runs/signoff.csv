@@ -57,15 +57,15 @@ meerane_bse_p3,timed_endpoints,72539
 meerane_bse_p3,wire_length_um,584381
 meerane_bse_p3_r16,bench_cycles_per_symbol,3168
 meerane_bse_p3_r16,bench_latency_cycles,8
-meerane_bse_p3_r16,cell_area_um2,10665.3
+meerane_bse_p3_r16,cell_area_um2,10699.8
 meerane_bse_p3_r16,core_area_um2,43520.7
 meerane_bse_p3_r16,die_area_um2,45349.6
 meerane_bse_p3_r16,excepted_endpoints,0
 meerane_bse_p3_r16,exceptions,3
-meerane_bse_p3_r16,hold_slack_ns,0.006905
+meerane_bse_p3_r16,hold_slack_ns,0.005305
 meerane_bse_p3_r16,period_ns,0.889
-meerane_bse_p3_r16,power_mw,55.3612
-meerane_bse_p3_r16,setup_slack_ns,0.027399
-meerane_bse_p3_r16,synth_cells,59346
-meerane_bse_p3_r16,timed_endpoints,73074
-meerane_bse_p3_r16,wire_length_um,587277
+meerane_bse_p3_r16,power_mw,55.1949
+meerane_bse_p3_r16,setup_slack_ns,0.013125
+meerane_bse_p3_r16,synth_cells,59770
+meerane_bse_p3_r16,timed_endpoints,73029
+meerane_bse_p3_r16,wire_length_um,590344
