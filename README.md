@@ -24,7 +24,7 @@ the antenna pins on the west.
 
 ## Status
 
-Release 1.9 repairs two faults in units that all five
+Release 1.9, commit 7b09bc3, repairs two faults in units that all five
 configurations share, and lays each configuration out again from the
 repaired RTL. A `RESTART` or a change of subband size now clears the
 history flags in order with the subbands in the pipeline, so no subband is
@@ -171,7 +171,7 @@ against today's lock in full.
 | 1.6 | 7a09909 | G6, R21, D8 and F4 | `meerane_bse`, `meerane_bse_p3`, its ECO `meerane_bse_p3_r16` and the speed grade `meerane_bse_1g2` |
 | 1.7 | 6656227 | G8, R22, D9 and F5 | the same four, with spare cells and `METAL_REV` in the speed grade |
 | 1.8 | 37dfbd2 | MR3, G9, R23, D10 and F6 | the same four, and revision 1 of the speed grade (`meerane_bse_1g2_m1`), whose base is release 1.7's speed grade |
-| 1.9 | named in the next commit | G12, R27, D15 and MR6 (the ECO's F9 with `--record` only) | the same five, laid out again from the repaired RTL |
+| 1.9 | 7b09bc3 | G12, R27, D15 and MR6 (the ECO's F9 with `--record` only) | the same five, laid out again from the repaired RTL |
 
 ### Two-port block
 
