@@ -989,7 +989,7 @@ from synthesis. The growth of 10.9% from synthesis to the final layout is
 that of the two-port block (48,332 to 53,552, 10.8%), so the planned size
 of the derivative is corrected to about 66,000 placed cells, which the
 locked limits now state. Nothing was added or taken out to meet the earlier
-figure. The released layout (runs D5 and D6) has 65,872 placed cells.
+figure. The layout of release 1.9 (run D14) has 65,880 placed cells.
 
 Floorplan
 ~~~~~~~~~
@@ -1119,8 +1119,8 @@ Release 1.5 of ``meerane_bse_p3`` supports the higher-layer option
 sequence of its own, whose ``c_init`` takes comb 1's scrambling identity
 and the complement of ``n_SCID``, and ports 0 and 1 are unchanged. Two
 register fields select the option and hold the identity. With the option
-clear the derivative behaves bit for bit as release 1.4. The change is a
-functional ECO on the released layout of release 1.4, and the macro keeps
+clear the derivative behaves bit for bit as without it. The change is a
+functional ECO on the derivative's released layout, and the macro keeps
 its name. Its RTL is a patched copy of the frozen RTL (section RTL freeze),
 which changes ``bse_regs``, ``bse_ingress``, ``bse_pilot_gen`` and
 ``meerane_bse`` and adds ``bse_pilot_seed``. The two-port block is not
