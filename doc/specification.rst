@@ -1331,7 +1331,7 @@ build/meerane_bse_1g2. The top module (grade/rtl/meerane_bse_1g2.sv) holds
 ``meerane_bse`` with ``PORTS`` = 2 as ``u_bse``, as the derivative's does.
 Every instance path then begins with ``u_bse.``, and the LEF macro, GDS
 cell, Liberty libraries and netlist module never collide with the two-port
-block's. The bench is the locked testbench with ``BSE_TOP`` =
+block's. The bench is the project's testbench with ``BSE_TOP`` =
 ``meerane_bse_1g2`` and ``BSE_PORTS`` = 2.
 
 The RTL is named by the file list of the design description

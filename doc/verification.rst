@@ -474,7 +474,7 @@ in each build.
 Speed grade: meerane_bse_1g2
 ----------------------------
 
-The speed grade is verified with the locked testbench and model as they
+The speed grade is verified with the project's testbench and model as they
 stand, with ``BSE_TOP`` = ``meerane_bse_1g2`` and ``BSE_PORTS`` = 2 from its
 design description. Its function is the two-port block's cycle for cycle,
 so the model's latency of 8 cycles and every run of the two-port block
