@@ -247,10 +247,10 @@ the beam-power store.
 ![Cells added by the ECO](doc/layout_p3_r16.png)
 
 The picture shows the 855 cells that the ECO added to the derivative's
-final layout (run F9, `make eco-picture`), among the SRAMs: most stand
-beside the pilot generator in the northwest, and a few beside the register
-block and the antenna inputs. Every other cell is the derivative's, in its
-place.
+final layout (run F9, `make eco-picture`), among the SRAMs: most stand in
+one cluster in the northwest below the channel stores, and a few along the
+north edge near the AXI4-Lite pins. Every other cell is the derivative's,
+in its place.
 
 | Target | Limit | Measured in F9 (record run, 56dd9b9) |
 |---|---|---|
