@@ -183,8 +183,9 @@ Each passed its record item (16 of 16) and rebuilt its record run's final
 DEF byte for byte. The clone's path did not reach the lock at first, so G12
 and R27 list the lock as not applicable; the lock item passed on the same
 clone afterwards (``signoff run ... --only lock``), and D15 and MR6 checked
-it. R27 was followed by ``make grade-checks DESIGN=meerane_bse_1g2``, which
-passed. D15's first start was stopped by a watchdog of free memory before
+it. Every project script of ``make signoff`` passed in each of the four,
+MR6's ``m1-checks`` among them, and R27 was followed by ``make grade-checks
+DESIGN=meerane_bse_1g2``, which passed. D15's first start was stopped by a watchdog of free memory before
 its sign-off began; its layout stood and its sign-off ran again at four
 threads. Revision 1's run MR6 followed G12 in the same clone, pulled
 forward to 6fdd9f3 for MR5's record rows. The ECO's release run would have
